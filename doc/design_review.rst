@@ -1,0 +1,224 @@
+Lakeside-QRX design review
+==========================
+
+The plan was reviewed against the requirements before design work began.
+Each finding below was shown on a concrete case, accepted, and fixed in the
+plan. The changes made to the architecture afterwards were reviewed in the
+same way, and their findings follow in a second table.
+
+A covering test is named by its testbench run (the ``+test`` argument), by
+its Murphi model, or by the flow run whose record holds it. A test that does
+not exist yet is marked open.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Connection 5 (bank 1) has largest 1000. Packet 900, below the
+       window, carries frame A on slot 8 and frame B on slot 12, both in
+       bank 0. The second op of the split commit had no RX result and raised
+       slot 12's offset and final size for a packet that was too old. With
+       1500 bytes of connection credit, A taking 1000 and B 800, the second
+       op had no AC quarter and let 1800 bytes through. The second op could
+       also issue five or more cycles after the first, out of forwarding
+       reach.
+     - serious
+     - The two ops issue in consecutive cycles and are reserved together.
+       The second carries the AC quarter and takes the first op's AC result
+       and accept decision through the forwarding from FD.
+     - run ``split`` (open), Murphi pipeline model (open)
+   * - R2
+     - Commit C1 on connection 5 at cycle t, a credit grant H on connection
+       5 at t+5 (AC only), and a replay C2 of C1's number at t+6. Forwarding
+       matched on the index alone, and C2 took from H an RX quarter that H
+       had not read. The replay was accepted and the stale word written back.
+     - serious
+     - Each op carries a mask of the quarters it reads and writes. A
+       forwarding match, and the fold's choice of ranges, counts only where
+       the older op carries that quarter.
+     - run ``replay`` (open), Murphi pipeline model with host ops (open),
+       mutants on the mask logic (open)
+   * - R3
+     - The event held 10 + 62 + 24 bits and no ranges. At one packet every
+       three cycles a connection turns its bitmap over in about 180 ns, and
+       after that its ACK can only be built from the ranges, which only the
+       register port could read.
+     - moderate
+     - Two event kinds. A window event carries the largest number and
+       bitmap bits 1 to 23, and a range event carries bits 24 to 63 and the
+       three ranges. IS holds two event credits for each op. R13 later made
+       the pair unconditional.
+     - scoreboard of every run, which rebuilds each connection's ACK state
+       from the events (open), run ``ranges`` (open)
+   * - R4
+     - With no packet yet and the plan's expected number of 1, the one-byte
+       number 0x00 decoded to 256 instead of 0. With largest 5, the
+       four-byte number 6 decoded to 2^32 + 6. With largest 2^62 - 100, the
+       one-byte number 0x9D decoded to 2^62 - 355 instead of 2^62 - 99.
+     - serious
+     - Expected number and both bounds as 64-bit signed values, expected 0
+       for a connection with no packet. The window bound in MD is handled
+       the same way.
+     - run ``decode`` with the vectors in tests/cases and random numbers
+       within 2^32 of both ends (open), unit cases of the reference model
+       (open)
+   * - R5
+     - At edge k valid and ready are high and word V1 transfers. A
+       registered ready learns of the transfer only after edge k. The
+       output register still holds V1 at edge k+1 and sends it again.
+     - serious
+     - ``cry_dec_rsp_ready``, ``trn_vrd_ready`` and ``trn_ack_ready`` go
+       straight to the pop of their output register, within the port
+       budget. All other inputs are registered.
+     - every run with ready held high, each word counted once by the
+       scoreboard (open), run ``backpressure`` (open), placed timing of the
+       three ready paths (open)
+   * - R6
+     - A credit grant of 64 KiB completes in the core, ``reg_rst_n`` pulses
+       before ``reg_ack`` reaches the host, and the host sends the grant
+       again, which adds 128 KiB for one grant. A repeated connection
+       initialization would also wipe the commits made in between.
+     - serious
+     - Commands are idempotent. A grant writes an absolute limit and the
+       block keeps the one that is ahead, as with the MAX_DATA and
+       MAX_STREAM_DATA frames of RFC 9000. The host's side of the port is
+       in the register-port reset domain and drops ``reg_req`` in reset.
+     - run ``regreset``, reset in mid-grant and the grant repeated (open),
+       Murphi message model with a register-port reset (open)
+   * - R7
+     - The core raises its acknowledge for a read, a ``reg_clk`` edge
+       samples it, and ``rst_n`` falls 1 ns later. The synchronous reset
+       clears the read-data register, and the front end acknowledges with 0
+       during the sweep.
+     - moderate
+     - The core's read-data register has no reset and loads only when a
+       command completes, and the core copies address, data and write flag
+       when it first sees a request. A command finished before the reset may
+       still be acknowledged. A core reset sets a sticky status bit in the
+       register-port domain.
+     - run ``corereset``, reset at each phase of a register read (open),
+       four-state simulation of the netlist from a random state (open)
+   * - R8
+     - ``rst_n`` falls 0.3 ns before edge k with ``cry_cmt_valid`` high and
+       the ready flop at 1. The crypto engine counts the commit as sent,
+       and the synchronous reset empties the queue at the same edge.
+     - moderate
+     - The readies that the block drives are gated by the asynchronously
+       asserted reset, with a written timing exception. A core reset drops
+       the valids of the block's output links.
+     - run ``corereset``, reset just before an edge with a commit offered
+       (open), sign-off timing of the reset-to-ready path (open)
+   * - R9
+     - Ranges {[100, 110]} with largest 300, then a commit of 300 + 2^29.
+       The saturated distance put the range inside the 2^29-wide gap and
+       acknowledged packets that had not been sent, a PROTOCOL_VIOLATION for
+       the peer (RFC 9000, section 13.1).
+     - moderate
+     - A run longer than its field keeps its top part, and a range whose gap
+       no longer fits is dropped with the ranges below it.
+     - run ``ranges``, jumps of 63, 64, 65 and 2^29 and long in-order runs
+       (open)
+   * - R10
+     - Frames A and B both passing. In series, the new-byte subtract, the
+       select, the compare against credit, the credit update and the compare
+       for frame B take about 27 gate levels, about 1,100 ps at the slow
+       corner with the grade, against the 724 ps left in the MD loop.
+     - serious
+     - The checks run side by side. Frame B is tested against both outcomes
+       of frame A, the connection test compares sums in carry-save form, the
+       results are selected by the pass flags, and the duplicate test runs
+       beside them. The cone is budgeted at 18 levels and the SLVT share is
+       kept for it.
+     - placed timing at the slow corner of the first trial netlist, with
+       the MD loop's worst path in its run record (open)
+   * - R11
+     - At about 450 cells an entry, depth 4 removes about 1,800 cells and
+       depth 16 adds about 3,600, not 5,000 either way. In a 420 x 105 um
+       core depth 16 gives 53.8% utilization and depth 4 gives 50.8%.
+     - moderate
+     - The plan carries the corrected figures, and the outline is computed
+       again for the depth chosen.
+     - cell count of the first synthesis and utilization reported by the
+       floorplan script (open)
+   * - R12
+     - M6 is the only east-west signal layer over the macros, with 1,312
+       tracks over 84 um and about 980 usable. Across the innermost west
+       macro the read data of the five outer macros (640), four write
+       quarters (512) and about 50 address wires need about 1,200, before
+       any M6 power strap.
+     - moderate
+     - No M6 power strap over the macro rows (M5 straps over the macros join
+       M8 by via stacks), and M2, M4 and M6 in the north band carry the
+       rest.
+     - overflow map of the first global route, kept in its run record
+       (open)
+
+Review of the later changes
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A connection has received everything up to 1000 except 960, and its
+       one range is saturated at gap 0 and length 127. The ack-eliciting
+       packet 960 arrives at bitmap bit 40. The ranges do not change, so
+       only a window event was sent, which carries bits 1 to 23, and the
+       transport engine did not learn of the packet. In the same way the
+       holes in bits 24 to 63 moved against the largest number without a
+       range event when the window advanced with the range fields unchanged.
+     - serious
+     - An accepted packet that is ack-eliciting or that changes the ranges
+       always sends a pair, a window event followed by a range event of the
+       same connection.
+     - run ``ranges``, directed case of bit 40 under a saturated range
+       (open, run name to be confirmed)
+   * - R14
+     - Total and limit were 40-bit numbers compared as plain magnitudes,
+       so a connection could receive 2^40 bytes in its life, which takes
+       44 s at 25 GB/s. After that no grant could raise the limit, and each
+       frame failed the connection credit check.
+     - serious
+     - Total and limit are kept modulo 2^40 and compared by signed modular
+       differences. The host keeps the outstanding credit below 2^39, and a
+       grant is taken when it is ahead of the current limit modulo 2^40.
+     - run ``credit``, traffic carried past a total of 2^40 bytes with
+       grants ahead modulo 2^40 (open)
+   * - R15
+     - A command A is in progress in the core when ``reg_rst_n`` drops the
+       request level. The host then raises the request for a new command B.
+       The acknowledge of A reaches the front end while B is requested and
+       completes B, which did not run.
+     - serious
+     - The core records a fall of the request level during a command,
+       finishes that command without raising its acknowledge, and takes the
+       next high level as a new command.
+     - run ``regreset``, reset while a command waits for event credit and a
+       new command after it (open), Murphi message model (open)
+   * - R16
+     - The ACK fold in FD, run search and merge with the old ranges, came to
+       about 28 gate levels against the 20 of a stage. A plain extra stage
+       would need a fifth forwarding source in front of MD.
+     - serious
+     - The run search stays in FD and the merge moves to WR, with only AC
+       written one cycle later, at t+6. IS refuses an op that reads the AC
+       quarter of a connection four cycles behind an op that writes it. The
+       merged ranges are forwarded inside the fold, and the credit fields
+       of AC keep the 4:1 mux in front of MD.
+     - Murphi pipeline model with the four-behind refusal (open), placed
+       timing of the FD and WR stages (open)

@@ -1,0 +1,630 @@
+Lakeside-QRX specification
+==========================
+
+Lakeside-QRX (``qrx``) is the QUIC receive packet processor of one port of a
+2x200GbE transport-offload NIC. The chip carries two copies, one per port.
+The block reconstructs full packet numbers for the crypto engine and, once
+the packet's tag has been checked, commits the packet. A commit rejects
+duplicates against a 64-packet sliding bitmap, advances the largest packet
+number, folds the numbers that leave the bitmap into three ACK ranges, and
+checks up to two STREAM frames against stream and connection flow control.
+Verdicts and ACK-needed events go to the transport engine.
+The host initializes contexts and grants credit through a register port.
+
+The block is one flat level, to be closed in ASAP7 at 1.06 GHz (0.943 ns) at the
+slow corner (SS, 0.63 V, 100 C) under the long-life grade. It holds about
+50,000 cells and twelve 256x128 SRAM macros, and sits in a 4:1 strip between
+the crypto engine on the north edge and the transport engine on the south
+edge, with the register port on the west edge.
+
+Ports, field maps, registers, commit rules, ordering and reset behaviour
+are specified in the Lakeside-QRX interface, which is the reference for
+verification. This document describes how the block meets it.
+
+Use of the block
+----------------
+
+The crypto engine sends a decode request for each received packet and
+gets back the full 62-bit packet number, decoded against the largest number
+committed so far on that connection. After the tag checks it sends a
+256-bit commit with that number and up to two STREAM frame summaries. The
+block answers each commit with one verdict, and sends a pair of ACK-needed
+events (a window event followed by a range event) for each accepted
+packet that is ack-eliciting or that changes the ACK ranges. From one pair
+the transport engine holds the whole ACK state of the connection.
+
+The host opens connections and stream slots, grants credit and reads
+contexts by commands through the register port. Commands are ordered
+against commits on the same context, and they are idempotent. A command
+that was not acknowledged may be sent again.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Module
+     - Function
+   * - ``qrx``
+     - top level, reset synchronizers, gating of the driven readies and
+       valids by the core reset
+   * - ``qrx_decode``
+     - decode queue (2 entries), read request to issue, decode arithmetic
+       in D4 and D5, response FIFO
+   * - ``qrx_commit_queue``
+     - commit queue of ``COMMIT_QUEUE_DEPTH`` entries (8, legal 4 to 16)
+   * - ``qrx_issue``
+     - macro reservations, output credits, forwarding compares, split
+       commits, host-op and decode-read arbitration
+   * - ``qrx_bank``
+     - one per bank: RX, AC and ST macro wrappers with their address and
+       control registers
+   * - ``qrx_forward``
+     - read-return register RR and the 4:1 forwarding mux per 128-bit
+       quarter of the context
+   * - ``qrx_modify``
+     - MD stage: duplicate check, window advance, frame and credit checks,
+       host-op effects, verdict fields
+   * - ``qrx_ack_fold``
+     - run search in FD and merge with the old ranges in WR
+   * - ``qrx_verdict``
+     - verdict and event words and their FIFOs
+   * - ``qrx_host_port``
+     - register-port front end on ``reg_clk``, ID and STATUS
+   * - ``qrx_host_engine``
+     - core side of the register handshake, ARG, RESULT and COMMAND
+       registers, host ops, reset sweep, ``core_ready``
+   * - ``qrx_fifo``, ``qrx_sync``, ``qrx_reset_sync``, ``qrx_clock_gate``,
+       ``qrx_sram_256x128``
+     - FIFO, two-flop level synchronizer, reset synchronizer, clock-gate
+       wrapper and macro wrapper
+
+Each register in a clock domain takes a synchronous active-low reset from
+that domain's reset synchronizer, because no ASAP7 scan flop has an
+asynchronous reset. Wide data registers that need no reset have none, and
+wide registers and queue entries are clock-gated through the wrapper.
+
+Memories and word placement
+---------------------------
+
+The twelve macros are ``fakeram_256x128``. Each is single-port, 256 words of
+128 bits, with a synchronous read, an outline of 16.72 x 84 um and all
+signal pins on the left edge on M4. They form four banks of three. Bank ``b``
+holds the connections and stream slots whose index has bits [1:0] equal to
+``b``, at word address ``index[9:2]``. Interleaving on the low bits spreads a
+run of consecutive indices over the four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - Macro
+     - Contents
+     - Indexed by
+     - Accessed by
+   * - RX
+     - receive state: largest number, bitmap, ``received``, ``valid``
+     - connection
+     - decode read, commit read and write, host ops
+   * - AC
+     - connection credit limit and total, three ACK ranges and their count
+     - connection
+     - commit read and write (written one cycle after RX and ST), host ops
+   * - ST
+     - stream state: highest offset, final size, credit, ``final_known``,
+       ``open``
+     - stream slot
+     - commit read and write for each frame, host ops
+
+The bit layout of each word is given in the Lakeside-QRX interface, section
+Contexts. After a core reset the host engine writes zeros to address 0 to
+255 of all twelve macros in parallel (256 cycles), and each context starts
+uninitialized.
+
+The kit provides one typical Liberty view of the macro. A timing figure
+through a macro is therefore an estimate, and the macro is derated by 10%
+for variation where the cells take 5%. The kit's simulation model ORs write data into the array and
+returns X on idle cycles. The project simulates with its own model of the
+macro, in which a write replaces the word and the read data hold until the
+next read. No logic uses read data in a cycle that does not follow a read.
+
+Decode pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - D0
+     - 0
+     - request transferred into the decode queue
+   * - D1
+     - 1
+     - read of the connection's RX macro granted by IS
+   * - D2
+     - 2
+     - the macro samples the address
+   * - D3
+     - 3
+     - the granted bank's RX word registered at the decode unit
+   * - D4
+     - 4
+     - expected number, candidate, candidate plus and minus the window,
+       both bounds
+   * - D5
+     - 5
+     - four compares and the selection, response register loaded
+
+The response is valid six cycles after the request's transfer when the RX
+macro is free and the response FIFO is empty, one cycle inside the 7-cycle
+requirement. A decode read gives way to the write slots reserved on its RX
+macro, and alternates with commit reads when both wait. Responses leave in
+request order.
+
+Decode arithmetic
+~~~~~~~~~~~~~~~~~
+
+The number is reconstructed as in RFC 9000, section A.3, with the values
+defined in the Lakeside-QRX interface, section Decode response. The RFC's
+pseudo-code assumes signed integers of unlimited width. The hardware carries
+the expected number, the candidate and both bounds as 64-bit signed values,
+which is the narrowest width in which none of them wraps.
+
+.. list-table:: Range of the decode operands
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Operand
+     - Smallest
+     - Largest
+   * - ``expected``
+     - 0
+     - 2^62 (largest 2^62 - 1)
+   * - ``expected - hwin``
+     - -2^31
+     - 2^62 - 2^7
+   * - ``expected + hwin``
+     - 2^7
+     - 2^62 + 2^31
+   * - ``candidate``
+     - 0
+     - 2^62 + 2^32 - 1
+   * - ``candidate + win``
+     - 2^8
+     - 2^62 + 2^33 - 1
+   * - ``candidate - win``
+     - -2^32
+     - 2^62 - 1
+
+The largest value exceeds 2^62 - 1, the top of a 63-bit signed value, and
+the smallest is negative. Both fit in 64 bits with sign. In unsigned
+62-bit arithmetic, ``expected - hwin`` wraps near zero and ``expected +
+hwin`` wraps near 2^62, and the decode adds or removes a whole window. A connection
+that has received no packet decodes against ``expected = 0``.
+
+The 62-bit compare chain is split between D4 and D5 so that neither stage
+holds a carry chain and a compare in series. D4 forms the sums and
+differences, and D5 makes the four magnitude compares and selects the
+result.
+
+Commit pipeline
+---------------
+
+The document Commit pipeline describes the pipeline cycle by cycle. In
+summary, an op is issued in IS at cycle ``t``, reads its macros at the end of
+``t+1``, modifies the context in MD at ``t+3`` and writes RX and ST at the end
+of ``t+5`` and AC at the end of ``t+6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - CQ
+     -
+     - commit queue
+   * - IS
+     - t
+     - reservations, output credits, forwarding compares, issue
+   * - AD
+     - t+1
+     - address registers at the banks drive the macros
+   * - RD
+     - t+2
+     - read data return along the strip into RR at the centre
+   * - MD
+     - t+3
+     - 4:1 forwarding mux and modify
+   * - FD
+     - t+4
+     - search for runs among the bits that leave the bitmap
+   * - WR
+     - t+5
+     - merge of the runs with the old ranges, RX and ST written
+   * - WB
+     - t+6
+     - AC written, result held for forwarding
+   * - OUT
+     -
+     - verdict and event FIFOs
+
+The context of an op is 512 bits: RX, AC, ST for frame A and ST for frame B.
+An op one, two or three cycles behind another op on the same connection or
+slot reads stale words, and takes the older op's result from FD, WR or WB
+instead of RR. Each 128-bit quarter passes one 4:1 mux in front of MD, the
+nearest match wins, and a match counts only where the older op carries that
+quarter. The index compares are made in RD and registered, and the select
+in MD is a registered one-hot.
+
+IS keeps a reservation for each macro over the next cycles and issues an
+op only when its read slot and its write slots are free. Ops do not stall
+after issue. IS therefore also holds one verdict credit and two event
+credits for each op. An op that reads the AC quarter of a connection four
+cycles behind an op that writes it is refused in IS, because that read
+comes before the AC write at ``t+6`` and no forwarding source covers it. The
+ACK ranges are forwarded inside the fold instead of through the MD mux, and
+the events leave after the merge in WR.
+
+A commit whose two frames use different slots of one bank is issued as two
+ops in consecutive cycles and reserved together. The second op carries
+frame B and the AC quarter, and takes the first op's AC result and accept
+decision through the forwarding from FD. Host commands issue through IS as
+ops of their own, alternating with commits when both wait.
+
+Commit semantics
+~~~~~~~~~~~~~~~~
+
+The rules are given in the Lakeside-QRX interface, sections Commit
+semantics and ACK ranges. A packet that is not a duplicate and not older
+than the window updates the receive state even when a frame fails its
+checks, because it was authenticated. A failing frame leaves its stream and
+the connection credit unchanged. Frame B is checked against the state that
+frame A leaves. The connection total and limit are kept modulo 2^40 and
+compared by signed modular differences. A connection keeps running past
+2^40 bytes as long as the host keeps the outstanding credit below 2^39.
+
+The fold keeps a run longer than 127 by its top 127 numbers and drops a run
+whose gap no longer fits, together with the ranges below it. Reporting
+fewer packets is safe, whereas a range that slid onto numbers not
+received would acknowledge packets that the peer did not send.
+
+The replay and ordering rules of the commit pipeline and of the register
+port are model-checked in Murphi (``make model``), one model of the messages
+and one of the commit pipeline cycle by cycle.
+
+Throughput
+----------
+
+A packet needs one commit op in IS, or two when its frames use different
+slots of one bank. The sustained target is one packet every three cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Core clock
+     - 1 / 0.943 ns = 1.060 GHz
+   * - Packet rate at one packet every three cycles
+     - 1.060 GHz / 3 = 353 Mpps
+   * - 64-byte frame at 200GbE with 20 bytes of preamble and gap
+     - (64 + 20) x 8 = 672 bits
+   * - Line rate of 64-byte frames
+     - 200 Gb/s / 672 bits = 298 Mpps
+   * - Margin
+     - 353 / 298 = 1.19
+
+.. list-table:: Macro accesses per packet
+   :header-rows: 1
+   :widths: 12 36 26 26
+
+   * - Macro
+     - Accesses
+     - One connection alone at 353 Mpps
+     - 353 Mpps spread over four banks
+   * - RX
+     - 3 (decode read, commit read, commit write)
+     - 100%
+     - 25%
+   * - AC
+     - 2 (commit read and write)
+     - 67%
+     - 17%
+   * - ST
+     - 2 for each slot used (read and write)
+     - 67% in each slot's bank
+     - 33% with two frames on random slots
+
+The RX macro sets the limit. One connection alone gets at most one packet
+every three cycles, and so does any traffic confined to one bank. A packet
+whose two frames use different slots of one bank needs four accesses of that
+bank's ST macro, and traffic made only of such packets runs at one packet
+in four cycles. Spread over the banks, no macro is busy more than a third
+of the time at 353 Mpps. The verdict link carries one word a packet (33% at
+353 Mpps) and the event link up to two (67%).
+
+The rate is measured at the signed-off clock by the testbench's sustained
+workload (figure ``throughput_mpps``). That run has not yet been made.
+
+Floorplan
+---------
+
+The outline follows from the estimated cell area, the macro area and the
+starting utilization of 52%, counting cells and macros over the core. The
+cell area is the plan's estimate, and the first synthesis replaces it.
+
+.. list-table:: Core outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Cell area after scan (estimate)
+     - 6,000 um2
+   * - Macro area, 12 x 16.72 x 84 um
+     - 16,854 um2
+   * - Core area at 52%
+     - 22,854 / 0.52 = 43,950 um2
+   * - Core at 4:1, height sqrt(43,950 / 4)
+     - 104.8 um, rounded to 420 x 105 um
+   * - Utilization of 420 x 105 um
+     - 22,854 / 44,100 = 51.8%
+   * - Die, with a 2 um margin
+     - 424 x 109 um
+   * - Utilization at queue depth 4 and 16 (108 um2 an entry)
+     - 50.8% and 53.8%
+
+The macros stand upright in one row flush with the south edge of the core,
+so the band above them along the north edge is 105 - 84 = 21 um high. Banks
+0 and 1 are at the west end, mirrored (MY) with their pins facing east, and
+banks 2 and 3 at the east end, unrotated (R0) with their pins facing west.
+Each macro has a 9 um channel on its pin side for its address registers,
+hold buffers and pin escape. No other orientation is used, because the pins
+are on M4 and must be reached along the track.
+
+.. list-table:: Macro row, west to east
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - x (um)
+     - Width (um)
+   * - bank 0, three macros and channels
+     - 0 to 77.2
+     - 3 x (16.72 + 9) = 77.2
+   * - bank 1
+     - 77.2 to 154.3
+     - 77.2
+   * - centre region (core logic)
+     - 154.3 to 265.7
+     - 420 - 4 x 77.2 = 111.4
+   * - bank 2
+     - 265.7 to 342.8
+     - 77.2
+   * - bank 3
+     - 342.8 to 420
+     - 77.2
+
+The centres of banks 0 and 3 are about 340 um apart, and the pin channel of
+the outermost macro is about 190 um from the centre of the core. The
+read-return and write buses are budgeted for 210 um, the distance from the
+centre to the end of the core. The area left for cells is 44,100 - 16,854 =
+27,246 um2 (centre 11,700, north band 6,480, channels 9,070). The cells
+fill about 22% of it, which leaves room for the bus repeaters and for the
+routing of the north band.
+
+Bus wires over the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and M5 and M7 are vertical. M6 is therefore the
+only east-west signal layer over the macro row. The innermost macro of each
+side sees the most wires.
+
+.. list-table:: Wires across the innermost macro of a side
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Wires
+   * - read data of the five outer macros, 5 x 128
+     - 640
+   * - write data, four 128-bit quarters
+     - 512
+   * - addresses and controls
+     - about 50
+   * - total
+     - about 1,200
+   * - M6 tracks over 84 um at a 64 nm pitch
+     - 1,312
+   * - M6 tracks usable at 75%
+     - about 980
+
+The remaining 220 or so wires run in the north band, which has 437 M4 tracks
+and 328 M6 tracks over its 21 um (48 nm and 64 nm pitches). No M6 power strap
+runs over the macro rows, because one would take tracks from the buses. The
+overflow map of the first global route confirms or replaces this count.
+
+Pins
+~~~~
+
+The crypto-engine pins lie on the north edge above the centre region, and
+the transport-engine pins on the south edge between banks 1 and 2, which is
+the south edge of the centre region. The register port is on the west edge
+and the test ports on the east edge. Signal pins on the long edges use M5
+and those on the short edges M4. ``clk`` enters on M7 at the middle of the
+north edge.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the north edge. Its trunk is a spine along
+the north band, 210 um to each end, buffered about every 40 um (about five
+stages each way). The nets above the last buffer level are routed on M6
+and M7 only. Leaf clusters are kept small enough to hold 50 ps edges at
+the slow corner within the 80 ps skew limit. The macros' clock pins hang on
+the register tree, not on a separate macro tree, so that the address
+registers in the channels and the macros they drive are clocked together.
+
+``reg_clk`` drives only the register-port front end at the west edge, at
+10 ns in both modes, and is asynchronous to ``clk``. The request and
+acknowledge levels cross through two-flop synchronizers, and the address,
+data and read data cross as qualified data held stable by the handshake.
+
+Timing budgets
+--------------
+
+The long-life grade derates cells late by 5% for on-chip variation and 4%
+for aging (1.05 x 1.04 = 1.092), and the macros by 10% and 4% (1.144).
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. A gate level costs
+about 40 ps at the slow corner with these derates. The figures below are
+estimates made from the kit's data and the plan, and placed timing replaces
+them.
+
+.. list-table:: Logic budgets at 943 ps
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Time
+     - Gate levels
+   * - plain stage available (943 less 28 uncertainty, 89 clock-to-output
+       and 24 setup)
+     - 802 ps
+     - 20
+   * - MD loop available (plain stage less the 78 ps of the 4:1 mux)
+     - 724 ps
+     - 18
+   * - credit checks of frames A and B in series, needed
+     - 1,080 ps
+     - 27
+   * - ACK fold in one stage, needed
+     - 1,120 ps
+     - 28
+
+The MD loop runs from the FD, WR or WB register through the 4:1 mux and the
+modify logic to the FD register. It fits only because the frame checks run
+side by side. Frame B is tested against both outcomes of frame A, the
+connection test compares sums in carry-save form, the candidate results are
+selected by the pass flags, and the duplicate test runs beside them. The ACK
+fold does not fit in FD either. The run search is in FD and the merge in
+WR, and AC is written one cycle later than RX and ST.
+
+.. list-table:: Read and write paths over the strip
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Component
+     - Read return
+     - Write
+   * - launch (macro clock-to-output of 218 ps x 1.144, or register)
+     - 250 ps
+     - 89 ps
+   * - 210 um of repeated bus and the bank select (budget)
+     - 336 ps
+     - 336 ps
+   * - capture (RR setup, or macro setup in its typical view)
+     - 24 ps
+     - 50 ps
+   * - total
+     - 610 ps
+     - 475 ps
+   * - slack against 943 - 28 = 915 ps
+     - 305 ps
+     - 440 ps
+
+The port budgets count from the mean arrival of the clock at the port
+registers. All ports are registered at the edge, except the readies of the
+block's own output links, which go straight to the pop of their output
+register.
+
+.. list-table:: Port budgets inside the block
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Link
+     - External delay
+     - Left in the block
+     - Left after uncertainty and setup or clock-to-output
+   * - crypto engine (``cry_*``)
+     - 425 ps
+     - 943 - 425 = 518 ps
+     - input 466 ps, output 401 ps
+   * - transport engine (``trn_*``)
+     - 380 ps
+     - 943 - 380 = 563 ps
+     - input 511 ps, output 446 ps
+   * - register port (``reg_*``)
+     - 5 ns on ``reg_clk``
+     - 5 ns
+     - more than 4.8 ns
+
+The tightest port paths are ``cry_dec_rsp_ready`` (466 ps) and
+``trn_vrd_ready`` and ``trn_ack_ready`` (511 ps), which each fan out to the
+pop of an output register of about 100 enables. SLVT is held to 25% of the
+cells, with LVT elsewhere, and the SLVT share is kept for the MD loop and
+these ready paths.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, sparse M5 and M6 straps that join the rails to
+a mesh on M8 and M9, and the block's supply pins on M9. Over the macro rows
+there are no M6 straps. M5 straps reach the macros' M4 supply pins and join
+M8 through via stacks. The IR-drop budget and its share with the chip are
+given in the Lakeside-QRX integration notes, section Supply pins and IR
+drop.
+
+Reset
+-----
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a reset synchronizer two edges after the pin rises. A core reset
+drops everything held in the core and is followed by the reset sweep. The
+readies and valids that the block drives on ``clk`` links are ANDed with the
+synchronized core reset, so they fall as soon as ``rst_n`` is asserted and no
+transfer is taken at the edge on which the reset clears the logic behind
+the port. They stay low until the sweep ends.
+
+A reset of the register-port domain alone drops the request level to the
+core. If the level falls while a command is in progress, the core records
+it, finishes that command without raising its acknowledge, and takes the
+next high level as a new command. The acknowledge of the old command
+cannot complete a later one. The host's side of the port is in the same
+reset domain. Commands are idempotent, and one that was cut off may be sent
+again. The behaviour at the ports is given in the Lakeside-QRX interface,
+section Resets.
+
+Test
+----
+
+Sign-off covers two modes. In func, ``test_mode`` and ``scan_en`` are 0. In
+shift, both are 1 and ``clk`` and ``reg_clk`` run at 100 MHz. Seventeen
+chains shift, chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``, so no
+chain mixes clocks, and no chain ends on the first stage of a synchronizer.
+``test_mode`` makes each reset synchronizer pass its pin straight through,
+so the tester controls reset. The two flops of each reset synchronizer are
+the only flops left out of the chains.
+
+Clock gates are ICGx1 cells behind the wrapper, with ``scan_en`` on their
+test enable. Flops are swapped for scan flops after the floorplan and
+stitched by location after a first global placement. ASAP7 scan flops have
+only an inverted output, and the chains invert. In the RTL ``scan_out`` is
+driven low until the chains are stitched.
+
+Status of the figures
+---------------------
+
+No synthesis, placement, testbench or sign-off run has been made for the
+figures in this document. The cell area, gate delay and bus budget are the
+plan's estimates, the macro figures come from the kit's typical view, and
+the sizes and margins above are derived from them. The first synthesis
+replaces the cell area and the outline, and the first placement replaces
+the timing and wire figures.
