@@ -194,15 +194,11 @@ which is the narrowest width in which none of them wraps.
    * - ``candidate``
      - 0
      - 2^62 + 2^32 - 1
-   * - ``candidate + win``
-     - 2^8
-     - 2^62 + 2^33 - 1
-   * - ``candidate - win``
-     - -2^32
-     - 2^62 - 1
 
 The largest value exceeds 2^62 - 1, the top of a 63-bit signed value, and
-the smallest is negative. Both fit in 64 bits with sign. In unsigned
+the smallest is negative. Both fit in 64 bits with sign. The candidate plus
+or minus the window is selected only when the result lies between 0 and
+2^62 - 1, so those two sums are carried in 62 bits. In unsigned
 62-bit arithmetic, ``expected - hwin`` wraps near zero and ``expected +
 hwin`` wraps near 2^62, and the decode adds or removes a whole window. A connection
 that has received no packet decodes against ``expected = 0``.
