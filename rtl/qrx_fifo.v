@@ -76,12 +76,24 @@ module qrx_fifo #(
     end
   end
 
+  // oldest tail entry
+  reg [WIDTH-1:0] tail_data;
+  integer         entry;
+
+  always @(*) begin
+    tail_data = tail[0];
+    for (entry = 1; entry < TAIL_DEPTH; entry = entry + 1) begin
+      if (read_pointer == entry[POINTER_WIDTH-1:0])
+        tail_data = tail[entry];
+    end
+  end
+
   // data
   always @(posedge clk) begin
     if (head_from_push)
       head_data <= push_data;
     else if (head_from_tail)
-      head_data <= tail[read_pointer];
+      head_data <= tail_data;
     if (tail_push)
       tail[write_pointer] <= push_data;
   end
