@@ -199,16 +199,22 @@ module qrx_decode #(
   wire [63:0] half_window = {1'b0, window[63:1]};
   wire [63:0] mask = window - 64'd1;
 
-  // a connection with no packet yet counts from minus one, so expected is 0
   wire        known = word_initialized && word_received;
-  wire [63:0] base = known ? {2'b00, word_largest} : {64{1'b1}};
+  wire [63:0] largest = {2'b00, word_largest};
   wire [63:0] truncated = {32'd0, word_truncated};
 
-  wire [63:0] expected = base + 64'd1;
-  wire [63:0] lower_bound = base + (64'd1 - half_window);
-  wire [63:0] upper_bound = base + (64'd1 + half_window);
-  wire [61:0] expected_plus = base[61:0] + (62'd1 + window[61:0]);
-  wire [61:0] expected_minus = base[61:0] + (62'd1 - window[61:0]);
+  wire [63:0] largest_next = largest + 64'd1;
+  wire [63:0] lower_sum = largest + (64'd1 - half_window);
+  wire [63:0] upper_sum = largest + (64'd1 + half_window);
+  wire [61:0] plus_sum = largest[61:0] + (62'd1 + window[61:0]);
+  wire [61:0] minus_sum = largest[61:0] + (62'd1 - window[61:0]);
+
+  // with no packet yet, expected is 0
+  wire [63:0] expected = known ? largest_next : 64'd0;
+  wire [63:0] lower_bound = known ? lower_sum : (64'd0 - half_window);
+  wire [63:0] upper_bound = known ? upper_sum : half_window;
+  wire [61:0] expected_plus = known ? plus_sum : window[61:0];
+  wire [61:0] expected_minus = known ? minus_sum : (62'd0 - window[61:0]);
 
   wire [63:0] candidate = (expected & ~mask) | truncated;
   wire [61:0] candidate_plus = (expected_plus & ~mask[61:0]) | truncated[61:0];
