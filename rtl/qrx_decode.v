@@ -196,34 +196,35 @@ module qrx_decode #(
     endcase
   end
 
-  wire [63:0] half_window = {1'b0, window[63:1]};
-  wire [63:0] mask = window - 64'd1;
+  wire [62:0] half_window = window[63:1];
+  wire [62:0] mask = window[62:0] - 63'd1;
 
   wire        known = word_initialized && word_received;
-  wire [63:0] largest = {2'b00, word_largest};
-  wire [63:0] truncated = {32'd0, word_truncated};
+  wire [62:0] largest = {1'b0, word_largest};
+  wire [62:0] truncated = {31'd0, word_truncated};
 
-  wire [63:0] largest_next = largest + 64'd1;
-  wire [63:0] lower_sum = largest + (64'd1 - half_window);
-  wire [63:0] upper_sum = largest + (64'd1 + half_window);
+  wire [62:0] largest_next = largest + 63'd1;
+  wire [62:0] lower_sum = largest + (63'd1 - half_window);
+  wire [62:0] upper_sum = largest + (63'd1 + half_window);
   wire [61:0] plus_sum = largest[61:0] + (62'd1 + window[61:0]);
   wire [61:0] minus_sum = largest[61:0] + (62'd1 - window[61:0]);
 
   // with no packet yet, expected is 0
-  wire [63:0] expected = known ? largest_next : 64'd0;
-  wire [63:0] lower_bound = known ? lower_sum : (64'd0 - half_window);
-  wire [63:0] upper_bound = known ? upper_sum : half_window;
+  wire [62:0] expected = known ? largest_next : 63'd0;
+  wire [62:0] lower_bound = known ? lower_sum : (63'd0 - half_window);
+  wire [62:0] upper_bound = known ? upper_sum : half_window;
   wire [61:0] expected_plus = known ? plus_sum : window[61:0];
   wire [61:0] expected_minus = known ? minus_sum : (62'd0 - window[61:0]);
 
-  wire [63:0] candidate = (expected & ~mask) | truncated;
+  wire [62:0] candidate = (expected & ~mask) | truncated;
   wire [61:0] candidate_plus = (expected_plus & ~mask[61:0]) | truncated[61:0];
   wire [61:0] candidate_minus = (expected_minus & ~mask[61:0]) | truncated[61:0];
 
+  // bounds are kept in 63 bits because the candidate and the upper bound are never negative and the lower bound stays above -2^62
   reg        bounds_valid;
-  reg [63:0] bounds_candidate;
-  reg [63:0] bounds_lower;
-  reg [63:0] bounds_upper;
+  reg [62:0] bounds_candidate;
+  reg [62:0] bounds_lower;
+  reg [62:0] bounds_upper;
   reg [61:0] bounds_plus;
   reg [61:0] bounds_minus;
   reg [1:0]  bounds_length;
@@ -280,8 +281,12 @@ module qrx_decode #(
     endcase
   end
 
-  wire take_plus = ($signed(bounds_candidate) <= $signed(bounds_lower)) && (bounds_candidate < top_limit);
-  wire take_minus = ($signed(bounds_candidate) > $signed(bounds_upper)) && (bounds_candidate >= bottom_limit);
+  wire [63:0] candidate_value = {1'b0, bounds_candidate};
+  wire [63:0] lower_value = {bounds_lower[62], bounds_lower};
+  wire [63:0] upper_value = {1'b0, bounds_upper};
+
+  wire take_plus = ($signed(candidate_value) <= $signed(lower_value)) && (candidate_value < top_limit);
+  wire take_minus = ($signed(candidate_value) > $signed(upper_value)) && (candidate_value >= bottom_limit);
 
   reg [61:0] packet_number;
 
