@@ -1,0 +1,80 @@
+set out $::env(SYNTH_OUT)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(SYNTH_THREADS)
+
+# slow corner
+read_liberty {*}$::env(SYNTH_LIBS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+flow_source $platform/setRC.tcl
+
+# barred cells
+# The weak xp cells crowd their pins, scan flops and clock gates come from
+# the layout flow or the RTL, and DFFHQx4 has no scan twin. Of the RVT
+# library only the clock gate that the RTL places is used.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *_ASAP7_75t_R}
+
+# Registers keep their names, values and polarity, so that the equivalence
+# check and the sign-off comparison with the RTL can pair them.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $assignment
+}
+read_rtl -top qrx {*}$parameters {*}$::env(SYNTH_RTL)
+
+if {$::env(SYNTH_KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all
+}
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+
+# reports
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -group_path_count 10 > $out/paths.txt
+report_check_types -violators > $out/limits.txt
+write_register_record -flat $out/registers.tsv
+
+# threshold mix
+set total 0
+set slvt 0
+set flops 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![string match *_ASAP7_75t_* $master]} {
+    continue
+  }
+  incr total
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+  if {[string match DFF* $master] || [string match SDF* $master]} {
+    incr flops
+  }
+}
+set share [expr {100.0 * $slvt / $total}]
+set summary [open $out/summary.txt w]
+puts $summary "cells $total"
+puts $summary "flops $flops"
+puts $summary "slvt_cells $slvt"
+puts $summary [format "slvt_pct %.1f" $share]
+close $summary
+
+# The specification allows SLVT on at most a quarter of the cells.
+if {$share > 25.0} {
+  puts stderr [format "SLVT on %.1f%% of the cells, above 25%%" $share]
+  exit 1
+}
+
+write_netlist $out/qrx.v
