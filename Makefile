@@ -1,0 +1,120 @@
+include tools/tools.mk
+include flow/settings.mk
+
+export PNR_EXE FLOW_VTS
+
+stamps = $(FLOW_DIR)/stamps
+logs = $(FLOW_DIR)/logs
+reports = $(FLOW_DIR)/reports
+common = flow/common.tcl
+constraints = $(SDC_FILES) $(wildcard constraints/*.tcl)
+
+# Each stage runs the place-and-route tool on one script and leaves a
+# database and a DEF. A stage reruns when the hash of its inputs changes.
+define run_stage
+	@mkdir -p $(logs) $(reports)
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	$(3) $(PNR_EXE) $(PNR_FLAGS) -log $(logs)/$(1).log $(2) > /dev/null 2>&1; \
+	status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(logs)/$(1).time; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(logs)/$(1).log; echo "stage $(1) failed"; exit 1; fi
+endef
+
+.PHONY: floorplan scan pdn place ci-flow report picture clean FORCE
+FORCE:
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/6_detail_place.odb report
+
+# floorplan
+$(stamps)/floorplan.sha: FORCE $(NETLIST)
+	@flow/hash_stamp $@ $(NETLIST) $(constraints) $(common) flow/floorplan.tcl -- \
+	  $(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS) SCAN_SWAP PNR_EXE
+
+$(FLOW_DIR)/1_floorplan.odb: $(stamps)/floorplan.sha
+	$(call run_stage,floorplan,flow/floorplan.tcl)
+
+# scan flops
+$(stamps)/scan.sha: FORCE $(FLOW_DIR)/1_floorplan.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/1_floorplan.odb $(common) flow/scan_swap.tcl -- \
+	  $(PLATFORM_SETTINGS) $(SCAN_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/2_scan.odb: $(stamps)/scan.sha
+	$(call run_stage,scan,flow/scan_swap.tcl)
+
+# power grid
+$(stamps)/pdn.sha: FORCE $(FLOW_DIR)/2_scan.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/2_scan.odb $(common) flow/pdn.tcl -- \
+	  $(PLATFORM_SETTINGS) $(PDN_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/3_pdn.odb: $(stamps)/pdn.sha
+	$(call run_stage,pdn,flow/pdn.tcl)
+
+# global placement
+$(stamps)/global_place.sha: FORCE $(FLOW_DIR)/3_pdn.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/3_pdn.odb $(constraints) $(common) flow/global_place.tcl -- \
+	  $(PLATFORM_SETTINGS) $(PLACE_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/4_global_place.odb: $(stamps)/global_place.sha
+	$(call run_stage,global_place,flow/global_place.tcl)
+
+# scan chains
+$(stamps)/scan_stitch.sha: FORCE $(FLOW_DIR)/4_global_place.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/4_global_place.odb $(common) flow/scan_stitch.tcl -- \
+	  $(PLATFORM_SETTINGS) $(SCAN_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/5_scan_stitch.odb: $(stamps)/scan_stitch.sha
+	$(call run_stage,scan_stitch,flow/scan_stitch.tcl)
+
+# detailed placement
+$(stamps)/detail_place.sha: FORCE $(FLOW_DIR)/5_scan_stitch.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/5_scan_stitch.odb $(constraints) $(common) flow/detail_place.tcl -- \
+	  $(PLATFORM_SETTINGS) $(PLACE_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/6_detail_place.odb: $(stamps)/detail_place.sha
+	$(call run_stage,detail_place,flow/detail_place.tcl)
+
+# reports and the first global route
+$(stamps)/report.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(common) flow/report.tcl -- \
+	  $(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(REPORT_SETTINGS) PNR_EXE
+
+$(reports)/placed_timing.txt: $(stamps)/report.sha
+	$(call run_stage,report,flow/report.tcl)
+
+report: $(reports)/placed_timing.txt
+
+# pictures of the placed layout, its grid and its overflow map
+OPENROAD_EXE ?= openroad
+
+picture: $(reports)/placed_timing.txt
+	PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_DIR=$(reports) PICTURE_CONGESTION=$(reports)/congestion.rpt \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(logs)/picture.log scripts/picture.tcl > /dev/null
+
+# A check must fail on its bad case, and for the reasons listed.
+define expect_failure
+	@echo "check $(1) on a bad case, which must fail"
+	@if $(2) CHECK_REPORT=$(reports)/$(1).txt $(PNR_EXE) $(PNR_FLAGS) -log $(logs)/$(1).log $(3) > /dev/null 2>&1; then \
+	  echo "$(1) passed a bad case"; exit 1; fi
+	@for reason in $(4); do \
+	  grep -q "^FAIL .*$$reason" $(reports)/$(1).txt || { echo "$(1) missed the fault $$reason"; exit 1; }; done
+	@echo "$(1) failed as expected"
+endef
+
+placed_def = $(FLOW_DIR)/5_scan_stitch.def
+
+# CI: synthesis to global placement, the flow checks and the floorplan check
+ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
+	$(call run_stage,flow_checks,flow/checks.tcl,CHECK_DEF=$(placed_def) CHECK_REPORT=$(reports)/flow_checks.txt)
+	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl,CHECK_DEF=$(placed_def) CHECK_CHAINS=1 CHECK_REPORT=$(reports)/check_floorplan.txt)
+	$(call expect_failure,flow_checks_bad,CHECK_DEF=tests/cases/floorplan_bad.def SDC_FILES=tests/cases/unmatched.sdc,flow/checks.tcl,constraints set-up orientation supply)
+	$(call expect_failure,check_floorplan_bad,CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=0,scripts/check_floorplan.tcl,orientation south pins)
+	@cat $(foreach stage,floorplan scan pdn global_place scan_stitch flow_checks check_floorplan,$(logs)/$(stage).time)
+	@echo "placed DEF for the early sign-off: $(placed_def)"
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,25 @@
+source flow/common.tcl
+load_stage 5_scan_stitch
+read_constraints
+
+# The channel blockages only steer global placement. Legalization counts the
+# taps under them as faults, so they go before it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+repair_design
+
+connect_supplies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 6_detail_place

@@ -1,0 +1,109 @@
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_VTS ?= L SL
+vt_long = $(patsubst L,LVT,$(patsubst SL,SLVT,$(patsubst R,RVT,$(1))))
+lib_dir = $(PLATFORM_DIR)/lib/NLDM
+
+export PLATFORM_DIR
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(FLOW_VTS) R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SLOW_LIBS = $(foreach vt,$(call vt_long,$(FLOW_VTS)), \
+  $(lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(lib_dir)/fakeram_256x128.lib
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SITE = asap7sc7p5t
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *_ASAP7_75t_R
+
+# design
+export DESIGN = qrx
+export FLOW_DIR = build/flow
+export FLOW_THREADS = 6
+export SDC_FILES = constraints/qrx_func.sdc
+NETLIST ?= build/synth/qrx.v
+export NETLIST
+
+PLATFORM_SETTINGS = PLATFORM_DIR FLOW_VTS DONT_USE FLOW_THREADS
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT = 4
+export CORE_MARGIN = 2
+export MACRO_MASTER = fakeram_256x128
+export MACRO_KINDS = st ac rx
+export MACRO_BANK_REGEX = bank(?:_|\\?\[)?([0-3])
+export MACRO_KIND_REGEX = (?:^|[./])(?:u_)?(rx|ac|st)(?:_macro)?[./]
+export MACRO_CHANNEL = 9
+export MACRO_HALO = 1
+export CENTRE_MIN_WIDTH = 60
+export CHANNEL_MAX_DENSITY = 60
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export CLOCK_PIN = clk
+export CLOCK_PIN_LAYER = M7
+export LONG_EDGE_PIN_LAYER = M5
+export SHORT_EDGE_PIN_LAYER = M4
+export NORTH_PINS = cry_* rst_n
+export SOUTH_PINS = trn_*
+export WEST_PINS = reg_*
+export EAST_PINS = test_mode scan_en scan_in* scan_out*
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_MASTER MACRO_KINDS MACRO_BANK_REGEX MACRO_KIND_REGEX \
+  MACRO_CHANNEL MACRO_HALO CENTRE_MIN_WIDTH CHANNEL_MAX_DENSITY TAP_CELL TAP_DISTANCE \
+  CLOCK_PIN CLOCK_PIN_LAYER LONG_EDGE_PIN_LAYER SHORT_EDGE_PIN_LAYER \
+  NORTH_PINS SOUTH_PINS WEST_PINS EAST_PINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# scan
+export SCAN_SWAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_NON_SCAN_MASTERS = DFFASRHQN*
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = clk:16 reg_clk:1
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+
+SCAN_SETTINGS = SCAN_SWAP SCAN_NON_SCAN_MASTERS SCAN_ENABLE SCAN_CHAINS SCAN_IN SCAN_OUT \
+  SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT SCAN_OUT_BUFFER
+
+# power grid
+export PDN_RAIL_WIDTH = 0.018
+export PDN_M5_WIDTH = 0.12
+# A pitch under 7 um puts a pair of M5 straps over every row span in a
+# channel (9 um less the halo on each side).
+export PDN_M5_PITCH = 6.48
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 5.4
+export PDN_MACRO_M5_PITCH = 4.32
+export PDN_MESH_WIDTH = 1.6
+export PDN_MESH_SPACING = 1.0
+export PDN_M8_PITCH = 21.6
+export PDN_M9_PITCH = 21.6
+export PDN_CUT_PITCH_M5_M8 = 0.078
+export PDN_CUT_PITCH_M8_M9 = 0.114
+
+PDN_SETTINGS = PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH \
+  PDN_MACRO_M5_PITCH PDN_MESH_WIDTH PDN_MESH_SPACING PDN_M8_PITCH PDN_M9_PITCH PDN_CUT_PITCH_M5_M8 PDN_CUT_PITCH_M8_M9
+
+# placement
+export PLACE_DENSITY = 0.60
+export PLACE_SEED = 1
+export ROUTE_ADJUSTMENT = 0.25
+
+PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# reports
+export REPORT_PATHS = 10
+export REPORT_MD_FROM = modify.fd_* ack_fold.wr_* ack_fold.wb_* forward.return_* forward.wr_source_* forward.wb_source_*
+export REPORT_MD_TO = modify.fd_*
+
+REPORT_SETTINGS = REPORT_PATHS REPORT_MD_FROM REPORT_MD_TO
