@@ -37,7 +37,7 @@ module qrx_commit_queue #(
   reg                   ready;
 
   // reserved bits are not stored
-  wire push = commit_valid && ready;
+  wire push = commit_valid && ready && core_ready;
   wire [ENTRY_WIDTH-1:0] push_entry = {commit_data[231:96], commit_data[88:0]};
 
   wire [COUNT_WIDTH-1:0] next_occupancy = occupancy + {{(COUNT_WIDTH-1){1'b0}}, push} - {{(COUNT_WIDTH-1){1'b0}}, pop};
@@ -79,7 +79,7 @@ module qrx_commit_queue #(
       if (pop)
         read_index <= (read_index == LAST) ? {INDEX_WIDTH{1'b0}} : read_index + 1'b1;
       occupancy <= next_occupancy;
-      ready <= core_ready && (next_occupancy != FULL);
+      ready <= (next_occupancy != FULL);
     end
   end
 
@@ -94,7 +94,7 @@ module qrx_commit_queue #(
   assign head_frame_a = head[156:89];
   assign head_frame_b = head[224:157];
 
-  assign commit_ready = ready;
+  assign commit_ready = ready && core_ready;
   assign count = occupancy;
 
 endmodule
