@@ -27,7 +27,8 @@ FORCE:
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
-place: $(FLOW_DIR)/6_detail_place.odb report
+place: report
+	$(call run_stage,check_placed,scripts/check_floorplan.tcl,CHECK_DEF=$(FLOW_DIR)/6_detail_place.def CHECK_CHAINS=1 CHECK_REPORT=$(reports)/check_placed.txt)
 
 # floorplan
 $(stamps)/floorplan.sha: FORCE $(NETLIST)

@@ -18,6 +18,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# every cell on the rails, now that the rows are legal
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
