@@ -271,8 +271,8 @@ module qrx_issue #(
   wire decode_wins = decode_clash && decode_first;
 
   wire issue_op = core_ready && candidate_valid &&
-               (second_pending ||
-                (!read_conflict && !second_conflict && !stale_ac && !a_crosses && !b_crosses && credit_ok && !decode_wins));
+                  (second_pending ||
+                   (!read_conflict && !second_conflict && !stale_ac && !a_crosses && !b_crosses && credit_ok && !decode_wins));
   wire reserve = issue_op && take_commit;
 
   wire issue_rx = issue_op && candidate_rx;
@@ -283,7 +283,7 @@ module qrx_issue #(
   assign host_op_ready = issue_op && take_host;
   assign dec_rd_grant = decode_grant;
 
-  // issue_op state
+  // issue state
   always @(posedge clk) begin
     if (!rst_n) begin
       second_pending <= 1'b0;
@@ -299,9 +299,9 @@ module qrx_issue #(
         decode_first <= 1'b1;
 
       // a host op waits for the commits queued before it
-      if (host_op_ready) begin
+      if (host_op_ready || !host_op_valid) begin
         host_seen <= 1'b0;
-      end else if (host_op_valid && !host_seen) begin
+      end else if (!host_seen) begin
         host_seen <= 1'b1;
         host_barrier <= queue_count - {{(QUEUE_COUNT_WIDTH-1){1'b0}}, queue_pop};
       end else if (queue_pop && (host_barrier != {QUEUE_COUNT_WIDTH{1'b0}})) begin
