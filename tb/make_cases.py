@@ -218,10 +218,15 @@ def random_sequences(count, steps):
 def range_vectors():
     rng = random.Random(13)
     lines = []
-    for sequence in directed_sequences() + random_sequences(6, 150):
+    directed = directed_sequences()
+    for index, sequence in enumerate(directed + random_sequences(6, 150)):
         connection = Connection()
         for step, number in enumerate(sequence):
-            eliciting = 1 if rng.random() < 0.75 else 0
+            # directed cases end on an ack-eliciting packet so the pair shows the final state
+            if index < len(directed):
+                eliciting = 0 if step % 3 == 2 and step != len(sequence) - 1 else 1
+            else:
+                eliciting = 1 if rng.random() < 0.75 else 0
             result, changed = connection.commit(number)
             event = result == 0 and (eliciting or changed)
             kind = "a" if step == 0 else "b"

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package qrx_model_pkg;
 
   // packet results

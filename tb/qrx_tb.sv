@@ -1,0 +1,2039 @@
+`timescale 1ns/1ps
+
+module qrx_tb;
+  import qrx_model_pkg::*;
+
+  // clocks and resets
+  real period_ns = 0.943;
+  real clk_high_ns = 0.471;
+  real clk_low_ns = 0.472;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+
+  // crypto engine links
+  logic cry_dec_req_valid = 1'b0;
+  wire cry_dec_req_ready;
+  logic [47:0] cry_dec_req_data = '0;
+  wire cry_dec_rsp_valid;
+  logic cry_dec_rsp_ready = 1'b0;
+  wire [63:0] cry_dec_rsp_data;
+  logic cry_cmt_valid = 1'b0;
+  wire cry_cmt_ready;
+  logic [255:0] cry_cmt_data = '0;
+
+  // transport engine links
+  wire trn_vrd_valid;
+  logic trn_vrd_ready = 1'b0;
+  wire [63:0] trn_vrd_data;
+  wire trn_ack_valid;
+  logic trn_ack_ready = 1'b0;
+  wire [95:0] trn_ack_data;
+
+  // register port
+  logic reg_req = 1'b0;
+  wire reg_ack;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+
+  // test ports
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
+
+  qrx dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cry_dec_req_valid(cry_dec_req_valid),
+    .cry_dec_req_ready(cry_dec_req_ready),
+    .cry_dec_req_data(cry_dec_req_data),
+    .cry_dec_rsp_valid(cry_dec_rsp_valid),
+    .cry_dec_rsp_ready(cry_dec_rsp_ready),
+    .cry_dec_rsp_data(cry_dec_rsp_data),
+    .cry_cmt_valid(cry_cmt_valid),
+    .cry_cmt_ready(cry_cmt_ready),
+    .cry_cmt_data(cry_cmt_data),
+    .trn_vrd_valid(trn_vrd_valid),
+    .trn_vrd_ready(trn_vrd_ready),
+    .trn_vrd_data(trn_vrd_data),
+    .trn_ack_valid(trn_ack_valid),
+    .trn_ack_ready(trn_ack_ready),
+    .trn_ack_data(trn_ack_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // core reset sweep, counted in clk edges after rst_n rises
+  localparam int PORTS_CLOSED_EDGES = 258;
+  localparam int PORTS_OPEN_EDGES = 260;
+
+  // an acknowledge already crossing may still arrive this long after a core reset
+  localparam real ACK_GRACE_NS = 40.0;
+
+  string test = "workload";
+  int seed = 1;
+  int errors = 0;
+  int cycle = 0;
+  int reg_cycle = 0;
+  qrx_model model;
+  bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  // random numbers
+  function automatic bit [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d, %0t ps)", message, cycle, $time);
+    if (errors >= 10) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    clk_high_ns = real'(high_ps) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // the register clock has its own phase
+  initial begin
+    #3.217;
+    forever begin
+      #5.0;
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+    end
+  end
+
+  function automatic bit [67:0] frame(int slot, bit [39:0] offset, int length, bit fin);
+    return {fin, 16'(length), offset, 10'(slot), 1'b1};
+  endfunction
+
+  bit [15:0] next_tag = 16'd0;
+
+  function automatic bit [255:0] packet(int conn, bit [61:0] number, bit eliciting, bit [67:0] frame_a, bit [67:0] frame_b);
+    next_tag = next_tag + 16'd1;
+    return {24'd0, frame_b, frame_a, 7'd0, eliciting, next_tag, number, 10'(conn)};
+  endfunction
+
+  function automatic bit [47:0] decode_request(int conn, bit [61:0] number, int length);
+    bit [31:0] truncated;
+    truncated = 32'(number) & (length == 3 ? 32'hffff_ffff : ((32'd1 << (8 * (length + 1))) - 32'd1));
+    return {4'd0, 2'(length), truncated, 10'(conn)};
+  endfunction
+
+  // link drivers, offering at the falling edge
+  bit [47:0] decode_queue[$];
+  bit [255:0] commit_queue[$];
+  bit decode_taken = 1'b0;
+  bit commit_taken = 1'b0;
+  int decode_offer_percent = 100;
+  int commit_offer_percent = 100;
+
+  // output readies: 0 decode response, 1 verdict, 2 event
+  int ready_percent[3] = '{100, 100, 100};
+  int ready_burst[3] = '{1, 1, 1};
+  int ready_hold[3] = '{0, 0, 0};
+  bit ready_level[3] = '{1'b0, 1'b0, 1'b0};
+
+  always @(negedge clk) begin
+    if (decode_taken) begin
+      decode_taken = 1'b0;
+      void'(decode_queue.pop_front());
+      cry_dec_req_valid = 1'b0;
+    end
+    if (!cry_dec_req_valid && decode_queue.size() > 0 && chance(decode_offer_percent)) begin
+      cry_dec_req_valid = 1'b1;
+      cry_dec_req_data = decode_queue[0];
+    end
+
+    if (commit_taken) begin
+      commit_taken = 1'b0;
+      void'(commit_queue.pop_front());
+      cry_cmt_valid = 1'b0;
+    end
+    if (!cry_cmt_valid && commit_queue.size() > 0 && chance(commit_offer_percent)) begin
+      cry_cmt_valid = 1'b1;
+      cry_cmt_data = commit_queue[0];
+    end
+
+    for (int link = 0; link < 3; link++) begin
+      if (ready_hold[link] == 0) begin
+        ready_level[link] = chance(ready_percent[link]);
+        ready_hold[link] = ready_burst[link] > 1 ? random_below(ready_burst[link]) + 1 : 1;
+      end
+      ready_hold[link]--;
+    end
+    cry_dec_rsp_ready = ready_level[0];
+    trn_vrd_ready = ready_level[1];
+    trn_ack_ready = ready_level[2];
+  end
+
+  task automatic set_readies(int percent, int burst);
+    for (int link = 0; link < 3; link++) begin
+      ready_percent[link] = percent;
+      ready_burst[link] = burst;
+      ready_hold[link] = 0;
+    end
+  endtask
+
+  task automatic set_ready(int link, int percent, int burst);
+    ready_percent[link] = percent;
+    ready_burst[link] = burst;
+    ready_hold[link] = 0;
+  endtask
+
+  // scoreboard
+  int commit_count = 0;
+  int verdict_seq = 0;
+  int verdict_total = 0;
+  int event_total = 0;
+  int response_total = 0;
+  int request_total = 0;
+  bit [63:0] expected_verdicts[$];
+  bit [95:0] expected_events[$];
+  bit [127:0] expected_event_rx[$];
+  bit [127:0] expected_event_ac[$];
+
+  // commit history, indexed by commit number, for decode windows
+  bit [9:0] history_conn[$];
+  bit [127:0] history_before[$];
+  bit [127:0] history_after[$];
+
+  // decodes in flight
+  bit [47:0] pending_request[$];
+  int pending_low[$];
+  int pending_cycle[$];
+  bit pending_seen[$];
+  bit [63:0] last_response = '0;
+  bit measure_decode = 1'b0;
+  int decode_latency_worst = 0;
+  int decode_latency_last = 0;
+
+  // packet numbers accepted on each connection since it was initialized
+  bit accepted_numbers[0:1023][longint];
+  bit check_ack_numbers = 1'b1;
+
+  int result_counts[4] = '{0, 0, 0, 0};
+  int status_counts[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int ack_pairs_checked = 0;
+
+  // throughput window
+  int window_first = -1;
+  int window_last = -1;
+  int window_first_cycle = 0;
+  int window_last_cycle = 0;
+
+  // core reset state
+  bit checking = 1'b0;
+  bit core_window = 1'b0;
+  bit ports_open = 1'b0;
+  int release_edges = -1;
+  int open_cycle = 0;
+  int decode_open_edge = -1;
+  int commit_open_edge = -1;
+  int decode_open_cycle = 0;
+  int commit_open_cycle = 0;
+  int first_commit_cycle = -1;
+  int first_request_cycle = -1;
+  realtime core_reset_time = 0;
+  realtime ports_open_time = 0;
+  int core_resets = 0;
+
+  // previous output samples for the hold checks
+  bit previous_rsp_valid = 1'b0;
+  bit previous_rsp_ready = 1'b0;
+  bit [63:0] previous_rsp_data = '0;
+  bit previous_vrd_valid = 1'b0;
+  bit previous_vrd_ready = 1'b0;
+  bit [63:0] previous_vrd_data = '0;
+  bit previous_ack_valid = 1'b0;
+  bit previous_ack_ready = 1'b0;
+  bit [95:0] previous_ack_data = '0;
+  bit previous_window_event = 1'b0;
+  bit [95:0] last_window_event = '0;
+
+  always @(negedge rst_n) begin
+    core_window = 1'b1;
+    ports_open = 1'b0;
+    release_edges = -1;
+    checking = 1'b1;
+    core_reset_time = $realtime;
+    core_resets++;
+    model.clear();
+    expected_verdicts.delete();
+    expected_events.delete();
+    expected_event_rx.delete();
+    expected_event_ac.delete();
+    pending_request.delete();
+    pending_low.delete();
+    pending_cycle.delete();
+    pending_seen.delete();
+    verdict_seq = commit_count;
+    for (int conn = 0; conn < 1024; conn++)
+      accepted_numbers[conn].delete();
+    previous_rsp_valid = 1'b0;
+    previous_vrd_valid = 1'b0;
+    previous_ack_valid = 1'b0;
+    previous_window_event = 1'b0;
+    host_reset_core();
+  end
+
+  always @(posedge rst_n) begin
+    release_edges = 0;
+    decode_open_edge = -1;
+    commit_open_edge = -1;
+    first_commit_cycle = -1;
+    first_request_cycle = -1;
+  end
+
+  function automatic void check_ports();
+    if (scan_out !== 17'd0)
+      fail($sformatf("scan_out is %h", scan_out));
+
+    // each input port opens in the first cycle after the sweep
+    if (rst_n && release_edges >= 0) begin
+      release_edges++;
+      if (cry_dec_req_ready === 1'b1 && decode_open_edge < 0) begin
+        decode_open_edge = release_edges;
+        decode_open_cycle = cycle;
+      end
+      if (cry_cmt_ready === 1'b1 && commit_open_edge < 0) begin
+        commit_open_edge = release_edges;
+        commit_open_cycle = cycle;
+      end
+      if (decode_open_edge >= 0 && commit_open_edge >= 0) begin
+        $display("core ports open %0d and %0d edges after the reset", decode_open_edge, commit_open_edge);
+        if (decode_open_edge <= PORTS_CLOSED_EDGES || commit_open_edge <= PORTS_CLOSED_EDGES)
+          fail("core ports open before the reset sweep can have ended");
+        if (decode_open_edge != commit_open_edge)
+          fail("decode request and commit ports open in different cycles");
+        ports_open = 1'b1;
+        core_window = 1'b0;
+        open_cycle = commit_open_cycle;
+        ports_open_time = $realtime;
+        release_edges = -1;
+      end
+      else if (release_edges >= PORTS_OPEN_EDGES) begin
+        fail($sformatf("ports still closed %0d edges after the core reset (request ready %b, commit ready %b)",
+                       release_edges, cry_dec_req_ready, cry_cmt_ready));
+        ports_open = 1'b1;
+        core_window = 1'b0;
+        open_cycle = cycle;
+        ports_open_time = $realtime;
+        release_edges = -1;
+      end
+    end
+
+    if (core_window) begin
+      if ((cry_dec_req_ready !== 1'b0 && decode_open_edge < 0) || (cry_cmt_ready !== 1'b0 && commit_open_edge < 0))
+        fail($sformatf("input ready during the core reset (request %b, commit %b)", cry_dec_req_ready, cry_cmt_ready));
+      if (cry_dec_rsp_valid !== 1'b0 || trn_vrd_valid !== 1'b0 || trn_ack_valid !== 1'b0)
+        fail($sformatf("output valid during the core reset (response %b, verdict %b, event %b)",
+                       cry_dec_rsp_valid, trn_vrd_valid, trn_ack_valid));
+    end
+
+    // a sender holds valid and data until the transfer
+    if (previous_rsp_valid && !previous_rsp_ready && (cry_dec_rsp_valid !== 1'b1 || cry_dec_rsp_data !== previous_rsp_data))
+      fail($sformatf("decode response withdrawn or changed before its transfer: %h then %b %h",
+                     previous_rsp_data, cry_dec_rsp_valid, cry_dec_rsp_data));
+    if (previous_vrd_valid && !previous_vrd_ready && (trn_vrd_valid !== 1'b1 || trn_vrd_data !== previous_vrd_data))
+      fail($sformatf("verdict withdrawn or changed before its transfer: %h then %b %h",
+                     previous_vrd_data, trn_vrd_valid, trn_vrd_data));
+    if (previous_ack_valid && !previous_ack_ready && (trn_ack_valid !== 1'b1 || trn_ack_data !== previous_ack_data))
+      fail($sformatf("event withdrawn or changed before its transfer: %h then %b %h",
+                     previous_ack_data, trn_ack_valid, trn_ack_data));
+    if (cry_dec_rsp_valid === 1'bx || trn_vrd_valid === 1'bx || trn_ack_valid === 1'bx)
+      fail("unknown valid");
+  endfunction
+
+  function automatic void take_response(int commits_before);
+    bit [47:0] request;
+    bit [63:0] expected;
+    bit [9:0] conn;
+    bit first;
+    bit matched;
+    string seen;
+    int low;
+
+    response_total++;
+    if (pending_request.size() == 0) begin
+      fail($sformatf("decode response %h with no request", cry_dec_rsp_data));
+      return;
+    end
+    last_response = cry_dec_rsp_data;
+    request = pending_request.pop_front();
+    low = pending_low.pop_front();
+    void'(pending_cycle.pop_front());
+    void'(pending_seen.pop_front());
+    conn = request[9:0];
+
+    // any receive state between the last commit with its verdict out and the response
+    first = 1'b1;
+    matched = 1'b0;
+    seen = "";
+    for (int number = low; number < commits_before; number++) begin
+      if (history_conn[number] == conn) begin
+        if (first) begin
+          expected = qrx_model::decode_word(history_before[number], request);
+          matched |= expected == cry_dec_rsp_data;
+          seen = {seen, $sformatf(" %h", expected)};
+          first = 1'b0;
+        end
+        expected = qrx_model::decode_word(history_after[number], request);
+        matched |= expected == cry_dec_rsp_data;
+        seen = {seen, $sformatf(" %h", expected)};
+      end
+    end
+    if (first) begin
+      expected = qrx_model::decode_word(model.rx[conn], request);
+      matched = expected == cry_dec_rsp_data;
+      seen = $sformatf(" %h", expected);
+    end
+    if (!matched)
+      fail($sformatf("decode response for request %h: got %h, expected one of%s", request, cry_dec_rsp_data, seen));
+  endfunction
+
+  function automatic void take_request(int verdicts_before);
+    request_total++;
+    if (first_request_cycle < 0)
+      first_request_cycle = cycle;
+    pending_request.push_back(cry_dec_req_data);
+    pending_low.push_back(verdicts_before);
+    pending_cycle.push_back(cycle);
+    pending_seen.push_back(1'b0);
+    decode_taken = 1'b1;
+  endfunction
+
+  function automatic void take_commit();
+    bit [9:0] conn;
+    bit [127:0] old_rx;
+    conn = cry_cmt_data[9:0];
+    old_rx = model.rx[conn];
+    if (first_commit_cycle < 0)
+      first_commit_cycle = cycle;
+    model.commit(cry_cmt_data);
+    history_conn.push_back(conn);
+    history_before.push_back(old_rx);
+    history_after.push_back(model.rx[conn]);
+    commit_count++;
+    commit_taken = 1'b1;
+    expected_verdicts.push_back(model.verdict);
+    result_counts[model.verdict[27:26]]++;
+    status_counts[model.verdict[31:28]]++;
+    status_counts[model.verdict[35:32]]++;
+    if (model.verdict[27:26] == ACCEPTED)
+      accepted_numbers[conn][longint'(cry_cmt_data[71:10])] = 1'b1;
+    if (model.event_count == 2) begin
+      if (check_ack_numbers)
+        check_acknowledged(conn, model.rx[conn], model.ac[conn]);
+      expected_events.push_back(model.window_event);
+      expected_events.push_back(model.range_event);
+      expected_event_rx.push_back(model.rx[conn]);
+      expected_event_ac.push_back(model.ac[conn]);
+    end
+  endfunction
+
+  function automatic void take_verdict();
+    bit [63:0] expected;
+    verdict_total++;
+    if (verdict_total == window_first)
+      window_first_cycle = cycle;
+    if (verdict_total == window_last)
+      window_last_cycle = cycle;
+    if (expected_verdicts.size() == 0) begin
+      fail($sformatf("verdict %h with no commit", trn_vrd_data));
+      return;
+    end
+    expected = expected_verdicts.pop_front();
+    verdict_seq++;
+    if (trn_vrd_data !== expected)
+      fail($sformatf("verdict: got %h, expected %h", trn_vrd_data, expected));
+  endfunction
+
+  // rebuild the ACK state from the pair and hold it against the model and the packets accepted
+  function automatic void check_pair(bit [95:0] window, bit [95:0] ranges, bit [127:0] rx_word, bit [127:0] ac_word);
+    longint event_top[$];
+    longint event_bottom[$];
+    longint model_top[$];
+    longint model_bottom[$];
+    bit [9:0] conn;
+    bit [63:0] bitmap;
+
+    conn = window[9:0];
+    bitmap = {ranges[49:10], window[94:72], 1'b1};
+    ack_runs(window[71:10], bitmap, ranges[93:50], event_top, event_bottom);
+    ack_runs(rx_word[61:0], rx_word[125:62], ac_word[123:80], model_top, model_bottom);
+    if (event_top != model_top || event_bottom != model_bottom)
+      fail($sformatf("ACK state of connection %0d rebuilt from the events differs from the model", conn));
+    ack_pairs_checked++;
+  endfunction
+
+  // a range never covers a number that was not received
+  function automatic void check_acknowledged(bit [9:0] conn, bit [127:0] rx_word, bit [127:0] ac_word);
+    longint run_top[$];
+    longint run_bottom[$];
+    ack_runs(rx_word[61:0], rx_word[125:62], ac_word[123:80], run_top, run_bottom);
+    foreach (run_top[r]) begin
+      for (longint number = run_bottom[r]; number <= run_top[r]; number++) begin
+        if (!accepted_numbers[conn].exists(number)) begin
+          fail($sformatf("connection %0d acknowledges packet %0d, which was never accepted", conn, number));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void take_event();
+    bit [95:0] expected;
+    event_total++;
+    if (expected_events.size() == 0) begin
+      fail($sformatf("event %h with no commit", trn_ack_data));
+      return;
+    end
+    expected = expected_events.pop_front();
+    if (trn_ack_data !== expected) begin
+      fail($sformatf("event: got %h, expected %h", trn_ack_data, expected));
+      previous_window_event = 1'b0;
+      return;
+    end
+    if (!trn_ack_data[95]) begin
+      previous_window_event = 1'b1;
+      last_window_event = trn_ack_data;
+    end
+    else begin
+      if (previous_window_event)
+        check_pair(last_window_event, trn_ack_data, expected_event_rx[0], expected_event_ac[0]);
+      void'(expected_event_rx.pop_front());
+      void'(expected_event_ac.pop_front());
+      previous_window_event = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int commits_before;
+    int verdicts_before;
+    cycle++;
+    commits_before = commit_count;
+    verdicts_before = verdict_seq;
+    if (checking)
+      check_ports();
+
+    if (cry_dec_rsp_valid === 1'b1 && pending_request.size() > 0 && !pending_seen[0]) begin
+      pending_seen[0] = 1'b1;
+      decode_latency_last = cycle - pending_cycle[0];
+      if (measure_decode && decode_latency_last > decode_latency_worst)
+        decode_latency_worst = decode_latency_last;
+    end
+
+    if (cry_dec_rsp_valid === 1'b1 && cry_dec_rsp_ready)
+      take_response(commits_before);
+    if (cry_dec_req_valid && cry_dec_req_ready === 1'b1)
+      take_request(verdicts_before);
+    if (cry_cmt_valid && cry_cmt_ready === 1'b1)
+      take_commit();
+    if (trn_vrd_valid === 1'b1 && trn_vrd_ready)
+      take_verdict();
+    if (trn_ack_valid === 1'b1 && trn_ack_ready)
+      take_event();
+
+    previous_rsp_valid = cry_dec_rsp_valid === 1'b1;
+    previous_rsp_ready = cry_dec_rsp_ready;
+    previous_rsp_data = cry_dec_rsp_data;
+    previous_vrd_valid = trn_vrd_valid === 1'b1;
+    previous_vrd_ready = trn_vrd_ready;
+    previous_vrd_data = trn_vrd_data;
+    previous_ack_valid = trn_ack_valid === 1'b1;
+    previous_ack_ready = trn_ack_ready;
+    previous_ack_data = trn_ack_data;
+  end
+
+  // register port
+  bit [31:0] arguments[4] = '{0, 0, 0, 0};
+  bit argument_known[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit arguments_cleared = 1'b0;
+  bit [127:0] result_word = '0;
+  bit result_known = 1'b0;
+
+  // status expectations
+  bit status_core_reset = 1'b1;
+  realtime status_change_time = 0;
+  realtime reg_reset_time = 0;
+
+  // the access in progress
+  bit host_active = 1'b0;
+  bit host_abort = 1'b0;
+  bit host_write = 1'b0;
+  bit [15:0] host_address = '0;
+  bit host_acknowledged = 1'b0;
+  bit host_core_reset = 1'b0;
+  realtime host_raise_time = 0;
+  realtime host_ack_time = 0;
+  int reg_low_edges = 0;
+  bit previous_reg_req = 1'b0;
+  bit previous_reg_ack = 1'b0;
+  bit [31:0] previous_reg_rdata = '0;
+
+  function automatic bit core_address(bit [15:0] address);
+    return address[15:2] != 14'd0 && address[15:2] != 14'd1;
+  endfunction
+
+  function automatic void host_reset_core();
+    status_core_reset = 1'b1;
+    status_change_time = $realtime;
+    if (arguments_cleared) begin
+      for (int n = 0; n < 4; n++)
+        arguments[n] = 0;
+    end
+    else begin
+      for (int n = 0; n < 4; n++)
+        argument_known[n] = 1'b0;
+    end
+    result_known = 1'b0;
+    if (host_active)
+      host_core_reset = 1'b1;
+  endfunction
+
+  always @(negedge reg_rst_n) begin
+    reg_req = 1'b0;
+    host_abort = 1'b1;
+    reg_reset_time = $realtime;
+    status_core_reset = 1'b1;
+    status_change_time = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    if (!reg_rst_n) begin
+      if (reg_low_edges >= 1 && reg_ack !== 1'b0)
+        fail("reg_ack high during the register-port reset");
+      reg_low_edges++;
+    end
+    else begin
+      reg_low_edges = 0;
+      if (checking && reg_ack === 1'b1 && !previous_reg_ack) begin
+        if (!previous_reg_req || !host_active)
+          fail("reg_ack rose with no request");
+        else if (host_acknowledged)
+          fail("reg_ack rose twice for one request");
+        else if (core_address(host_address) && core_window && $realtime > core_reset_time + ACK_GRACE_NS)
+          fail($sformatf("core command at %h acknowledged inside the core reset", host_address));
+        host_acknowledged = 1'b1;
+        host_ack_time = $realtime;
+      end
+      if (checking && reg_ack === 1'b0 && previous_reg_ack && previous_reg_req && $realtime > reg_reset_time + 30.0)
+        fail("reg_ack fell while reg_req was high");
+      if (checking && reg_ack === 1'b1 && previous_reg_ack && !host_write && reg_rdata !== previous_reg_rdata)
+        fail($sformatf("reg_rdata changed while reg_ack was high: %h then %h", previous_reg_rdata, reg_rdata));
+      if (reg_ack === 1'bx)
+        fail("reg_ack unknown");
+    end
+    previous_reg_req = reg_req;
+    previous_reg_ack = reg_ack === 1'b1;
+    previous_reg_rdata = reg_rdata;
+  end
+
+  // one four-phase access; done is 0 when a register-port reset cut it off
+  task automatic register_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
+                                 output bit done);
+    int waited;
+    done = 1'b0;
+    read_data = '0;
+    while (!reg_rst_n || reg_ack === 1'b1)
+      @(negedge reg_clk);
+    host_abort = 1'b0;
+    host_acknowledged = 1'b0;
+    host_core_reset = 1'b0;
+    host_active = 1'b1;
+    host_write = write;
+    host_address = address;
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    host_raise_time = $realtime;
+
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (host_abort)
+        break;
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        done = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited == 3000) begin
+        fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+        break;
+      end
+    end
+
+    // the port copied the request when it first saw it
+    reg_req = 1'b0;
+    reg_addr = 16'(random64());
+    reg_wdata = 32'(random64());
+    reg_we = random64() % 2 == 0;
+    waited = 0;
+    while (done && !host_abort && reg_ack === 1'b1) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited == 20) begin
+        fail($sformatf("reg_ack still high %0d cycles after reg_req fell", waited));
+        break;
+      end
+    end
+    host_active = 1'b0;
+  endtask
+
+  // value that a read may return, with the status bits allowed to lag their causes
+  function automatic bit read_matches(bit [15:0] address, bit [31:0] value, output string expected);
+    bit [13:0] word;
+    bit ready_now;
+    bit ready_settled;
+    bit status_settled;
+    int index;
+    word = address[15:2];
+    expected = "";
+    case (word)
+      14'h0: begin
+        expected = $sformatf("%h", ID_VALUE);
+        return value == ID_VALUE;
+      end
+      14'h1: begin
+        ready_now = !core_window;
+        ready_settled = host_raise_time > (core_window ? core_reset_time : ports_open_time) + ACK_GRACE_NS;
+        status_settled = host_raise_time > status_change_time + ACK_GRACE_NS && !core_window &&
+                         host_raise_time > ports_open_time + ACK_GRACE_NS;
+        expected = $sformatf("ready %b, core_reset %b", ready_now, status_core_reset);
+        if (value[31:2] != 0)
+          return 1'b0;
+        if (ready_settled && value[0] != ready_now)
+          return 1'b0;
+        if (status_settled && value[1] != status_core_reset)
+          return 1'b0;
+        return 1'b1;
+      end
+      14'h4, 14'h5, 14'h6, 14'h7: begin
+        index = int'(word - 14'h4);
+        if (!argument_known[index]) begin
+          expected = "any";
+          return 1'b1;
+        end
+        expected = $sformatf("%h", arguments[index]);
+        return value == arguments[index];
+      end
+      14'hc, 14'hd, 14'he, 14'hf: begin
+        index = int'(word - 14'hc);
+        if (!result_known) begin
+          expected = "any";
+          return 1'b1;
+        end
+        expected = $sformatf("%h", result_word[32 * index +: 32]);
+        return value == result_word[32 * index +: 32];
+      end
+      default: begin
+        expected = "0";
+        return value == 0;
+      end
+    endcase
+  endfunction
+
+  function automatic void apply_command(bit [3:0] opcode, int index, bit [39:0] argument);
+    model.command(opcode, 10'(index), argument);
+    if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST) begin
+      result_word = model.result;
+      result_known = 1'b1;
+    end
+    if (opcode == CONN_INIT || opcode == CONN_CLOSE)
+      accepted_numbers[index].delete();
+  endfunction
+
+  // what an acknowledged access means to the model and the register expectations
+  function automatic bit finish_access(bit write, bit [15:0] address, bit [31:0] data, bit [31:0] value, bit check);
+    bit [13:0] word;
+    string expected;
+    word = address[15:2];
+    if (!write) begin
+      if (check && !read_matches(address, value, expected))
+        fail($sformatf("read of %h: got %h, expected %s", address, value, expected));
+      return 1'b1;
+    end
+    if (word >= 14'h4 && word <= 14'h7 && !host_core_reset) begin
+      arguments[word - 14'h4] = data;
+      argument_known[word - 14'h4] = 1'b1;
+    end
+    if (word == 14'h1 && data[1]) begin
+      if (!core_window && host_raise_time > status_change_time + ACK_GRACE_NS &&
+          host_raise_time > ports_open_time + ACK_GRACE_NS)
+        status_core_reset = 1'b0;
+      status_change_time = $realtime;
+    end
+    if (word == 14'h8) begin
+      // a command that a core reset overtook may or may not have run
+      if (host_core_reset)
+        return 1'b0;
+      apply_command(data[3:0], int'(data[25:16]), {arguments[1][7:0], arguments[0]});
+    end
+    return 1'b1;
+  endfunction
+
+  // host jobs are lists of accesses that the host process carries out one at a time
+  bit job_write[$];
+  bit [15:0] job_address[$];
+  bit [31:0] job_data[$];
+  bit job_check[$];
+  bit job_lock = 1'b0;
+  bit job_running = 1'b0;
+  bit job_done = 1'b0;
+  bit [31:0] job_value = '0;
+
+  initial begin
+    bit write;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit check;
+    bit done;
+    forever begin
+      @(negedge reg_clk);
+      if (job_running) begin
+        job_done = 1'b1;
+        while (job_address.size() > 0) begin
+          write = job_write.pop_front();
+          address = job_address.pop_front();
+          data = job_data.pop_front();
+          check = job_check.pop_front();
+          register_access(write, address, data, value, done);
+          if (done)
+            done = finish_access(write, address, data, value, check);
+          if (!write)
+            job_value = value;
+          if (!done) begin
+            job_done = 1'b0;
+            break;
+          end
+        end
+        job_write.delete();
+        job_address.delete();
+        job_data.delete();
+        job_check.delete();
+        job_running = 1'b0;
+      end
+    end
+  end
+
+  task automatic acquire_host();
+    while (job_lock)
+      @(negedge clk);
+    job_lock = 1'b1;
+  endtask
+
+  task automatic run_job(output bit done, output bit [31:0] value);
+    job_running = 1'b1;
+    while (job_running)
+      @(negedge clk);
+    done = job_done;
+    value = job_value;
+    job_lock = 1'b0;
+  endtask
+
+  function automatic void add_access(bit write, bit [15:0] address, bit [31:0] data, bit check);
+    job_write.push_back(write);
+    job_address.push_back(address);
+    job_data.push_back(data);
+    job_check.push_back(check);
+  endfunction
+
+  function automatic void add_command(bit [3:0] opcode, int index, bit [39:0] argument);
+    if (!argument_known[0] || arguments[0] != argument[31:0])
+      add_access(1'b1, ADDR_ARG0, argument[31:0], 1'b1);
+    if (!argument_known[1] || arguments[1][7:0] != argument[39:32])
+      add_access(1'b1, ADDR_ARG0 + 16'd4, {24'(random64()), argument[39:32]}, 1'b1);
+    add_access(1'b1, ADDR_COMMAND, {6'd0, 10'(index), 12'd0, opcode}, 1'b1);
+  endfunction
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] value);
+    bit done;
+    acquire_host();
+    add_access(1'b0, address, '0, 1'b1);
+    run_job(done, value);
+  endtask
+
+  // a read whose value the caller judges
+  task automatic reg_read_raw(bit [15:0] address, output bit [31:0] value, output bit done);
+    acquire_host();
+    add_access(1'b0, address, '0, 1'b0);
+    run_job(done, value);
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] value);
+    bit done;
+    bit [31:0] ignored;
+    acquire_host();
+    add_access(1'b1, address, value, 1'b1);
+    run_job(done, ignored);
+  endtask
+
+  // a command, applied to the model when acknowledged; done is 0 when its effect is unknown
+  task automatic host_command(bit [3:0] opcode, int index, bit [39:0] argument, output bit done);
+    bit [31:0] ignored;
+    acquire_host();
+    add_command(opcode, index, argument);
+    run_job(done, ignored);
+  endtask
+
+  task automatic command(bit [3:0] opcode, int index, bit [39:0] argument);
+    bit done;
+    host_command(opcode, index, argument, done);
+    if (!done)
+      fail($sformatf("command %0d on %0d not completed", opcode, index));
+  endtask
+
+  // read a context word back through the results
+  task automatic read_context(bit [3:0] opcode, int index);
+    bit done;
+    bit [31:0] ignored;
+    acquire_host();
+    add_command(opcode, index, 40'd0);
+    for (int n = 0; n < 4; n++)
+      add_access(1'b0, ADDR_RESULT0 + 16'(4 * n), '0, 1'b1);
+    run_job(done, ignored);
+    if (!done)
+      fail($sformatf("read of context %0d not completed", index));
+  endtask
+
+  // traffic
+  bit [61:0] sent_largest[1024];
+  bit sent_any[1024];
+  bit [39:0] sent_highest[1024];
+  bit conn_locked[1024];
+  bit slot_locked[1024];
+  int traffic_conns[$];
+  int traffic_slots[$];
+  bit traffic_stop = 1'b0;
+  int traffic_threads = 0;
+  bit traffic_done = 1'b0;
+  int queue_limit = 4;
+
+  // profile weights
+  int split_percent = 10;
+  int same_slot_percent = 5;
+  int replay_percent = 8;
+  int old_percent = 4;
+  int jump_percent = 6;
+  int decode_percent = 70;
+  int closed_slot_percent = 3;
+  int two_frame_percent = 30;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic push_commit(bit [255:0] data);
+    while (commit_queue.size() >= queue_limit)
+      @(negedge clk);
+    if (!traffic_stop)
+      commit_queue.push_back(data);
+  endtask
+
+  task automatic push_decode(bit [47:0] request);
+    while (decode_queue.size() >= queue_limit)
+      @(negedge clk);
+    if (!traffic_stop)
+      decode_queue.push_back(request);
+  endtask
+
+  function automatic int pick(ref int items[$], ref bit locked[1024]);
+    int choice;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      choice = items[random_below(items.size())];
+      if (!locked[choice])
+        return choice;
+    end
+    return -1;
+  endfunction
+
+  // offsets around what the slot has received, some near or past its credit
+  function automatic bit [67:0] random_frame(int slot);
+    bit [39:0] highest;
+    bit [39:0] credit;
+    bit [39:0] offset;
+    int length;
+    highest = model.st[slot][39:0];
+    credit = model.st[slot][119:80];
+    length = random_below(10) == 0 ? random_below(65536) : random_below(1500);
+    case (random_below(20))
+      0: offset = highest > 2000 ? highest - 40'(random_below(2000)) : 40'd0;
+      1: offset = highest + 40'(random_below(3000));
+      2: offset = credit > 40'(length) ? credit - 40'(length) + 40'(random_below(3)) - 40'd1 : credit;
+      3: offset = highest + 40'(random64() % 64'h100_0000);
+      default: offset = highest;
+    endcase
+    return frame(slot, offset, length, random_below(120) == 0);
+  endfunction
+
+  task automatic random_packet();
+    int conn;
+    int slot_a;
+    int slot_b;
+    bit [61:0] number;
+    bit [67:0] frame_a;
+    bit [67:0] frame_b;
+    int draw;
+
+    conn = pick(traffic_conns, conn_locked);
+    if (conn < 0)
+      return;
+
+    // packet number
+    draw = random_below(100);
+    if (!sent_any[conn])
+      number = random_below(4) == 0 ? 62'(random64()) : 62'(random_below(1000));
+    else if (draw < replay_percent)
+      number = sent_largest[conn] - 62'(random_below(3));
+    else if (draw < replay_percent + old_percent)
+      number = sent_largest[conn] - 62'(60 + random_below(80));
+    else if (draw < replay_percent + old_percent + jump_percent)
+      number = sent_largest[conn] + 62'(random_below(4) == 0 ? 64'd1 << (random_below(30) + 1) : 64'(60 + random_below(10)));
+    else if (draw < replay_percent + old_percent + jump_percent + 10)
+      number = sent_largest[conn] - 62'(random_below(64));
+    else
+      number = sent_largest[conn] + 62'(1 + random_below(random_below(4) == 0 ? 4 : 1));
+    if (number >= 62'h3fff_ffff_ffff_f000)
+      number = 62'(random_below(1000));
+    if (!sent_any[conn] || number > sent_largest[conn])
+      sent_largest[conn] = number;
+    sent_any[conn] = 1'b1;
+
+    // frames
+    frame_a = '0;
+    frame_b = '0;
+    if (random_below(100) < 85) begin
+      slot_a = random_below(100) < closed_slot_percent ? 1000 + random_below(24) : pick(traffic_slots, slot_locked);
+      if (slot_a >= 0)
+        frame_a = random_frame(slot_a);
+      if (slot_a >= 0 && random_below(100) < two_frame_percent) begin
+        draw = random_below(100);
+        if (draw < same_slot_percent * 3)
+          slot_b = slot_a;
+        else if (draw < same_slot_percent * 3 + split_percent * 3) begin
+          slot_b = pick(traffic_slots, slot_locked);
+          for (int attempt = 0; attempt < 8 && slot_b >= 0 && (slot_b % 4 != slot_a % 4 || slot_b == slot_a); attempt++)
+            slot_b = pick(traffic_slots, slot_locked);
+          if (slot_b >= 0 && (slot_b % 4 != slot_a % 4 || slot_b == slot_a))
+            slot_b = -1;
+        end
+        else
+          slot_b = pick(traffic_slots, slot_locked);
+        if (slot_b >= 0)
+          frame_b = random_frame(slot_b);
+      end
+    end
+
+    if (random_below(100) < decode_percent)
+      push_decode(decode_request(conn, number, random_below(4)));
+    push_commit(packet(conn, number, random_below(100) < 80, frame_a, frame_b));
+  endtask
+
+  task automatic random_traffic(int packets);
+    traffic_threads++;
+    for (int n = 0; n < packets && !traffic_stop; n++)
+      random_packet();
+    traffic_threads--;
+  endtask
+
+  // a context is busy while an offered item or a decode in flight names it
+  function automatic bit context_busy(bit slot, int index);
+    foreach (commit_queue[n]) begin
+      if (!slot && int'(commit_queue[n][9:0]) == index)
+        return 1'b1;
+      if (slot && commit_queue[n][96] && int'(commit_queue[n][106:97]) == index)
+        return 1'b1;
+      if (slot && commit_queue[n][164] && int'(commit_queue[n][174:165]) == index)
+        return 1'b1;
+    end
+    if (!slot) begin
+      foreach (decode_queue[n])
+        if (int'(decode_queue[n][9:0]) == index)
+          return 1'b1;
+      foreach (pending_request[n])
+        if (int'(pending_request[n][9:0]) == index)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // commands on a context that no commit in flight can reach, so their place in commit order is free
+  task automatic locked_command(bit [3:0] opcode, int index, bit [39:0] argument);
+    bit slot;
+    slot = opcode >= STREAM_OPEN && opcode != READ_RX && opcode != READ_AC;
+    if (slot)
+      slot_locked[index] = 1'b1;
+    else
+      conn_locked[index] = 1'b1;
+    while (context_busy(slot, index))
+      @(negedge clk);
+    if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST)
+      read_context(opcode, index);
+    else
+      command(opcode, index, argument);
+    if (opcode == CONN_INIT || opcode == CONN_CLOSE)
+      sent_any[index] = 1'b0;
+    if (opcode == STREAM_OPEN || opcode == STREAM_CLOSE)
+      sent_highest[index] = 40'd0;
+    if (slot)
+      slot_locked[index] = 1'b0;
+    else
+      conn_locked[index] = 1'b0;
+  endtask
+
+  task automatic random_host(int commands);
+    int index;
+    traffic_threads++;
+    for (int n = 0; n < commands && !traffic_stop; n++) begin
+      wait_cycles(20 + random_below(200));
+      case (random_below(9))
+        0: begin
+          index = traffic_conns[random_below(traffic_conns.size())];
+          locked_command(CONN_GRANT, index, model.ac[index][39:0] + 40'(random_below(1 << 20)));
+        end
+        1: begin
+          index = traffic_conns[random_below(traffic_conns.size())];
+          locked_command(CONN_INIT, index, 40'(random_below(1 << 24)));
+        end
+        2: begin
+          index = traffic_conns[random_below(traffic_conns.size())];
+          locked_command(CONN_CLOSE, index, 40'd0);
+        end
+        3: begin
+          index = traffic_slots[random_below(traffic_slots.size())];
+          locked_command(STREAM_GRANT, index, model.st[index][119:80] + 40'(random_below(1 << 16)));
+        end
+        4: begin
+          index = traffic_slots[random_below(traffic_slots.size())];
+          locked_command(STREAM_OPEN, index, 40'(random_below(1 << 22)));
+        end
+        5: begin
+          index = traffic_slots[random_below(traffic_slots.size())];
+          locked_command(STREAM_CLOSE, index, 40'd0);
+        end
+        6: locked_command(READ_RX, traffic_conns[random_below(traffic_conns.size())], 40'd0);
+        7: locked_command(READ_AC, traffic_conns[random_below(traffic_conns.size())], 40'd0);
+        default: locked_command(READ_ST, traffic_slots[random_below(traffic_slots.size())], 40'd0);
+      endcase
+    end
+    traffic_threads--;
+  endtask
+
+  task automatic random_readies(int cycles);
+    int elapsed;
+    traffic_threads++;
+    elapsed = 0;
+    while (elapsed < cycles && !traffic_stop) begin
+      for (int link = 0; link < 3; link++) begin
+        case (random_below(4))
+          0: set_ready(link, 100, 1);
+          1: set_ready(link, 50, 1);
+          2: set_ready(link, 30, 40);
+          default: set_ready(link, 80, 8);
+        endcase
+      end
+      wait_cycles(300);
+      elapsed += 300;
+    end
+    traffic_threads--;
+  endtask
+
+  task automatic setup_contexts(int conns, int slots, bit [39:0] conn_limit, bit [39:0] slot_credit);
+    traffic_conns.delete();
+    traffic_slots.delete();
+    for (int n = 0; n < conns; n++) begin
+      command(CONN_INIT, n, conn_limit);
+      traffic_conns.push_back(n);
+      sent_any[n] = 1'b0;
+    end
+    for (int n = 0; n < slots; n++) begin
+      command(STREAM_OPEN, n, slot_credit);
+      traffic_slots.push_back(n);
+      sent_highest[n] = 40'd0;
+    end
+    // an uninitialized connection and a closed slot take part too
+    traffic_conns.push_back(1000);
+  endtask
+
+  // run control
+  task automatic wait_ports_open();
+    int waited;
+    waited = 0;
+    while (!ports_open) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("core ports never opened");
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset(real low_ns);
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(real low_ns);
+    reg_rst_n = 1'b0;
+    #(low_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    bit [31:0] value;
+    #0.2;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #25.0;
+    reg_rst_n = 1'b1;
+    #7.3;
+    rst_n = 1'b1;
+    wait_ports_open();
+    reg_read(ADDR_ID, value);
+    // the core may still be settling its ready bit into the register-port domain
+    #(ACK_GRACE_NS);
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("status after start-up %h, expected ready and core_reset", value));
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b01)
+      fail($sformatf("status after clearing core_reset %h", value));
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    set_readies(100, 1);
+    waited = 0;
+    while (commit_queue.size() > 0 || decode_queue.size() > 0 || expected_verdicts.size() > 0 ||
+           expected_events.size() > 0 || pending_request.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not drained: %0d commits and %0d decodes offered, %0d verdicts, %0d events, %0d responses outstanding",
+                       commit_queue.size(), decode_queue.size(), expected_verdicts.size(), expected_events.size(),
+                       pending_request.size()));
+        commit_queue.delete();
+        decode_queue.delete();
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic finish_run();
+    drain(20000);
+    $display("simulated %0.0f ns", $realtime);
+    $display("commits %0d, verdicts %0d, events %0d, decodes %0d, responses %0d, ACK pairs rebuilt %0d",
+             commit_count, verdict_total, event_total, request_total, response_total, ack_pairs_checked);
+    $display("results accepted %0d, duplicate %0d, too old %0d, uninit %0d", result_counts[0], result_counts[1],
+             result_counts[2], result_counts[3]);
+    $display("frames ok %0d, not open %0d, final size %0d, stream credit %0d, connection credit %0d, skipped %0d",
+             status_counts[1], status_counts[2], status_counts[3], status_counts[4], status_counts[5], status_counts[6]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    model = new();
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    for (int n = 0; n < 1024; n++) begin
+      sent_largest[n] = '0;
+      sent_any[n] = 1'b0;
+      sent_highest[n] = '0;
+      conn_locked[n] = 1'b0;
+      slot_locked[n] = 1'b0;
+    end
+    watchdog_ns = 200000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+        $finish;
+      end
+    join_none
+
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "workload": run_workload();
+      "decode": run_decode();
+      "split": run_split();
+      "host": run_host();
+      "ranges": run_ranges();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+
+  // workload
+  task automatic run_workload();
+    int packets;
+    int conn;
+    int slot;
+    bit [61:0] number;
+    bit [67:0] frame_a;
+    bit [67:0] frame_b;
+    real rate;
+    int length;
+
+    start_up();
+    for (int n = 0; n < 16; n++)
+      command(CONN_INIT, n, 40'h7f_ffff_ffff);
+    for (int n = 0; n < 16; n++)
+      command(STREAM_OPEN, n, 40'h80_0000_0000);
+    set_readies(100, 1);
+    check_ack_numbers = 1'b0;
+
+    // one packet per bank in turn, each with a decode and a commit
+    packets = 6000;
+    window_first = 1000;
+    window_last = packets - 500;
+    for (int n = 0; n < packets; n++) begin
+      conn = n % 4 + 4 * random_below(4);
+      number = sent_any[conn] ? sent_largest[conn] + 62'(random_below(10) == 0 ? 2 : 1) : 62'd1;
+      sent_largest[conn] = number;
+      sent_any[conn] = 1'b1;
+      slot = (conn + 1) % 16;
+      length = 64 + random_below(1400);
+      frame_a = frame(slot, sent_highest[slot], length, 1'b0);
+      sent_highest[slot] += 40'(length);
+      frame_b = '0;
+      if (random_below(5) == 0) begin
+        slot = (conn + 2) % 16;
+        frame_b = frame(slot, sent_highest[slot], 100, 1'b0);
+        sent_highest[slot] += 40'd100;
+      end
+      push_decode(decode_request(conn, number, 1));
+      push_commit(packet(conn, number, random_below(5) != 0, frame_a, frame_b));
+    end
+    drain(5000);
+    rate = real'(window_last - window_first) * 1000.0 / (real'(window_last_cycle - window_first_cycle) * period_ns);
+    $display("verdicts %0d to %0d in %0d cycles", window_first, window_last, window_last_cycle - window_first_cycle);
+    $display("FIGURE throughput_mpps %0.1f", rate);
+  endtask
+
+  // uncontended decodes against the vectors, then decodes racing commits
+  bit [171:0] decode_cases[0:1023];
+
+  task automatic decode_one(int conn, bit [171:0] line, bit uninit);
+    int responses_before;
+    int waited;
+    bit [63:0] expected;
+    responses_before = response_total;
+    push_decode({4'd0, line[97:96], line[95:64], 10'(conn)});
+    waited = 0;
+    while (response_total == responses_before && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    expected = {1'b0, uninit, line[61:0]};
+    if (response_total == responses_before)
+      fail($sformatf("no decode response on connection %0d", conn));
+    else if (last_response != expected)
+      fail($sformatf("decode of %h on connection %0d: got %h, expected %h", line, conn, last_response, expected));
+    if (decode_latency_last != 6)
+      fail($sformatf("uncontended decode took %0d cycles", decode_latency_last));
+  endtask
+
+  task automatic run_decode();
+    int count;
+    int order[$];
+    int lane;
+    int conn;
+    int key;
+    bit [61:0] current[4];
+    bit started[4];
+    bit [171:0] line;
+
+    start_up();
+    $readmemh("tests/cases/decode.hex", decode_cases);
+    count = 0;
+    while (count < 1024 && decode_cases[count][171:168] == 4'ha) begin
+      line = decode_cases[count];
+      if (qrx_model::decode_word({1'b1, line[164], 64'd0, line[161:100]}, {4'd0, line[97:96], line[95:64], 10'd0}) !=
+          {2'b00, line[61:0]})
+        fail($sformatf("model disagrees with decode case %0d", count));
+      count++;
+    end
+    if (count < 100)
+      fail($sformatf("only %0d decode cases read", count));
+
+    for (int n = 1; n <= 5; n++)
+      command(CONN_INIT, n, 40'd1000);
+    set_readies(100, 1);
+
+    // received connections by rising largest number, one lane per bank
+    for (int n = 0; n < count; n++) begin
+      if (decode_cases[n][164]) begin
+        key = 0;
+        while (key < order.size() && decode_cases[order[key]][161:100] <= decode_cases[n][161:100])
+          key++;
+        order.insert(key, n);
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      started[n] = 1'b0;
+    measure_decode = 1'b1;
+    foreach (order[rank]) begin
+      line = decode_cases[order[rank]];
+      lane = rank % 4;
+      conn = lane + 1;
+      if (!started[lane] || line[161:100] > current[lane]) begin
+        push_commit(packet(conn, line[161:100], 1'b1, '0, '0));
+        drain(500);
+        current[lane] = line[161:100];
+        started[lane] = 1'b1;
+      end
+      decode_one(conn, line, 1'b0);
+    end
+    for (int n = 0; n < count; n++) begin
+      if (!decode_cases[n][164]) begin
+        decode_one(5, decode_cases[n], 1'b0);
+        decode_one(1000, decode_cases[n], 1'b1);
+      end
+    end
+    measure_decode = 1'b0;
+    $display("FIGURE decode_cycles %0d", decode_latency_worst);
+
+    // decodes while commits on the same connections are in flight
+    for (int n = 6; n < 10; n++)
+      command(CONN_INIT, n, 40'd1000);
+    traffic_conns.delete();
+    for (int n = 6; n < 10; n++)
+      traffic_conns.push_back(n);
+    traffic_slots.delete();
+    traffic_slots.push_back(1001);
+    decode_percent = 100;
+    traffic_for(1200);
+  endtask
+
+  // frames of one packet on two slots of one bank
+  task automatic run_split();
+    start_up();
+    command(CONN_INIT, 5, 40'd1500);
+    command(STREAM_OPEN, 8, 40'd100000);
+    command(STREAM_OPEN, 12, 40'd100000);
+    command(STREAM_OPEN, 16, 40'd100000);
+    command(STREAM_OPEN, 9, 40'd100000);
+    command(STREAM_OPEN, 13, 40'd100000);
+    set_readies(100, 1);
+
+    // a stale packet must leave both slots alone
+    push_commit(packet(5, 62'd1000, 1'b1, '0, '0));
+    push_commit(packet(5, 62'd900, 1'b1, frame(8, 0, 1000, 1'b0), frame(12, 0, 800, 1'b0)));
+
+    // connection credit spent by frame A and frame B together
+    push_commit(packet(5, 62'd1001, 1'b1, frame(8, 0, 1000, 1'b0), frame(12, 0, 800, 1'b0)));
+    push_commit(packet(5, 62'd1001, 1'b1, frame(8, 0, 1000, 1'b0), frame(12, 0, 800, 1'b0)));
+    drain(2000);
+    read_context(READ_AC, 5);
+    read_context(READ_ST, 8);
+    read_context(READ_ST, 12);
+
+    // exactly at the limit, then one byte over it
+    push_commit(packet(5, 62'd1002, 1'b0, frame(8, 1000, 300, 1'b0), frame(12, 0, 200, 1'b0)));
+    push_commit(packet(5, 62'd1003, 1'b0, frame(16, 0, 0, 1'b1), frame(12, 200, 1, 1'b0)));
+    drain(2000);
+    command(CONN_GRANT, 5, 40'd10000);
+
+    // frame A fails and frame B passes, slots in the connection's own bank, one slot twice
+    push_commit(packet(5, 62'd1004, 1'b1, frame(20, 0, 10, 1'b0), frame(16, 0, 0, 1'b1)));
+    push_commit(packet(5, 62'd1005, 1'b1, frame(9, 0, 100, 1'b0), frame(13, 0, 100, 1'b1)));
+    push_commit(packet(5, 62'd1006, 1'b1, frame(9, 50, 100, 1'b1), frame(9, 100, 100, 1'b0)));
+    push_commit(packet(5, 62'd1007, 1'b1, frame(13, 0, 100, 1'b1), frame(13, 0, 50, 1'b0)));
+    push_commit(packet(5, 62'd1008, 1'b0, frame(8, 1300, 100, 1'b0), frame(8, 1350, 100, 1'b0)));
+    push_commit(packet(1000, 62'd1, 1'b1, frame(8, 0, 100, 1'b0), frame(12, 0, 100, 1'b0)));
+    drain(2000);
+    read_context(READ_AC, 5);
+    read_context(READ_ST, 8);
+    read_context(READ_ST, 9);
+
+    // split commits back to back on connections of one bank
+    command(CONN_INIT, 1, 40'd3000);
+    command(CONN_INIT, 9, 40'd3000);
+    for (int n = 0; n < 24; n++) begin
+      push_commit(packet(n % 2 == 0 ? 1 : 9, 62'(2000 + n / 2 - (n % 5 == 4 ? 3 : 0)), n % 3 != 0,
+                         frame(8, 40'(1400 + 50 * n), 120, 1'b0), frame(12, 40'(201 + 40 * n), 90, 1'b0)));
+    end
+    drain(2000);
+    read_context(READ_AC, 1);
+    read_context(READ_AC, 9);
+    read_context(READ_ST, 12);
+
+    // random traffic rich in split commits
+    setup_contexts(16, 16, 40'd400000, 40'd2000000);
+    split_percent = 30;
+    same_slot_percent = 3;
+    two_frame_percent = 80;
+    traffic_for(1500);
+  endtask
+
+  // register map, commands, a grant between a commit and its replay, credit past 2^40
+  task automatic run_host();
+    bit [31:0] value;
+    bit [15:0] unused[$];
+    int conn;
+    bit [255:0] first;
+    bit [255:0] replay;
+
+    start_up();
+    set_readies(100, 1);
+
+    // register map
+    reg_read(ADDR_ID, value);
+    reg_write(ADDR_ID, 32'hffff_ffff);
+    reg_read(ADDR_ID, value);
+    for (int n = 0; n < 4; n++)
+      reg_write(ADDR_ARG0 + 16'(4 * n), 32'h1234_5670 + 32'(n) * 32'h1111_1111);
+    for (int n = 0; n < 4; n++)
+      reg_read(ADDR_ARG0 + 16'(4 * n) + 16'(n), value);
+    reg_write(ADDR_ARG0 + 16'd7, 32'h0bad_cafe);
+    reg_read(ADDR_ARG0 + 16'd4, value);
+    reg_read(ADDR_COMMAND, value);
+    unused = '{16'h0008, 16'h000c, 16'h0024, 16'h0028, 16'h002c, 16'h0040, 16'h0100, 16'h1010, 16'h8020, 16'h4030,
+               16'hfffc};
+    foreach (unused[n]) begin
+      reg_write(unused[n], 32'(random64()));
+      reg_read(unused[n], value);
+    end
+    for (int n = 0; n < 4; n++)
+      reg_read(ADDR_ARG0 + 16'(4 * n), value);
+
+    // every command
+    command(CONN_INIT, 40, 40'h12_3456_789a);
+    command(STREAM_OPEN, 41, 40'h00_0001_0000);
+    read_context(READ_RX, 40);
+    read_context(READ_AC, 40);
+    read_context(READ_ST, 41);
+
+    // a write to an alias of COMMAND does nothing
+    reg_write(ADDR_ARG0, 32'd0);
+    reg_write(16'h8020, {6'd0, 10'd40, 12'd0, CONN_CLOSE});
+    reg_write(16'h0024, {6'd0, 10'd40, 12'd0, CONN_CLOSE});
+    read_context(READ_RX, 40);
+
+    push_commit(packet(40, 62'd77, 1'b1, frame(41, 0, 500, 1'b0), '0));
+    push_commit(packet(40, 62'd80, 1'b0, frame(41, 500, 500, 1'b1), '0));
+    drain(1000);
+    command(CONN_GRANT, 40, 40'h12_3456_7899);
+    command(CONN_GRANT, 40, 40'h12_3456_789a);
+    command(CONN_GRANT, 40, 40'h12_3456_789a + 40'h80_0000_0000);
+    command(CONN_GRANT, 40, 40'h12_3456_789a + 40'h7f_ffff_ffff);
+    command(STREAM_GRANT, 41, 40'h00_0000_ffff);
+    command(STREAM_GRANT, 41, 40'h00_0002_0000);
+    read_context(READ_AC, 40);
+    read_context(READ_ST, 41);
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode == 0 || opcode == 7 || opcode >= 11) begin
+        command(4'(opcode), 40, 40'd0);
+        command(4'(opcode), 41, 40'd0);
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      reg_read(ADDR_RESULT0 + 16'(4 * n), value);
+    read_context(READ_RX, 40);
+    read_context(READ_AC, 40);
+    read_context(READ_ST, 41);
+    command(STREAM_CLOSE, 41, 40'd0);
+    command(CONN_CLOSE, 40, 40'd0);
+    push_commit(packet(40, 62'd81, 1'b1, frame(41, 1000, 5, 1'b0), '0));
+    drain(1000);
+    command(STREAM_OPEN, 41, 40'd10);
+    command(CONN_INIT, 40, 40'd10);
+    push_commit(packet(40, 62'd82, 1'b1, frame(41, 0, 11, 1'b0), frame(41, 0, 10, 1'b0)));
+    drain(1000);
+    read_context(READ_RX, 40);
+    read_context(READ_ST, 41);
+
+    // a credit grant lands between a commit and its replay
+    command(STREAM_OPEN, 200, 40'h10_0000);
+    for (int step = 0; step < 16; step++) begin
+      conn = 100 + step;
+      command(CONN_INIT, conn, 40'd100000);
+      first = packet(conn, 62'd10, 1'b1, frame(200, 40'(step * 10), 10, 1'b0), '0);
+      replay = packet(conn, 62'd10, 1'b1, frame(200, 40'(step * 10), 10, 1'b0), '0);
+      fork
+        command(CONN_GRANT, conn, 40'd200000 + 40'(step));
+        begin
+          while (!(reg_req && host_address == ADDR_COMMAND))
+            #0.1;
+          #(0.7 * step);
+          commit_queue.push_back(first);
+          repeat (step % 7)
+            @(negedge clk);
+          commit_queue.push_back(replay);
+        end
+      join
+      drain(1000);
+      read_context(READ_AC, conn);
+    end
+
+    // connection credit past 2^40 bytes
+    command(CONN_INIT, 6, 40'h7f_0000_0000);
+    command(STREAM_OPEN, 20, 40'hff_ffff_ffff);
+    command(STREAM_OPEN, 21, 40'hff_ffff_ffff);
+    command(STREAM_OPEN, 22, 40'd100);
+    push_commit(packet(6, 62'd7, 1'b1, frame(20, 40'h7f_0000_0000, 0, 1'b0), frame(22, 40'd90, 11, 1'b0)));
+    drain(1000);
+    command(CONN_GRANT, 6, 40'hfe_0000_0000);
+    push_commit(packet(6, 62'd8, 1'b1, frame(21, 40'h7f_0000_0000, 0, 1'b0), '0));
+    drain(1000);
+    command(CONN_GRANT, 6, 40'h7d_0000_0000);
+    push_commit(packet(6, 62'd9, 1'b1, frame(20, 40'hfe_0000_0000, 0, 1'b0), frame(21, 40'h7f_0000_0000, 1, 1'b0)));
+    drain(1000);
+    read_context(READ_AC, 6);
+    command(CONN_GRANT, 6, 40'h7c_0000_0000);
+    command(CONN_GRANT, 6, 40'hfd_0000_0000);
+    command(CONN_GRANT, 6, 40'hfc_ffff_ffff);
+    push_commit(packet(6, 62'd10, 1'b1, frame(21, 40'h7f_0000_0000, 65535, 1'b0), '0));
+    push_commit(packet(6, 62'd11, 1'b1, frame(20, 40'hff_ffff_0000, 65535, 1'b0), frame(22, 40'd0, 100, 1'b1)));
+    drain(1000);
+    read_context(READ_AC, 6);
+    read_context(READ_ST, 20);
+  endtask
+
+  // ACK ranges against the vectors
+  bit [251:0] range_cases[0:8191];
+
+  task automatic run_ranges();
+    qrx_model reference;
+    bit [251:0] line;
+    int conn;
+    int sequences;
+    bit [255:0] data;
+
+    start_up();
+    set_readies(100, 1);
+    $readmemh("tests/cases/ranges.hex", range_cases);
+    reference = new();
+    conn = 0;
+    sequences = 0;
+    for (int n = 0; n < 8192; n++) begin
+      line = range_cases[n];
+      if (line[251:248] != 4'ha && line[251:248] != 4'hb)
+        break;
+      if (line[251:248] == 4'ha) begin
+        // the state that the sequence ends in is read back for the first few
+        if (sequences > 0 && sequences <= 6) begin
+          drain(3000);
+          read_context(READ_AC, conn);
+        end
+        sequences++;
+        conn = 64 + 5 * sequences;
+        drain(3000);
+        command(CONN_INIT, conn, 40'd1000);
+        reference.command(CONN_INIT, 10'(conn), 40'd1000);
+      end
+      data = packet(conn, line[241:180], line[244], '0, '0);
+      reference.commit(data);
+      if (reference.verdict[27:26] != line[177:176] || reference.event_count != (line[245] ? 2 : 0) ||
+          reference.rx[conn][125:0] != {line[111:48], line[173:112]} || reference.ac[conn][123:80] != line[43:0])
+        fail($sformatf("model disagrees with range case %0d", n));
+      push_commit(data);
+    end
+    if (sequences < 20)
+      fail($sformatf("only %0d range sequences read", sequences));
+    drain(5000);
+    read_context(READ_RX, conn);
+  endtask
+
+  // offered items that were not yet on the link are dropped by the crypto engine
+  function automatic void flush_offers();
+    while (commit_queue.size() > (cry_cmt_valid ? 1 : 0))
+      void'(commit_queue.pop_back());
+    while (decode_queue.size() > (cry_dec_req_valid ? 1 : 0))
+      void'(decode_queue.pop_back());
+  endfunction
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    flush_offers();
+    while (traffic_threads > 0)
+      @(negedge clk);
+    flush_offers();
+  endtask
+
+  // random traffic with random readies, stopping the other threads when the packets are sent
+  task automatic traffic_for(int packets);
+    traffic_done = 1'b0;
+    fork
+      begin
+        random_traffic(packets);
+        traffic_done = 1'b1;
+      end
+      random_readies(1000000);
+    join_none
+    while (!traffic_done)
+      @(negedge clk);
+    traffic_stop = 1'b1;
+    while (traffic_threads > 0)
+      @(negedge clk);
+    traffic_stop = 1'b0;
+  endtask
+
+  // core reset at an offered commit, at each phase of a register read, and in mid-traffic
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit [31:0] pattern;
+    bit done;
+    bit [255:0] held;
+    bit [47:0] held_request;
+    int count_before;
+    realtime reset_at;
+
+    start_up();
+    command(CONN_INIT, 1, 40'd100000);
+    command(STREAM_OPEN, 1, 40'd100000);
+    set_readies(100, 1);
+    push_commit(packet(1, 62'd5, 1'b1, frame(1, 0, 100, 1'b0), '0));
+    drain(1000);
+
+    // outputs waiting at the transport engine when the reset comes
+    set_readies(0, 1);
+    push_decode(decode_request(1, 62'd6, 0));
+    push_commit(packet(1, 62'd6, 1'b1, '0, '0));
+    wait_cycles(30);
+    if (!(trn_vrd_valid && trn_ack_valid && cry_dec_rsp_valid))
+      fail("outputs not waiting before the reset");
+
+    // a commit and a decode offered at the edge after the reset
+    @(negedge clk);
+    held = packet(1, 62'd7, 1'b1, frame(1, 100, 10, 1'b0), '0);
+    held_request = decode_request(1, 62'd7, 0);
+    commit_queue.push_back(held);
+    cry_cmt_data = held;
+    cry_cmt_valid = 1'b1;
+    decode_queue.push_back(held_request);
+    cry_dec_req_data = held_request;
+    cry_dec_req_valid = 1'b1;
+    count_before = commit_count;
+    #(clk_low_ns - 0.3);
+    rst_n = 1'b0;
+    wait_cycles(2);
+    if (commit_count != count_before || !cry_cmt_valid)
+      fail("commit taken at the edge of the reset");
+    #10.0;
+    rst_n = 1'b1;
+    set_readies(100, 1);
+    wait_ports_open();
+    wait_cycles(2);
+    if (first_commit_cycle != commit_open_cycle || first_request_cycle != decode_open_cycle)
+      fail($sformatf("held commit and decode taken at cycles %0d and %0d, ports open at %0d and %0d", first_commit_cycle,
+                     first_request_cycle, commit_open_cycle, decode_open_cycle));
+    drain(1000);
+
+    // a reset just after a commit was taken drops it
+    command(CONN_INIT, 1, 40'd100000);
+    set_ready(1, 0, 1);
+    count_before = commit_count;
+    push_commit(packet(1, 62'd8, 1'b1, '0, '0));
+    while (commit_count == count_before)
+      @(negedge clk);
+    core_reset(3.0);
+    set_readies(100, 1);
+    wait_ports_open();
+    drain(1000);
+
+    // whether the argument registers survive a core reset
+    reg_write(ADDR_ARG0 + 16'd8, 32'h5a5a_0001);
+    core_reset(5.0);
+    wait_ports_open();
+    reg_read_raw(ADDR_ARG0 + 16'd8, value, done);
+    if (value == 32'h5a5a_0001)
+      arguments_cleared = 1'b0;
+    else if (value == 0)
+      arguments_cleared = 1'b1;
+    else
+      fail($sformatf("argument register read %h after a core reset", value));
+    $display("argument registers %s by a core reset", arguments_cleared ? "cleared" : "kept");
+
+    // a core reset at each phase of a register read
+    for (int phase = 0; phase < 16; phase++) begin
+      pattern = 32'hc0de_0000 + 32'(phase);
+      reg_write(ADDR_ARG0 + 16'd8, pattern);
+      fork
+        reg_read_raw(ADDR_ARG0 + 16'd8, value, done);
+        begin
+          while (!(reg_req && host_address == ADDR_ARG0 + 16'd8))
+            #0.1;
+          #(0.5 + 3.1 * phase);
+          reset_at = $realtime;
+          core_reset(4.0);
+        end
+      join
+      if (!done)
+        fail("register read lost in a core reset");
+      else if (host_ack_time < reset_at + ACK_GRACE_NS) begin
+        if (value != pattern)
+          fail($sformatf("read completed before the reset returned %h, expected %h", value, pattern));
+      end
+      else if (value != (arguments_cleared ? 32'd0 : pattern))
+        fail($sformatf("read carried out after the reset returned %h", value));
+      wait_ports_open();
+    end
+    argument_known[2] = 1'b0;
+
+    // in mid-traffic, with a register read waiting through the sweep
+    for (int round = 0; round < 2; round++) begin
+      setup_contexts(12, 12, 40'd1000000, 40'd4000000);
+      fork
+        random_traffic(100000);
+        random_readies(100000);
+      join_none
+      wait_cycles(1200 + 400 * round);
+      #(0.29 + 0.2 * round);
+      rst_n = 1'b0;
+      stop_traffic();
+      #(6.6);
+      rst_n = 1'b1;
+      wait_cycles(20);
+      reg_read_raw(ADDR_ARG0, value, done);
+      if (!done || host_ack_time < ports_open_time)
+        fail("register read during the sweep not carried out after it");
+      else if (argument_known[0] && value != arguments[0])
+        fail($sformatf("register read after the sweep returned %h", value));
+      #(ACK_GRACE_NS);
+      reg_read(ADDR_STATUS, value);
+      if (value[1:0] != 2'b11)
+        fail($sformatf("status after the core reset %h", value));
+      reg_write(ADDR_STATUS, 32'h2);
+      drain(2000);
+      traffic_stop = 1'b0;
+    end
+    setup_contexts(12, 12, 40'd1000000, 40'd4000000);
+    random_traffic(300);
+  endtask
+
+  // register-port reset in mid-grant, while a command waits for event credit, and in mid-traffic
+  task automatic run_reg_reset();
+    bit [31:0] value;
+    bit done;
+    int conn;
+    int edges;
+    bit [39:0] limit;
+    realtime raised;
+
+    start_up();
+    setup_contexts(8, 8, 40'd1000000, 40'd4000000);
+    fork
+      random_traffic(100000);
+      random_readies(100000);
+    join_none
+
+    // the grant is cut off at each phase and sent again
+    for (int phase = 0; phase < 12; phase++) begin
+      $display("grant cut off at phase %0d", phase);
+      conn = 20 + phase;
+      command(CONN_INIT, conn, 40'd5000);
+      limit = 40'd70000 + 40'(phase);
+      fork
+        host_command(CONN_GRANT, conn, limit, done);
+        begin
+          while (!(reg_req && host_address == ADDR_COMMAND))
+            #0.1;
+          #(1.0 + 5.3 * phase);
+          reg_reset(12.0);
+        end
+      join
+
+      // an access at the first edge after the release
+      @(negedge reg_clk);
+      raised = $realtime;
+      reg_read(ADDR_ID, value);
+      edges = $rtoi((host_ack_time - raised) / 10.0 + 0.5);
+      if (edges > 6)
+        fail($sformatf("ID read after the register-port reset took %0d cycles", edges));
+      #(ACK_GRACE_NS);
+      reg_read(ADDR_STATUS, value);
+      if (value[1] != 1'b1)
+        fail($sformatf("status after the register-port reset %h", value));
+      reg_write(ADDR_STATUS, 32'h2);
+      command(CONN_GRANT, conn, limit);
+      read_context(READ_AC, conn);
+    end
+    stop_traffic();
+    drain(3000);
+    traffic_stop = 1'b0;
+
+    // a command held back by event credit is cut off, and the next one must get its own acknowledge
+    $display("command held back by event credit");
+    command(CONN_INIT, 30, 40'd1000);
+    command(CONN_INIT, 31, 40'd777);
+    command(STREAM_OPEN, 41, 40'd500);
+    reg_write(ADDR_ARG0 + 16'd8, 32'hbeef_0002);
+    for (int round = 0; round < 2; round++) begin
+      set_ready(2, 0, 1);
+      for (int n = 0; n < 40; n++)
+        commit_queue.push_back(packet(30, 62'(100 * round + n + 1), 1'b1, '0, '0));
+      wait_cycles(300);
+      fork
+        host_command(READ_AC, 31, 40'd0, done);
+      join_none
+      while (!(reg_req && host_address == ADDR_COMMAND))
+        #0.1;
+      #150.0;
+      if (host_acknowledged)
+        $display("command was not held back by event credit");
+      reg_reset(12.0);
+      while (job_lock)
+        @(negedge clk);
+      if (round == 0) begin
+        fork
+          reg_read(ADDR_ARG0 + 16'd8, value);
+          begin
+            #200.0;
+            set_ready(2, 100, 1);
+          end
+        join
+      end
+      else begin
+        fork
+          command(STREAM_GRANT, 41, 40'd9000);
+          begin
+            #200.0;
+            set_ready(2, 100, 1);
+          end
+        join
+      end
+
+      // the command that was cut off still ran
+      drain(3000);
+      apply_command(READ_AC, 31, 40'd0);
+      for (int n = 0; n < 4; n++)
+        reg_read(ADDR_RESULT0 + 16'(4 * n), value);
+      if (round == 1)
+        read_context(READ_ST, 41);
+    end
+
+    // in mid-traffic with no command open, then core commands at once
+    $display("register-port reset in mid-traffic");
+    fork
+      random_traffic(100000);
+      random_readies(100000);
+    join_none
+    wait_cycles(500);
+    #3.3;
+    reg_reset(7.0);
+    reg_read(ADDR_ARG0 + 16'd8, value);
+    reg_read(ADDR_STATUS, value);
+    wait_cycles(800);
+    stop_traffic();
+    traffic_stop = 1'b0;
+  endtask
+
+  // long backpressure on each output link, then random readies everywhere
+  task automatic run_backpressure();
+    start_up();
+    setup_contexts(16, 16, 40'd2000000, 40'd8000000);
+    fork
+      random_traffic(100000);
+      random_host(6);
+    join_none
+    for (int link = 0; link < 3; link++) begin
+      set_ready(link, 0, 1);
+      wait_cycles(600);
+      set_readies(100, 1);
+      wait_cycles(200);
+    end
+    set_readies(0, 1);
+    wait_cycles(400);
+    set_readies(100, 1);
+    wait_cycles(200);
+    set_readies(50, 1);
+    wait_cycles(1000);
+    set_readies(30, 40);
+    wait_cycles(1500);
+    set_readies(90, 200);
+    wait_cycles(1500);
+    fork
+      random_readies(2000);
+    join_none
+    wait_cycles(2000);
+    stop_traffic();
+    traffic_stop = 1'b0;
+  endtask
+
+  // random mixed traffic against the model
+  task automatic run_random();
+    int conns;
+    conns = 16 + 8 * (seed % 2);
+    start_up();
+    traffic_conns.delete();
+    traffic_slots.delete();
+    for (int n = 0; n < conns; n++) begin
+      command(CONN_INIT, n, 40'(random_below(200000)));
+      traffic_conns.push_back(n);
+    end
+    for (int n = 0; n < conns; n++) begin
+      command(STREAM_OPEN, n, 40'(random_below(1 << 22)));
+      traffic_slots.push_back(n);
+    end
+    traffic_conns.push_back(1000);
+    replay_percent = 6 + 4 * (seed % 3);
+    jump_percent = 4 + 3 * (seed % 2);
+    split_percent = 10 + 5 * (seed % 3);
+    fork
+      random_host(20);
+    join_none
+    traffic_for(4000);
+  endtask
+endmodule
