@@ -60,3 +60,29 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode hands the reset pins straight to the flops, and the tester holds them while the chains shift"
+
+# reserved fields, driven low
+[[allow]]
+what = "constant_output"
+names = [
+  "cry_dec_rsp_data[63]", "trn_vrd_data[36]", "trn_vrd_data[37]", "trn_vrd_data[38]", "trn_vrd_data[39]", "trn_vrd_data[40]",
+  "trn_vrd_data[41]", "trn_vrd_data[42]", "trn_vrd_data[43]", "trn_vrd_data[44]", "trn_vrd_data[45]", "trn_vrd_data[46]",
+  "trn_vrd_data[47]", "trn_vrd_data[48]", "trn_vrd_data[49]", "trn_vrd_data[50]", "trn_vrd_data[51]", "trn_vrd_data[52]",
+  "trn_vrd_data[53]", "trn_vrd_data[54]", "trn_vrd_data[55]", "trn_vrd_data[56]", "trn_vrd_data[57]", "trn_vrd_data[58]",
+  "trn_vrd_data[59]", "trn_vrd_data[60]", "trn_vrd_data[61]", "trn_vrd_data[62]", "trn_vrd_data[63]"
+]
+reason = "reserved bits of the decode response and the verdict, which the interface specification drives to 0"
+
+# reserved fields and the byte offset of the register address
+[[allow]]
+what = "unread_input"
+names = [
+  "cry_dec_req_data[44]", "cry_dec_req_data[45]", "cry_dec_req_data[46]", "cry_dec_req_data[47]", "cry_cmt_data[89]", "cry_cmt_data[90]",
+  "cry_cmt_data[91]", "cry_cmt_data[92]", "cry_cmt_data[93]", "cry_cmt_data[94]", "cry_cmt_data[95]", "cry_cmt_data[232]",
+  "cry_cmt_data[233]", "cry_cmt_data[234]", "cry_cmt_data[235]", "cry_cmt_data[236]", "cry_cmt_data[237]", "cry_cmt_data[238]",
+  "cry_cmt_data[239]", "cry_cmt_data[240]", "cry_cmt_data[241]", "cry_cmt_data[242]", "cry_cmt_data[243]", "cry_cmt_data[244]",
+  "cry_cmt_data[245]", "cry_cmt_data[246]", "cry_cmt_data[247]", "cry_cmt_data[248]", "cry_cmt_data[249]", "cry_cmt_data[250]",
+  "cry_cmt_data[251]", "cry_cmt_data[252]", "cry_cmt_data[253]", "cry_cmt_data[254]", "cry_cmt_data[255]", "reg_addr[0]",
+  "reg_addr[1]"
+]
+reason = "reserved bits of the decode request and the commit, and reg_addr[1:0], which the register port ignores as the interface specification says"
