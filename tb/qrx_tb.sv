@@ -85,6 +85,7 @@ module qrx_tb;
   localparam real ACK_GRACE_NS = 40.0;
 
   string test = "workload";
+  bit trace = 1'b0;
   int seed = 1;
   int errors = 0;
   int cycle = 0;
@@ -268,6 +269,8 @@ module qrx_tb;
   bit ports_open = 1'b0;
   int release_edges = -1;
   int open_cycle = 0;
+  int closed_edges = PORTS_CLOSED_EDGES;
+  int last_open_edge = 0;
   int decode_open_edge = -1;
   int commit_open_edge = -1;
   int decode_open_cycle = 0;
@@ -319,6 +322,7 @@ module qrx_tb;
 
   always @(posedge rst_n) begin
     release_edges = 0;
+    closed_edges = test_mode ? PORTS_CLOSED_EDGES - 2 : PORTS_CLOSED_EDGES;
     decode_open_edge = -1;
     commit_open_edge = -1;
     first_commit_cycle = -1;
@@ -342,17 +346,18 @@ module qrx_tb;
       end
       if (decode_open_edge >= 0 && commit_open_edge >= 0) begin
         $display("core ports open %0d and %0d edges after the reset", decode_open_edge, commit_open_edge);
-        if (decode_open_edge <= PORTS_CLOSED_EDGES || commit_open_edge <= PORTS_CLOSED_EDGES)
+        if (decode_open_edge <= closed_edges || commit_open_edge <= closed_edges)
           fail("core ports open before the reset sweep can have ended");
         if (decode_open_edge != commit_open_edge)
           fail("decode request and commit ports open in different cycles");
         ports_open = 1'b1;
         core_window = 1'b0;
+        last_open_edge = commit_open_edge;
         open_cycle = commit_open_cycle;
         ports_open_time = $realtime;
         release_edges = -1;
       end
-      else if (release_edges >= PORTS_OPEN_EDGES) begin
+      else if (release_edges >= closed_edges + PORTS_OPEN_EDGES - PORTS_CLOSED_EDGES) begin
         fail($sformatf("ports still closed %0d edges after the core reset (request ready %b, commit ready %b)",
                        release_edges, cry_dec_req_ready, cry_cmt_ready));
         ports_open = 1'b1;
@@ -451,6 +456,8 @@ module qrx_tb;
     if (first_commit_cycle < 0)
       first_commit_cycle = cycle;
     model.commit(cry_cmt_data);
+    if (trace)
+      $display("%0d commit %h verdict %h", cycle, cry_cmt_data, model.verdict);
     history_conn.push_back(conn);
     history_before.push_back(old_rx);
     history_after.push_back(model.rx[conn]);
@@ -485,6 +492,8 @@ module qrx_tb;
     end
     expected = expected_verdicts.pop_front();
     verdict_seq++;
+    if (trace)
+      $display("%0d verdict %h", cycle, trn_vrd_data);
     if (trn_vrd_data !== expected)
       fail($sformatf("verdict: got %h, expected %h", trn_vrd_data, expected));
   endfunction
@@ -779,6 +788,8 @@ module qrx_tb;
   endfunction
 
   function automatic void apply_command(bit [3:0] opcode, int index, bit [39:0] argument);
+    if (trace)
+      $display("%0d command %0d on %0d argument %h, requested at %0.1f ns", cycle, opcode, index, argument, host_raise_time);
     model.command(opcode, 10'(index), argument);
     if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST) begin
       result_word = model.result;
@@ -1021,8 +1032,11 @@ module qrx_tb;
     bit [67:0] frame_b;
     int draw;
 
+    // pick and push with no time between, so a context locked meanwhile is never named
+    while (commit_queue.size() >= queue_limit || decode_queue.size() >= queue_limit)
+      @(negedge clk);
     conn = pick(traffic_conns, conn_locked);
-    if (conn < 0)
+    if (conn < 0 || traffic_stop)
       return;
 
     // packet number
@@ -1071,8 +1085,8 @@ module qrx_tb;
     end
 
     if (random_below(100) < decode_percent)
-      push_decode(decode_request(conn, number, random_below(4)));
-    push_commit(packet(conn, number, random_below(100) < 80, frame_a, frame_b));
+      decode_queue.push_back(decode_request(conn, number, random_below(4)));
+    commit_queue.push_back(packet(conn, number, random_below(100) < 80, frame_a, frame_b));
   endtask
 
   task automatic random_traffic(int packets);
@@ -1290,6 +1304,7 @@ module qrx_tb;
     model = new();
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     for (int n = 0; n < 1024; n++) begin
       sent_largest[n] = '0;
@@ -1298,7 +1313,7 @@ module qrx_tb;
       conn_locked[n] = 1'b0;
       slot_locked[n] = 1'b0;
     end
-    watchdog_ns = 200000.0;
+    watchdog_ns = 150000.0;
     fork
       begin
         #(watchdog_ns);
@@ -1738,6 +1753,7 @@ module qrx_tb;
     bit [255:0] held;
     bit [47:0] held_request;
     int count_before;
+    int edges;
     realtime reset_at;
 
     start_up();
@@ -1846,6 +1862,14 @@ module qrx_tb;
       #(6.6);
       rst_n = 1'b1;
       wait_cycles(20);
+
+      // the register-port domain answers while the core sweeps
+      reg_read(ADDR_ID, value);
+      if (host_ack_time - host_raise_time > 60.0)
+        fail($sformatf("ID read during the sweep took %0.0f ns", host_ack_time - host_raise_time));
+      reg_read_raw(ADDR_STATUS, value, done);
+      if (value != 32'h2)
+        fail($sformatf("status during the sweep %h, expected core_reset alone", value));
       reg_read_raw(ADDR_ARG0, value, done);
       if (!done || host_ack_time < ports_open_time)
         fail("register read during the sweep not carried out after it");
@@ -1860,7 +1884,20 @@ module qrx_tb;
       traffic_stop = 1'b0;
     end
     setup_contexts(12, 12, 40'd1000000, 40'd4000000);
-    random_traffic(300);
+    traffic_for(600);
+
+    // with test_mode the synchronizer passes the pin straight through, two edges sooner
+    drain(2000);
+    edges = last_open_edge;
+    test_mode = 1'b1;
+    core_reset(5.0);
+    wait_ports_open();
+    test_mode = 1'b0;
+    if (last_open_edge != edges - 2)
+      fail($sformatf("with test_mode the ports open %0d edges after the reset, without it %0d", last_open_edge, edges));
+    command(CONN_INIT, 3, 40'd100);
+    push_commit(packet(3, 62'd1, 1'b1, '0, '0));
+    push_commit(packet(1, 62'd1, 1'b1, '0, '0));
   endtask
 
   // register-port reset in mid-grant, while a command waits for event credit, and in mid-traffic
@@ -2015,25 +2052,29 @@ module qrx_tb;
   // random mixed traffic against the model
   task automatic run_random();
     int conns;
+    int spacing;
     conns = 16 + 8 * (seed % 2);
+
+    // the third seed keeps every context in bank 0
+    spacing = seed == 3 ? 4 : 1;
     start_up();
     traffic_conns.delete();
     traffic_slots.delete();
     for (int n = 0; n < conns; n++) begin
-      command(CONN_INIT, n, 40'(random_below(200000)));
-      traffic_conns.push_back(n);
+      command(CONN_INIT, spacing * n, 40'(random_below(200000)));
+      traffic_conns.push_back(spacing * n);
     end
     for (int n = 0; n < conns; n++) begin
-      command(STREAM_OPEN, n, 40'(random_below(1 << 22)));
-      traffic_slots.push_back(n);
+      command(STREAM_OPEN, spacing * n, 40'(random_below(1 << 22)));
+      traffic_slots.push_back(spacing * n);
     end
     traffic_conns.push_back(1000);
     replay_percent = 6 + 4 * (seed % 3);
     jump_percent = 4 + 3 * (seed % 2);
     split_percent = 10 + 5 * (seed % 3);
     fork
-      random_host(20);
+      random_host(60);
     join_none
-    traffic_for(4000);
+    traffic_for(12000);
   endtask
 endmodule
