@@ -1327,10 +1327,11 @@ module qrx_tb;
       "workload": run_workload();
       "decode": run_decode();
       "split": run_split();
-      "host": run_host();
+      "replay": run_replay();
+      "credit": run_credit();
       "ranges": run_ranges();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
+      "corereset": run_core_reset();
+      "regreset": run_reg_reset();
       "backpressure": run_backpressure();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test));
@@ -1542,18 +1543,11 @@ module qrx_tb;
     traffic_for(1500);
   endtask
 
-  // register map, commands, a grant between a commit and its replay, credit past 2^40
-  task automatic run_host();
+  // register map
+  task automatic register_map();
     bit [31:0] value;
     bit [15:0] unused[$];
-    int conn;
-    bit [255:0] first;
-    bit [255:0] replay;
 
-    start_up();
-    set_readies(100, 1);
-
-    // register map
     reg_read(ADDR_ID, value);
     reg_write(ADDR_ID, 32'hffff_ffff);
     reg_read(ADDR_ID, value);
@@ -1572,6 +1566,14 @@ module qrx_tb;
     end
     for (int n = 0; n < 4; n++)
       reg_read(ADDR_ARG0 + 16'(4 * n), value);
+  endtask
+
+  // every command, credit grants, and connection credit past 2^40 bytes
+  task automatic run_credit();
+    bit [31:0] value;
+
+    start_up();
+    set_readies(100, 1);
 
     // every command
     command(CONN_INIT, 40, 40'h12_3456_789a);
@@ -1619,29 +1621,6 @@ module qrx_tb;
     read_context(READ_RX, 40);
     read_context(READ_ST, 41);
 
-    // a credit grant lands between a commit and its replay
-    command(STREAM_OPEN, 200, 40'h10_0000);
-    for (int step = 0; step < 16; step++) begin
-      conn = 100 + step;
-      command(CONN_INIT, conn, 40'd100000);
-      first = packet(conn, 62'd10, 1'b1, frame(200, 40'(step * 10), 10, 1'b0), '0);
-      replay = packet(conn, 62'd10, 1'b1, frame(200, 40'(step * 10), 10, 1'b0), '0);
-      fork
-        command(CONN_GRANT, conn, 40'd200000 + 40'(step));
-        begin
-          while (!(reg_req && host_address == ADDR_COMMAND))
-            #0.1;
-          #(0.7 * step);
-          commit_queue.push_back(first);
-          repeat (step % 7)
-            @(negedge clk);
-          commit_queue.push_back(replay);
-        end
-      join
-      drain(1000);
-      read_context(READ_AC, conn);
-    end
-
     // connection credit past 2^40 bytes
     command(CONN_INIT, 6, 40'h7f_0000_0000);
     command(STREAM_OPEN, 20, 40'hff_ffff_ffff);
@@ -1664,6 +1643,60 @@ module qrx_tb;
     drain(1000);
     read_context(READ_AC, 6);
     read_context(READ_ST, 20);
+  endtask
+
+  // a credit grant lands between a commit and its replay
+  task automatic run_replay();
+    int conn;
+    bit [255:0] first;
+    bit [255:0] replay;
+
+    start_up();
+    set_readies(100, 1);
+    command(STREAM_OPEN, 200, 40'h10_0000);
+    for (int step = 0; step < 16; step++) begin
+      conn = 100 + step;
+      command(CONN_INIT, conn, 40'd100000);
+      first = packet(conn, 62'd10, 1'b1, frame(200, 40'(step * 10), 10, 1'b0), '0);
+      replay = packet(conn, 62'd10, 1'b1, frame(200, 40'(step * 10), 10, 1'b0), '0);
+      fork
+        command(CONN_GRANT, conn, 40'd200000 + 40'(step));
+        begin
+          while (!(reg_req && host_address == ADDR_COMMAND))
+            #0.1;
+          #(0.7 * step);
+          commit_queue.push_back(first);
+          repeat (step % 7)
+            @(negedge clk);
+          commit_queue.push_back(replay);
+        end
+      join
+      drain(1000);
+      read_context(READ_AC, conn);
+    end
+
+
+    // the same with a stream grant on the slot of the commit's frame
+    for (int step = 0; step < 16; step++) begin
+      conn = 200 + step;
+      command(CONN_INIT, conn, 40'd100000);
+      first = packet(conn, 62'd20, 1'b1, frame(200, 40'(1000 + step * 10), 10, 1'b0), '0);
+      replay = packet(conn, 62'd20, 1'b1, frame(200, 40'(1000 + step * 10), 10, 1'b0), '0);
+      fork
+        command(STREAM_GRANT, 200, 40'h10_0000 + 40'(step));
+        begin
+          while (!(reg_req && host_address == ADDR_COMMAND))
+            #0.1;
+          #(0.7 * step);
+          commit_queue.push_back(first);
+          repeat (step % 5)
+            @(negedge clk);
+          commit_queue.push_back(replay);
+        end
+      join
+      drain(1000);
+      read_context(READ_ST, 200);
+    end
   endtask
 
   // ACK ranges against the vectors
@@ -1910,6 +1943,7 @@ module qrx_tb;
     realtime raised;
 
     start_up();
+    register_map();
     setup_contexts(8, 8, 40'd1000000, 40'd4000000);
     fork
       random_traffic(100000);
