@@ -1,0 +1,211 @@
+Lakeside-QRX verification
+=========================
+
+The block is verified by one self-checking top-level testbench (``qrx_tb``)
+written from the Lakeside-QRX interface alone, against a reference model of
+the block in SystemVerilog. The testbench instantiates ``qrx`` once, with
+its default parameters, and sees only its ports. It reads its vectors from
+tests/cases and writes no files.
+
+Reference model
+---------------
+
+The model (tb/qrx_model.sv, package ``qrx_model_pkg``) holds the three
+context words of every connection and stream slot in the layout of the
+interface, and applies to them the commit semantics, the frame and
+connection credit checks, the ACK fold and the host commands. It returns the
+verdict and the event pair of each commit and the word of each read command.
+The packet number is reconstructed as in RFC 9000, section A.3, with the
+expected number and both bounds as signed 64-bit values.
+
+The model is checked on its own by ``qrx_model_check`` (tb/qrx_model_check.sv)
+against two vector files written by tb/make_cases.py, which computes the
+same rules a second way, with unbounded integers and sets of packet numbers.
+
+.. list-table:: Vector files
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - tests/cases/decode.hex
+     - 112 decodes: the three wrap cases of the design review (no packet and
+       0x00, largest 5 and the four-byte 6, largest 2^62 - 100 and 0x9D),
+       the example of RFC 9000, section A.3, 32 numbers within 2^32 of zero,
+       32 within 2^32 of 2^62, 32 anywhere, and each length at both ends
+   * - tests/cases/ranges.hex
+     - 3,156 commits in 25 sequences, each step with its result, event flag,
+       window and ranges: a range slid by a jump of 2^29, jumps of 63, 64 and
+       65, in-order runs past 127, gaps of exactly 127 and 128, more than
+       three runs, a saturated range under a window with a hole at bit 40,
+       runs that join across the old bottom, duplicates and old numbers,
+       numbers near 0 and near 2^62, and six random walks
+
+The model check is built and run from the project root with::
+
+   verilator --binary --timing --top-module qrx_model_check -Mdir build/tb/model/obj \
+     tb/qrx_model.sv tb/qrx_model_check.sv
+   build/tb/model/obj/Vqrx_model_check
+
+It prints ``MODEL PASS`` after 12,761 comparisons. With one expected value
+changed in each vector file it prints two ``MODEL FAIL`` lines.
+
+Testbench
+---------
+
+The drivers offer decode requests and commits at the falling edge of
+``clk`` and hold valid and data until the transfer. The monitor samples
+every link at the rising edge. Each commit is applied to the model when it
+transfers, and its verdict and event pair are queued in commit order. Each
+verdict, event and decode response that leaves the block is compared with
+the head of its queue, so a word that is lost, sent twice or sent out of
+order fails the run.
+
+A decode may see any commit between the last one whose verdict had left
+before the request and the last one transferred before the response. The
+monitor keeps the receive word before and after every commit and accepts a
+response that matches any of them in that window. Each event pair is
+rebuilt into the set of acknowledged packet numbers, compared with the set
+that the model's words give, and every number in it must have been accepted
+on that connection since it was initialized.
+
+The host process drives the four-phase register handshake on ``reg_clk``,
+randomizes address and data once ``reg_ack`` is seen, and applies a command
+to the model when its acknowledge arrives. Random traffic never names a
+context while a command on it is open, so the place of the command in
+commit order does not matter there. The ``replay`` run crosses commits and
+commands on purpose, with outcomes that hold in either order.
+
+These checks are made in every cycle.
+
+.. list-table:: Checks in every cycle
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Rule
+   * - ``scan_out``
+     - 0
+   * - crypto readies
+     - low from the assertion of ``rst_n`` until the sweep ends, then both
+       high in the same cycle, 259 edges after the pin rises (257 with
+       ``test_mode``)
+   * - output valids
+     - low from the assertion of ``rst_n`` until the sweep ends
+   * - output valid and data
+     - held until the transfer unless a reset comes
+   * - ``reg_ack``
+     - rises only on an open request and once for it, falls only after
+       ``reg_req`` falls, low from the second ``reg_clk`` edge of the
+       register-port reset, and no core address is acknowledged from 40 ns
+       after a core reset until the sweep ends
+   * - ``reg_rdata``
+     - the register's value, and stable while ``reg_ack`` is high after a
+       read
+
+``STATUS`` reads may lag a change of the core's state by 40 ns, the time
+for it to cross into the register-port domain. The argument registers are
+not specified across a core reset, so the ``corereset`` run reads them after
+one and holds every later read to what it found.
+
+Runs
+----
+
+Each run is selected by ``+test`` (and ``+seed`` for the random runs) and
+takes ``+period_ns`` for ``clk``. ``reg_clk`` runs at 10 ns. Each run
+releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
+``STATUS`` before its own traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - What it drives
+     - Findings covered
+   * - ``workload``
+     - 6,000 packets, one bank after the other over 16 connections, each
+       with a two-byte decode and a commit with one or two frames, all
+       readies held high; prints ``FIGURE throughput_mpps`` over verdicts
+       1,000 to 5,500
+     - R5, and the activity for power
+   * - ``decode``
+     - every vector of decode.hex on four connections, one per bank, one
+       decode at a time with no commit in flight, each exactly 6 cycles;
+       prints ``FIGURE decode_cycles``; then 1,200 packets with a decode each
+       on four connections with random readies
+     - R4
+   * - ``split``
+     - a stale packet and a packet whose frames A and B on two slots of bank
+       0 exceed the connection credit together, its replay, credit spent
+       exactly and by one byte more, frame A failing and B passing, slots in
+       the connection's own bank, one slot twice, back-to-back split commits
+       on two connections of one bank, then 1,500 random packets rich in
+       split commits
+     - R1
+   * - ``replay``
+     - a connection grant and a stream grant issued at 16 times each around
+       a commit and its replay, two replays of the same number apart by 0 to
+       6 cycles
+     - R2
+   * - ``credit``
+     - every command and undefined opcode, grants behind, equal, 2^39 and
+       2^39 - 1 ahead, writes to aliases of ``COMMAND``, closed contexts,
+       and the connection total carried past 2^40 with grants ahead modulo
+       2^40
+     - R6 (absolute grants), R14
+   * - ``ranges``
+     - every sequence of ranges.hex on its own connection, back to back,
+       with the AC word read back after six of them
+     - R3, R9, R13
+   * - ``corereset``
+     - ``rst_n`` 0.3 ns before an edge with a commit and a decode offered
+       and all three outputs waiting, ``rst_n`` just after a commit was
+       taken, ``rst_n`` at 16 phases of a register read, twice in random
+       traffic with a register read waiting through the sweep, and once with
+       ``test_mode``
+     - R7, R8, reset in mid-traffic, access in the first cycle after the
+       sweep
+   * - ``regreset``
+     - the register map, ``reg_rst_n`` at 12 phases of a credit grant
+       followed by an ``ID`` read at the first edge and the grant repeated,
+       twice while a command waits for event credit followed by a new read or
+       command, and once in random traffic
+     - R6, R15, reset in mid-traffic, access in the first cycle after the
+       release
+   * - ``backpressure``
+     - random traffic and commands with each output ready held low for 600
+       cycles, all three low, then random and bursty readies
+     - R5
+   * - ``random +seed=1``, ``+seed=2``
+     - 12,000 random packets (new, skipped, jumping, in-window, replayed and
+       old numbers, zero to two frames, split and same-slot pairs, closed
+       slots, an uninitialized connection) with 60 random commands and
+       random readies
+     - all
+   * - ``random +seed=3``
+     - the same with every connection and slot in bank 0
+     - R1, R2
+
+Results
+-------
+
+All twelve runs pass on the RTL at the time of writing, in 4.6 s together.
+``workload`` gives ``throughput_mpps`` 471.3 (4,500 verdicts in 10,125
+cycles at 0.943 ns), against the goal of 353. ``decode`` gives
+``decode_cycles`` 6, against the limit of 7. The core ports open 259 edges
+after ``rst_n`` rises in every run. The argument registers keep their values
+through a core reset. Seeds 4 to 60 of the random run, and seeds 2 to 5 of
+``decode``, ``split``, ``replay``, ``corereset``, ``regreset`` and
+``backpressure``, also pass.
+
+Limits
+------
+
+Random traffic never crosses a command with a commit on the same context,
+so forwarding from a host op to a later commit is exercised only by the
+``replay`` run. The order of a decode and a command on one connection is not
+specified, and no run crosses them. The scan shift mode (``scan_en`` high)
+is not simulated by this testbench. The ``scan_out`` check holds only
+until the chains are stitched. The results registers are not checked after
+a core reset.
