@@ -344,9 +344,30 @@ The clock is 0.943 ns. The budgets below count gate levels of the plan's
      - 14
      - 2:1 range mux, gap and length sums, list assembly
 
-Synthesis of this RTL (``make synth``, slow corner, long-life grade, with
-the synthesis tool's layout estimate) meets the clock with 1 ps to spare,
-at 30,562 cells of which 7,698 are registers. Its worst path is the MD loop
-from a stream select through the mux and frame B's checks to the FD
-register, 31 cells. The MD loop is therefore the path to watch after
-placement.
+The synthesis and timing runs of this RTL at commit 7ce0261 (``make synth
+synth-timing``, slow corner, long-life grade, ideal clocks and no wires)
+give the figures below. The synthesis tool's own layout estimate meets the
+clock with 4 ps to spare, at 30,372 cells of which 7,698 are registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Path
+     - Slack (ps)
+     - Worst endpoint
+   * - MD loop from FD
+     - 132.6
+     - FD register, connection total
+   * - MD loop from WR and WB
+     - 148.8
+     - FD register, connection total
+   * - ``trn_ack_ready`` to the event FIFO
+     - 68.3
+     - head register of the pair FIFO
+
+The worst MD loop path runs through about 30 cells after the mux, against the 18
+levels of the budget, because the cells of the kit are faster than the 40 ps
+assumed. The event ready path is the block's worst. It passes through the
+output register's free flag to the pop of the pair FIFO and the reload of
+its 179-bit head register.
