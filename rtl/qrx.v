@@ -514,6 +514,7 @@ module qrx #(
   ) verdict (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .verdict_push(verdict_push),
     .verdict_tag(fd_tag),
     .verdict_conn(fd_conn),

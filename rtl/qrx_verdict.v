@@ -4,6 +4,7 @@ module qrx_verdict #(
 ) (
   input         clk,
   input         rst_n,
+  input         scan_en,
 
   input         verdict_push,
   input  [15:0] verdict_tag,
@@ -109,11 +110,20 @@ module qrx_verdict #(
     end
   end
 
-  always @(posedge clk) begin
-    if (load_window)
-      out_word <= {1'b0, pair_head[94:0]};
-    else if (load_range)
+  wire out_clock;
+
+  qrx_clock_gate out_gate (
+    .clk(clk),
+    .enable(load_window || load_range),
+    .test_enable(scan_en),
+    .gated_clk(out_clock)
+  );
+
+  always @(posedge out_clock) begin
+    if (load_range)
       out_word <= {1'b1, 1'b0, pair_head[178:95], pair_head[9:0]};
+    else
+      out_word <= {1'b0, pair_head[94:0]};
   end
 
   assign trn_ack_valid = out_valid;
