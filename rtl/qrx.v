@@ -1,5 +1,5 @@
 module qrx #(
-  parameter COMMIT_QUEUE_DEPTH = 8
+  parameter COMMIT_QUEUE_DEPTH = 16
 ) (
   input          clk,
   input          rst_n,
