@@ -105,8 +105,9 @@ These checks are made in every cycle.
 
 ``STATUS`` reads may lag a change of the core's state by 40 ns, the time
 for it to cross into the register-port domain. The argument registers are
-not specified across a core reset, so the ``corereset`` run reads them after
-one and holds every later read to what it found.
+and result registers are not specified across a core reset, so the
+``corereset`` run reads them after one and holds every later read to what it
+found.
 
 Runs
 ----
@@ -127,7 +128,7 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - 6,000 packets, one bank after the other over 16 connections, each
        with a two-byte decode and a commit with one or two frames, all
        readies held high; prints ``FIGURE throughput_mpps`` over verdicts
-       1,000 to 5,500
+       1,000 to 5,500 and fails above three cycles a packet
      - R5, and the activity for power
    * - ``decode``
      - every vector of decode.hex on four connections, one per bank, one
@@ -161,9 +162,9 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
    * - ``corereset``
      - ``rst_n`` 0.3 ns before an edge with a commit and a decode offered
        and all three outputs waiting, ``rst_n`` just after a commit was
-       taken, ``rst_n`` at 16 phases of a register read, twice in random
-       traffic with a register read waiting through the sweep, and once with
-       ``test_mode``
+       taken, ``rst_n`` at 16 phases of a read of ``ARG2`` and of
+       ``RESULT0``, twice in random traffic with a register read waiting
+       through the sweep, and once with ``test_mode``
      - R7, R8, reset in mid-traffic, access in the first cycle after the
        sweep
    * - ``regreset``
@@ -194,10 +195,10 @@ All twelve runs pass on the RTL at the time of writing, in 4.6 s together.
 ``workload`` gives ``throughput_mpps`` 471.3 (4,500 verdicts in 10,125
 cycles at 0.943 ns), against the goal of 353. ``decode`` gives
 ``decode_cycles`` 6, against the limit of 7. The core ports open 259 edges
-after ``rst_n`` rises in every run. The argument registers keep their values
-through a core reset. Seeds 4 to 60 of the random run, and seeds 2 to 5 of
-``decode``, ``split``, ``replay``, ``corereset``, ``regreset`` and
-``backpressure``, also pass.
+after ``rst_n`` rises in every run. The argument and result registers keep
+their values through a core reset. Seeds 4 to 60 of the random run, and
+seeds 2 to 5 of ``decode``, ``split``, ``replay``, ``corereset``,
+``regreset`` and ``backpressure``, also pass.
 
 Limits
 ------
@@ -207,5 +208,4 @@ so forwarding from a host op to a later commit is exercised only by the
 ``replay`` run. The order of a decode and a command on one connection is not
 specified, and no run crosses them. The scan shift mode (``scan_en`` high)
 is not simulated by this testbench. The ``scan_out`` check holds only
-until the chains are stitched. The results registers are not checked after
-a core reset.
+until the chains are stitched.

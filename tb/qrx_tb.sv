@@ -599,6 +599,7 @@ module qrx_tb;
   bit [31:0] arguments[4] = '{0, 0, 0, 0};
   bit argument_known[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit arguments_cleared = 1'b0;
+  bit results_cleared = 1'b0;
   bit [127:0] result_word = '0;
   bit result_known = 1'b0;
 
@@ -1385,6 +1386,8 @@ module qrx_tb;
     rate = real'(window_last - window_first) * 1000.0 / (real'(window_last_cycle - window_first_cycle) * period_ns);
     $display("verdicts %0d to %0d in %0d cycles", window_first, window_last, window_last_cycle - window_first_cycle);
     $display("FIGURE throughput_mpps %0.1f", rate);
+    if (window_last_cycle - window_first_cycle > 3 * (window_last - window_first))
+      fail("sustained rate below one packet every three cycles");
   endtask
 
   // uncontended decodes against the vectors, then decodes racing commits
@@ -1787,6 +1790,8 @@ module qrx_tb;
     bit [47:0] held_request;
     int count_before;
     int edges;
+    bit [15:0] address;
+    bit kept;
     realtime reset_at;
 
     start_up();
@@ -1842,41 +1847,56 @@ module qrx_tb;
     wait_ports_open();
     drain(1000);
 
-    // whether the argument registers survive a core reset
+    // whether the argument and result registers survive a core reset
     reg_write(ADDR_ARG0 + 16'd8, 32'h5a5a_0001);
+    command(CONN_INIT, 1, 40'd100000);
+    push_commit(packet(1, 62'h5a5a_0002, 1'b1, '0, '0));
+    drain(1000);
+    command(READ_RX, 1, 40'd0);
     core_reset(5.0);
     wait_ports_open();
     reg_read_raw(ADDR_ARG0 + 16'd8, value, done);
-    if (value == 32'h5a5a_0001)
-      arguments_cleared = 1'b0;
-    else if (value == 0)
-      arguments_cleared = 1'b1;
-    else
+    arguments_cleared = value == 0;
+    if (value != 32'h5a5a_0001 && value != 0)
       fail($sformatf("argument register read %h after a core reset", value));
-    $display("argument registers %s by a core reset", arguments_cleared ? "cleared" : "kept");
+    reg_read_raw(ADDR_RESULT0, value, done);
+    results_cleared = value == 0;
+    if (value != 32'h5a5a_0002 && value != 0)
+      fail($sformatf("result register read %h after a core reset", value));
+    $display("argument registers %0s and result registers %0s by a core reset", arguments_cleared ? "cleared" : "kept",
+             results_cleared ? "cleared" : "kept");
 
-    // a core reset at each phase of a register read
-    for (int phase = 0; phase < 16; phase++) begin
+    // a core reset at each phase of a register read, of a register that the core keeps and of one that it may clear
+    for (int phase = 0; phase < 32; phase++) begin
       pattern = 32'hc0de_0000 + 32'(phase);
-      reg_write(ADDR_ARG0 + 16'd8, pattern);
+      address = phase % 2 == 0 ? ADDR_ARG0 + 16'd8 : ADDR_RESULT0;
+      if (phase % 2 == 0)
+        reg_write(address, pattern);
+      else begin
+        command(CONN_INIT, 1, 40'd100000);
+        push_commit(packet(1, 62'(pattern), 1'b1, '0, '0));
+        drain(1000);
+        command(READ_RX, 1, 40'd0);
+      end
       fork
-        reg_read_raw(ADDR_ARG0 + 16'd8, value, done);
+        reg_read_raw(address, value, done);
         begin
-          while (!(reg_req && host_address == ADDR_ARG0 + 16'd8))
+          while (!(reg_req && host_address == address))
             #0.1;
-          #(0.5 + 3.1 * phase);
+          #(0.5 + 3.1 * (phase / 2));
           reset_at = $realtime;
           core_reset(4.0);
         end
       join
+      kept = phase % 2 == 0 ? !arguments_cleared : !results_cleared;
       if (!done)
         fail("register read lost in a core reset");
       else if (host_ack_time < reset_at + ACK_GRACE_NS) begin
         if (value != pattern)
-          fail($sformatf("read completed before the reset returned %h, expected %h", value, pattern));
+          fail($sformatf("read of %h completed before the reset returned %h, expected %h", address, value, pattern));
       end
-      else if (value != (arguments_cleared ? 32'd0 : pattern))
-        fail($sformatf("read carried out after the reset returned %h", value));
+      else if (value != (kept ? pattern : 32'd0))
+        fail($sformatf("read of %h carried out after the reset returned %h", address, value));
       wait_ports_open();
     end
     argument_known[2] = 1'b0;
