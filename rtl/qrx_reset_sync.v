@@ -19,6 +19,11 @@ module qrx_reset_sync (
   end
 
   // scan shifts with the reset pin in direct control
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // Kept as two terms so that synthesis builds no consensus term, which
+  // would let the raw reset reach the core with test_mode low.
+  (* keep *) wire bypass = test_mode & rst_n_in;
+  (* keep *) wire synced = !test_mode & second;
+
+  assign rst_n_out = bypass | synced;
 
 endmodule
