@@ -18,6 +18,49 @@ sdc = ["constraints/qrx_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# clock drivers
+[[timing.port]]
+name = ["clk", "reg_clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# shift mode keeps the functional budgets on the engine links and the register port
+[[timing.port]]
+name = ["cry_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["trn_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan ports: 40% of the 10 ns shift period, and 40% of the core period in func
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+# drivers and loads of every other port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
