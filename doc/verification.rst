@@ -71,10 +71,11 @@ on that connection since it was initialized.
 
 The host process drives the four-phase register handshake on ``reg_clk``,
 randomizes address and data once ``reg_ack`` is seen, and applies a command
-to the model when its acknowledge arrives. Random traffic never names a
-context while a command on it is open, so the place of the command in
-commit order does not matter there. The ``replay`` run crosses commits and
-commands on purpose, with outcomes that hold in either order.
+to the model when its acknowledge arrives. Random traffic names a context
+that a command is open on only when the outcome is the same in either order:
+commits without frames meet a connection grant, and frames that end within
+the present credit meet a stream grant. Every other command waits until no
+commit offered or decode in flight names its context.
 
 These checks are made in every cycle.
 
@@ -146,8 +147,8 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - R1
    * - ``replay``
      - a connection grant and a stream grant issued at 16 times each around
-       a commit and its replay, two replays of the same number apart by 0 to
-       6 cycles
+       a commit and its replay, the two apart by 0 to 6 cycles, then 40
+       grants crossing random commits on two connections and two slots
      - R2
    * - ``credit``
      - every command and undefined opcode, grants behind, equal, 2^39 and
@@ -191,7 +192,7 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
 Results
 -------
 
-All twelve runs pass on the RTL at the time of writing, in 4.6 s together.
+All twelve runs pass on the RTL at the time of writing, in 4.2 s together.
 ``workload`` gives ``throughput_mpps`` 471.3 (4,500 verdicts in 10,125
 cycles at 0.943 ns), against the goal of 353. ``decode`` gives
 ``decode_cycles`` 6, against the limit of 7. The core ports open 259 edges
@@ -203,9 +204,10 @@ seeds 2 to 5 of ``decode``, ``split``, ``replay``, ``corereset``,
 Limits
 ------
 
-Random traffic never crosses a command with a commit on the same context,
-so forwarding from a host op to a later commit is exercised only by the
-``replay`` run. The order of a decode and a command on one connection is not
+Only credit grants cross commits on their own context, and only where the
+order makes no difference, so a command whose outcome depends on its place
+among the commits (an initialization, a close or a read) is never crossed
+with them. The order of a decode and a command on one connection is not
 specified, and no run crosses them. The scan shift mode (``scan_en`` high)
 is not simulated by this testbench. The ``scan_out`` check holds only
 until the chains are stitched.

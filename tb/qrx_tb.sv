@@ -964,6 +964,9 @@ module qrx_tb;
   int traffic_slots[$];
   bit traffic_stop = 1'b0;
   int traffic_threads = 0;
+  int crossing_conn = -1;
+  int crossing_slot = -1;
+  int crossings = 0;
   bit traffic_done = 1'b0;
   int queue_limit = 4;
 
@@ -1085,9 +1088,56 @@ module qrx_tb;
       end
     end
 
+    // a grant in flight meets only commits whose outcome it cannot change
+    if (conn == crossing_conn) begin
+      frame_a = '0;
+      frame_b = '0;
+    end
+    if (frame_a[0] && int'(frame_a[10:1]) == crossing_slot)
+      frame_a = credit_frame(crossing_slot);
+    if (frame_b[0] && int'(frame_b[10:1]) == crossing_slot)
+      frame_b = credit_frame(crossing_slot);
+
     if (random_below(100) < decode_percent)
       decode_queue.push_back(decode_request(conn, number, random_below(4)));
     commit_queue.push_back(packet(conn, number, random_below(100) < 80, frame_a, frame_b));
+  endtask
+
+  // a frame that ends within the slot's present credit
+  function automatic bit [67:0] credit_frame(int slot);
+    bit [39:0] credit;
+    bit [39:0] offset;
+    bit [39:0] room;
+    credit = model.st[slot][119:80];
+    offset = credit > 40'd1000 ? credit - 40'd1000 + 40'(random_below(500)) : 40'd0;
+    room = credit - offset;
+    return frame(slot, offset, random_below(room > 40'd1500 ? 1501 : int'(room) + 1), 1'b0);
+  endfunction
+
+  function automatic bit crossing_busy(bit slot, int index);
+    foreach (commit_queue[n]) begin
+      if (!slot && int'(commit_queue[n][9:0]) == index && (commit_queue[n][96] || commit_queue[n][164]))
+        return 1'b1;
+      if (slot && commit_queue[n][96] && int'(commit_queue[n][106:97]) == index)
+        return 1'b1;
+      if (slot && commit_queue[n][164] && int'(commit_queue[n][174:165]) == index)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a grant that commits on its own context may meet in any order
+  task automatic crossing_grant(bit slot, int index, bit [39:0] argument);
+    if (slot)
+      crossing_slot = index;
+    else
+      crossing_conn = index;
+    while (crossing_busy(slot, index))
+      @(negedge clk);
+    command(slot ? STREAM_GRANT : CONN_GRANT, index, argument);
+    crossing_slot = -1;
+    crossing_conn = -1;
+    crossings++;
   endtask
 
   task automatic random_traffic(int packets);
@@ -1147,10 +1197,13 @@ module qrx_tb;
     traffic_threads++;
     for (int n = 0; n < commands && !traffic_stop; n++) begin
       wait_cycles(20 + random_below(200));
-      case (random_below(9))
-        0: begin
+      case (random_below(11))
+        0, 9: begin
           index = traffic_conns[random_below(traffic_conns.size())];
-          locked_command(CONN_GRANT, index, model.ac[index][39:0] + 40'(random_below(1 << 20)));
+          if (random_below(2) == 0)
+            crossing_grant(1'b0, index, model.ac[index][39:0] + 40'(random_below(1 << 20)));
+          else
+            locked_command(CONN_GRANT, index, model.ac[index][39:0] + 40'(random_below(1 << 20)));
         end
         1: begin
           index = traffic_conns[random_below(traffic_conns.size())];
@@ -1160,9 +1213,12 @@ module qrx_tb;
           index = traffic_conns[random_below(traffic_conns.size())];
           locked_command(CONN_CLOSE, index, 40'd0);
         end
-        3: begin
+        3, 10: begin
           index = traffic_slots[random_below(traffic_slots.size())];
-          locked_command(STREAM_GRANT, index, model.st[index][119:80] + 40'(random_below(1 << 16)));
+          if (random_below(2) == 0)
+            crossing_grant(1'b1, index, model.st[index][119:80] + 40'(random_below(1 << 16)));
+          else
+            locked_command(STREAM_GRANT, index, model.st[index][119:80] + 40'(random_below(1 << 16)));
         end
         4: begin
           index = traffic_slots[random_below(traffic_slots.size())];
@@ -1289,6 +1345,8 @@ module qrx_tb;
     $display("simulated %0.0f ns", $realtime);
     $display("commits %0d, verdicts %0d, events %0d, decodes %0d, responses %0d, ACK pairs rebuilt %0d",
              commit_count, verdict_total, event_total, request_total, response_total, ack_pairs_checked);
+    if (crossings > 0)
+      $display("grants crossed with commits %0d", crossings);
     $display("results accepted %0d, duplicate %0d, too old %0d, uninit %0d", result_counts[0], result_counts[1],
              result_counts[2], result_counts[3]);
     $display("frames ok %0d, not open %0d, final size %0d, stream credit %0d, connection credit %0d, skipped %0d",
@@ -1700,6 +1758,32 @@ module qrx_tb;
       drain(1000);
       read_context(READ_ST, 200);
     end
+
+    // grants crossing a stream of commits on two connections and two slots
+    traffic_conns.delete();
+    traffic_slots.delete();
+    command(CONN_INIT, 5, 40'd400000);
+    command(CONN_INIT, 9, 40'd400000);
+    command(STREAM_OPEN, 8, 40'd200000);
+    command(STREAM_OPEN, 12, 40'd200000);
+    traffic_conns.push_back(5);
+    traffic_conns.push_back(9);
+    traffic_slots.push_back(8);
+    traffic_slots.push_back(12);
+    replay_percent = 20;
+    fork
+      random_traffic(100000);
+    join_none
+    for (int n = 0; n < 40; n++) begin
+      if (n % 2 == 0)
+        crossing_grant(1'b0, n % 4 == 0 ? 5 : 9, model.ac[n % 4 == 0 ? 5 : 9][39:0] + 40'(random_below(1 << 16)));
+      else
+        crossing_grant(1'b1, n % 4 == 1 ? 8 : 12, model.st[n % 4 == 1 ? 8 : 12][119:80] + 40'(random_below(1 << 17)));
+    end
+    traffic_stop = 1'b1;
+    while (traffic_threads > 0)
+      @(negedge clk);
+    traffic_stop = 1'b0;
   endtask
 
   // ACK ranges against the vectors
