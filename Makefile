@@ -21,7 +21,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 40 $(logs)/$(1).log; echo "stage $(1) failed"; exit 1; fi
 endef
 
-.PHONY: floorplan scan pdn place ci-flow report picture clean FORCE
+.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture clean FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -95,6 +95,82 @@ picture: $(reports)/placed_timing.txt
 	PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_DIR=$(reports) PICTURE_CONGESTION=$(reports)/congestion.rpt \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(logs)/picture.log scripts/picture.tcl > /dev/null
+
+# clock tree
+late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl
+
+$(stamps)/cts.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) flow/cts.tcl -- \
+	  $(PLATFORM_SETTINGS) $(CTS_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/7_cts.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/7_cts.odb: $(stamps)/cts.sha
+	$(call run_stage,cts,flow/cts.tcl)
+
+cts: $(FLOW_DIR)/7_cts.odb
+
+# global route, with repair on its wires
+$(stamps)/global_route.sha: FORCE $(FLOW_DIR)/7_cts.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/7_cts.odb $(constraints) $(late_scripts) flow/global_route.tcl -- \
+	  $(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/8_global_route.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/8_global_route.odb: $(stamps)/global_route.sha
+	$(call run_stage,global_route,flow/global_route.tcl)
+
+global_route: $(FLOW_DIR)/8_global_route.odb
+
+# detailed route
+$(stamps)/detail_route.sha: FORCE $(FLOW_DIR)/8_global_route.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/8_global_route.odb $(constraints) $(late_scripts) flow/detail_route.tcl -- \
+	  $(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/9_detail_route.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/9_detail_route.odb: $(stamps)/detail_route.sha
+	$(call run_stage,detail_route,flow/detail_route.tcl)
+
+detail_route: $(FLOW_DIR)/9_detail_route.odb
+
+# repairs on the routed design
+$(stamps)/eco.sha: FORCE $(FLOW_DIR)/9_detail_route.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(late_scripts) flow/eco.tcl -- \
+	  $(PLATFORM_SETTINGS) $(ECO_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/10_eco.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/10_eco.odb: $(stamps)/eco.sha
+	$(call run_stage,eco,flow/eco.tcl)
+
+eco: $(FLOW_DIR)/10_eco.odb
+
+# fill, final database, DEF and netlist
+$(stamps)/final.sha: FORCE $(FLOW_DIR)/10_eco.odb
+	@flow/hash_stamp $@ $(FLOW_DIR)/10_eco.odb $(constraints) $(late_scripts) flow/final.tcl -- \
+	  $(PLATFORM_SETTINGS) $(FINAL_SETTINGS) PNR_EXE
+
+$(FLOW_DIR)/final.def: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/final.def: $(stamps)/final.sha
+	$(call run_stage,final,flow/final.tcl)
+
+final: $(FLOW_DIR)/final.def
+
+# GDS with the cells' own layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
+	@echo "stage gds"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/stream_gds.py $(GDS_TECH) $(FLOW_DIR)/final.def $(FLOW_DIR)/final_partial.gds \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(logs)/gds.log 2>&1 || { tail -20 $(logs)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(logs)/gds.time
+	@mv $(FLOW_DIR)/final_partial.gds $@
+
+gds: $(FLOW_DIR)/final.gds
+
+# the sign-off run, then the project's own checks where they exist
+SIGNOFF_EXE ?= signoff
+
+signoff: $(FLOW_DIR)/final.gds
+	$(SIGNOFF_EXE) run signoff/qrx.toml
+	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; else echo "no own-checks target"; fi
 
 # A check must fail on its bad case, and for the reasons listed.
 define expect_failure

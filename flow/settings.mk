@@ -107,3 +107,67 @@ export REPORT_MD_FROM = modify.fd_* ack_fold.wr_* ack_fold.wb_* forward.return_*
 export REPORT_MD_TO = modify.fd_*
 
 REPORT_SETTINGS = REPORT_PATHS REPORT_MD_FROM REPORT_MD_TO
+
+# fast corner for hold, with the macro's typical view
+export FAST_LIBS = $(foreach vt,$(call vt_long,$(FLOW_VTS)), \
+  $(lib_dir)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(lib_dir)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+  $(lib_dir)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+  $(lib_dir)/fakeram_256x128.lib
+
+# later stages run on more threads than placement
+LATE_THREADS = 8
+
+# clock tree
+export CTS_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_SPINE_STEP = 40
+export CTS_SPINE_DEPTH = 4
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_MAX_SLEW = 40
+export CTS_SLEW_TARGET = 45
+export CTS_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_WIRE_LAYER = M5
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 5
+
+CTS_SETTINGS = FAST_LIBS CTS_SPINE_BUFFER CTS_TAP_BUFFER CTS_SPINE_STEP CTS_SPINE_DEPTH CTS_BUFFERS \
+  CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_SLEW_TARGET CTS_SIZES CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# routing
+export GLOBAL_ROUTE_ITERATIONS = 100
+export ANTENNA_MARGIN = 10
+export DETAIL_ROUTE_ITERATIONS = 64
+export DETAIL_ROUTE_SEED = 0
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+GLOBAL_ROUTE_SETTINGS = FAST_LIBS GLOBAL_ROUTE_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN \
+  ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPORT_PATHS
+DETAIL_ROUTE_SETTINGS = FAST_LIBS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_SEED RCX_RULES \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPORT_PATHS
+
+# repairs on the routed design
+export ECO_ROUNDS = 2
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = -0.1
+
+ECO_SETTINGS = FAST_LIBS CTS_SLEW_TARGET CTS_SIZES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS \
+  DETAIL_ROUTE_SEED RCX_RULES ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# fill and hand-off
+export FILL_CELLS = $(foreach vt,$(FLOW_VTS) R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PYTHON_EXE ?= python3
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS = $(foreach vt,$(FLOW_VTS) R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the macro is a black box with no layout of its own
+GDS_ALLOW_EMPTY = ^fakeram_
+
+# Wire off the trunk layers up to this length is taken as the access to a
+# pin on M1 through the via stack.
+export TRUNK_ACCESS_LENGTH = 0.5
+
+FINAL_SETTINGS = FAST_LIBS FILL_CELLS RCX_RULES REPORT_PATHS TRUNK_ACCESS_LENGTH

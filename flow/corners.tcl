@@ -1,0 +1,27 @@
+# Timing from clock tree synthesis on sees the slow and the fast corner at
+# once, so that hold is repaired at both. The macro has a typical view only,
+# which serves at either corner under the derates of the grade.
+proc load_corners {name} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::flow_dir/$name.odb
+}
+
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again once the clocks are propagated.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock [join $::grade_clock_trunk_layers -]
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+}

@@ -1,0 +1,101 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/timing_summary.tcl
+source flow/clock_repair.tcl
+load_corners 9_detail_route
+read_constraints_after_tree
+set_layers
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+timing_summary $reports/eco_before.txt
+
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+proc changed_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict values $nets
+}
+
+# Unchanged cells are locked while new and resized ones are legalized, so
+# that the routed wires of the rest stay valid.
+proc legalize_new_cells {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc violations {} {
+  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+    || [limit_violations -max_slew] > 0 || [limit_violations -max_capacitance] > 0}
+}
+
+# repairs on extracted wires, while any check fails
+set rounds 0
+while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
+  set before [cell_state]
+  global_route -start_incremental
+  sharpen_clock_nets $::env(CTS_SLEW_TARGET)
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  connect_supplies
+  legalize_new_cells $before
+  set touched [changed_nets $before]
+  puts "eco round [expr {$rounds + 1}]: [llength $touched] nets touched"
+  if {[llength $touched] == 0} {
+    global_route -end_incremental
+    break
+  }
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -guide_file $flow_dir/route_eco.guide
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
+  if {[check_antennas] > 0} {
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+      -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
+  }
+  incr rounds
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
+
+check_placement -verbose
+save_stage 10_eco
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+timing_summary $reports/eco_after.txt

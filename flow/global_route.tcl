@@ -1,0 +1,36 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/timing_summary.tcl
+load_corners 7_cts
+read_constraints_after_tree
+set_layers
+
+set reports $flow_dir/reports
+global_route -guide_file $flow_dir/route.guide -congestion_report_file $reports/global_route_congestion.rpt \
+  -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose
+
+# repair on the wires of the global route
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+connect_supplies
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -guide_file $flow_dir/route.guide \
+  -congestion_report_file $reports/global_route_congestion.rpt
+
+if {[check_antennas] > 0} {
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+}
+check_antennas -report_file $reports/global_route_antennas.txt
+
+estimate_parasitics -global_routing
+timing_summary $reports/global_route_timing.txt
+report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/global_route_setup_paths.txt
+report_checks -path_delay min -group_path_count $::env(REPORT_PATHS) -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/global_route_hold_paths.txt
+
+save_stage 8_global_route
