@@ -313,6 +313,7 @@ module qrx_decode #(
   ) response_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push_valid(bounds_valid),
     .push_ready(response_push_ready),
     .push_data({bounds_uninitialized, packet_number}),

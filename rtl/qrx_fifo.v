@@ -4,6 +4,7 @@ module qrx_fifo #(
 ) (
   input                           clk,
   input                           rst_n,
+  input                           test_enable,
   input                           push_valid,
   output                          push_ready,
   input      [WIDTH-1:0]          push_data,
@@ -89,11 +90,27 @@ module qrx_fifo #(
   end
 
   // data
+  // The head's source follows from the tail count alone, so pop_ready,
+  // which arrives late from the port, reaches only the load enable.
+  wire [WIDTH-1:0] head_next = tail_empty ? push_data : tail_data;
+  wire             head_load = head_from_push || head_from_tail;
+
+  // A clock gate takes the load enable, so that the late pop_ready meets
+  // its setup at one gate instead of at every bit of the head.
+  wire head_clock;
+
+  qrx_clock_gate head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clk(head_clock)
+  );
+
+  always @(posedge head_clock) begin
+    head_data <= head_next;
+  end
+
   always @(posedge clk) begin
-    if (head_from_push)
-      head_data <= push_data;
-    else if (head_from_tail)
-      head_data <= tail_data;
     if (tail_push)
       tail[write_pointer] <= push_data;
   end

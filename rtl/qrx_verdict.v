@@ -51,6 +51,7 @@ module qrx_verdict #(
   ) verdict_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push_valid(verdict_push),
     .push_ready(verdict_ready),
     .push_data(verdict_word),
@@ -61,7 +62,18 @@ module qrx_verdict #(
   );
 
   assign trn_vrd_data = {28'd0, verdict_head};
-  assign verdict_pop = trn_vrd_valid && trn_vrd_ready;
+  // Credits go back to issue a cycle after the pop, so that the late
+  // trn_*_ready inputs end at the output registers.
+  reg verdict_popped;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      verdict_popped <= 1'b0;
+    else
+      verdict_popped <= trn_vrd_valid && trn_vrd_ready;
+  end
+
+  assign verdict_pop = verdict_popped;
 
   // event pairs, the range half behind the window half
   wire [94:0] window_word = {event_bitmap[23:1], event_largest, event_conn};
@@ -84,6 +96,7 @@ module qrx_verdict #(
   ) event_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .push_valid(event_push),
     .push_ready(pair_ready),
     .push_data({range_word, window_word}),
@@ -128,6 +141,15 @@ module qrx_verdict #(
 
   assign trn_ack_valid = out_valid;
   assign trn_ack_data = out_word;
-  assign event_pop = pair_pop;
+  reg pair_popped;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      pair_popped <= 1'b0;
+    else
+      pair_popped <= pair_pop;
+  end
+
+  assign event_pop = pair_popped;
 
 endmodule
