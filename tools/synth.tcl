@@ -18,6 +18,13 @@ flow_source $platform/setRC.tcl
 # library only the clock gate that the RTL places is used.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *_ASAP7_75t_R}
 
+# Full-adder and majority cells gave ripple chains on the 62-bit decode
+# bounds and the credit sums, 80 ps short after placement. Without them the
+# adders are built from prefix logic.
+if {$::env(SYNTH_NO_FULL_ADDERS)} {
+  set_dont_use {FAx1_ASAP7* MAJ*_ASAP7*}
+}
+
 # Registers keep their names, values and polarity, so that the equivalence
 # check and the sign-off comparison with the RTL can pair them.
 set_design_rules -same_polarity
@@ -35,6 +42,14 @@ if {$::env(SYNTH_KEEP_HIERARCHY)} {
 }
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Placement added about 100 ps of wire and buffer delay to paths that the
+# estimate showed just met, and synthesis had built their adders as ripple
+# chains of full adders. A larger setup uncertainty on clk, for synthesis
+# alone, keeps that margin for layout; the SDC itself is not changed.
+if {$::env(SYNTH_SETUP_MARGIN) > 0} {
+  set_clock_uncertainty -setup [expr {28 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk]
+}
 
 synthesize -stages $out/stages
 

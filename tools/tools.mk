@@ -23,6 +23,8 @@ SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/qrx_func.sdc
 SYNTH_THREADS ?= 3
 SYNTH_PARAMETERS ?=
+SYNTH_SETUP_MARGIN ?= 40
+SYNTH_NO_FULL_ADDERS ?= 1
 SYNTH_KEEP_HIERARCHY ?= 0
 SYNTH_INPUTS = $(DESIGN_RTL) $(SYNTH_SDC) constraints/grade.tcl tools/synth.tcl
 
@@ -33,6 +35,7 @@ $(SYNTH_DIR)/inputs.sha256: tools-always
 	@{ sha256sum $(SYNTH_INPUTS) $(SYNTH_LIBS) && \
 	  echo "parameters $(SYNTH_PARAMETERS)" && \
 	  echo "hierarchy $(SYNTH_KEEP_HIERARCHY)" && \
+	  echo "margin $(SYNTH_SETUP_MARGIN) no_full_adders $(SYNTH_NO_FULL_ADDERS)" && \
 	  $(SYNTH_EXE) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -40,7 +43,7 @@ $(SYNTH_DIR)/qrx.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_OUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(DESIGN_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_KEEP_HIERARCHY) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_KEEP_HIERARCHY) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_NO_FULL_ADDERS=$(SYNTH_NO_FULL_ADDERS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
