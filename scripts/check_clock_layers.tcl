@@ -1,0 +1,195 @@
+set def $::env(CHECK_DEF)
+set report_path $::env(CHECK_REPORT)
+set clock_ports $::env(CHECK_CLOCKS)
+
+# Trunk wires stay on these layers. Below them, a trunk net may only drop
+# through its via stacks and pin-access jogs, so every lower shape must lie
+# within this reach of one of the net's own pins.
+set trunk_layers {M6 M7}
+set pin_reach_um 1.0
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($pin_reach_um * $dbu)}]
+set results {}
+set failures 0
+
+proc expect {condition item detail} {
+  global results failures
+  if {[uplevel 1 [list expr $condition]]} {
+    lappend results "pass  $item: $detail"
+  } else {
+    lappend results "FAIL  $item: $detail"
+    incr failures
+  }
+}
+
+proc repeater {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock network: the nets from the clock ports through buffers, inverters
+# and clock gates. A trunk net is driven by a clock port, a buffer or an
+# inverter and feeds at least one buffer or inverter. A leaf net feeds only
+# register, macro and clock-gate pins, and a clock gate's output net is
+# judged as a leaf because the gate sits at the bottom of its parent tree.
+set trunks {}
+set leaves 0
+set queue {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    expect 0 "clock port $port" "not found"
+    continue
+  }
+  lappend queue [list [$bterm getNet] 1]
+}
+set seen {}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net from_repeater
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set feeds_repeater 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      set feeds_repeater 1
+      lappend queue [list [output_net $inst] 1]
+    } elseif {[clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend queue [list [output_net $inst] 0]
+    }
+  }
+  if {$feeds_repeater && $from_repeater} {
+    lappend trunks $net
+  } else {
+    incr leaves
+  }
+}
+expect {[llength $trunks] > 0} "clock tree" "[llength $trunks] trunk nets, $leaves leaf and gate output nets"
+
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc near_pin {shape boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$shape xMin] >= $x0 - $::reach && [$shape yMin] >= $y0 - $::reach &&
+        [$shape xMax] <= $x1 + $::reach && [$shape yMax] <= $y1 + $::reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# trunk wiring
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    expect 0 "trunk $name" "not routed"
+    continue
+  }
+  set boxes [pin_boxes $net]
+  set layers {}
+  set stray {}
+  set stray_length 0
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set label [$via getName]
+      } else {
+        set shape_layers [list [[$path_shape cget -layer] getName]]
+        set label [lindex $shape_layers 0]
+      }
+      foreach layer $shape_layers {
+        dict incr layers $layer
+      }
+      set on_trunk 1
+      foreach layer $shape_layers {
+        if {$layer ni $trunk_layers} {
+          set on_trunk 0
+        }
+      }
+      if {!$on_trunk && ![near_pin $shape $boxes]} {
+        if {![$shape isVia]} {
+          incr stray_length [expr {max([$shape getDX], [$shape getDY])}]
+        }
+        if {[llength $stray] < 3} {
+          lappend stray [format "%s at (%.2f %.2f)" $label [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
+        }
+      }
+    }
+  }
+  set used [lsort [dict keys $layers]]
+  if {[llength $stray] == 0} {
+    expect 1 "trunk $name" "layers $used"
+  } else {
+    expect 0 "trunk $name" [format "%.2f um of wire off M6 and M7 away from its pins, layers %s, first %s" \
+      [expr {double($stray_length) / $dbu}] $used [join $stray ", "]]
+  }
+}
+
+set report [open $report_path w]
+puts $report "clock trunk layers of $def"
+puts $report "trunk nets: driven by a clock port, buffer or inverter and feeding a buffer or inverter"
+puts $report "trunk layers $trunk_layers, lower shapes only within $pin_reach_um um of a pin of the net"
+foreach line $results {
+  puts $report $line
+}
+puts $report "[expr {$failures == 0 ? "pass" : "FAIL"}]  clock trunk layers: $failures faults"
+close $report
+
+foreach line $results {
+  if {[string match FAIL* $line]} {
+    puts $line
+  }
+}
+puts "clock trunk layers: [llength $trunks] trunk nets, $failures faults"
+if {$failures > 0} {
+  exit 1
+}

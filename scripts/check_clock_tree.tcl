@@ -1,0 +1,153 @@
+set def $::env(CHECK_DEF)
+set report_path $::env(CHECK_REPORT)
+set corner $::env(CHECK_CORNER)
+
+# targets
+set skew_max_ps 80.0
+set slvt_max_pct 25.0
+set utilization_start_pct 52.0
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $def
+foreach file $::env(CHECK_SDC) {
+  read_sdc $file
+}
+source $::env(RC_SCRIPT)
+set_propagated_clock [all_clocks]
+
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne "" && [file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted, $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set results {}
+set failures 0
+
+proc expect {condition item detail} {
+  global results failures
+  if {[uplevel 1 [list expr $condition]]} {
+    lappend results "pass  $item: $detail"
+  } else {
+    lappend results "FAIL  $item: $detail"
+    incr failures
+  }
+}
+
+proc note {item detail} {
+  lappend ::results "note  $item: $detail"
+}
+
+# Skew is the spread of the latest rising arrival over the clock pins of the
+# flip-flops of each clock. The arrivals carry the SDC's late derates, which
+# widen the spread by the same factor. Macro clock pins are reported on their
+# own.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flops {}
+  set macros {}
+  set unknown {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unknown [get_full_name $pin]
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend macros [list $arrival [get_full_name $pin]]
+    } else {
+      lappend flops [list $arrival [get_full_name $pin]]
+    }
+  }
+  expect {[llength $unknown] == 0} "clock $name arrivals" \
+    "[llength $unknown] register clock pins without an arrival[expr {[llength $unknown] > 0 ? ", first [lindex $unknown 0]" : ""}]"
+  if {[llength $flops] == 0} {
+    expect 0 "clock $name skew" "no flip-flop clock pins"
+    continue
+  }
+  set flops [lsort -real -index 0 $flops]
+  lassign [lindex $flops 0] earliest earliest_pin
+  lassign [lindex $flops end] latest latest_pin
+  set total 0.0
+  foreach entry $flops {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  set mean [expr {$total / [llength $flops]}]
+  set skew [expr {$latest - $earliest}]
+  expect {$skew <= $skew_max_ps} "clock $name skew" \
+    [format "%.1f ps over %d flops, limit %.0f ps (earliest %s, latest %s)" $skew [llength $flops] $skew_max_ps $earliest_pin $latest_pin]
+  note "clock $name insertion delay" [format "%.1f ps min, %.1f ps mean, %.1f ps max" $earliest $mean $latest]
+  if {[llength $macros] > 0} {
+    set macros [lsort -real -index 0 $macros]
+    note "clock $name macro arrivals" [format "%.1f to %.1f ps at %d macros" \
+      [lindex $macros 0 0] [lindex $macros end 0] [llength $macros]]
+  }
+}
+
+# cells by threshold voltage, without taps, fillers and decaps
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$cells == 0} {
+  expect 0 "SLVT share" "no cells"
+} else {
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  expect {$slvt_pct <= $slvt_max_pct} "SLVT share" [format "%.1f%%, %d of %d cells, limit %.0f%%" $slvt_pct $slvt $cells $slvt_max_pct]
+}
+
+# utilization against the floorplan's start
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+note "utilization" [format "%.1f%% of %.0f um2, %+.1f points from the %.0f%% start" \
+  $utilization $core_area [expr {$utilization - $utilization_start_pct}] $utilization_start_pct]
+
+set report [open $report_path w]
+puts $report "clock tree of $def at $corner, parasitics $parasitics"
+foreach line $results {
+  puts $report $line
+}
+puts $report "[expr {$failures == 0 ? "pass" : "FAIL"}]  clock tree at $corner: $failures faults"
+close $report
+
+foreach line $results {
+  if {![string match pass* $line]} {
+    puts $line
+  }
+}
+puts "clock tree at $corner: $failures faults"
+if {$failures > 0} {
+  exit 1
+}

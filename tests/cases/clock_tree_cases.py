@@ -1,0 +1,96 @@
+import pathlib
+
+HERE = pathlib.Path(__file__).resolve().parent
+
+
+def stack_down(x, y, top, bottom):
+    return [f"    NEW M{layer} ( {x} {y} ) VIA{layer - 1}{layer}" for layer in range(top, bottom, -1)]
+
+
+def stack_up(x, y, bottom, top):
+    return [f"    NEW M{layer} ( {x} {y} ) VIA{layer}{layer + 1}" for layer in range(bottom, top)]
+
+
+def layout(bad):
+    cells = [
+        ("root", "BUFx4_ASAP7_75t_L", 9990, 5400),
+        ("left", "BUFx4_ASAP7_75t_L", 4968, 5400),
+        ("right", "BUFx4_ASAP7_75t_L", 15012, 5400),
+        ("flop_left_0", "DFFHQNx1_ASAP7_75t_L", 2160, 2700),
+        ("flop_left_1", "DFFHQNx1_ASAP7_75t_L", 2160, 8100),
+        ("flop_right_0", "DFFHQNx1_ASAP7_75t_L", 17010, 2700),
+        ("flop_right_1", "DFFHQNx1_ASAP7_75t_L", 17010, 8100),
+    ]
+    # The bad tree slows its right branch with SLVT delay cells, leaves that
+    # branch unrouted and runs half of its root net on M4.
+    if bad:
+        cells += [
+            ("delay_0", "HB4xp67_ASAP7_75t_SL", 12960, 2700),
+            ("delay_1", "HB4xp67_ASAP7_75t_SL", 12960, 8100),
+            ("delay_2", "HB4xp67_ASAP7_75t_SL", 15012, 8100),
+            ("delay_3", "HB4xp67_ASAP7_75t_SL", 15012, 2700),
+        ]
+
+    lines = [
+        f"# written by {pathlib.Path(__file__).name}",
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN clock_case ;",
+        "UNITS DISTANCE MICRONS 1000 ;",
+        "DIEAREA ( 0 0 ) ( 20000 10800 ) ;",
+        "ROW ROW_0 asap7sc7p5t 540 270 N DO 350 BY 1 STEP 54 0 ;",
+        "ROW ROW_1 asap7sc7p5t 540 10260 N DO 350 BY 1 STEP 54 0 ;",
+        f"COMPONENTS {len(cells)} ;",
+    ]
+    lines += [f"- {name} {master} + PLACED ( {x} {y} ) N ;" for name, master, x, y in cells]
+    lines += [
+        "END COMPONENTS",
+        "PINS 1 ;",
+        "- clk + NET clk + DIRECTION INPUT + USE CLOCK",
+        "  + PORT",
+        "    + LAYER M7 ( -16 -50 ) ( 16 50 )",
+        "  + PLACED ( 10040 10750 ) N ;",
+        "END PINS",
+    ]
+
+    # port down to the root buffer's input
+    nets = [["- clk ( PIN clk ) ( root A ) + USE CLOCK", "  + ROUTED M7 ( 10040 10750 ) ( * 5535 )"]
+            + stack_down(10040, 5535, 7, 1)]
+
+    # root output up to M7, across on M6 and down to both branch buffers
+    root = ["- root_out ( root Y ) ( left A ) ( right A ) + USE CLOCK", "  + ROUTED M1 ( 10300 5634 ) VIA12"]
+    root += stack_up(10300, 5634, 2, 7)
+    root.append("    NEW M7 ( 10300 5634 ) ( * 5535 )")
+    root += stack_down(10300, 5535, 7, 6)
+    if bad:
+        root.append("    NEW M6 ( 10300 5535 ) ( 15060 5535 )")
+        root += stack_down(10300, 5535, 6, 4)
+        root.append("    NEW M4 ( 10300 5535 ) ( 5010 5535 )")
+        root += stack_down(5010, 5535, 4, 1)
+    else:
+        root.append("    NEW M6 ( 5010 5535 ) ( 15060 5535 )")
+        root += stack_down(5010, 5535, 6, 1)
+    root += stack_down(15060, 5535, 6, 1)
+    nets.append(root)
+
+    nets.append(["- left_out ( left Y ) ( flop_left_0 CLK ) ( flop_left_1 CLK ) + USE CLOCK"])
+    if bad:
+        nets.append(["- right_out ( right Y ) ( delay_0 A ) + USE CLOCK"])
+        for index in range(3):
+            nets.append([f"- delay_{index}_out ( delay_{index} Y ) ( delay_{index + 1} A ) + USE CLOCK"])
+        nets.append(["- delay_3_out ( delay_3 Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) + USE CLOCK"])
+    else:
+        nets.append(["- right_out ( right Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) + USE CLOCK"])
+
+    lines.append(f"NETS {len(nets)} ;")
+    for net in nets:
+        net[-1] += " ;"
+        lines += net
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+if __name__ == "__main__":
+    (HERE / "clock_tree_good.def").write_text(layout(bad=False))
+    (HERE / "clock_tree_bad.def").write_text(layout(bad=True))
