@@ -1,3 +1,6 @@
+# Included anywhere in the Makefile, these rules leave its default goal alone.
+view_saved_goal := $(.DEFAULT_GOAL)
+
 VIEW_DIR = build/views
 VIEW_THREADS = 2
 VIEW_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(VIEW_THREADS)
@@ -44,3 +47,5 @@ $(VIEW_DIR)/qrx_%.lib: $(VIEW_DIR)/qrx.spef $(VIEW_DIR)/model.sdc scripts/views_
 $(VIEW_DIR)/qrx_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/qrx.spef scripts/views_timing.tcl
 	VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$< VIEW_SDC_OUT=$@ \
 	  $(VIEW_PNR) -log $(VIEW_DIR)/sdc_$*.log scripts/views_timing.tcl > /dev/null 2>&1 || { tail -n 20 $(VIEW_DIR)/sdc_$*.log; exit 1; }
+
+.DEFAULT_GOAL := $(view_saved_goal)

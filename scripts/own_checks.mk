@@ -1,3 +1,6 @@
+# Included anywhere in the Makefile, these rules leave its default goal alone.
+own_saved_goal := $(.DEFAULT_GOAL)
+
 OWN_DIR = build/own
 OWN_THREADS = 2
 OWN_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(OWN_THREADS)
@@ -117,3 +120,5 @@ own-checks: own-snapshot
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+.DEFAULT_GOAL := $(own_saved_goal)
