@@ -21,16 +21,32 @@ foreach file $::env(CHECK_SDC) {
 source $::env(RC_SCRIPT)
 set_propagated_clock [all_clocks]
 
+# A routed layout without a SPEF of its own is extracted here, because
+# placement estimates read the routed tree tens of picoseconds off.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef ne "" && [file exists $spef]} {
   read_spef $spef
   set parasitics "extracted, $spef"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
+  set spef [file rootname $report_path].spef
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted here, $spef"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set results {}
 set failures 0

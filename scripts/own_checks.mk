@@ -79,7 +79,7 @@ own-clock-tree: $(OWN_DEF)
 
 own-clock-tree-%: $(OWN_DEF)
 	$(call own_check,clock_tree_$*,CHECK_DEF=$(OWN_DEF) CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" \
-	  CHECK_SDC="$(SDC_FILES)" CHECK_SPEF=$(OWN_SPEF),scripts/check_clock_tree.tcl)
+	  CHECK_SDC="$(SDC_FILES)" CHECK_SPEF=$(OWN_SPEF) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,scripts/check_clock_tree.tcl)
 
 # scan chains traced through the netlist
 $(OWN_DIR)/scan/chains.txt: $(OWN_NETLIST) scripts/scan_chains.tcl
