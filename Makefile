@@ -1,5 +1,7 @@
 include tools/tools.mk
 include flow/settings.mk
+include scripts/own_checks.mk
+include flow/views.mk
 
 export PNR_EXE FLOW_VTS
 
@@ -195,3 +197,21 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# the test command of the README
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/qrx.toml
+placed_netlist = $(FLOW_DIR)/5_scan_stitch.v
+
+$(placed_netlist): $(FLOW_DIR)/5_scan_stitch.odb
+	LAYOUT_DEF=$(placed_def) NETLIST_OUT=$@ $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(logs)/write_netlist.log scripts/write_netlist.tcl > /dev/null
+
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) ci-flow
+	$(MAKE) $(placed_netlist)
+	$(MAKE) eqcheck EQ_NETLIST=$(placed_netlist)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(placed_def) --out build/signoff/ci_early
+
+.PHONY: ci
