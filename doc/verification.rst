@@ -86,7 +86,8 @@ These checks are made in every cycle.
    * - Output
      - Rule
    * - ``scan_out``
-     - 0
+     - 0, unless it follows stitched chains, which a run tells by at least
+       four values
    * - crypto readies
      - low from the assertion of ``rst_n`` until the sweep ends, then both
        high in the same cycle, 259 edges after the pin rises (257 with
@@ -201,6 +202,12 @@ their values through a core reset. Seeds 4 to 60 of the random run, and
 seeds 2 to 5 of ``decode``, ``split``, ``replay``, ``corereset``,
 ``regreset`` and ``backpressure``, also pass.
 
+On the netlists of the time, ``workload`` passes on the synthesized and the
+routed netlist from three random starts and from all ones. All twelve runs
+pass on the routed netlist from one random start, in 42 s together, and
+``decode``, ``corereset`` and ``regreset`` also from all ones. The routed
+netlist drives ``scan_out`` from its stitched chains.
+
 Limits
 ------
 
@@ -209,5 +216,6 @@ order makes no difference, so a command whose outcome depends on its place
 among the commits (an initialization, a close or a read) is never crossed
 with them. The order of a decode and a command on one connection is not
 specified, and no run crosses them. The scan shift mode (``scan_en`` high)
-is not simulated by this testbench. The ``scan_out`` check holds only
-until the chains are stitched.
+is not simulated by this testbench. A constant nonzero ``scan_out``
+fails, but one that changes is taken for a stitched chain and not checked
+further.
