@@ -29,10 +29,12 @@ same rules a second way, with unbounded integers and sets of packet numbers.
    * - File
      - Contents
    * - tests/cases/decode.hex
-     - 112 decodes: the three wrap cases of the design review (no packet and
+     - 342 decodes: the three wrap cases of the design review (no packet and
        0x00, largest 5 and the four-byte 6, largest 2^62 - 100 and 0x9D),
        the example of RFC 9000, section A.3, 32 numbers within 2^32 of zero,
-       32 within 2^32 of 2^62, 32 anywhere, and each length at both ends
+       32 within 2^32 of 2^62, 32 anywhere, candidates within one and 129
+       of both bounds for each length near zero, in the middle and near
+       2^62, and each length at both ends
    * - tests/cases/ranges.hex
      - 3,156 commits in 25 sequences, each step with its result, event flag,
        window and ranges: a range slid by a jump of 2^29, jumps of 63, 64 and
@@ -47,7 +49,7 @@ The model check is built and run from the project root with::
      tb/qrx_model.sv tb/qrx_model_check.sv
    build/tb/model/obj/Vqrx_model_check
 
-It prints ``MODEL PASS`` after 12,761 comparisons. With one expected value
+It prints ``MODEL PASS`` after 12,991 comparisons. With one expected value
 changed in each vector file it prints two ``MODEL FAIL`` lines.
 
 Testbench

@@ -52,6 +52,19 @@ def decode_vectors():
             else:
                 number = rng.randrange(PN_SPACE)
             vectors.append((1, largest, length, number & (win - 1)))
+    # candidates just inside and outside both bounds, near zero, in the middle and near 2^62
+    for length in range(4):
+        win = 1 << (8 * (length + 1))
+        hwin = win // 2
+        for high in (0, 1, rng.randrange(2, (PN_SPACE // win) - 4), PN_SPACE // win - 2, PN_SPACE // win - 1):
+            for low, offsets in ((5, (hwin - 1, hwin, hwin + 1, hwin + 2, hwin + 128, hwin + 129)),
+                                 (win - 5, (-hwin - 2, -hwin - 1, -hwin, -hwin + 1, -hwin + 128, -hwin + 129))):
+                expected = high * win + low
+                if expected == 0 or expected > PN_SPACE:
+                    continue
+                for offset in offsets:
+                    if 0 <= low + offset < win:
+                        vectors.append((1, expected - 1, length, low + offset))
     for length in range(4):
         truncated = rng.randrange(1 << (8 * (length + 1)))
         vectors.append((0, 0, length, truncated))
