@@ -99,7 +99,7 @@ picture: $(reports)/placed_timing.txt
 	  -log $(logs)/picture.log scripts/picture.tcl > /dev/null
 
 # clock tree
-late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl
+late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl flow/hold.tcl
 
 $(stamps)/cts.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) flow/cts.tcl -- \

@@ -1,6 +1,23 @@
 # The tree builder bounds the edges at the registers only, so a clock net
 # whose edge at a buffer input comes out slow has its driver enlarged here.
-proc sharpen_clock_nets {limit} {
+# On a placed design the estimates are renewed between passes. A routed
+# design is given one pass, since its nets are routed again afterwards.
+proc sharpen_clock_nets {limit passes} {
+  set resized {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set changed [sharpen_clock_nets_once $limit]
+    if {[llength $changed] == 0} {
+      break
+    }
+    lappend resized {*}$changed
+    if {$pass < $passes - 1} {
+      estimate_parasitics -placement
+    }
+  }
+  return $resized
+}
+
+proc sharpen_clock_nets_once {limit} {
   set sizes $::env(CTS_SIZES)
   set db [ord::get_db]
   set resized {}
@@ -24,6 +41,10 @@ proc sharpen_clock_nets {limit} {
     if {$driver eq "" || $slew <= $limit} {
       continue
     }
+    if {[$driver isDoNotTouch]} {
+      puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] is kept"
+      continue
+    }
     set position [lsearch -exact $sizes [[$driver getMaster] getName]]
     if {$position < 0 || $position == [llength $sizes] - 1} {
       puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] of [[$driver getMaster] getName] has no larger size"
@@ -34,4 +55,58 @@ proc sharpen_clock_nets {limit} {
     puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] enlarged"
   }
   return $resized
+}
+
+# The tree builder gives each macro a branch of its own, which comes out
+# earlier than the registers. Buffers in front of the clock pin bring each
+# macro to the mean arrival at the registers, less a set lead that the read
+# path from the macros may use.
+proc balance_macro_clocks {lead buffer step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set total 0.0
+  set count 0
+  set macro_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e20} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_pins $pin
+    } else {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set target [expr {$total / $count - $lead}]
+  puts [format "register clock mean %.1f ps, macro target %.1f ps" [expr {$target + $lead}] $target]
+
+  foreach pin $macro_pins {
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set side [expr {[$box xMin] - [$macro_box xMin] > [$macro_box xMax] - [$box xMax] ? 1 : -1}]
+    set x [expr {double(($side > 0 ? [$macro_box xMax] : [$macro_box xMin]) + $side * 2 * $dbu) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    set added 0
+    set before [get_property $pin arrival_max_rise]
+    while {$added < 8} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$added > 0} {
+        set step [expr {($arrival - $before) / $added}]
+      }
+      if {$arrival + $step / 2 > $target} {
+        break
+      }
+      regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _ base
+      insert_buffer -buffer_cell $buffer -load_pins $pin -location [list $x $y] \
+        -buffer_name ${base}_clock_delay_$added -net_name ${base}_clock_delay_$added
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "%s: %.1f ps before, %.1f ps after %d buffers" $name $before [get_property $pin arrival_max_rise] $added]
+  }
 }

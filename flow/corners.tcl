@@ -25,3 +25,11 @@ proc set_layers {} {
     -clock [join $::grade_clock_trunk_layers -]
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 }
+
+# Sign-off holds nets under case analysis to the slew limit too, so the
+# design is repaired with the test controls free.
+proc repair_design_everywhere {} {
+  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+  repair_design
+  read_constraints_after_tree
+}

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/clock_repair.tcl
+source flow/hold.tcl
 load_corners 6_detail_place
 read_constraints
 set_layers
@@ -103,6 +104,9 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $spine_cells]
 set_dont_touch [get_nets clock_spine_*]
 
+# ports
+buffer_ports -inputs -outputs
+
 # tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -112,9 +116,11 @@ set_propagated_clock [all_clocks]
 
 set reports $flow_dir/reports
 estimate_parasitics -placement
-sharpen_clock_nets $::env(CTS_SLEW_TARGET)
+balance_macro_clocks $::env(MACRO_CLOCK_LEAD) $::env(MACRO_CLOCK_BUFFER) $::env(MACRO_CLOCK_STEP)
+sharpen_clock_nets $::env(CTS_SLEW_TARGET) 4
 connect_supplies
 detailed_placement
+order_chains_by_tree $::env(SCAN_IN)*
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency.txt
 report_clock_skew > $reports/cts_skew.txt
@@ -123,8 +129,9 @@ report_clock_skew -hold >> $reports/cts_skew.txt
 # repair against the port budgets of the built tree
 read_constraints_after_tree
 estimate_parasitics -placement
-repair_design
+repair_design_everywhere
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+delay_input_ports $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) $::env(HOLD_PORT_SETUP_ROOM)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 connect_supplies
 detailed_placement

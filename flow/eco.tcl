@@ -56,18 +56,25 @@ proc legalize_new_cells {before} {
 
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-    || [limit_violations -max_slew] > 0 || [limit_violations -max_capacitance] > 0}
+    || [limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0}
 }
 
-# repairs on extracted wires, while any check fails
+# Each repair runs only where its own check fails, because a repair
+# without a target resizes cells all over the routed design.
 set rounds 0
 while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
   set before [cell_state]
   global_route -start_incremental
-  sharpen_clock_nets $::env(CTS_SLEW_TARGET)
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  sharpen_clock_nets $::env(ECO_CLOCK_SLEW_TARGET) 1
+  if {[limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0} {
+    repair_design_everywhere
+  }
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
   connect_supplies
   legalize_new_cells $before
   set touched [changed_nets $before]

@@ -12,7 +12,7 @@ global_route -guide_file $flow_dir/route.guide -congestion_report_file $reports/
 # repair on the wires of the global route
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_everywhere
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 connect_supplies

@@ -25,6 +25,14 @@ proc limit_violations {kind} {
   regexp -all {\(VIOLATED\)} $report
 }
 
+# Sign-off checks limits on nets under case analysis as well.
+proc limit_violations_everywhere {kind} {
+  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+  set count [limit_violations $kind]
+  read_constraints_after_tree
+  return $count
+}
+
 # slack by corner, clock edges and size, one figure a line
 proc timing_summary {file} {
   set out [open $file w]
@@ -53,6 +61,7 @@ proc timing_summary {file} {
   puts $out [format "clock_pin_slew_ps %.1f" $slew]
   puts $out "max_slew_violations [limit_violations -max_slew]"
   puts $out "max_capacitance_violations [limit_violations -max_capacitance]"
+  puts $out "max_slew_violations_without_case [limit_violations_everywhere -max_slew]"
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
