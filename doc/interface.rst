@@ -737,12 +737,25 @@ domain). ``STATUS.core_reset`` is set. A register command still requested
 when the sweep ends is then carried out. A command that had completed before
 the reset may still be acknowledged afterwards, with its read data.
 
+A core reset can fall between the two events of a pair, so the window event
+of the last pair before a reset may arrive without its range event. The
+transport engine discards a window event that is not followed by its range
+event before the core reset, and rebuilds its ACK state from the first pair
+after it.
+
 **Register-port reset** (``reg_rst_n``). ``reg_ack`` falls and the request
 level to the core falls. The host's side of the port is in the same reset
 domain and drops ``reg_req``. A command that the core has already started is
 finished but not acknowledged, and the core takes the next request level as
 a new command. ``STATUS.core_reset`` reads 1 after this reset. The port
 samples ``reg_req`` from the first ``reg_clk`` edge after the release.
+
+This rests on two timing facts of the block. The core samples the request
+level through its synchronizer within three ``clk`` cycles, and the front
+end holds the level low for at least two ``reg_clk`` cycles after
+``reg_rst_n`` is released. With ``clk`` at least four times as fast as
+``reg_clk``, the core therefore always sees the request fall before a new
+command raises it again.
 
 Reset sweep and test
 --------------------
