@@ -215,3 +215,9 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(placed_def) --out build/signoff/ci_early
 
 .PHONY: ci
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+.PHONY: model
