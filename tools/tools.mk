@@ -89,3 +89,6 @@ eqcheck: $(EQ_NETLIST)
 
 # place and route
 PNR_FLAGS ?= -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# the router's own settings for the routing stages
+export ROUTE_HOOK = tools/route_hook.tcl
