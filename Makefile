@@ -113,7 +113,7 @@ cts: $(FLOW_DIR)/7_cts.odb
 
 # global route, with repair on its wires
 $(stamps)/global_route.sha: FORCE $(FLOW_DIR)/7_cts.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/7_cts.odb $(constraints) $(late_scripts) flow/global_route.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/7_cts.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/global_route.tcl -- \
 	  $(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/8_global_route.odb: FLOW_THREADS = $(LATE_THREADS)
@@ -124,7 +124,7 @@ global_route: $(FLOW_DIR)/8_global_route.odb
 
 # detailed route
 $(stamps)/detail_route.sha: FORCE $(FLOW_DIR)/8_global_route.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/8_global_route.odb $(constraints) $(late_scripts) flow/detail_route.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/8_global_route.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/detail_route.tcl -- \
 	  $(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/9_detail_route.odb: FLOW_THREADS = $(LATE_THREADS)
@@ -135,7 +135,7 @@ detail_route: $(FLOW_DIR)/9_detail_route.odb
 
 # repairs on the routed design
 $(stamps)/eco.sha: FORCE $(FLOW_DIR)/9_detail_route.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(late_scripts) flow/eco.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/eco.tcl -- \
 	  $(PLATFORM_SETTINGS) $(ECO_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/10_eco.odb: FLOW_THREADS = $(LATE_THREADS)

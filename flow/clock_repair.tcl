@@ -110,3 +110,25 @@ proc balance_macro_clocks {lead buffer step} {
     puts [format "%s: %.1f ps before, %.1f ps after %d buffers" $name $before [get_property $pin arrival_max_rise] $added]
   }
 }
+
+# clock nets above the last buffer level: no register or macro among their loads
+proc clock_trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}

@@ -33,3 +33,11 @@ proc repair_design_everywhere {} {
   repair_design
   read_constraints_after_tree
 }
+
+# The router's own settings for the stages that route, where the tool's
+# make include names a file of them.
+proc source_route_hook {} {
+  if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+  }
+}

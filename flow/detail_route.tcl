@@ -1,9 +1,11 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
+source flow/clock_repair.tcl
 load_corners 8_global_route
 read_constraints_after_tree
 set_layers
+source_route_hook
 read_guides $flow_dir/route.guide
 
 set reports $flow_dir/reports

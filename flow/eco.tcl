@@ -5,6 +5,7 @@ source flow/clock_repair.tcl
 load_corners 9_detail_route
 read_constraints_after_tree
 set_layers
+source_route_hook
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports

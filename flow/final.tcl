@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
+source flow/clock_repair.tcl
 load_corners 10_eco
 read_constraints_after_tree
 
@@ -60,21 +61,7 @@ set on_layer 0.0
 set off_layer 0.0
 set longest_off 0.0
 set faults {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set reaches_register 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
-      set reaches_register 1
-      break
-    }
-  }
-  if {$reaches_register} {
-    continue
-  }
+foreach net [clock_trunk_nets] {
   incr trunks
   dict for {layer length} [wire_lengths $net] {
     if {$layer in $trunk_layers} {

@@ -1,9 +1,11 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
+source flow/clock_repair.tcl
 load_corners 7_cts
 read_constraints_after_tree
 set_layers
+source_route_hook
 
 set reports $flow_dir/reports
 global_route -guide_file $flow_dir/route.guide -congestion_report_file $reports/global_route_congestion.rpt \

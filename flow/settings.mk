@@ -178,6 +178,6 @@ GDS_ALLOW_EMPTY = ^fakeram_
 
 # Wire off the trunk layers up to this length is taken as the access to a
 # pin on M1 through the via stack.
-export TRUNK_ACCESS_LENGTH = 0.5
+export TRUNK_ACCESS_LENGTH = 1.0
 
 FINAL_SETTINGS = FAST_LIBS CASE_PORTS FILL_CELLS RCX_RULES REPORT_PATHS TRUNK_ACCESS_LENGTH
