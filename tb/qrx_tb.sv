@@ -1025,7 +1025,7 @@ module qrx_tb;
       0: offset = highest > 2000 ? highest - 40'(random_below(2000)) : 40'd0;
       1: offset = highest + 40'(random_below(3000));
       2: offset = credit > 40'(length) ? credit - 40'(length) + 40'(random_below(3)) - 40'd1 : credit;
-      3: offset = highest + 40'(random64() % 64'h100_0000);
+      3: offset = highest + 40'(random64() % (random_below(4) == 0 ? 64'h40_0000_0000 : 64'h100_0000));
       default: offset = highest;
     endcase
     return frame(slot, offset, length, random_below(120) == 0);
@@ -2206,12 +2206,13 @@ module qrx_tb;
     start_up();
     traffic_conns.delete();
     traffic_slots.delete();
+    // half the contexts have little credit and half almost all that the counters allow
     for (int n = 0; n < conns; n++) begin
-      command(CONN_INIT, spacing * n, 40'(random_below(200000)));
+      command(CONN_INIT, spacing * n, n % 2 == 0 ? 40'(random_below(200000)) : 40'h7f_0000_0000 + 40'(random64() % 64'h1_0000_0000));
       traffic_conns.push_back(spacing * n);
     end
     for (int n = 0; n < conns; n++) begin
-      command(STREAM_OPEN, spacing * n, 40'(random_below(1 << 22)));
+      command(STREAM_OPEN, spacing * n, n % 2 == 0 ? 40'(random_below(1 << 22)) : 40'(random64()) | 40'h80_0000_0000);
       traffic_slots.push_back(spacing * n);
     end
     traffic_conns.push_back(1000);
