@@ -186,7 +186,8 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - 12,000 random packets (new, skipped, jumping, in-window, replayed and
        old numbers, zero to two frames, split and same-slot pairs, closed
        slots, an uninitialized connection) with 60 random commands and
-       random readies
+       random readies, half the contexts with little credit and half with
+       credit near 2^39
      - all
    * - ``random +seed=3``
      - the same with every connection and slot in bank 0
