@@ -80,6 +80,11 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 943
 # asynchronous register-port reset, no hold relation
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# The timer leaves the asynchronous clear arcs of the reset synchronizers
+# out of paths unless asked. They carry the reset to the gated readies and
+# valids, so they are turned on to time that path.
+set sta_preset_clear_arcs_enabled 1
+
 # The readies and valids of the engine links are gated by the core reset as
 # it is asserted, so that no transfer is taken at the edge on which the reset
 # clears the logic behind them. That path from the pin gets the bound of the
