@@ -91,8 +91,8 @@ foreach tap $taps {
   puts "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
 }
 
-# The spine cells are kept as placed, and the tree builder balances the
-# branches below the taps against the depth of the spine.
+# The spine cells are kept, and the tree builder balances the taps against
+# each other, with delay buffers on the spine nets where it needs them.
 connect_supplies
 detailed_placement
 set spine_cells {}
@@ -102,7 +102,6 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $spine_cells]
-set_dont_touch [get_nets clock_spine_*]
 
 # ports
 buffer_ports -inputs -outputs

@@ -33,6 +33,20 @@ proc limit_violations_everywhere {kind} {
   return $count
 }
 
+# Earliest and latest arrival of a clock at the registers of one corner,
+# without the derates, which the skew figure leaves out.
+proc clock_spread {clock corner} {
+  unset_timing_derate
+  with_output_to_variable report {
+    report_clock_latency -clocks $clock -scenes $corner -digits 1
+  }
+  read_constraints_after_tree
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $report -> earliest latest]} {
+    error "no latency of $clock at the $corner corner"
+  }
+  list $earliest $latest
+}
+
 # slack by corner, clock edges and size, one figure a line
 proc timing_summary {file} {
   set out [open $file w]
@@ -45,19 +59,25 @@ proc timing_summary {file} {
     }
   }
 
-  set latest 0.0
-  set earliest 1e9
   set slew 0.0
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival > 1e20} {
       continue
     }
-    set latest [expr {max($latest, $arrival)}]
-    set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
     set slew [expr {max($slew, [get_property $pin actual_rise_transition_max], [get_property $pin actual_fall_transition_max])}]
   }
-  puts $out [format "clock_latency_ps %.1f %.1f" $earliest $latest]
+  set clocks {}
+  foreach clock [get_clocks *] {
+    lappend clocks [get_name $clock]
+  }
+  foreach corner {slow fast} {
+    foreach name $clocks {
+      lassign [clock_spread $name $corner] early late
+      puts $out [format "%s_%s_latency_ps %.1f %.1f" $name $corner $early $late]
+      puts $out [format "%s_%s_skew_ps %.1f" $name $corner [expr {$late - $early}]]
+    }
+  }
   puts $out [format "clock_pin_slew_ps %.1f" $slew]
   puts $out "max_slew_violations [limit_violations -max_slew]"
   puts $out "max_capacitance_violations [limit_violations -max_capacitance]"
