@@ -105,7 +105,7 @@ $(stamps)/cts.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) flow/cts.tcl -- \
 	  $(PLATFORM_SETTINGS) $(CTS_SETTINGS) PNR_EXE
 
-$(FLOW_DIR)/7_cts.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/7_cts.odb: private FLOW_THREADS = $(LATE_THREADS)
 $(FLOW_DIR)/7_cts.odb: $(stamps)/cts.sha
 	$(call run_stage,cts,flow/cts.tcl)
 
@@ -116,7 +116,7 @@ $(stamps)/global_route.sha: FORCE $(FLOW_DIR)/7_cts.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/7_cts.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/global_route.tcl -- \
 	  $(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) PNR_EXE
 
-$(FLOW_DIR)/8_global_route.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/8_global_route.odb: private FLOW_THREADS = $(LATE_THREADS)
 $(FLOW_DIR)/8_global_route.odb: $(stamps)/global_route.sha
 	$(call run_stage,global_route,flow/global_route.tcl)
 
@@ -127,7 +127,7 @@ $(stamps)/detail_route.sha: FORCE $(FLOW_DIR)/8_global_route.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/8_global_route.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/detail_route.tcl -- \
 	  $(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS) PNR_EXE
 
-$(FLOW_DIR)/9_detail_route.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/9_detail_route.odb: private FLOW_THREADS = $(LATE_THREADS)
 $(FLOW_DIR)/9_detail_route.odb: $(stamps)/detail_route.sha
 	$(call run_stage,detail_route,flow/detail_route.tcl)
 
@@ -138,7 +138,7 @@ $(stamps)/eco.sha: FORCE $(FLOW_DIR)/9_detail_route.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/eco.tcl -- \
 	  $(PLATFORM_SETTINGS) $(ECO_SETTINGS) PNR_EXE
 
-$(FLOW_DIR)/10_eco.odb: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/10_eco.odb: private FLOW_THREADS = $(LATE_THREADS)
 $(FLOW_DIR)/10_eco.odb: $(stamps)/eco.sha
 	$(call run_stage,eco,flow/eco.tcl)
 
@@ -149,7 +149,7 @@ $(stamps)/final.sha: FORCE $(FLOW_DIR)/10_eco.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/10_eco.odb $(constraints) $(late_scripts) flow/final.tcl -- \
 	  $(PLATFORM_SETTINGS) $(FINAL_SETTINGS) PNR_EXE
 
-$(FLOW_DIR)/final.def: FLOW_THREADS = $(LATE_THREADS)
+$(FLOW_DIR)/final.def: private FLOW_THREADS = $(LATE_THREADS)
 $(FLOW_DIR)/final.def: $(stamps)/final.sha
 	$(call run_stage,final,flow/final.tcl)
 
