@@ -713,6 +713,9 @@ module qrx_tb;
       if (reg_ack === 1'b1) begin
         read_data = reg_rdata;
         done = 1'b1;
+        if (trace)
+          $display("%0.1f ns %s of %h raised at %0.1f ns acknowledged with %h", $realtime, write ? "write" : "read", address,
+                   host_raise_time, reg_rdata);
         break;
       end
       waited++;
@@ -2103,13 +2106,14 @@ module qrx_tb;
     command(CONN_INIT, 31, 40'd777);
     command(STREAM_OPEN, 41, 40'd500);
     reg_write(ADDR_ARG0 + 16'd8, 32'hbeef_0002);
-    for (int round = 0; round < 2; round++) begin
+    // the next command comes while the old one waits, or after it has finished
+    for (int round = 0; round < 4; round++) begin
       set_ready(2, 0, 1);
       for (int n = 0; n < 40; n++)
         commit_queue.push_back(packet(30, 62'(100 * round + n + 1), 1'b1, '0, '0));
       wait_cycles(300);
       fork
-        host_command(READ_AC, 31, 40'd0, done);
+        host_command(round < 2 ? READ_AC : READ_RX, 31, 40'd0, done);
       join_none
       while (!(reg_req && host_address == ADDR_COMMAND))
         #0.1;
@@ -2119,31 +2123,32 @@ module qrx_tb;
       reg_reset(12.0);
       while (job_lock)
         @(negedge clk);
-      if (round == 0) begin
-        fork
-          reg_read(ADDR_ARG0 + 16'd8, value);
-          begin
-            #200.0;
-            set_ready(2, 100, 1);
-          end
-        join
+      if (round >= 2) begin
+        set_ready(2, 100, 1);
+        drain(3000);
+        #200.0;
       end
-      else begin
-        fork
-          command(STREAM_GRANT, 41, 40'd9000);
-          begin
-            #200.0;
-            set_ready(2, 100, 1);
+      fork
+        begin
+          if (round % 2 == 0) begin
+            reg_write(ADDR_ARG0 + 16'd12, 32'hbeef_0010 + 32'(round));
+            reg_read(ADDR_ARG0 + 16'd12, value);
           end
-        join
-      end
+          else
+            command(STREAM_GRANT, 41, 40'd9000 + 40'(round));
+        end
+        begin
+          #200.0;
+          set_ready(2, 100, 1);
+        end
+      join
 
       // the command that was cut off still ran
       drain(3000);
-      apply_command(READ_AC, 31, 40'd0);
+      apply_command(round < 2 ? READ_AC : READ_RX, 31, 40'd0);
       for (int n = 0; n < 4; n++)
         reg_read(ADDR_RESULT0 + 16'(4 * n), value);
-      if (round == 1)
+      if (round % 2 == 1)
         read_context(READ_ST, 41);
     end
 
