@@ -174,8 +174,9 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
    * - ``regreset``
      - the register map, ``reg_rst_n`` at 12 phases of a credit grant
        followed by an ``ID`` read at the first edge and the grant repeated,
-       twice while a command waits for event credit followed by a new read or
-       command, and once in random traffic
+       four times while a command waits for event credit, with the next
+       command (a write read back, or a stream grant) sent while the old one
+       waits or after it has finished, and once in random traffic
      - R6, R15, reset in mid-traffic, access in the first cycle after the
        release
    * - ``backpressure``
