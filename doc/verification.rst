@@ -197,9 +197,10 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
 Results
 -------
 
-All twelve runs pass on the RTL at the time of writing, in 4.2 s together.
-``workload`` gives ``throughput_mpps`` 471.3 (4,500 verdicts in 10,125
-cycles at 0.943 ns), against the goal of 353. ``decode`` gives
+All twelve runs pass on the RTL at the time of writing, in 2 to 5 s together
+depending on the machine's load. ``workload`` gives ``throughput_mpps``
+424.2 (4,500 verdicts in 11,249 cycles at 0.943 ns), against the goal of
+353. ``decode`` gives
 ``decode_cycles`` 6, against the limit of 7. The core ports open 259 edges
 after ``rst_n`` rises in every run. The argument and result registers keep
 their values through a core reset. Seeds 4 to 60 of the random run, and
