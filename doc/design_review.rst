@@ -35,7 +35,8 @@ Plan review
      - The two ops issue in consecutive cycles and are reserved together.
        The second carries the AC quarter and takes the first op's AC result
        and accept decision through the forwarding from FD.
-     - run ``split`` (open), Murphi pipeline model (open)
+     - run ``split``; Murphi pipeline model, whose split-op variant
+       without the joint reservation fails
    * - R2
      - Commit C1 on connection 5 at cycle t, a credit grant H on connection
        5 at t+5 (AC only), and a replay C2 of C1's number at t+6. Forwarding
@@ -45,8 +46,9 @@ Plan review
      - Each op carries a mask of the quarters it reads and writes. A
        forwarding match, and the fold's choice of ranges, counts only where
        the older op carries that quarter.
-     - run ``replay`` (open), Murphi pipeline model with host ops (open),
-       mutants on the mask logic (open)
+     - run ``replay``; Murphi pipeline model with host ops, whose variant
+       without the masks fails; no mutant has been drawn on the mask logic
+       yet (open)
    * - R3
      - The event held 10 + 62 + 24 bits and no ranges. At one packet every
        three cycles a connection turns its bitmap over in about 180 ns, and
@@ -58,7 +60,7 @@ Plan review
        three ranges. IS holds two event credits for each op. R13 later made
        the pair unconditional.
      - scoreboard of every run, which rebuilds each connection's ACK state
-       from the events (open), run ``ranges`` (open)
+       from the events; run ``ranges``
    * - R4
      - With no packet yet and the plan's expected number of 1, the one-byte
        number 0x00 decoded to 256 instead of 0. With largest 5, the
@@ -69,8 +71,7 @@ Plan review
        for a connection with no packet. The window bound in MD is handled
        the same way.
      - run ``decode`` with the vectors in tests/cases and random numbers
-       within 2^32 of both ends (open), unit cases of the reference model
-       (open)
+       within 2^32 of both ends
    * - R5
      - At edge k valid and ready are high and word V1 transfers. A
        registered ready learns of the transfer only after edge k. The
@@ -80,8 +81,8 @@ Plan review
        straight to the pop of their output register, within the port
        budget. All other inputs are registered.
      - every run with ready held high, each word counted once by the
-       scoreboard (open), run ``backpressure`` (open), placed timing of the
-       three ready paths (open)
+       scoreboard; run ``backpressure``; placed timing of the three ready
+       paths in run r04
    * - R6
      - A credit grant of 64 KiB completes in the core, ``reg_rst_n`` pulses
        before ``reg_ack`` reaches the host, and the host sends the grant
@@ -92,8 +93,8 @@ Plan review
        block keeps the one that is ahead, as with the MAX_DATA and
        MAX_STREAM_DATA frames of RFC 9000. The host's side of the port is
        in the register-port reset domain and drops ``reg_req`` in reset.
-     - run ``regreset``, reset in mid-grant and the grant repeated (open),
-       Murphi message model with a register-port reset (open)
+     - run ``regreset``, reset in mid-grant and the grant repeated; Murphi
+       message model with a register-port reset
    * - R7
      - The core raises its acknowledge for a read, a ``reg_clk`` edge
        samples it, and ``rst_n`` falls 1 ns later. The synchronous reset
@@ -105,8 +106,9 @@ Plan review
        when it first sees a request. A command finished before the reset may
        still be acknowledged. A core reset sets a sticky status bit in the
        register-port domain.
-     - run ``corereset``, reset at each phase of a register read (open),
-       four-state simulation of the netlist from a random state (open)
+     - run ``corereset``, reset at each phase of a register read;
+       simulation of the netlist from random states in the whole sign-off
+       (open)
    * - R8
      - ``rst_n`` falls 0.3 ns before edge k with ``cry_cmt_valid`` high and
        the ready flop at 1. The crypto engine counts the commit as sent,
@@ -115,8 +117,9 @@ Plan review
      - The readies that the block drives are gated by the asynchronously
        asserted reset, with a written timing exception. A core reset drops
        the valids of the block's output links.
-     - run ``corereset``, reset just before an edge with a commit offered
-       (open), sign-off timing of the reset-to-ready path (open)
+     - run ``corereset``, reset just before an edge with a commit
+       offered; the early sign-off's constrained and exceptions checks,
+       with the path timed through the synchronizer's clear arc
    * - R9
      - Ranges {[100, 110]} with largest 300, then a commit of 300 + 2^29.
        The saturated distance put the range inside the 2^29-wide gap and
@@ -126,7 +129,6 @@ Plan review
      - A run longer than its field keeps its top part, and a range whose gap
        no longer fits is dropped with the ranges below it.
      - run ``ranges``, jumps of 63, 64, 65 and 2^29 and long in-order runs
-       (open)
    * - R10
      - Frames A and B both passing. In series, the new-byte subtract, the
        select, the compare against credit, the credit update and the compare
@@ -138,8 +140,8 @@ Plan review
        results are selected by the pass flags, and the duplicate test runs
        beside them. The cone is budgeted at 18 levels and the SLVT share is
        kept for it.
-     - placed timing at the slow corner of the first trial netlist, with
-       the MD loop's worst path in its run record (open)
+     - placed timing at the slow corner, with the MD loop's worst path in
+       the records of runs r01 to r04 (+41 ps in r04)
    * - R11
      - At about 450 cells an entry, depth 4 removes about 1,800 cells and
        depth 16 adds about 3,600, not 5,000 either way. In a 420 x 105 um
@@ -148,7 +150,7 @@ Plan review
      - The plan carries the corrected figures, and the outline is computed
        again for the depth chosen.
      - cell count of the first synthesis and utilization reported by the
-       floorplan script (open)
+       floorplan script, in the record of run r02
    * - R12
      - M6 is the only east-west signal layer over the macros, with 1,312
        tracks over 84 um and about 980 usable. Across the innermost west
@@ -159,8 +161,8 @@ Plan review
      - No M6 power strap over the macro rows (M5 straps over the macros join
        M8 by via stacks), and M2, M4 and M6 in the north band carry the
        rest.
-     - overflow map of the first global route, kept in its run record
-       (open)
+     - overflow map of the first global route, in the records of runs r01
+       and r04
 
 Review of the later changes
 ---------------------------
@@ -187,7 +189,6 @@ Review of the later changes
        always sends a pair, a window event followed by a range event of the
        same connection.
      - run ``ranges``, directed case of bit 40 under a saturated range
-       (open, run name to be confirmed)
    * - R14
      - Total and limit were 40-bit numbers compared as plain magnitudes,
        so a connection could receive 2^40 bytes in its life, which takes
@@ -198,7 +199,7 @@ Review of the later changes
        differences. The host keeps the outstanding credit below 2^39, and a
        grant is taken when it is ahead of the current limit modulo 2^40.
      - run ``credit``, traffic carried past a total of 2^40 bytes with
-       grants ahead modulo 2^40 (open)
+       grants ahead modulo 2^40
    * - R15
      - A command A is in progress in the core when ``reg_rst_n`` drops the
        request level. The host then raises the request for a new command B.
@@ -209,7 +210,7 @@ Review of the later changes
        finishes that command without raising its acknowledge, and takes the
        next high level as a new command.
      - run ``regreset``, reset while a command waits for event credit and a
-       new command after it (open), Murphi message model (open)
+       new command after it; Murphi message model
    * - R16
      - The ACK fold in FD, run search and merge with the old ranges, came to
        about 28 gate levels against the 20 of a stage. A plain extra stage
@@ -220,5 +221,5 @@ Review of the later changes
        quarter of a connection four cycles behind an op that writes it. The
        merged ranges are forwarded inside the fold, and the credit fields
        of AC keep the 4:1 mux in front of MD.
-     - Murphi pipeline model with the four-behind refusal (open), placed
-       timing of the FD and WR stages (open)
+     - Murphi pipeline model, whose variant without the four-behind
+       refusal fails; placed timing of the FD and WR stages in run r04
