@@ -228,7 +228,10 @@ values taken from the connection's receive state:
 * Otherwise the result is ``candidate``.
 
 All values are signed and wide enough not to wrap; the hardware carries
-``expected`` and both bounds as 64-bit signed values. An uninitialized
+``expected`` and both bounds as 64-bit signed values. The response holds the
+low 62 bits of the result, which differs from the exact result only when
+``largest`` is within half a window of 2^62 - 1, a number that no
+connection reaches. An uninitialized
 connection decodes against ``expected = 0`` and sets ``uninit``.
 
 Responses leave in request order. With the RX macro free and the response
@@ -581,7 +584,8 @@ and relative to the new bottom of the bitmap, with these limits.
 * At most three runs are kept.
 
 Reporting fewer packets is safe. A range never covers a number that was not
-received.
+received. Range fields beyond ``count`` are 0, in the AC word and in the
+range event.
 
 Register port
 -------------
@@ -638,7 +642,10 @@ request.
        bits [31:0]
 
 A read of any other address returns 0 and a write to it is ignored. Both are
-acknowledged. A read of ``COMMAND`` returns 0.
+acknowledged. A read of ``COMMAND`` returns 0, and ``STATUS`` bits [31:2]
+read 0. ``ARG0`` to ``ARG3`` and ``RESULT0`` to ``RESULT3`` have no reset:
+they are unknown after power-up and keep their values through either reset.
+Command bits [15:4] and [31:26] are ignored.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -687,7 +694,8 @@ acknowledged. A read of ``COMMAND`` returns 0.
      - stream slot
      - ST word copied to the results
 
-Any other opcode completes and changes nothing. Every command is
+Any other opcode completes and changes nothing. A grant on a context that
+is closed or not initialized still writes its limit. Every command is
 idempotent, so a command that was not acknowledged may be sent again. A
 credit grant writes an absolute limit, as the MAX_DATA and MAX_STREAM_DATA
 frames of RFC 9000 do.
@@ -709,6 +717,9 @@ Ordering
        transfer was before the ``COMMAND`` write was first seen by the core
        is applied before it, and the order with commits transferred later
        is free
+   * - decode and a host command on one connection
+     - the order is free: the decode reads the RX word as it was before or
+       after the command
    * - two commits on one connection
      - in commit order; each sees the other's update
    * - two frames of one commit on one slot
@@ -732,7 +743,7 @@ writes zeros to the twelve macros in 256 cycles after the release. From the
 assertion until the sweep ends, ``cry_dec_req_ready`` and ``cry_cmt_ready``
 are low, ``cry_dec_rsp_valid``, ``trn_vrd_valid`` and ``trn_ack_valid`` are
 low, and no core command is acknowledged. Each port accepts in the first
-cycle after the sweep ends (``STATUS.ready`` then rises in the register-port
+cycle after the sweep ends, 259 ``clk`` edges after ``rst_n`` rises (``STATUS.ready`` then rises in the register-port
 domain). ``STATUS.core_reset`` is set. A register command still requested
 when the sweep ends is then carried out. A command that had completed before
 the reset may still be acknowledged afterwards, with its read data.
