@@ -41,3 +41,39 @@ proc source_route_hook {} {
     source $::env(ROUTE_HOOK)
   }
 }
+
+# Ports whose net meets a cell other than a buffer: repair can take out the
+# buffer that a port was given, and sign-off wants one at every port that
+# switches.
+proc bare_ports {} {
+  set block [ord::get_db_block]
+  set bare {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $::env(CASE_PORTS)} {
+      continue
+    }
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $name
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+proc buffer_bare_ports {buffer} {
+  set block [ord::get_db_block]
+  foreach name [bare_ports] {
+    set net [[$block findBTerm $name] getNet]
+    regsub -all {[^A-Za-z0-9]+} $name _ base
+    insert_buffer -buffer_cell $buffer -net [get_nets -quiet [$net getName]] \
+      -buffer_name port_buffer_$base -net_name port_buffer_$base
+    puts "buffer at port $name"
+  }
+}

@@ -57,7 +57,8 @@ proc legalize_new_cells {before} {
 
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
-    || [limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0}
+    || [limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0
+    || [llength [bare_ports]] > 0}
 }
 
 # Each repair runs only where its own check fails, because a repair
@@ -76,6 +77,7 @@ while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   }
+  buffer_bare_ports $::env(PORT_BUFFER)
   connect_supplies
   legalize_new_cells $before
   set touched [changed_nets $before]

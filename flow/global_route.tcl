@@ -17,6 +17,7 @@ global_route -start_incremental
 repair_design_everywhere
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_ports $::env(PORT_BUFFER)
 connect_supplies
 detailed_placement
 check_placement -verbose
