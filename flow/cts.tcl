@@ -121,9 +121,11 @@ connect_supplies
 detailed_placement
 order_chains_by_tree $::env(SCAN_IN)*
 estimate_parasitics -placement
-report_clock_latency > $reports/cts_latency.txt
-report_clock_skew > $reports/cts_skew.txt
-report_clock_skew -hold >> $reports/cts_skew.txt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner > $reports/cts_latency_$corner.txt
+  report_clock_skew -scenes $corner > $reports/cts_skew_$corner.txt
+  report_clock_skew -hold -scenes $corner >> $reports/cts_skew_$corner.txt
+}
 
 # repair against the port budgets of the built tree
 read_constraints_after_tree
