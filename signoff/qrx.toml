@@ -1,10 +1,15 @@
 include = "signoff/qrx.limits.toml"
 design = "design.json"
 
-[files]
+# a copy of a finished layout can be judged with -D synth=... -D layout=...
+[vars]
 synth = "build/synth/qrx.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+layout = "build/flow"
+
+[files]
+synth = "$synth"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
