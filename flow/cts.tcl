@@ -132,7 +132,7 @@ read_constraints_after_tree
 estimate_parasitics -placement
 repair_design_everywhere
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-delay_input_ports $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) $::env(HOLD_PORT_SETUP_ROOM)
+delay_input_ports $::env(HOLD_PORT_MARGIN) $::env(HOLD_BUFFER) $::env(HOLD_PORT_SETUP_ROOM)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 buffer_bare_ports $::env(PORT_BUFFER)
 connect_supplies
