@@ -40,7 +40,10 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing $::en
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8)
+# Where no M6 or M7 strap lies, the stack's M6 pad is as tall as its cut
+# rows, so the rows are capped to keep it under the M6 width limit.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8) \
+  -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
 
 # macros: M5 straps across their M4 supply pins, stacked up to M8
@@ -51,7 +54,8 @@ define_pdn_grid -name macro -voltage_domains CORE -macro -cells $::env(MACRO_MAS
 add_pdn_stripe -grid macro -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
   -pitch $::env(PDN_MACRO_M5_PITCH) -offset [expr {$::env(PDN_MACRO_M5_PITCH) / 2}]
 add_pdn_connect -grid macro -layers {M4 M5}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8)
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8) \
+  -max_rows $::env(PDN_STACK_ROWS)
 
 pdngen
 
