@@ -613,7 +613,9 @@ Clock gates are ICGx1 cells behind the wrapper, with ``scan_en`` on their
 test enable. Flops are swapped for scan flops after the floorplan and
 stitched by location after a first global placement. ASAP7 scan flops have
 only an inverted output, and the chains invert. In the RTL ``scan_out`` is
-driven low until the chains are stitched.
+driven low until the chains are stitched. In the layout each ``scan_out`` is
+the AND of its chain's last flop and ``test_mode``, so it stays low in
+functional mode, where the last flop has no reset.
 
 Status of the figures
 ---------------------

@@ -262,7 +262,8 @@ proc place_at {inst x y} {
 }
 
 # stitch
-set out_buffer [$db findMaster $::env(SCAN_OUT_BUFFER)]
+set out_gate [$db findMaster $::env(SCAN_OUT_GATE)]
+set test_mode_net [port_net $block $::env(SCAN_TEST_MODE)]
 set report [open $flow_dir/reports/scan_chains.txt w]
 dict for {index order} $chains {
   set previous [port_net $block $::env(SCAN_IN)\[$index\]]
@@ -277,8 +278,10 @@ dict for {index order} $chains {
     incr position
   }
 
-  # The port takes its own buffer, so the functional net of the last flop
-  # carries no port load. What drove the port before (a tie) is removed.
+  # The port is driven by an AND of the last flop and test_mode, so the
+  # functional net of the last flop carries no port load. The last flop has
+  # no reset, and the gate holds the port at 0 in functional mode as the RTL
+  # does. What drove the port before (a tie) is removed.
   set port_name $::env(SCAN_OUT)\[$index\]
   set bterm [$block findBTerm $port_name]
   set old [$bterm getNet]
@@ -289,10 +292,11 @@ dict for {index order} $chains {
   set port [odb::dbNet_create $block $port_name]
   $bterm connect $port
   set last [lindex $order end]
-  set buffer [odb::dbInst_create $block $out_buffer scan_out_buffer_$index]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port
-  place_at $buffer {*}[centre $last]
+  set gate [odb::dbInst_create $block $out_gate scan_out_gate_$index]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $port
+  place_at $gate {*}[centre $last]
 
   puts $report "chain $index clock $chain_clock($index) length [llength $order] first [[lindex $order 0] getName] last [$last getName]"
   puts "chain $index on $chain_clock($index): [llength $order] flops"

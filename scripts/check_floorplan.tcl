@@ -417,6 +417,39 @@ proc flop_behind {net} {
   return NULL
 }
 
+# test_mode through buffers
+proc is_test_mode {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $::env(SCAN_TEST_MODE)}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[first_input $inst] getNet]
+  }
+  return 0
+}
+
+# an AND that passes the chain to its port only while test_mode is high
+proc test_mode_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [$other getMTerm] ne [$iterm getMTerm]} {
+      return [is_test_mode [$other getNet]]
+    }
+  }
+  return 0
+}
+
 proc loads_through_buffers {net} {
   set loads {}
   set nets [list $net]
@@ -506,7 +539,7 @@ if {$check_chains} {
         }
         foreach iterm [$current getITerms] {
           set inst [$iterm getInst]
-          if {[$iterm isInputSignal] && [through_cell $inst]} {
+          if {[$iterm isInputSignal] && ([through_cell $inst] || [test_mode_gate $iterm])} {
             foreach output [$inst getITerms] {
               if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend nets [$output getNet]

@@ -101,7 +101,16 @@ own-scan-icarus: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 include tools/own_sim.mk
 
 # bad cases
+# A scan output gate whose other input is not test_mode must end its chain.
 own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_DIR)/bad
+	@echo "scan chain trace on a bad case, which must fail"
+	@tclsh tests/cases/netlist_tie.tcl $(OWN_NETLIST) $(OWN_DIR)/bad/scan_out_gate.v scan_out_gate_5 B "1'b1" || exit 1; \
+	if tclsh scripts/scan_chains.tcl $(OWN_DIR)/bad/scan_out_gate.v $(OWN_DIR)/bad/scan_out_gate.txt \
+	  > $(OWN_DIR)/bad/scan_out_gate.log 2>&1; then echo "scan chain trace passed a bad case"; exit 1; fi; \
+	grep -q "^FAIL chain 5: 0 scan targets" $(OWN_DIR)/bad/scan_out_gate.log || { echo "scan chain trace missed the gate off test_mode"; exit 1; }; \
+	[ $$(grep -c "^FAIL" $(OWN_DIR)/bad/scan_out_gate.log) -eq 1 ] || { echo "scan chain trace failed other chains too"; exit 1; }
+	@echo "scan chain trace failed as expected, on chain 5 alone"
 	$(call own_check,clock_layers_good,CHECK_DEF=tests/cases/clock_tree_good.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl)
 	$(call own_bad_case,clock_layers_bad,CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl,\
 	  root_out.*off right_out.*routed delay_0_out.*routed)

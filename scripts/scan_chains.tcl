@@ -2,6 +2,7 @@ lassign $argv netlist_path report_path
 set expected_chains $::env(SCAN_CHAINS)
 set scan_in $::env(SCAN_IN)
 set scan_out $::env(SCAN_OUT)
+set test_mode $::env(SCAN_TEST_MODE)
 
 set output_pins {Y QN Q GCLK H L CON SN rd_out}
 set failures {}
@@ -64,8 +65,39 @@ proc output_net {name} {
   return ""
 }
 
+# test_mode through buffers
+proc is_test_mode {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $::test_mode} {
+      return 1
+    }
+    if {![dict exists $::driver $net]} {
+      return 0
+    }
+    set name [lindex [dict get $::driver $net] 0]
+    if {![regexp {^(BUF|HB)} [dict get $::master $name]] || ![dict exists $::pins $name A]} {
+      return 0
+    }
+    set net [dict get $::pins $name A]
+  }
+  return 0
+}
+
+# an AND that passes the chain to its port only while test_mode is high
+proc is_test_mode_gate {name pin} {
+  if {![regexp {^AND2} [dict get $::master $name]] || $pin ni {A B}} {
+    return 0
+  }
+  set other [dict get {A B B A} $pin]
+  if {![dict exists $::pins $name $other]} {
+    return 0
+  }
+  is_test_mode [dict get $::pins $name $other]
+}
+
 # Next element of a chain behind a net: a scan input or a scan output port,
-# reached through buffers and inverters. Functional fanout ends anywhere else.
+# reached through buffers, inverters and the test_mode gate at the port.
+# Functional fanout ends anywhere else.
 proc chain_targets {net} {
   set targets {}
   set queue [list [list $net 0]]
@@ -83,7 +115,7 @@ proc chain_targets {net} {
       lassign $load name pin
       if {$pin eq "SI" && [is_scan_flop $name]} {
         lappend targets [list flop $name $inversions]
-      } elseif {[is_repeater $name]} {
+      } elseif {[is_repeater $name] || [is_test_mode_gate $name $pin]} {
         set next [output_net $name]
         if {$next ne "" && ![dict exists $seen $next]} {
           dict set seen $next 1
