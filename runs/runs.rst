@@ -61,3 +61,13 @@ tree onwards. Cell area is the standard cells after placement, without the
      - not run
      - 7,594
      - `r04 <r04_ready_paths.rst>`_
+   * - r05
+     - c20f3d7, layout of fbefc2e
+     - routed, GDS, whole sign-off
+     - +28.6
+     - 0
+     - +7.7 (FF)
+     - 1,637 (none short of tracks)
+     - 187
+     - 8,126
+     - `r05 <r05_first_signoff.rst>`_
