@@ -213,6 +213,36 @@ pass on the routed netlist from one random start, in 42 s together, and
 ``decode``, ``corereset`` and ``regreset`` also from all ones. The routed
 netlist drives ``scan_out`` from its stitched chains.
 
+Surviving mutants
+-----------------
+
+The default draw of the sign-off (run r05) leaves three survivors of 30,
+against a bar of four, and no survivor of the 20 control mutants. Each was
+read against the specification, and none shows at the ports as the
+specification defines them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - ``qrx_decode.v`` line 96, ``head_valid && !grant`` stuck at 1 in
+       ``queue_full_next``
+     - The request queue reports itself full a cycle early, so
+       ``cry_dec_req_ready`` falls sooner under a burst. Responses and
+       their latency are unchanged, and the specification fixes no
+       acceptance rate for decode requests beyond the 7-cycle latency.
+   * - ``qrx_clock_gate.v`` line 8, test enable inverted at the clock gate
+       of ``host_engine.read_gate``
+     - The core's read-data register then loads in every cycle, but its
+       input is the word selected by the held command until the handshake
+       ends, so the value that the front end captures is the same.
+   * - ``qrx_issue.v`` line 428, reset stuck at 1 in the logic of
+       ``issue.md_has_rx``
+     - A core reset in mid-traffic can leave one stale write of an RX word
+       in flight, and the reset sweep, which writes every word after it,
+       overwrites it before any port opens.
+
 Limits
 ------
 
