@@ -218,8 +218,8 @@ Surviving mutants
 
 The default draw of the sign-off (run r05) leaves three survivors of 30,
 against a bar of four, and no survivor of the 20 control mutants. Each was
-read against the specification, and none shows at the ports as the
-specification defines them.
+read against the RTL and the specification; the reasons below come from that
+reading, and no run has been made to show them.
 
 .. list-table::
    :header-rows: 1
