@@ -170,9 +170,13 @@ gds: $(FLOW_DIR)/final.gds
 # the sign-off run, then the project's own checks where they exist
 SIGNOFF_EXE ?= signoff
 
+# The own checks run even when the sign-off fails, and either failure
+# fails the target.
 signoff: $(FLOW_DIR)/final.gds
-	$(SIGNOFF_EXE) run signoff/qrx.toml
-	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks; else echo "no own-checks target"; fi
+	@status=0; \
+	$(SIGNOFF_EXE) run signoff/qrx.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # A check must fail on its bad case, and for the reasons listed.
 define expect_failure
