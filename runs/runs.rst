@@ -71,3 +71,13 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 187
      - 8,126
      - `r05 <r05_first_signoff.rst>`_
+   * - r06
+     - c20f3d7, layout of 9500420
+     - routed, GDS, partial sign-off
+     - +22.4 (flow)
+     - 0
+     - +8.2 (FF, flow)
+     - not read
+     - 0 on 2ebf2ce
+     - not read
+     - `r06 <r06_grid_and_scan_out.rst>`_
