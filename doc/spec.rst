@@ -607,7 +607,8 @@ chains shift, chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``, so no
 chain mixes clocks, and no chain ends on the first stage of a synchronizer.
 ``test_mode`` makes each reset synchronizer pass its pin straight through,
 so the tester controls reset. The two flops of each reset synchronizer are
-the only flops left out of the chains.
+the only flops left out of the chains, because they need an asynchronous
+clear and no ASAP7 scan flop has one.
 
 Clock gates are ICGx1 cells behind the wrapper, with ``scan_en`` on their
 test enable. Flops are swapped for scan flops after the floorplan and
@@ -620,9 +621,9 @@ functional mode, where the last flop has no reset.
 Status of the figures
 ---------------------
 
-No synthesis, placement, testbench or sign-off run has been made for the
-figures in this document. The cell area, gate delay and bus budget are the
-plan's estimates, the macro figures come from the kit's typical view, and
-the sizes and margins above are derived from them. The first synthesis
-replaces the cell area and the outline, and the first placement replaces
-the timing and wire figures.
+The figures in this document are derived from the plan's estimates of cell
+area, gate delay and bus width and from the macro's typical view; no run
+made them. The measured figures stand in the run records, which replace
+them: the first synthesis gave 33,077 cells at queue depth 16 and a core of
+419.1 x 104.8 um for 52% utilization, and the routed layout of run r05 met
+setup at SS with 28.6 ps to spare.
