@@ -66,3 +66,8 @@ min = 353.0
 [[goal]]
 figure = "bench_max_decode_cycles"
 max = 7
+
+# outline at RTL freeze: 52% starting utilization, 4:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 46200.0
