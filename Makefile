@@ -195,7 +195,7 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 	$(call run_stage,flow_checks,flow/checks.tcl,CHECK_DEF=$(placed_def) CHECK_REPORT=$(reports)/flow_checks.txt)
 	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl,CHECK_DEF=$(placed_def) CHECK_CHAINS=1 CHECK_REPORT=$(reports)/check_floorplan.txt)
 	$(call expect_failure,flow_checks_bad,CHECK_DEF=tests/cases/floorplan_bad.def SDC_FILES=tests/cases/unmatched.sdc,flow/checks.tcl,constraints set-up orientation supply)
-	$(call expect_failure,check_floorplan_bad,CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=0,scripts/check_floorplan.tcl,orientation south pins)
+	$(call expect_failure,check_floorplan_bad,CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=0,scripts/check_floorplan.tcl,orientation south pins die.area core.size)
 	@cat $(foreach stage,floorplan scan pdn global_place scan_stitch flow_checks check_floorplan,$(logs)/$(stage).time)
 	@echo "placed DEF for the early sign-off: $(placed_def)"
 

@@ -56,10 +56,11 @@ if {[llength $macros] != 12} {
 }
 
 # core and die
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $::env(CORE_ASPECT))}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
+set core_width [snap $::env(CORE_WIDTH) $site_width]
+set core_height [snap $::env(CORE_HEIGHT) $row_height]
+if {abs($core_width - $::env(CORE_WIDTH)) > 1e-6 || abs($core_height - $::env(CORE_HEIGHT)) > 1e-6} {
+  error "core $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um is off the site grid of $site_width x $row_height um"
+}
 set margin [snap_up $::env(CORE_MARGIN) $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -68,6 +69,7 @@ puts $summary [format "cell_um2 %.1f" $cell_area]
 puts $summary [format "macro_um2 %.1f" $macro_area]
 puts $summary [format "core_um %.3f %.3f" $core_width $core_height]
 puts $summary [format "die_um %.3f %.3f" $die_width $die_height]
+puts $summary [format "die_um2 %.1f" [expr {$die_width * $die_height}]]
 puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $::env(SITE) \

@@ -3,6 +3,7 @@ set report_path $::env(CHECK_REPORT)
 set check_chains $::env(CHECK_CHAINS)
 
 # targets of the floorplan and of scan
+set die_area_max 46200.0
 set utilization_start 52.0
 set utilization_placed_max 60.0
 set aspect_target 4.0
@@ -59,8 +60,8 @@ proc box_of {box} {
 }
 
 # settings
-expect {$::env(CORE_UTILIZATION) == $utilization_start} "settings utilization" "CORE_UTILIZATION $::env(CORE_UTILIZATION), target $utilization_start"
-expect {$::env(CORE_ASPECT) == $aspect_target} "settings aspect" "CORE_ASPECT $::env(CORE_ASPECT), target $aspect_target"
+expect {abs($::env(CORE_WIDTH) / $::env(CORE_HEIGHT) - $aspect_target) <= $aspect_tolerance} "settings aspect" \
+  [format "CORE_WIDTH x CORE_HEIGHT %s x %s um, target %.1f" $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $aspect_target]
 expect {$::env(MACRO_CHANNEL) >= $channel_min} "settings channel" "MACRO_CHANNEL $::env(MACRO_CHANNEL), at least $channel_min"
 expect {$::env(MACRO_HALO) >= $halo_min} "settings halo" "MACRO_HALO $::env(MACRO_HALO), at least $halo_min"
 expect {$::env(MAX_ROUTING_LAYER) eq $signal_layer_top} "settings signal layers" \
@@ -84,6 +85,10 @@ set margins [list [expr {$core_left - $die_left}] [expr {$core_bottom - $die_bot
   [expr {$die_right - $core_right}] [expr {$die_top - $core_top}]]
 expect {[tcl::mathfunc::min {*}$margins] >= $margin_min} "core margin" [format "%.2f um at least, target %.1f" [tcl::mathfunc::min {*}$margins] $margin_min]
 set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+expect {abs($core_right - $core_left - $::env(CORE_WIDTH)) < 0.001 && abs($core_top - $core_bottom - $::env(CORE_HEIGHT)) < 0.001} "core size" \
+  [format "%.3f x %.3f um, settings %s x %s um" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+set die_area [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]
+expect {$die_area <= $die_area_max} "die area" [format "%.1f um2, at most %.0f" $die_area $die_area_max]
 expect {abs($aspect - $aspect_target) <= $aspect_tolerance} "core aspect" [format "%.2f, target %.1f" $aspect $aspect_target]
 
 # utilization: cells, taps and macros over the core
