@@ -4,14 +4,130 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(VIEW_DEF)
 set views $::env(VIEW_DIR)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 
 # abstract for the chip top
-write_abstract_lef -bloat_occupied_layers $views/qrx.lef
+write_abstract_lef -bloat_occupied_layers $views/abstract_full.lef
+
+# Signals stop at the top routing layer and only the supply mesh lies above
+# it. The abstract keeps the obstructions of the routing layers and gives the
+# mesh layers as supply pins, so that the top can join them from above.
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+proc signal_layer {name} {
+  set layer [$::tech findLayer $name]
+  if {$layer eq "NULL"} {
+    return 0
+  }
+  set type [$layer getType]
+  if {$type eq "ROUTING"} {
+    return [expr {[$layer getRoutingLevel] <= $::top_level}]
+  }
+  if {$type eq "CUT"} {
+    return [expr {[[$layer getUpperLayer] getRoutingLevel] <= $::top_level}]
+  }
+  return 0
+}
+
+proc supply_pin {net_name use} {
+  set net [$::block findNet $net_name]
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= $::top_level} {
+        continue
+      }
+      dict lappend shapes [$layer getName] [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+        [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
+        [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
+    }
+  }
+  if {[dict size $shapes] == 0} {
+    error "supply net $net_name has no metal above $::env(MAX_ROUTING_LAYER)"
+  }
+  set lines [list "  PIN $net_name" "    DIRECTION INOUT ;" "    USE $use ;"]
+  foreach layer [lsort [dict keys $shapes]] {
+    lappend lines "    PORT" "      LAYER $layer ;" {*}[dict get $shapes $layer] "    END"
+  }
+  lappend lines "  END $net_name"
+  return $lines
+}
+
+set supply_uses {VDD POWER VSS GROUND}
+set source [open $views/abstract_full.lef]
+set lines {}
+set skip_pin ""
+set in_obstruction 0
+set keep_layer 1
+while {[gets $source line] >= 0} {
+  if {$skip_pin ne ""} {
+    if {[string trim $line] eq "END $skip_pin"} {
+      set skip_pin ""
+    }
+    continue
+  }
+  if {[regexp {^\s*PIN (\S+)\s*$} $line -> name] && [dict exists $supply_uses $name]} {
+    lappend lines {*}[supply_pin $name [dict get $supply_uses $name]]
+    set skip_pin $name
+    continue
+  }
+  if {[string trim $line] eq "OBS"} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [string trim $line] eq "END"} {
+    set in_obstruction 0
+  } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+)} $line -> name]} {
+    set keep_layer [signal_layer $name]
+  }
+  if {$in_obstruction && !$keep_layer} {
+    continue
+  }
+  lappend lines $line
+}
+close $source
+set out [open $views/qrx.lef w]
+puts $out [join $lines \n]
+close $out
+file delete $views/abstract_full.lef
 
 # netlist without taps and fillers
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/qrx.v
 
+# wrapper that holds the block as one instance, for the read-back
+set widths {}
+set directions {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bit -1
+  regexp {^(.*)\[(\d+)\]$} $name -> name bit
+  if {![dict exists $widths $name] || $bit > [dict get $widths $name]} {
+    dict set widths $name $bit
+  }
+  dict set directions $name [string tolower [$bterm getIoType]]
+}
+file mkdir $views/readback
+set out [open $views/readback/wrapper.v w]
+puts $out "module qrx_wrapper ([join [lsort [dict keys $widths]] {, }]);"
+foreach name [lsort [dict keys $widths]] {
+  set range [expr {[dict get $widths $name] >= 0 ? "\[[dict get $widths $name]:0\] " : ""}]
+  puts $out "  [dict get $directions $name] $range$name;"
+}
+set connections [lmap name [lsort [dict keys $widths]] {format ".%s(%s)" $name $name}]
+puts $out "  qrx block ([join $connections {, }]);"
+puts $out "endmodule"
+close $out
+
 # parasitics with the platform's extraction rules
+# The kit has one set of rules, so every corner gets the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $views/qrx.spef
+foreach corner $::env(VIEW_CORNERS) {
+  write_spef $views/qrx_$corner.spef
+}

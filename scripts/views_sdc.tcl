@@ -1,0 +1,52 @@
+set views $::env(VIEW_DIR)
+set corners $::env(VIEW_CORNERS)
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(VIEW_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_verilog $views/qrx.v
+link_design qrx
+foreach corner $corners {
+  read_spef -corner $corner $views/qrx_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# The mode's constraints are copied with each port budget's reference, the
+# register nearest the mean clock arrival at every corner, written out as a
+# pin of this layout. The copy then reads without the sign-off's helper.
+set source [open $::env(VIEW_SDC)]
+set lines [split [read -nonewline $source] \n]
+close $source
+set out [open $::env(VIEW_SDC_OUT).part w]
+puts $out "# [file tail $::env(VIEW_SDC)] with the port budgets' references of the layout [file tail $::env(VIEW_DEF)],"
+puts $out "# written by make views; grade.tcl must lie in the same folder"
+set references 0
+foreach line $lines {
+  if {[regexp {^source\s+(/\S+)$} $line]} {
+    continue
+  }
+  if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
+    set words [at_mean_arrival $clock]
+    set reference [lsearch -exact $words -reference_pin]
+    if {$reference < 0} {
+      error "no reference register for $clock: the clock reaches no register"
+    }
+    set pin [get_full_name [lindex $words [expr {$reference + 1}]]]
+    set line "set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+    incr references
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival} $line]} {
+    error "a use of the sign-off's helper is left: $line"
+  }
+  puts $out $line
+}
+close $out
+if {$references == 0} {
+  error "[file tail $::env(VIEW_SDC)] sets no port budget reference"
+}
+file rename -force $::env(VIEW_SDC_OUT).part $::env(VIEW_SDC_OUT)
