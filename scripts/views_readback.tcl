@@ -312,9 +312,14 @@ if {[llength $faults] > 0} {
 }
 
 # the same ports timed through the cell
+# The top's grade applies, but the cell's arcs already carry it, so its
+# delays are taken at 1.0.
 read_verilog $::env(VIEW_WRAPPER)
 link_design qrx_wrapper
 port_constraints
+source $views/grade.tcl
+set_timing_derate -early 1.0 -cell_delay $lib_cell
+set_timing_derate -late 1.0 -cell_delay $lib_cell
 set view_values [lindex [parse_results [port_timing]] 1]
 
 # comparison, worst figure of each kind and the largest difference

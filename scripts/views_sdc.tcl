@@ -25,6 +25,11 @@ close $source
 set out [open $::env(VIEW_SDC_OUT).part w]
 puts $out "# [file tail $::env(VIEW_SDC)] with the port budgets' references of the layout [file tail $::env(VIEW_DEF)],"
 puts $out "# written by make views; grade.tcl must lie in the same folder"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival $name $corner]}]
+  puts $out "# mean arrival of $name at its registers, ps: [join $means {, }]"
+}
 set references 0
 foreach line $lines {
   if {[regexp {^source\s+(/\S+)$} $line]} {
