@@ -16,51 +16,340 @@ straps that join the block's M9 pins.
 Hand-off views
 --------------
 
+``make views`` writes the hand-off views of the routed layout into
+``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
+finished layout, and ``VIEW_DIR`` another folder. The views are never
+committed. Sizes and figures in this section come from the views of run
+r06's layout (commit 9500420).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 24 52 12 12
 
-   * - View
+   * - File
      - Content
-     - Corners
-   * - GDS
-     - the routed block with the macros' layout merged
+     - Corner or mode
+     - Size
+   * - ``qrx.gds``
+     - the routed block with the layouts of the standard cells merged in
      -
-   * - LEF abstract
-     - outline, signal pins with their layers, supply pins on M9,
-       obstructions on M1 to M9
+     - 122 MB
+   * - ``qrx.lef``
+     - abstract: outline, signal pins, supply pins on M8 and M9,
+       obstructions on M1 to M7
      -
-   * - Liberty
-     - timing model of the ports, with the clock insertion delay of the
-       block's tree in the arcs
+     - 111 kB
+   * - ``qrx.v``
+     - the routed netlist with the scan chains stitched, without taps and
+       fillers
+     -
+     - 6.2 MB
+   * - ``qrx_SS.lib``, ``qrx_TT.lib``, ``qrx_FF.lib``
+     - timing model of the ports, cell ``qrx`` in the libraries ``qrx_SS``,
+       ``qrx_TT`` and ``qrx_FF``
+     - func, SS, TT, FF
+     - 1.7 to 1.8 MB each
+   * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
+     - extracted parasitics of the signal nets, with the names of ``qrx.v``
      - SS, TT, FF
-   * - Verilog netlist
-     - the routed netlist with the scan chains stitched
+     - 112 MB each
+   * - ``qrx_func.sdc``, ``qrx_shift.sdc``
+     - constraints of each mode, arranged by clock and interface
+     - func, shift
+     - 7 kB each
+   * - ``grade.tcl``
+     - the grade set-up (derates, transition limits, clock-layer rule),
+       which the SDC files source from their own folder
      -
-   * - SPEF
-     - extracted parasitics of the routed block
-     - SS, TT, FF
-   * - SDC
-     - constraints of the func and shift modes, arranged by clock and
-       interface
+     - 1 kB
+   * - ``readback.txt``
+     - the read-back of the views described below
      -
-   * - grade set-up
-     - the script that applies the long-life grade (derates, transition
-       limits, clock-layer rule) and only tightens the kit
-     -
+     - 3 kB
 
-Each Liberty view is written in a session with that corner alone, from an
-SDC without driving cells on the clock ports. With several corners loaded
-each view would carry the slow clock-to-output, and a driving cell on the
-clock port would be counted into each arc. The macro has only a typical
-view, and the arcs through a macro are estimates.
+``manifest.txt`` holds the SHA-256 of each file.
+
+Every cell that the GDS places must carry its own layout, and the build stops
+on an empty one. The SRAM macro (``fakeram_256x128``) is the exception,
+because the kit gives it no layout. It stays an empty cell of that name,
+which the chip's GDS must fill or leave out of its checks.
+
+The abstract is 423.468 x 109.08 um. Its 661 signal pins lie on their edges
+and layers as the table below and the floorplan give them. VDD and VSS are
+given on M8 (five east-west straps each) and M9 (20 north-south straps each).
+M1 to M7 are obstructed over the whole outline, and M8 and M9 carry no
+obstruction, so that the top can join the supply straps from above.
+
+The SPEF files hold one extraction with the kit's extraction rules, which
+have one set for every corner, so the three files are the same. They are
+written by the router's extraction without via resistance, as the flow's own
+timing is, and are not sign-off's parasitics. With sign-off's parasitics of
+the same layout in their place, the port figures of the read-back below
+moved by up to 12 ps at SS (``scan_in[6]`` setup 11.6 ps longer, ``trn_vrd_data[11]``
+clock to output 11.0 ps shorter).
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in a session with that corner's libraries alone,
+from the functional SDC without its ``set_driving_cell`` lines. With several
+corners loaded, the fast view would carry the slow corner's delays, and a
+driving cell on the clock port would be counted into every arc. The macro has
+a typical view only, so the arcs through a macro are estimates.
+
+The model writer derates the setup, hold, pulse-width and period checks with
+the grade, but writes the delay arcs (clock to output, input to output and
+the clock tree paths) with the libraries' own delays. ``make views`` therefore
+scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
+for late times. The wires inside an arc then carry 1.092 in place of the
+grade's 1.05, which makes the late arcs up to 2.3 ps pessimistic (see the
+read-back). The grade must not be applied to the block's cell again at the
+top.
+
+Each view gives setup and hold to its clock for 341 and 339 inputs (the two
+resets have no hold check), clock to output for 233 outputs, the five
+reset-to-output arcs below, and the earliest and latest arrival of each clock
+at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
+At SS and an edge of 0 ps these are 178 and 272 ps for ``clk`` and 109 and
+138 ps for ``reg_clk``. Some ports carry no arc in func, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Ports
+     - Reason
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+   * - ``scan_out[16:0]``
+     - held at 0 by the gate with ``test_mode``
+   * - ``cry_cmt_data[95:89]``, ``cry_cmt_data[255:232]``,
+       ``cry_dec_req_data[47:44]``, ``reg_addr[1:0]``
+     - reserved or ignored, read by no register
+   * - ``cry_dec_rsp_data[63]``, ``trn_vrd_data[63:36]``
+     - reserved, tied to 0
+
+Constraints
+~~~~~~~~~~~
+
+Each view SDC is the mode's constraint file as sign-off reads it, with two
+changes. The line that sources the sign-off's helper is left out, and the
+reference of each port budget is written as the clock pin of one register of
+this layout, the one nearest the mean clock arrival at all three corners.
+In both modes these are ``commit_queue.slot[12].data[36]$_DFF_P_/CLK`` for
+``clk`` and ``host_port.request$_SDFF_PP0_/CLK`` for ``reg_clk``. The header
+of each file gives the mean arrivals, 237.1, 175.1 and 140.3 ps for ``clk``
+and 130.7, 101.1 and 84.4 ps for ``reg_clk`` at SS, TT and FF.
+
+A view SDC reads with ``grade.tcl`` beside it and nothing else. It constrains
+the block as the top of a timing session, on ``qrx.v`` with its SPEF, with the
+driving cells and loads that sign-off uses. The reference pins exist in the
+netlist only, so the SDC files do not apply to the Liberty view, whose arcs
+count from the clock at the block's pin.
+
+Reading the views in
+~~~~~~~~~~~~~~~~~~~~
+
+For the floorplan and routing of the chip, the technology LEF is read before
+``qrx.lef``. For timing on the abstract, each corner reads the block's view
+of that corner beside the cells of the same corner. The chip's grade is then
+set, and the block's cell is taken out of it, because its arcs carry the
+grade already::
+
+   read_liberty -corner slow qrx_SS.lib
+   read_liberty -corner fast qrx_FF.lib
+   source grade.tcl
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */qrx]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */qrx]
+
+The read-back reads the views in this way, one corner at a time. For the flat
+check of the chip, ``qrx.v`` is read under the block's instance with
+``read_spef -path`` and the SPEF of the corner, and the block's own
+exceptions (the crossings between ``clk`` and ``reg_clk`` and the reset
+bounds of ``qrx_func.sdc``) are carried over to that instance.
+
+Reset to output
+~~~~~~~~~~~~~~~
+
+The five gated readies and valids (see Clocks and resets at the boundary)
+fall on the assertion of ``rst_n`` without a clock edge. The Liberty views
+give these paths as combinational arcs from ``rst_n``, for a falling input
+and a falling output only. The block's SDC bounds each path from the
+``rst_n`` pin to an engine's register to 943 ps, the functional period, with
+the output's port budget as the engine's part, so the block's part is 518 ps
+to ``cry_dec_req_ready``, ``cry_cmt_ready`` and ``cry_dec_rsp_valid`` and
+563 ps to ``trn_vrd_valid`` and ``trn_ack_valid``.
+
+The model writer leaves out the exceptions that name ``-through`` or ``-to``
+points, and this bound is one of them. The arcs do not change with it, since every
+path from ``rst_n`` has a bound of the same 943 ps, but no Liberty file can
+carry a bound. The top must therefore set it. From the ``rst_n`` pin through
+the block's arc to every engine register that samples one of the five
+outputs, the path must stay within 943 ps, with no hold check, for example::
+
+   set_max_delay -ignore_clock_latency 943 -through [get_pins QRX/rst_n] -to ENGINE_REGISTERS
+   set_false_path -hold -through [get_pins QRX/rst_n] -to ENGINE_REGISTERS
+
+where ``QRX`` is the block's instance. The path from the top's reset source to
+``rst_n`` is bounded by the top as well. In the views the longest arc, at an
+edge of 0 ps and a load of 4 fF, is 259.8 ps at SS (``trn_ack_valid``),
+189.0 ps at TT and 149.2 ps at FF.
+
+Read-back
+~~~~~~~~~
+
+``make views`` ends with a read-back and fails when a view cannot be read
+back. For each corner the ports are timed twice with the same constraints,
+first on ``qrx.v`` with the SPEF, the libraries and the grade of that corner,
+then on a wrapper that holds the block as one instance of ``qrx.lef`` and the
+corner's Liberty, read as above. The constraints take the clocks, the case
+analysis, the 4 fF loads and the resets' hold exceptions from the functional
+SDC, and leave out uncertainty and port budgets, so that each port is timed
+at zero delay from its clock at the port. The figures are then those of the
+Liberty arcs.
+
+The read-back fails when a port of the layout is missing from the LEF or the
+Liberty, when a LEF pin lies off its edge or layer, when a supply pin lies on
+a signal layer or a signal layer has no obstruction, when a figure is timed on
+one side only, and when the two sides differ by more than 3 ps. Each view SDC
+is also read on its own, against the netlist, from a folder that holds only
+``grade.tcl``. It fails on a ``source`` of a file outside that folder, an
+absolute path, an error or a query that matches nothing. Both view SDC files
+read cleanly.
+
+The table gives, for each corner and kind, the worst figure on each side and
+the largest difference, view less layout, from ``readback.txt`` of the views
+of run r06's layout (commit 9500420). Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 14 14 22
+
+   * - Corner
+     - Kind
+     - Ports
+     - Layout
+     - View
+     - Largest difference
+   * - SS
+     - input setup
+     - 341
+     - 420.5
+     - 420.5
+     - 0.0
+   * - SS
+     - input hold
+     - 339
+     - 175.4
+     - 175.4
+     - 0.0
+   * - SS
+     - clock to output, late
+     - 233
+     - 532.3
+     - 534.3
+     - +2.3 (``reg_rdata[21]``)
+   * - SS
+     - clock to output, early
+     - 233
+     - 289.8
+     - 289.7
+     - -0.2
+   * - SS
+     - reset to output, late
+     - 5
+     - 259.1
+     - 259.8
+     - +0.7 (``trn_ack_valid``)
+   * - TT
+     - input setup
+     - 341
+     - 294.9
+     - 294.9
+     - 0.0
+   * - TT
+     - input hold
+     - 339
+     - 128.9
+     - 128.9
+     - 0.0
+   * - TT
+     - clock to output, late
+     - 233
+     - 382.4
+     - 384.3
+     - +2.2 (``reg_rdata[21]``)
+   * - TT
+     - clock to output, early
+     - 233
+     - 212.2
+     - 212.1
+     - -0.2
+   * - TT
+     - reset to output, late
+     - 5
+     - 188.3
+     - 189.0
+     - +0.6 (``trn_ack_valid``)
+   * - FF
+     - input setup
+     - 341
+     - 227.8
+     - 227.8
+     - 0.0
+   * - FF
+     - input hold
+     - 339
+     - 101.1
+     - 101.1
+     - 0.0
+   * - FF
+     - clock to output, late
+     - 233
+     - 297.7
+     - 299.6
+     - +2.2 (``reg_rdata[21]``)
+   * - FF
+     - clock to output, early
+     - 233
+     - 167.9
+     - 167.8
+     - -0.1
+   * - FF
+     - reset to output, late
+     - 5
+     - 148.6
+     - 149.2
+     - +0.7 (``trn_ack_valid``)
+
+Setup and hold agree to 0.1 ps, because the checks are derated by the model
+writer itself. The late delay arcs are up to 2.3 ps long for the reason given
+under Timing views, and the early ones within 0.2 ps. The worst input setup
+at SS is that of ``rst_n`` (420.5 ps), whose assertion reaches the data
+inputs of registers through the synchronizer's clear.
+
+Each build also reads four bad inputs, and each must fail for its reason. A
+Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
+not in the Liberty``. The model writer's Liberty before its delay arcs are
+derated fails on every delay arc (233 outputs early and late, and the five
+reset arcs), for example on ``cry_cmt_ready`` at 438.9 ps against 477.9 ps
+in the layout at SS. The LEF without pins fails with ``port
+clk has no pin in the LEF`` and the same for every port. The mode's own
+constraint file fails because it sources the sign-off's helper by an absolute
+path.
+
+The read-back does not cover everything. The shift mode has no Liberty view
+and is read back as an SDC only. The Liberty tables are compared at one input
+edge (0 ps) and one load (4 fF). The SPEF enters only through the layout's
+side, and the comparison with sign-off's parasitics above was made by hand
+once, not by the build. The GDS is checked for empty cells only, and no DRC or
+LVS is run on it. The SDC files are read by the place-and-route tool's timer
+only.
 
 A Liberty view leaves out the paths inside the block. The chip's timing must
 therefore also be checked flat, with the block's netlist and SPEF read under
 its instance, and a few picoseconds of hold margin should be kept inside the
 block for the difference.
-
-None of these views has been built yet.
 
 Clocks and resets at the boundary
 ---------------------------------
@@ -97,8 +386,8 @@ The readies and valids that the block drives on ``clk`` links
 (``cry_dec_req_ready``, ``cry_cmt_ready``, ``cry_dec_rsp_valid``,
 ``trn_vrd_valid``, ``trn_ack_valid``) fall as soon as ``rst_n`` is asserted,
 through the synchronizer's clear and a gate, without waiting for a clock
-edge. The block bounds its part of this path with a written exception. The
-top must bound the rest, from its reset source to ``rst_n`` and from these
+edge. The block bounds its part of this path with a written exception (see
+Reset to output under Hand-off views). The top must bound the rest, from its reset source to ``rst_n`` and from these
 outputs to the engines' registers, so that an engine does not count a
 transfer at the edge at which the block's reset clears the logic behind the
 port.
@@ -106,9 +395,11 @@ port.
 Port timing
 -----------
 
-The port budgets count from the mean arrival of ``clk`` at the block's port
-registers, which the Liberty view gives as the clock insertion delay. The
-top must balance the engines' clocks against it.
+The port budgets count from the mean arrival of ``clk`` at the block's
+registers, which the header of each view SDC gives for every corner (237.1 ps
+at SS in the views of run r06's layout, commit 9500420). The top must balance
+the engines' clocks against it. The Liberty arcs count from the clock at the
+block's pin and include the block's tree.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +448,10 @@ Supply pins and IR drop
 -----------------------
 
 The block's supply pins, VDD and VSS, are its M9 straps, which run north to
-south across the block over an M8 mesh. The top joins them by continuing or
-overlapping its own M9 straps on the same tracks. The grid below M9 is
-described in the Lakeside-QRX specification, section Power grid.
+south across the block, and the M8 straps of the mesh below them, which run
+east to west. The top joins them by continuing or overlapping its own M9
+straps on the same tracks. The grid below M9 is described in the
+Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins (about 19 mV at the slow corner's
@@ -182,6 +474,8 @@ What the top must provide
   Lakeside-QRX interface, section Register port.
 * ``test_mode`` and ``scan_en`` tied low in functional use, and the 17 scan
   chains joined to the chip's scan controller.
+* The bound of 943 ps from ``rst_n`` through the block's reset-to-output
+  arcs to the engines' registers (see Reset to output).
 * M9 supply straps joined to the block's pins, and no other wire over the
   block.
 * A flat timing check of the chip with the block's netlist and parasitics.
