@@ -7,7 +7,7 @@ OWN_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(OWN_THREADS)
 OWN_CLOCKS = clk reg_clk
 OWN_CORNERS = SS TT FF
 # extracted parasitics, when the views were written from this very layout
-OWN_VIEW_SPEF = build/views/qrx.spef
+OWN_VIEW_SPEF = build/views/qrx_SS.spef
 OWN_SPEF ?= $(if $(shell test "$(OWN_VIEW_SPEF)" -nt "$(OWN_SOURCE)" && echo newer),$(OWN_VIEW_SPEF))
 
 # the latest layout of the flow, routed or placed
@@ -114,9 +114,9 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	$(call own_check,clock_layers_good,CHECK_DEF=tests/cases/clock_tree_good.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl)
 	$(call own_bad_case,clock_layers_bad,CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl,\
 	  root_out.*off right_out.*routed delay_0_out.*routed)
-	$(call own_check,clock_tree_good,CHECK_DEF=tests/cases/clock_tree_good.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
+	$(call own_check,clock_tree_good,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl)
-	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
+	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl,skew SLVT)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-bad-simulation
 

@@ -11,7 +11,7 @@ def stack_up(x, y, bottom, top):
     return [f"    NEW M{layer} ( {x} {y} ) VIA{layer}{layer + 1}" for layer in range(bottom, top)]
 
 
-def layout(bad):
+def layout(bad, routed=True):
     cells = [
         ("root", "BUFx4_ASAP7_75t_L", 9990, 5400),
         ("left", "BUFx4_ASAP7_75t_L", 4968, 5400),
@@ -83,6 +83,11 @@ def layout(bad):
     else:
         nets.append(["- right_out ( right Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) + USE CLOCK"])
 
+    # Extraction refuses this hand-drawn wiring, so the clock tree check
+    # reads copies without it and estimates the wires from placement.
+    if not routed:
+        nets = [[net[0]] for net in nets]
+
     lines.append(f"NETS {len(nets)} ;")
     for net in nets:
         net[-1] += " ;"
@@ -94,3 +99,5 @@ def layout(bad):
 if __name__ == "__main__":
     (HERE / "clock_tree_good.def").write_text(layout(bad=False))
     (HERE / "clock_tree_bad.def").write_text(layout(bad=True))
+    (HERE / "clock_tree_good_unrouted.def").write_text(layout(bad=False, routed=False))
+    (HERE / "clock_tree_bad_unrouted.def").write_text(layout(bad=True, routed=False))
