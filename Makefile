@@ -102,7 +102,7 @@ picture: $(reports)/placed_timing.txt
 late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl flow/hold.tcl
 
 $(stamps)/cts.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) flow/cts.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) $(CTS_HOOK) flow/cts.tcl -- \
 	  $(PLATFORM_SETTINGS) $(CTS_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/7_cts.odb: private FLOW_THREADS = $(LATE_THREADS)

@@ -20,6 +20,13 @@ proc connect_supplies {} {
   global_connect
 }
 
+proc set_route_adjustments {} {
+  foreach entry $::env(ROUTE_ADJUSTMENT) {
+    lassign [split $entry :] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::flow_dir/$name.odb

@@ -23,7 +23,7 @@ proc read_constraints_after_tree {} {
 proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock [join $::grade_clock_trunk_layers -]
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+  set_route_adjustments
 }
 
 # Sign-off holds nets under case analysis to the slew limit too, so the

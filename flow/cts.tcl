@@ -106,11 +106,15 @@ set_dont_touch [get_cells $spine_cells]
 # ports
 buffer_ports -inputs -outputs
 
-# tree
+# tree, with the tool's own options where its make include names a file of them
+set tree_options {}
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -max_slew $::env(CTS_MAX_SLEW)
+  -max_slew $::env(CTS_MAX_SLEW) {*}$tree_options
 set_propagated_clock [all_clocks]
 
 set reports $flow_dir/reports

@@ -3,7 +3,7 @@ load_stage 3_pdn
 read_constraints
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_route_adjustments
 
 global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 

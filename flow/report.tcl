@@ -4,7 +4,7 @@ read_constraints
 
 set reports $flow_dir/reports
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_route_adjustments
 estimate_parasitics -placement
 
 # worst setup paths at the slow corner
