@@ -40,8 +40,10 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing $::en
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Where no M6 or M7 strap lies, the stack's M6 pad is as tall as its cut
-# rows, so the rows are capped to keep it under the M6 width limit.
+# Where no M6 or M7 strap lies, the stack's M6 and M7 pads are as tall as
+# its cut rows. Every stack of both grids is capped at the same rows on V5,
+# V6 and V7 (eight at 0.078 um make a 0.60 um pad against the 0.64 um M6
+# width limit), so that no V7 cut lies outside the M7 pad.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8) \
   -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
