@@ -353,40 +353,42 @@ workload (figure ``throughput_mpps``). That run has not yet been made.
 Floorplan
 ---------
 
-The outline follows from the estimated cell area, the macro area and the
-starting utilization of 52%, counting cells and macros over the core. The
-cell area is the plan's estimate, and the first synthesis replaces it.
+The outline was derived once, at RTL freeze, from the synthesized cell
+area with the scan flops swapped in, the macro area and a starting
+utilization of 52%, counting cells and macros over the core. It is now a
+fixed figure of the floorplan settings (``CORE_WIDTH``, ``CORE_HEIGHT``
+and ``CORE_MARGIN``), so that later changes of synthesis settings leave the
+die where it is. The floorplan reports the utilization against it, and the
+floorplan check holds the die to 46,200 um2.
 
-.. list-table:: Core outline
+.. list-table:: Core outline, from the synthesis of the frozen RTL
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
-   * - Cell area after scan (estimate)
-     - 6,000 um2
+   * - Cell area after the scan swap
+     - 5,980.7 um2
    * - Macro area, 12 x 16.72 x 84 um
-     - 16,854 um2
+     - 16,853.8 um2
    * - Core area at 52%
-     - 22,854 / 0.52 = 43,950 um2
-   * - Core at 4:1, height sqrt(43,950 / 4)
-     - 104.8 um, rounded to 420 x 105 um
-   * - Utilization of 420 x 105 um
-     - 22,854 / 44,100 = 51.8%
-   * - Die, with a 2 um margin
-     - 424 x 109 um
-   * - Utilization at queue depth 4 and 16 (108 um2 an entry)
-     - 50.8% and 53.8%
+     - 22,834.5 / 0.52 = 43,912 um2
+   * - Core at 4:1, height sqrt(43,912 / 4) = 104.78 um
+     - 419.148 x 104.760 um (7,762 sites of 0.054 um, 388 rows of 0.27 um)
+   * - Utilization of the core
+     - 22,834.5 / 43,910 = 52.0%
+   * - Die, with a margin of 2.16 um (eight rows)
+     - 423.468 x 109.080 um = 46,191.9 um2
 
 The macros stand upright in one row flush with the south edge of the core,
-so the band above them along the north edge is 105 - 84 = 21 um high. Banks
+so the band above them along the north edge is 104.76 - 84 = 20.76 um high. Banks
 0 and 1 are at the west end, mirrored (MY) with their pins facing east, and
 banks 2 and 3 at the east end, unrotated (R0) with their pins facing west.
 Each macro has a 9 um channel on its pin side for its address registers,
 hold buffers and pin escape. No other orientation is used, because the pins
 are on M4 and must be reached along the track.
 
-.. list-table:: Macro row, west to east
+.. list-table:: Macro row, west to east, in core coordinates
    :header-rows: 1
    :widths: 40 30 30
 
@@ -394,28 +396,28 @@ are on M4 and must be reached along the track.
      - x (um)
      - Width (um)
    * - bank 0, three macros and channels
-     - 0 to 77.2
-     - 3 x (16.72 + 9) = 77.2
+     - 0 to 77.3
+     - 3 x (16.72 + 9) = 77.2, and a site of rounding
    * - bank 1
-     - 77.2 to 154.3
-     - 77.2
+     - 77.3 to 154.5
+     - 77.3
    * - centre region (core logic)
-     - 154.3 to 265.7
-     - 420 - 4 x 77.2 = 111.4
+     - 154.5 to 264.6
+     - 419.1 - 4 x 77.3 = 110.1
    * - bank 2
-     - 265.7 to 342.8
-     - 77.2
+     - 264.6 to 341.9
+     - 77.3
    * - bank 3
-     - 342.8 to 420
-     - 77.2
+     - 341.9 to 419.1
+     - 77.3
 
 The centres of banks 0 and 3 are about 340 um apart, and the pin channel of
 the outermost macro is about 190 um from the centre of the core. The
 read-return and write buses are budgeted for 210 um, the distance from the
-centre to the end of the core. The area left for cells is 44,100 - 16,854 =
-27,246 um2 (centre 11,700, north band 6,480, channels 9,070). The cells
-fill about 22% of it, which leaves room for the bus repeaters and for the
-routing of the north band.
+centre to the end of the core. The area left for cells is 43,910 - 16,854 =
+27,056 um2 (centre 11,530, north band 6,490, channels 9,040). The
+synthesized cells fill about 22% of it, which leaves room for the bus
+repeaters and for the routing of the north band.
 
 Bus wires over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~
