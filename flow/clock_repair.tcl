@@ -132,3 +132,70 @@ proc clock_trunk_nets {} {
   }
   return $trunks
 }
+
+# The tree builder balances the branches behind clock gates by its own delay
+# model, and the timer then finds the leaf groups near the spine's taps up
+# to 30 ps ahead of those behind the commit slots' gates. A leaf net whose
+# registers come earlier than the median by more than the window gets a
+# delay buffer in front of its driver. Where the net also feeds a macro's
+# clock, which keeps its own lead, the buffer takes the registers alone.
+proc delay_early_leaves {clock_name window buffer passes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set groups [dict create]
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      dict lappend groups [get_full_name $driver] [list [get_full_name $pin] $arrival]
+      lappend arrivals $arrival
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+    set added 0
+    dict for {driver members} $groups {
+      set sum 0.0
+      set pins {}
+      foreach member $members {
+        lassign $member pin arrival
+        set sum [expr {$sum + $arrival}]
+        lappend pins $pin
+      }
+      set mean [expr {$sum / [llength $members]}]
+      if {$mean >= $median - $window} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set loads [llength [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"]]
+      if {$loads == [llength $pins]} {
+        set targets [get_pins [$inst getName]/A]
+      } else {
+        set targets [get_pins $pins]
+      }
+      lassign [$inst getLocation] x y
+      regsub -all {[^A-Za-z0-9]+} [$inst getName] _ base
+      insert_buffer -buffer_cell $buffer -load_pins $targets \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${base}_leaf_delay_$pass -net_name ${base}_leaf_delay_$pass
+      incr added
+      puts [format "%s: %.1f ps against a median of %.1f ps, delay buffer %d on %d of %d loads" \
+        [$inst getName] $mean $median $pass [llength $targets] $loads]
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}

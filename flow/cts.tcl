@@ -121,6 +121,7 @@ set reports $flow_dir/reports
 estimate_parasitics -placement
 balance_macro_clocks $::env(MACRO_CLOCK_LEAD) $::env(MACRO_CLOCK_BUFFER) $::env(MACRO_CLOCK_STEP)
 sharpen_clock_nets $::env(CTS_SLEW_TARGET) 4
+delay_early_leaves $::env(CLOCK_PIN) $::env(CTS_LEAF_WINDOW) $::env(CTS_LEAF_DELAY) 2
 connect_supplies
 detailed_placement
 order_chains_by_tree $::env(SCAN_IN)*
