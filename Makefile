@@ -23,7 +23,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 40 $(logs)/$(1).log; echo "stage $(1) failed"; exit 1; fi
 endef
 
-.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture clean FORCE
+.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route clean FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -97,6 +97,14 @@ picture: $(reports)/placed_timing.txt
 	PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_DIR=$(reports) PICTURE_CONGESTION=$(reports)/congestion.rpt \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(logs)/picture.log scripts/picture.tcl > /dev/null
+
+# the same pictures after global route, with the router's overflow map
+picture-route: $(FLOW_DIR)/8_global_route.odb
+	@mkdir -p $(reports)/global_route
+	PICTURE_DEF=$(FLOW_DIR)/8_global_route.def PICTURE_DIR=$(reports)/global_route \
+	PICTURE_CONGESTION=$(reports)/global_route_congestion.rpt \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(logs)/picture_route.log scripts/picture.tcl > /dev/null
 
 # clock tree
 late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl flow/hold.tcl
