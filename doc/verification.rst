@@ -243,6 +243,46 @@ reading, and no run has been made to show them.
        in flight, and the reset sweep, which writes every word after it,
        overwrites it before any port opens.
 
+Equivalence
+-----------
+
+Two proofs compare netlists with the RTL. The sign-off's ``rtl`` check pairs
+the registers of the synthesized netlist with those of the RTL by name and
+proves each compare point on its own. On the synthesis of the frozen RTL
+(run full2 of the r07 record) it proved 30,233 of 30,442 points, and the
+other 209 rest on 20,000 random cycles. They are all in the forwarding
+stage of the commit pipeline and the decode response FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits left to random cycles
+   * - ``modify.fd_sta``, ``modify.fd_stb`` (ST words of the two halves)
+     - 82 and 81, spread over bits 0 to 120
+   * - ``modify.fd_ac`` (AC word)
+     - 40, bits 40 to 79
+   * - ``modify.fd_status_a``, ``modify.fd_status_b``
+     - 1 and 3
+   * - ``modify.fd_rx``
+     - 1 (bit 86)
+   * - ``decode.response_fifo.tail[0]``
+     - 1 (bit 53)
+
+The run of r05 left 210 points, the same registers with
+``ack_fold.wr_bottom_third[1]`` and ``modify.fd_shift[0]`` in place of
+``modify.fd_rx[86]``. The set moves between runs because the check stops
+each induction at a time limit.
+
+The project's own proof (``make eqcheck``, the equivalence checker on the
+same synthesized netlist) compares the outputs with the registers free,
+from any power-up state of the RTL, with ``scan_en`` held at 0 and the
+twelve macros compared at their pins. It ended EQUIVALENT with an accepted
+certificate (exit 0) on the synthesis of the frozen RTL (r07), so it is
+complete for every output that these registers reach. It makes no claim on
+the registers one by one, and does not look for glitches on clocks and
+resets. CI runs the same proof on the placed netlist.
+
 Limits
 ------
 
