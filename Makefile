@@ -23,7 +23,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 40 $(logs)/$(1).log; echo "stage $(1) failed"; exit 1; fi
 endef
 
-.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route clean FORCE
+.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route cells clean FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -163,6 +163,13 @@ $(FLOW_DIR)/final.def: $(stamps)/final.sha
 
 final: $(FLOW_DIR)/final.def
 
+# cells of the final layout by the step that added them
+$(reports)/cell_classes.txt: $(FLOW_DIR)/final.def scripts/cell_classes.tcl
+	tclsh scripts/cell_classes.tcl $< > $@.new && mv $@.new $@
+
+cells: $(reports)/cell_classes.txt
+	@cat $<
+
 # GDS with the cells' own layouts
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
 	@echo "stage gds"
@@ -180,7 +187,7 @@ SIGNOFF_EXE ?= signoff
 
 # The own checks run even when the sign-off fails, and either failure
 # fails the target.
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt
 	@status=0; \
 	$(SIGNOFF_EXE) run signoff/qrx.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
