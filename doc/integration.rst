@@ -2,12 +2,13 @@ Lakeside-QRX integration notes
 ==============================
 
 Lakeside-QRX is delivered to the chip top as a hard block, one copy for each
-200GbE port. Its core is planned at 420 x 105 um inside a die of 424 x 109 um,
-a 4:1 strip that is placed between the crypto engine on its north long edge
-and the transport engine on its south long edge, with the register port on
-the west edge and the test ports on the east edge. These sizes follow from
-the estimated cell area in the Lakeside-QRX specification, section
-Floorplan, and the first synthesis replaces them.
+200GbE port, so a chip holds two. Its core is 419.148 x 104.760 um inside a
+die of 423.468 x 109.080 um (46,191.9 um2), a 4:1 strip that is placed
+between the crypto engine on its north long edge and the transport engine
+on its south long edge, with the register port on the west edge and the
+test ports on the east edge. The outline was fixed at RTL freeze from the
+synthesized cell area, as the Lakeside-QRX specification derives in its
+section Floorplan.
 
 The block routes its signals on M1 to M7 and its power on M8 and M9. The
 chip top routes no wire of its own over the block, apart from the supply
