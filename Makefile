@@ -23,7 +23,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 40 $(logs)/$(1).log; echo "stage $(1) failed"; exit 1; fi
 endef
 
-.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route cells clean FORCE
+.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route picture-final cells clean FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -105,6 +105,13 @@ picture-route: $(FLOW_DIR)/8_global_route.odb
 	PICTURE_CONGESTION=$(reports)/global_route_congestion.rpt \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(logs)/picture_route.log scripts/picture.tcl > /dev/null
+
+# the routed layout and its grid, for the run records and the README
+picture-final: $(FLOW_DIR)/final.def
+	@mkdir -p $(reports)/final
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_DIR=$(reports)/final \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(logs)/picture_final.log scripts/picture.tcl > /dev/null
 
 # clock tree
 late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl flow/hold.tcl
