@@ -163,7 +163,9 @@ Ports
      - out
      - 17
      - clk, reg_clk
-     - scan chain outputs, driven low until the chains are stitched
+     - scan chain outputs, 0 whenever ``test_mode`` is low. With
+       ``test_mode`` high each carries the last flop of its chain, which
+       inverts, and is meaningful only in shift
 
 Every input is registered at the edge and every output comes from a
 register, with two exceptions. The readies of the block's own output links

@@ -88,8 +88,7 @@ These checks are made in every cycle.
    * - Output
      - Rule
    * - ``scan_out``
-     - 0, unless it follows stitched chains, which a run tells by at least
-       four values
+     - 0 while ``test_mode`` is low
    * - crypto readies
      - low from the assertion of ``rst_n`` until the sweep ends, then both
        high in the same cycle, 259 edges after the pin rises (257 with
@@ -291,6 +290,5 @@ order makes no difference, so a command whose outcome depends on its place
 among the commits (an initialization, a close or a read) is never crossed
 with them. The order of a decode and a command on one connection is not
 specified, and no run crosses them. The scan shift mode (``scan_en`` high)
-is not simulated by this testbench. A constant nonzero ``scan_out``
-fails, but one that changes is taken for a stitched chain and not checked
-further.
+is not simulated by this testbench, and ``scan_out`` is not checked while
+``test_mode`` is high.

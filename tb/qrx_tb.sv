@@ -281,9 +281,6 @@ module qrx_tb;
   realtime ports_open_time = 0;
   int core_resets = 0;
 
-  // values seen on scan_out
-  bit scan_values[bit [16:0]];
-
   // previous output samples for the hold checks
   bit previous_rsp_valid = 1'b0;
   bit previous_rsp_ready = 1'b0;
@@ -333,9 +330,9 @@ module qrx_tb;
   end
 
   function automatic void check_ports();
-    // once the chains are stitched scan_out follows their last flops and takes many values
-    if (scan_out !== 17'd0 && scan_values.size() < 8)
-      scan_values[scan_out] = 1'b1;
+    // scan_out low in functional mode
+    if (test_mode === 1'b0 && scan_out !== 17'd0)
+      fail($sformatf("scan_out %h with test_mode low", scan_out));
 
     // each input port opens in the first cycle after the sweep
     if (rst_n && release_edges >= 0) begin
@@ -1349,10 +1346,6 @@ module qrx_tb;
 
   task automatic finish_run();
     drain(20000);
-    if (scan_values.size() > 0 && scan_values.size() < 4)
-      fail($sformatf("scan_out left 0 and took only %0d values, so it is not a stitched chain", scan_values.size()));
-    else if (scan_values.size() > 0)
-      $display("scan_out follows stitched chains");
     $display("simulated %0.0f ns", $realtime);
     $display("commits %0d, verdicts %0d, events %0d, decodes %0d, responses %0d, ACK pairs rebuilt %0d",
              commit_count, verdict_total, event_total, request_total, response_total, ack_pairs_checked);
