@@ -72,7 +72,7 @@ bound is given.
      - First percentile, median, latest (ps)
    * - r05
      - 43.5 ps
-     - earliest 232.6, median 257.6, latest 276.0
+     - 235.9, 257.6, 276.0
    * - layout of 9500420 (r06)
      - 53.8 ps
      - 225.2, 256.7, 275.7
