@@ -191,12 +191,15 @@ gds: $(FLOW_DIR)/final.gds
 
 # the sign-off run, then the project's own checks where they exist
 SIGNOFF_EXE ?= signoff
+SIGNOFF_JOBS ?= 8
+# --release for the release bars, --record to write the figures
+SIGNOFF_FLAGS ?=
 
 # The own checks run even when the sign-off fails, and either failure
 # fails the target.
 signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt
 	@status=0; \
-	$(SIGNOFF_EXE) run signoff/qrx.toml || status=1; \
+	$(SIGNOFF_EXE) run signoff/qrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
