@@ -249,6 +249,15 @@ module qrx_tb;
   int decode_latency_worst = 0;
   int decode_latency_last = 0;
 
+  // decode acceptance, judged only while no commit or command can hold an RX macro
+  localparam int DECODES_IN_FLIGHT = 4;
+  localparam int DECODE_CYCLES = 6;
+  localparam int QUIET_CYCLES = 32;
+  int busy_cycle = 0;
+  int quiet_checks = 0;
+  bit watch_burst = 1'b0;
+  int burst_cycles[$];
+
   // packet numbers accepted on each connection since it was initialized
   bit accepted_numbers[0:1023][longint];
   bit check_ack_numbers = 1'b1;
@@ -438,8 +447,25 @@ module qrx_tb;
       fail($sformatf("decode response for request %h: got %h, expected one of%s", request, cry_dec_rsp_data, seen));
   endfunction
 
+  // a decode is in flight from the transfer of its request to the transfer of its response
+  function automatic void check_decode_ready();
+    bit quiet;
+    if (!rst_n || !reg_rst_n || !ports_open || cry_cmt_valid || expected_verdicts.size() > 0 ||
+        expected_events.size() > 0 || host_active || reg_req || reg_ack !== 1'b0)
+      busy_cycle = cycle;
+    quiet = cycle - busy_cycle > QUIET_CYCLES;
+    quiet_checks += int'(quiet);
+    if (cry_dec_req_ready === 1'b1 && pending_request.size() >= DECODES_IN_FLIGHT)
+      fail($sformatf("decode request ready with %0d decodes in flight", pending_request.size()));
+    else if (quiet && cry_dec_req_ready !== 1'b1 && pending_request.size() < DECODES_IN_FLIGHT)
+      fail($sformatf("decode request ready low with %0d decodes in flight and the RX macros free",
+                     pending_request.size()));
+  endfunction
+
   function automatic void take_request(int verdicts_before);
     request_total++;
+    if (watch_burst)
+      burst_cycles.push_back(cycle);
     if (first_request_cycle < 0)
       first_request_cycle = cycle;
     pending_request.push_back(cry_dec_req_data);
@@ -573,6 +599,9 @@ module qrx_tb;
       if (measure_decode && decode_latency_last > decode_latency_worst)
         decode_latency_worst = decode_latency_last;
     end
+
+    if (checking)
+      check_decode_ready();
 
     if (cry_dec_rsp_valid === 1'b1 && cry_dec_rsp_ready)
       take_response(commits_before);
@@ -1351,6 +1380,7 @@ module qrx_tb;
              commit_count, verdict_total, event_total, request_total, response_total, ack_pairs_checked);
     if (crossings > 0)
       $display("grants crossed with commits %0d", crossings);
+    $display("decode request ready judged against the decodes in flight in %0d cycles with the RX macros free", quiet_checks);
     $display("results accepted %0d, duplicate %0d, too old %0d, uninit %0d", result_counts[0], result_counts[1],
              result_counts[2], result_counts[3]);
     $display("frames ok %0d, not open %0d, final size %0d, stream credit %0d, connection credit %0d, skipped %0d",
@@ -1545,6 +1575,46 @@ module qrx_tb;
     traffic_slots.push_back(1001);
     decode_percent = 100;
     traffic_for(1200);
+    decode_burst();
+  endtask
+
+  // requests offered back to back with the response link ready, four taken in every DECODE_CYCLES + 1
+  task automatic decode_burst();
+    int run;
+    int runs;
+    int run_start;
+    drain(2000);
+    wait_cycles(2 * QUIET_CYCLES);
+    burst_cycles.delete();
+    watch_burst = 1'b1;
+    for (int n = 0; n < 40; n++)
+      decode_queue.push_back(decode_request(1 + n % 4, 62'(1000 + 3 * n), n % 4));
+    drain(1000);
+    watch_burst = 1'b0;
+
+    // runs of consecutive transfers
+    run = 1;
+    runs = 0;
+    run_start = burst_cycles.size() > 0 ? burst_cycles[0] : 0;
+    for (int n = 1; n <= burst_cycles.size(); n++) begin
+      if (n < burst_cycles.size() && burst_cycles[n] == burst_cycles[n - 1] + 1) begin
+        run++;
+        continue;
+      end
+      runs++;
+      if (run != DECODES_IN_FLIGHT)
+        fail($sformatf("decode burst: run of %0d requests from cycle %0d, expected %0d", run, run_start,
+                       DECODES_IN_FLIGHT));
+      if (n < burst_cycles.size() && burst_cycles[n] != run_start + DECODE_CYCLES + 1)
+        fail($sformatf("decode burst: run from cycle %0d followed by a request at cycle %0d", run_start, burst_cycles[n]));
+      if (n < burst_cycles.size())
+        run_start = burst_cycles[n];
+      run = 1;
+    end
+    $display("decode burst: %0d requests in %0d runs over %0d cycles", burst_cycles.size(), runs,
+             burst_cycles.size() > 0 ? burst_cycles[$] - burst_cycles[0] + 1 : 0);
+    if (burst_cycles.size() != 40)
+      fail($sformatf("decode burst: %0d of 40 requests taken", burst_cycles.size()));
   endtask
 
   // frames of one packet on two slots of one bank
