@@ -240,6 +240,16 @@ Responses leave in request order. With the RX macro free and the response
 register empty, the response is valid in the sixth cycle after the
 request's transfer (``decode_cycles`` = 6), within the 7-cycle limit.
 
+A decode is in flight from the transfer of its request to the transfer of
+its response. At most four decodes are in flight, and
+``cry_dec_req_ready`` is low while four are. While the RX macros serve no
+commit or host command, ``cry_dec_req_ready`` is high whenever fewer than
+four are in flight. With the response link ready, four requests are
+therefore accepted in consecutive cycles and the next one in the cycle
+after the first response is transferred, which makes four requests in
+every seven cycles. A commit or host command that reads or writes the RX
+macro of a request's bank can hold the request back.
+
 A decode sees every commit whose verdict was transferred before the decode
 request was transferred, and no commit transferred after the decode
 response. For commits between those two points the order is free, and the
