@@ -1,7 +1,7 @@
 Lakeside-QRX verification
 =========================
 
-The block is verified by one self-checking top-level testbench (``qrx_tb``)
+The block is checked by one self-checking top-level testbench (``qrx_tb``)
 written from the Lakeside-QRX interface alone, against a reference model of
 the block in SystemVerilog. The testbench instantiates ``qrx`` once, with
 its default parameters, and sees only its ports. It reads its vectors from
@@ -107,8 +107,8 @@ These checks are made in every cycle.
        read
 
 ``STATUS`` reads may lag a change of the core's state by 40 ns, the time
-for it to cross into the register-port domain. The argument registers are
-and result registers are not specified across a core reset, so the
+for it to cross into the register-port domain. The argument and result
+registers are not specified across a core reset, so the
 ``corereset`` run reads them after one and holds every later read to what it
 found.
 
@@ -130,8 +130,8 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
    * - ``workload``
      - 6,000 packets, one bank after the other over 16 connections, each
        with a two-byte decode and a commit with one or two frames, all
-       readies held high; prints ``FIGURE throughput_mpps`` over verdicts
-       1,000 to 5,500 and fails above three cycles a packet
+       readies held high. It prints ``FIGURE throughput_mpps`` over
+       verdicts 1,000 to 5,500 and fails above three cycles a packet
      - R5, and the activity for power
    * - ``decode``
      - every vector of decode.hex on four connections, one per bank, one
@@ -196,13 +196,14 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
 Results
 -------
 
-All twelve runs pass on the RTL at the time of writing, in 2 to 5 s together
-depending on the machine's load. ``workload`` gives ``throughput_mpps``
-424.2 (4,500 verdicts in 11,249 cycles at 0.943 ns), against the goal of
-353. ``decode`` gives
-``decode_cycles`` 6, against the limit of 7. The core ports open 259 edges
-after ``rst_n`` rises in every run. The argument and result registers keep
-their values through a core reset. Seeds 4 to 60 of the random run, and
+All twelve runs passed on the frozen RTL (c20f3d7) when these figures were
+last updated (commit bb95922), in 2 to 5 s together depending on the
+machine's load. ``workload`` gives ``throughput_mpps`` 424.2 (4,500
+verdicts in 11,249 cycles at 0.943 ns), against the goal of 353.
+``decode`` gives ``decode_cycles`` 6, against the limit of 7. The core
+ports open 259 edges after ``rst_n`` rises in every run. The argument
+and result registers keep their values through a core reset. Seeds 4 to
+60 of the random run, and
 seeds 2 to 5 of ``decode``, ``split``, ``replay``, ``corereset``,
 ``regreset`` and ``backpressure``, also pass.
 
@@ -273,11 +274,12 @@ The run of r05 left 210 points, the same registers with
 ``modify.fd_rx[86]``. The set moves between runs because the check stops
 each induction at a time limit.
 
-The project's own proof (``make eqcheck``, the equivalence checker on the
-same synthesized netlist) compares the outputs with the registers free,
+The project's own proof (the equivalence checker, run by the Makefile on
+the same synthesized netlist) compares the outputs with the registers free,
 from any power-up state of the RTL, with ``scan_en`` held at 0 and the
-twelve macros compared at their pins. It ended EQUIVALENT with an accepted
-certificate (exit 0) on the synthesis of the frozen RTL (r07), so it is
+twelve macros compared at their pins. It ended with the two proved equal
+and its certificate accepted (exit 0) on the synthesis of the frozen RTL
+(r07), so it is
 complete for every output that these registers reach. It makes no claim on
 the registers one by one, and does not look for glitches on clocks and
 resets. CI runs the same proof on the placed netlist.
