@@ -82,7 +82,7 @@ offer one op at IS.
    * - commit, frames A and B on slot 0
      - RX, AC, ST (A and B, one access)
    * - commit, frames on slots 0 and 1 in either order
-     - first op RX, AC, ST (A); second op AC, ST (B)
+     - RX, AC, ST (A) in the first op, and AC, ST (B) in the second
    * - host command on the AC word (credit grant)
      - AC
    * - host command on the RX and AC words (initialization, close)
@@ -90,7 +90,8 @@ offer one op at IS.
    * - host command on stream slot 1
      - ST (A)
 
-The model holds the rules of the plan and no others:
+The model holds the issue and forwarding rules that the Lakeside-QRX
+commit pipeline document states, and no others:
 
 * IS reserves the read of each macro at t+1, the RX and ST writes at t+5 and
   the AC write at t+6, and issues an op only when its read does not meet a

@@ -23,35 +23,36 @@ Cycle ``t`` is the IS cycle of the op.
      - Work
    * - IS
      - t
-     - choice of the candidate op, reservation checks, credits, issue; the
-       address registers at the banks are loaded for the reads at t+1
+     - choice of the candidate op, reservation checks, credits and issue,
+       with the address registers at the banks loaded for the reads at t+1
    * - AD
      - t+1
      - the address registers drive the macros, which sample the read
-       address at the end of the cycle; end offsets (offset plus length)
+       address at the end of the cycle, and the end offsets (offset plus
+       length) are formed
    * - RD
      - t+2
-     - read data returns into the read-return register RR at the centre;
-       forwarding compares against the ops in MD, FD and WR; frame B end
-       compared with frame A end; frame position of the stream sources two
-       and three ahead chosen
+     - read data returns into the read-return register RR at the centre,
+       the forwarding compares are made against the ops in MD, FD and WR,
+       the frame B end is compared with the frame A end, and the frame
+       position of the stream sources two and three ahead is chosen
    * - MD
      - t+3
-     - 4:1 forwarding mux per quarter, then modify: window check,
-       duplicate check, both frame checks, host command effects, verdict
-       fields; result into the FD register
+     - 4:1 forwarding mux per quarter, then the modify logic (window check,
+       duplicate check, both frame checks, host command effects and verdict
+       fields), with the result into the FD register
    * - FD
      - t+4
-     - search for the first three runs among the bits leaving the bitmap;
-       verdict pushed; RX and ST write addresses loaded at the banks
+     - search for the first three runs among the bits leaving the bitmap,
+       verdict pushed, and RX and ST write addresses loaded at the banks
    * - WR
      - t+5
-     - RX and ST macros written from the WR register; merge of the runs
-       with the old ranges; AC write address loaded at the bank
+     - RX and ST macros written from the WR register, merge of the runs
+       with the old ranges, and AC write address loaded at the bank
    * - WB
      - t+6
-     - AC macro written from the WB register; event pair pushed; host
-       command completes
+     - AC macro written from the WB register, event pair pushed, and host
+       command completed
 
 Uncontended, a verdict is valid in the sixth cycle after the transfer of its
 commit and the window event in the ninth.
@@ -139,10 +140,11 @@ quarter through the FD source of the mux.
 Issue
 -----
 
-IS picks one candidate a cycle: the second op of a split commit when one is
-due, else a host command that may go, else the head of the commit queue.
-The candidate issues when every check below passes. The second op of a
-split commit always issues, because its checks were made with the first.
+IS picks one candidate a cycle. The second op of a split commit comes first
+when one is due, then a host command that may go, then the head of the
+commit queue. The candidate issues when every check below passes. The
+second op of a split commit always issues, because its checks were made
+with the first.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +155,7 @@ split commit always issues, because its checks were made with the first.
    * - read slot
      - no macro that the candidate reads is written at t+1, that is no
        RX or ST macro written by the op in FD and no AC macro written by
-       the op in WR; for a split commit also none of the second op's
+       the op in WR, and for a split commit also none of the second op's
        macros at t+2 (ST and AC written by the ops in MD and FD)
    * - stale AC
      - the candidate does not read the AC word of a connection whose AC
@@ -223,21 +225,21 @@ from the stage that holds it in the younger op's MD cycle.
      - FD register, the MD result
    * - WR
      - two ahead
-     - WR register for RX and AC; for the stream quarters a copy of the
-       matching FD quarter taken in the younger op's RD cycle
+     - WR register for RX and AC, and for the stream quarters a copy of
+       the matching FD quarter taken in the younger op's RD cycle
    * - WB
      - three ahead
-     - WB register for RX and AC; for the stream quarters a copy of the
-       matching WR quarter taken in the younger op's RD cycle
+     - WB register for RX and AC, and for the stream quarters a copy of
+       the matching WR quarter taken in the younger op's RD cycle
 
 The index compares are made in RD against the ops then in MD, FD and WR
 and registered as a one-hot select per quarter, the nearest match winning.
 A match counts only where the older op carries that quarter in its mask.
 Stream quarters match on the slot in either frame position of the older op.
 For the WR and WB sources the position that matched is chosen in RD and
-copied into a source register, so the mux in front of MD stays 4:1. Four
-ahead needs no source: RX and ST reads are refused by the read slot check
-and AC reads by the stale AC check.
+copied into a source register, so the mux in front of MD stays 4:1. An op
+four ahead needs no source, because RX and ST reads are refused by the read
+slot check and AC reads by the stale AC check.
 
 The credit fields of AC (limit and total) come through the mux. The ACK
 ranges are final only after the merge in WR, so they are forwarded inside
@@ -267,8 +269,8 @@ without a new frame, with frame A, with frame B, with both on different
 slots and with both on one slot. The new total is selected the same way
 from the candidate sums.
 
-FD and WR: the ACK fold
------------------------
+ACK fold
+--------
 
 Bit ``i`` of the leaving vector is old bitmap bit ``i``, which lies
 ``i + d - 64`` below the new bottom of the bitmap. The lowest set bit is
@@ -314,8 +316,9 @@ is cleared.
 Timing budget
 -------------
 
-The clock is 0.943 ns. The budgets below count gate levels of the plan's
-40 ps at the slow corner with the derate.
+The clock is 0.943 ns. The budgets below count gate levels of about 40 ps
+at the slow corner with the derate, the estimate of the Lakeside-QRX
+specification, section Timing budgets.
 
 .. list-table::
    :header-rows: 1
@@ -332,10 +335,10 @@ The clock is 0.943 ns. The budgets below count gate levels of the plan's
      - 41-bit end offsets
    * - RD
      - 14
-     - 10-bit index compares, nearest-match select; 41-bit end compare
+     - 10-bit index compares and nearest-match select, 41-bit end compare
    * - MD
      - 18 after the mux
-     - window subtract and bitmap shift; frame compares, carry-save sums
+     - window subtract and bitmap shift, frame compares, carry-save sums
        and the selection by the pass flags
    * - FD
      - 18
@@ -366,8 +369,8 @@ clock with 4 ps to spare, at 30,372 cells of which 7,698 are registers.
      - 68.3
      - head register of the pair FIFO
 
-The worst MD loop path runs through about 30 cells after the mux, against the 18
-levels of the budget, because the cells of the kit are faster than the 40 ps
-assumed. The event ready path is the block's worst. It passes through the
-output register's free flag to the pop of the pair FIFO and the reload of
-its 179-bit head register.
+The worst MD loop path runs through about 30 cells after the mux, against
+the 18 levels of the budget, because the cells of the kit are faster than
+the 40 ps assumed. The event ready path is the block's worst. It passes
+through the output register's free flag to the pop of the pair FIFO and the
+reload of its 179-bit head register.

@@ -211,10 +211,10 @@ result.
 Commit pipeline
 ---------------
 
-The document Commit pipeline describes the pipeline cycle by cycle. In
-summary, an op is issued in IS at cycle ``t``, reads its macros at the end of
-``t+1``, modifies the context in MD at ``t+3`` and writes RX and ST at the end
-of ``t+5`` and AC at the end of ``t+6``.
+The Lakeside-QRX commit pipeline document describes the pipeline cycle by
+cycle. In summary, an op is issued in IS at cycle ``t``, reads its macros at
+the end of ``t+1``, modifies the context in MD at ``t+3`` and writes RX and
+ST at the end of ``t+5`` and AC at the end of ``t+6``.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +483,8 @@ The long-life grade derates cells late by 5% for on-chip variation and 4%
 for aging (1.05 x 1.04 = 1.092), and the macros by 10% and 4% (1.144).
 Setup uncertainty is 28 ps and hold uncertainty 8 ps. A gate level costs
 about 40 ps at the slow corner with these derates. The figures below are
-estimates made from the kit's data and the plan, and placed timing replaces
-them.
+estimates made from the kit's data and that gate delay, and placed timing
+replaces them.
 
 .. list-table:: Logic budgets at 943 ps
    :header-rows: 1
@@ -623,9 +623,9 @@ functional mode, where the last flop has no reset.
 Status of the figures
 ---------------------
 
-The figures in this document are derived from the plan's estimates of cell
-area, gate delay and bus width and from the macro's typical view; no run
-made them. The measured figures stand in the run records, which replace
-them: the first synthesis gave 33,077 cells at queue depth 16 and a core of
-419.1 x 104.8 um for 52% utilization, and the routed layout of run r05 met
-setup at SS with 28.6 ps to spare.
+The timing budgets and bus wire counts in this document are estimates, made
+from the kit's data, a gate delay of about 40 ps and the macro's typical
+view. No run made them. The measured figures stand in the run records, which
+replace them. The synthesis of the frozen RTL gives 33,077 cells at queue
+depth 16 (run r08), and the routed layout of run r05 met setup at SS with
+28.6 ps to spare.
