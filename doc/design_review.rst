@@ -35,8 +35,8 @@ Plan review
      - The two ops issue in consecutive cycles and are reserved together.
        The second carries the AC quarter and takes the first op's AC result
        and accept decision through the forwarding from FD.
-     - run ``split``; Murphi pipeline model, whose split-op variant
-       without the joint reservation fails
+     - run ``split``, and the Murphi pipeline model, whose split-op
+       variant without the joint reservation fails
    * - R2
      - Commit C1 on connection 5 at cycle t, a credit grant H on connection
        5 at t+5 (AC only), and a replay C2 of C1's number at t+6. Forwarding
@@ -46,9 +46,9 @@ Plan review
      - Each op carries a mask of the quarters it reads and writes. A
        forwarding match, and the fold's choice of ranges, counts only where
        the older op carries that quarter.
-     - run ``replay``; Murphi pipeline model with host ops, whose variant
-       without the masks fails; no mutant has been drawn on the mask logic
-       yet (open)
+     - run ``replay``, and the Murphi pipeline model with host ops, whose
+       variant without the masks fails. No mutant has been drawn on the
+       mask logic yet (open).
    * - R3
      - The event held 10 + 62 + 24 bits and no ranges. At one packet every
        three cycles a connection turns its bitmap over in about 180 ns, and
@@ -60,7 +60,7 @@ Plan review
        three ranges. IS holds two event credits for each op. R13 later made
        the pair unconditional.
      - scoreboard of every run, which rebuilds each connection's ACK state
-       from the events; run ``ranges``
+       from the events, and run ``ranges``
    * - R4
      - With no packet yet and the plan's expected number of 1, the one-byte
        number 0x00 decoded to 256 instead of 0. With largest 5, the
@@ -81,8 +81,8 @@ Plan review
        straight to the pop of their output register, within the port
        budget. All other inputs are registered.
      - every run with ready held high, each word counted once by the
-       scoreboard; run ``backpressure``; placed timing of the three ready
-       paths in run r04
+       scoreboard, run ``backpressure``, and placed timing of the three
+       ready paths in run r04
    * - R6
      - A credit grant of 64 KiB completes in the core, ``reg_rst_n`` pulses
        before ``reg_ack`` reaches the host, and the host sends the grant
@@ -93,8 +93,8 @@ Plan review
        block keeps the one that is ahead, as with the MAX_DATA and
        MAX_STREAM_DATA frames of RFC 9000. The host's side of the port is
        in the register-port reset domain and drops ``reg_req`` in reset.
-     - run ``regreset``, reset in mid-grant and the grant repeated; Murphi
-       message model with a register-port reset
+     - run ``regreset`` (reset in mid-grant and the grant repeated), and
+       the Murphi message model with a register-port reset
    * - R7
      - The core raises its acknowledge for a read, a ``reg_clk`` edge
        samples it, and ``rst_n`` falls 1 ns later. The synchronous reset
@@ -106,7 +106,7 @@ Plan review
        when it first sees a request. A command finished before the reset may
        still be acknowledged. A core reset sets a sticky status bit in the
        register-port domain.
-     - run ``corereset``, reset at each phase of a register read;
+     - run ``corereset`` (reset at each phase of a register read), and
        simulation of the netlist from random states in the whole sign-off
        (open)
    * - R8
@@ -117,9 +117,9 @@ Plan review
      - The readies that the block drives are gated by the asynchronously
        asserted reset, with a written timing exception. A core reset drops
        the valids of the block's output links.
-     - run ``corereset``, reset just before an edge with a commit
-       offered; the early sign-off's constrained and exceptions checks,
-       with the path timed through the synchronizer's clear arc
+     - run ``corereset`` (reset just before an edge with a commit
+       offered), and the early sign-off's constrained and exceptions
+       checks, with the path timed through the synchronizer's clear arc
    * - R9
      - Ranges {[100, 110]} with largest 300, then a commit of 300 + 2^29.
        The saturated distance put the range inside the 2^29-wide gap and
@@ -209,8 +209,8 @@ Review of the later changes
      - The core records a fall of the request level during a command,
        finishes that command without raising its acknowledge, and takes the
        next high level as a new command.
-     - run ``regreset``, reset while a command waits for event credit and a
-       new command after it; Murphi message model
+     - run ``regreset`` (reset while a command waits for event credit, and
+       a new command after it), and the Murphi message model
    * - R16
      - The ACK fold in FD, run search and merge with the old ranges, came to
        about 28 gate levels against the 20 of a stage. A plain extra stage
@@ -222,4 +222,4 @@ Review of the later changes
        merged ranges are forwarded inside the fold, and the credit fields
        of AC keep the 4:1 mux in front of MD.
      - Murphi pipeline model, whose variant without the four-behind
-       refusal fails; placed timing of the FD and WR stages in run r04
+       refusal fails, and placed timing of the FD and WR stages in run r04

@@ -148,7 +148,8 @@ Ports
      - in
      - 1
      - static
-     - 1 in scan modes: reset synchronizers pass their reset pin through
+     - 1 in scan modes, in which the reset synchronizers pass their reset
+       pin through
    * - ``scan_en``
      - in
      - 1
@@ -189,7 +190,8 @@ Decode request
      - connection index
    * - [41:10]
      - ``truncated``
-     - truncated packet number, right-aligned; bits above the length are 0
+     - truncated packet number, right-aligned, with the bits above the
+       length 0
    * - [43:42]
      - ``len``
      - packet number length in bytes, minus one
@@ -229,12 +231,12 @@ values taken from the connection's receive state:
   the result is ``candidate - win``.
 * Otherwise the result is ``candidate``.
 
-All values are signed and wide enough not to wrap; the hardware carries
+All values are signed and wide enough not to wrap. The hardware carries
 ``expected`` and both bounds as 64-bit signed values. The response holds the
 low 62 bits of the result, which differs from the exact result only when
 ``largest`` is within half a window of 2^62 - 1, a number that no
-connection reaches. An uninitialized
-connection decodes against ``expected = 0`` and sets ``uninit``.
+connection reaches. An uninitialized connection decodes against
+``expected = 0`` and sets ``uninit``.
 
 Responses leave in request order. With the RX macro free and the response
 register empty, the response is valid in the sixth cycle after the
@@ -349,7 +351,7 @@ Every commit gives exactly one verdict. Verdicts leave in commit order.
      - Meaning
    * - 0
      - ``ACCEPTED``
-     - the packet is new; the receive state was updated
+     - the packet is new, and the receive state was updated
    * - 1
      - ``DUPLICATE``
      - the packet number is inside the window and was received before
@@ -634,10 +636,10 @@ request.
    * - 0x0004
      - ``STATUS``
      - R, W1C
-     - bit 0 ``ready``: the core is out of reset and its reset sweep has
-       ended; bit 1 ``core_reset``: the core was reset since this bit was
-       last cleared (1 after a reset of the register-port domain); write 1 to
-       clear
+     - bit 0 ``ready``, high when the core is out of reset and its reset
+       sweep has ended, and bit 1 ``core_reset``, set when the core was
+       reset since this bit was last cleared (1 after a reset of the
+       register-port domain) and cleared by a write of 1
    * - 0x0010 to 0x001C
      - ``ARG0`` to ``ARG3``
      - RW
@@ -645,8 +647,8 @@ request.
    * - 0x0020
      - ``COMMAND``
      - W
-     - opcode [3:0], index [25:16]; a write carries out the command, and
-       ``reg_ack`` rises when it has completed
+     - opcode [3:0] and index [25:16]. A write carries out the command,
+       and ``reg_ack`` rises when it has completed
    * - 0x0030 to 0x003C
      - ``RESULT0`` to ``RESULT3``
      - R
@@ -655,7 +657,7 @@ request.
 
 A read of any other address returns 0 and a write to it is ignored. Both are
 acknowledged. A read of ``COMMAND`` returns 0, and ``STATUS`` bits [31:2]
-read 0. ``ARG0`` to ``ARG3`` and ``RESULT0`` to ``RESULT3`` have no reset:
+read 0. ``ARG0`` to ``ARG3`` and ``RESULT0`` to ``RESULT3`` have no reset, so
 they are unknown after power-up and keep their values through either reset.
 Command bits [15:4] and [31:26] are ignored.
 
@@ -669,8 +671,8 @@ Command bits [15:4] and [31:26] are ignored.
    * - 1
      - ``CONN_INIT``
      - connection
-     - RX word cleared with ``valid`` set; AC word cleared with ``limit =
-       {ARG1[7:0], ARG0}``
+     - RX word cleared with ``valid`` set, and AC word cleared with
+       ``limit = {ARG1[7:0], ARG0}``
    * - 2
      - ``CONN_GRANT``
      - connection
@@ -721,26 +723,27 @@ Ordering
    * - Requests that meet
      - Outcome
    * - decode and commits in flight on one connection
-     - as given under Decode response: commits whose verdict left before the
-       request are seen, later ones are not, and the order in between is
-       free
+     - as given under Decode response. Commits whose verdict left before
+       the request are seen, later ones are not, and the order in between
+       is free
    * - host command and commits on one context
-     - a command takes effect between two commits: every commit whose
+     - a command takes effect between two commits. Every commit whose
        transfer was before the ``COMMAND`` write was first seen by the core
        is applied before it, and the order with commits transferred later
        is free
    * - decode and a host command on one connection
-     - the order is free: the decode reads the RX word as it was before or
-       after the command
+     - the order is free, and the decode reads the RX word as it was
+       before or after the command
    * - two commits on one connection
-     - in commit order; each sees the other's update
+     - in commit order, and each sees the other's update
    * - two frames of one commit on one slot
      - frame B is checked against the state that frame A leaves
    * - two frames on different slots of one bank
      - the commit is carried out as two operations reserved together, with
        the same outcome as one
    * - verdict and events of one commit
-     - the order between the two links is free; each link keeps commit order
+     - the order between the two links is free, and each link keeps commit
+       order
 
 Resets
 ------
@@ -755,8 +758,9 @@ writes zeros to the twelve macros in 256 cycles after the release. From the
 assertion until the sweep ends, ``cry_dec_req_ready`` and ``cry_cmt_ready``
 are low, ``cry_dec_rsp_valid``, ``trn_vrd_valid`` and ``trn_ack_valid`` are
 low, and no core command is acknowledged. Each port accepts in the first
-cycle after the sweep ends, 259 ``clk`` edges after ``rst_n`` rises (``STATUS.ready`` then rises in the register-port
-domain). ``STATUS.core_reset`` is set. A register command still requested
+cycle after the sweep ends, 259 ``clk`` edges after ``rst_n`` rises
+(``STATUS.ready`` then rises in the register-port domain).
+``STATUS.core_reset`` is set. A register command still requested
 when the sweep ends is then carried out. A command that had completed before
 the reset may still be acknowledged afterwards, with its read data.
 
