@@ -33,3 +33,5 @@ The global route's overflow (1,582 tracks on 1,462 gcell edges, 0.03% of
 the capacity) lies on M6 over the innermost macros of each side and on M2
 and M4 at the south edge of the centre. That is the crowding that finding
 R12 predicted, so no M6 strap runs over the macro rows.
+
+The clock tree, hold, routing and sign-off were not run for this record.

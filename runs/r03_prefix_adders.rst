@@ -28,6 +28,8 @@ ripple chains still in place, so 40 ps without full adders was taken.
 
 The decode bounds and the MD loop now meet. Every remaining miss is a path
 from ``cry_dec_rsp_ready`` or ``trn_ack_ready`` into a FIFO head register,
--83 ps at worst: after the 425 ps input delay the ready passed about
+-83 ps at worst. After the 425 ps input delay the ready passed about
 fourteen levels of logic, because synthesis had merged the pop into the
 head's data mux, and then three buffer levels for the fan-out.
+
+The clock tree, hold, routing and sign-off were not run for this record.

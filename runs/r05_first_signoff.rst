@@ -40,21 +40,21 @@ The run ended SIGNOFF FAIL with 27 checks passed and two failed.
    * - Hold slack, worst
      - +7.7 ps (func and shift, FF)
    * - Clock skew at registers (sign-off)
-     - 40.4 ps; 43.5 ps at SS in the own check
+     - 40.4 ps, and 43.5 ps at SS in the own check
    * - Clock latency, clock-pin slew
-     - 232 ps mean at SS; 27.5 ps at TT
+     - 232 ps mean at SS, and 27.5 ps at TT
    * - Static IR drop
      - 2.02% (14.1 mV), with 3 mW a macro
    * - Power on the workload
      - 81.3 mW, of which 71.9 mW is the twelve macros' estimate
    * - Cells, area
-     - 52,279 placed; 8,126 um2 of cells; 57.5% utilization
+     - 52,279 placed, 8,126 um2 of cells, 57.5% utilization
    * - Wire length, router violations
-     - 825,279 um; 0
+     - 825,279 um, and 0 router violations
    * - Global route overflow
      - 1,637 tracks on 1,612 gcell edges over the capacity left after the
-       25% layer adjustment, mostly M6 over the macro rows; no edge short
-       of real tracks
+       25% layer adjustment, mostly M6 over the macro rows, with no edge
+       short of real tracks
    * - DRC markers outside the stock classes
      - 187
 
@@ -66,8 +66,8 @@ ack_fold and decode (+7.7 to +8.4 ps).
 The DRC markers all lie on the via stacks with which the power grid joins
 the M5 straps to the M8 mesh where no M6 or M7 strap runs. The stack's M6
 pad is 1.54 um tall against the 0.64 um limit, and its M7 pad does not
-enclose V7 on two opposite sides. The fix belongs to the power-grid stage:
-narrower stacks, or short M6 and M7 pieces under the M8 straps. The record
+enclose V7 on two opposite sides. The fix belongs to the power-grid stage,
+with narrower stacks or short M6 and M7 pieces under the M8 straps. The record
 row comes from a run with ``--record`` on the same copy.
 
 The project's own checks ran on the same layout (``make own-checks``). The
@@ -82,6 +82,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at c20f3d7. This pass called for no further change of the
-RTL: timing, gate-level simulation, equivalence and coverage pass on it, and
-the open items are in the layout. Any later change of ``rtl/`` needs a reason
+RTL, because timing, gate-level simulation, equivalence and coverage pass on
+it and the open items are in the layout. Any later change of ``rtl/`` needs a reason
 from a report, a review or a failing test.
