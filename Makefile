@@ -11,8 +11,8 @@ reports = $(FLOW_DIR)/reports
 common = flow/common.tcl
 constraints = $(SDC_FILES) $(wildcard constraints/*.tcl)
 
-# Each stage runs the place-and-route tool on one script and leaves a
-# database and a DEF. A stage reruns when the hash of its inputs changes.
+# each stage runs the place-and-route tool on one script and leaves a
+# database and a DEF. a stage reruns when the hash of its inputs changes.
 define run_stage
 	@mkdir -p $(logs) $(reports)
 	@echo "stage $(1)"
@@ -195,7 +195,7 @@ SIGNOFF_JOBS ?= 8
 # --release for the release bars, --record to write the figures
 SIGNOFF_FLAGS ?=
 
-# The own checks run even when the sign-off fails, and either failure
+# the own checks run even when the sign-off fails, and either failure
 # fails the target.
 signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt
 	@status=0; \
@@ -203,7 +203,7 @@ signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# A check must fail on its bad case, and for the reasons listed.
+# a check must fail on its bad case, and for the reasons listed.
 define expect_failure
 	@echo "check $(1) on a bad case, which must fail"
 	@if $(2) CHECK_REPORT=$(reports)/$(1).txt $(PNR_EXE) $(PNR_FLAGS) -log $(logs)/$(1).log $(3) > /dev/null 2>&1; then \
@@ -215,7 +215,7 @@ endef
 
 placed_def = $(FLOW_DIR)/5_scan_stitch.def
 
-# CI: synthesis to global placement, the flow checks and the floorplan check
+# CI flow from synthesis to global placement, with the flow checks and the floorplan check
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 	$(call run_stage,flow_checks,flow/checks.tcl,CHECK_DEF=$(placed_def) CHECK_REPORT=$(reports)/flow_checks.txt)
 	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl,CHECK_DEF=$(placed_def) CHECK_CHAINS=1 CHECK_REPORT=$(reports)/check_floorplan.txt)

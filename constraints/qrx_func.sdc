@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# Functional mode holds the test controls low: the reset synchronizers drive
-# the resets and the clock gates follow their enables.
+# functional mode holds the test controls low, so the reset synchronizers
+# drive the resets and the clock gates follow their enables
 set_case_analysis 0 [get_ports test_mode]
 # scan shift is off, so every flop loads its functional input
 set_case_analysis 0 [get_ports scan_en]
@@ -18,7 +18,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers.
+# port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set host_edge [at_mean_arrival reg_clk]
@@ -48,7 +48,7 @@ set_output_delay {*}$host_edge -max 5000 $host_outputs
 set_output_delay {*}$host_edge -min 0 $host_outputs
 
 # test ports, east edge
-# The chains carry nothing in this mode, but once stitched they are timed
+# the chains carry nothing in this mode, but once stitched they are timed
 # through these ports, which get 40% of their chain's clock period.
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -67,7 +67,7 @@ set_output_delay {*}$host_edge -min 0 [get_ports {scan_out[16]}]
 
 # resets
 # rst_n and reg_rst_n are asserted asynchronously and released through the
-# reset synchronizers, so they have no cycle relation to either clock. Each is
+# reset synchronizers, so they have no cycle relation to either clock. each is
 # bounded by 943 ps from its pin, the functional core clock period, and has
 # no hold check.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
@@ -81,24 +81,24 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 943
 # asynchronous register-port reset, no hold relation
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# The timer leaves the asynchronous clear arcs of the reset synchronizers
-# out of paths unless asked. They carry the reset to the gated readies and
+# the timer leaves the asynchronous clear arcs of the reset synchronizers
+# out of paths unless asked. they carry the reset to the gated readies and
 # valids, so they are turned on to time that path.
 set sta_preset_clear_arcs_enabled 1
 
-# The readies and valids of the engine links are gated by the core reset as
+# the readies and valids of the engine links are gated by the core reset as
 # it is asserted, so that no transfer is taken at the edge on which the reset
-# clears the logic behind them. That path from the pin gets the bound of the
+# clears the logic behind them. that path from the pin gets the bound of the
 # reset, of which the port budget is a part.
 set reset_gated_outputs [get_ports {cry_dec_req_ready cry_cmt_ready cry_dec_rsp_valid trn_vrd_valid trn_ack_valid}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated_outputs 943
 
 # crossings between clk and reg_clk
-# Each crossing is a level through a two-flop synchronizer, or a word that
-# the handshake holds still while it is read. Paths are bounded by 943 ps,
+# each crossing is a level through a two-flop synchronizer, or a word that
+# the handshake holds still while it is read. paths are bounded by 943 ps,
 # the functional core clock period, which keeps the skew of a word well
 # inside the two cycles that its qualifying level takes to pass the
-# synchronizer. Hold does not apply across the unrelated clocks.
+# synchronizer. hold does not apply across the unrelated clocks.
 set request_level [get_cells {host_port.level*}]
 set request_words [get_cells {host_port.sample_we* host_port.sample_addr* host_port.sample_wdata*}]
 set request_sync [get_cells {host_engine.level_sync.first*}]

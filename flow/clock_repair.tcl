@@ -1,6 +1,6 @@
-# The tree builder bounds the edges at the registers only, so a clock net
+# the tree builder bounds the edges at the registers only, so a clock net
 # whose edge at a buffer input comes out slow has its driver enlarged here.
-# On a placed design the estimates are renewed between passes. A routed
+# on a placed design the estimates are renewed between passes. a routed
 # design is given one pass, since its nets are routed again afterwards.
 proc sharpen_clock_nets {limit passes} {
   set resized {}
@@ -57,8 +57,8 @@ proc sharpen_clock_nets_once {limit} {
   return $resized
 }
 
-# The tree builder gives each macro a branch of its own, which comes out
-# earlier than the registers. Buffers in front of the clock pin bring each
+# the tree builder gives each macro a branch of its own, which comes out
+# earlier than the registers. buffers in front of the clock pin bring each
 # macro to the mean arrival at the registers, less a set lead that the read
 # path from the macros may use.
 proc balance_macro_clocks {lead buffer step} {
@@ -133,11 +133,11 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
-# The tree builder balances the branches behind clock gates by its own delay
+# the tree builder balances the branches behind clock gates by its own delay
 # model, and the timer then finds the leaf groups near the spine's taps up
-# to 30 ps ahead of those behind the commit slots' gates. A leaf net whose
+# to 30 ps ahead of those behind the commit slots' gates. a leaf net whose
 # registers come earlier than the median by more than the window gets a
-# delay buffer in front of its driver. Where the net also feeds a macro's
+# delay buffer in front of its driver. where the net also feeds a macro's
 # clock, which keeps its own lead, the buffer takes the registers alone.
 proc delay_early_leaves {clock_name window buffer passes} {
   set block [ord::get_db_block]

@@ -37,7 +37,7 @@ proc save_stage {name} {
   write_def $::flow_dir/$name.def
 }
 
-# A query in the SDC that matches nothing is only a warning in the timer,
+# a query in the SDC that matches nothing is only a warning in the timer,
 # so each lookup is wrapped while the files are read and an empty answer fails.
 proc read_constraints {} {
   set lookups {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

@@ -1,5 +1,5 @@
-# Timing from clock tree synthesis on sees the slow and the fast corner at
-# once, so that hold is repaired at both. The macro has a typical view only,
+# timing from clock tree synthesis on sees the slow and the fast corner at
+# once, so that hold is repaired at both. the macro has a typical view only,
 # which serves at either corner under the derates of the grade.
 proc load_corners {name} {
   define_corners slow fast
@@ -12,7 +12,7 @@ proc load_corners {name} {
   read_db $::flow_dir/$name.odb
 }
 
-# The port budgets count from the mean arrival of the built tree, so the
+# the port budgets count from the mean arrival of the built tree, so the
 # constraints are read again once the clocks are propagated.
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
@@ -26,7 +26,7 @@ proc set_layers {} {
   set_route_adjustments
 }
 
-# Sign-off holds nets under case analysis to the slew limit too, so the
+# sign-off holds nets under case analysis to the slew limit too, so the
 # design is repaired with the test controls free.
 proc repair_design_everywhere {} {
   unset_case_analysis [get_ports $::env(CASE_PORTS)]
@@ -34,15 +34,14 @@ proc repair_design_everywhere {} {
   read_constraints_after_tree
 }
 
-# The router's own settings for the stages that route, where the tool's
-# make include names a file of them.
+# the router's own settings, where the tool's make include names a file of them
 proc source_route_hook {} {
   if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
     source $::env(ROUTE_HOOK)
   }
 }
 
-# Ports whose net meets a cell other than a buffer: repair can take out the
+# ports whose net meets a cell other than a buffer. repair can take out the
 # buffer that a port was given, and sign-off wants one at every port that
 # switches.
 proc bare_ports {} {

@@ -30,7 +30,7 @@ proc clock_buffer {master name x y input output} {
 }
 
 # spine along the north band
-# The root stands under the clock pin, and a repeater every step carries
+# the root stands under the clock pin, and a repeater every step carries
 # the spine to each end of the strip.
 set port [$block findBTerm $::env(CLOCK_PIN)]
 set port_net [$port getNet]
@@ -91,7 +91,7 @@ foreach tap $taps {
   puts "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
 }
 
-# The spine cells are kept, and the tree builder balances the taps against
+# the spine cells are kept, and the tree builder balances the taps against
 # each other, with delay buffers on the spine nets where it needs them.
 connect_supplies
 detailed_placement

@@ -2,7 +2,7 @@ source flow/common.tcl
 load_stage 5_scan_stitch
 read_constraints
 
-# The channel blockages only steer global placement. Legalization counts the
+# the channel blockages only steer global placement. legalization counts the
 # taps under them as faults, so they go before it.
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage

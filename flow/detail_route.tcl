@@ -12,7 +12,7 @@ set reports $flow_dir/reports
 detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
 
-# The database and the DEF are written before extraction, which drops the
+# the database and the DEF are written before extraction, which drops the
 # patches of the router.
 save_stage 9_detail_route
 

@@ -37,7 +37,7 @@ proc changed_nets {before} {
   dict values $nets
 }
 
-# Unchanged cells are locked while new and resized ones are legalized, so
+# unchanged cells are locked while new and resized ones are legalized, so
 # that the routed wires of the rest stay valid.
 proc legalize_new_cells {before} {
   set locked {}
@@ -61,7 +61,7 @@ proc violations {} {
     || [llength [bare_ports]] > 0}
 }
 
-# Each repair runs only where its own check fails, because a repair
+# each repair runs only where its own check fails, because a repair
 # without a target resizes cells all over the routed design.
 set rounds 0
 while {$rounds < $::env(ECO_ROUNDS) && [violations]} {

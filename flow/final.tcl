@@ -8,7 +8,7 @@ read_constraints_after_tree
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 
-# Only plain filler cells go in after routing, because decap cells carry
+# only plain filler cells go in after routing, because decap cells carry
 # metal that can break spacing to the wires.
 filler_placement $::env(FILL_CELLS)
 connect_supplies

@@ -154,7 +154,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
-# Channels on the pin sides are capped in density so that the address
+# channels on the pin sides are capped in density so that the address
 # registers and the hold buffers of the macro inputs still fit after placement.
 foreach inst $macros {
   set box [$inst getBBox]

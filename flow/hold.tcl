@@ -1,5 +1,5 @@
-# Inputs are timed for hold from the mean clock arrival, and many of them
-# load registers behind clock gates, which the tree clocks later. One chain
+# inputs are timed for hold from the mean clock arrival, and many of them
+# load registers behind clock gates, which the tree clocks later. one chain
 # of buffers at the port serves all of its loads, where repair at the loads
 # would take a buffer for each.
 proc delay_input_ports {margin buffer setup_room} {
@@ -35,7 +35,7 @@ proc delay_input_ports {margin buffer setup_room} {
   puts "input hold buffers: $added"
 }
 
-# flop whose scan input a net reaches, through buffers; the net at the pin
+# flop whose scan input a net reaches through buffers, and the net at the pin
 proc chain_successor {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
@@ -91,11 +91,11 @@ proc feeds_data_pin {net flop} {
   return 0
 }
 
-# Scan chains are stitched by location before the tree exists, so a chain
+# scan chains are stitched by location before the tree exists, so a chain
 # hops between branches of the tree and every hop fails hold at the fast
-# corner by the skew and derate of the branches. Each chain is put in the
-# order of the tree instead: flops on one leaf follow each other, and
-# leaves follow each other as the tree reaches them. The ends of a chain
+# corner by the skew and derate of the branches. each chain is put in the
+# order of the tree instead, so that flops on one leaf follow each other and
+# leaves follow each other as the tree reaches them. the ends of a chain
 # stay, and a flop that feeds the data pin of its successor stays next to
 # it, which keeps a synchronizer's first stage ahead of its second.
 proc order_chains_by_tree {inputs} {
@@ -144,7 +144,7 @@ proc order_chains_by_tree {inputs} {
       lappend order {*}[lindex $units end]
     }
 
-    # Each flop keeps the net (and any buffer) that carried its scan data
+    # each flop keeps the net (and any buffer) that carried its scan data
     # out, so the chain passes the same number of inversions.
     set previous ""
     foreach flop $order {

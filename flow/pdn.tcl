@@ -40,8 +40,8 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing $::en
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Where no M6 or M7 strap lies, the stack's M6 and M7 pads are as tall as
-# its cut rows. Every stack of both grids is capped at the same rows on V5,
+# where no M6 or M7 strap lies, the stack's M6 and M7 pads are as tall as
+# its cut rows. every stack of both grids is capped at the same rows on V5,
 # V6 and V7 (eight at 0.078 um make a 0.60 um pad against the 0.64 um M6
 # width limit), so that no V7 cut lies outside the M7 pad.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8) \
@@ -49,7 +49,7 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M5_M8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
 
 # macros: M5 straps across their M4 supply pins, stacked up to M8
-# The core straps run up to the macro edges, so that the rails of the rows
+# the core straps run up to the macro edges, so that the rails of the rows
 # beside and above a macro still reach them.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $::env(MACRO_MASTER) \
   -halo {0 0 0 0}

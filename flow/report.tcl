@@ -11,7 +11,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/placed_setup_paths.txt
 
-# the MD loop: forwarding registers through the mux and the modify logic back to FD
+# MD loop from the forwarding registers through the mux and the modify logic back to FD
 set md_from [get_cells $::env(REPORT_MD_FROM)]
 set md_to [get_cells $::env(REPORT_MD_TO)]
 report_checks -path_delay max -from $md_from -to $md_to -fields {slew cap fanout} \

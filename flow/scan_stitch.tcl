@@ -121,8 +121,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A synchronizer's first stage takes its data straight from a flop of the
-# other clock and feeds only its second stage. It is put just ahead of the
+# a synchronizer's first stage takes its data straight from a flop of the
+# other clock and feeds only its second stage. it is put just ahead of the
 # second stage, so that no chain ends on it and its output reaches no
 # other logic.
 set first_stages {}
@@ -150,8 +150,8 @@ foreach root [dict keys $flops] {
 }
 puts "[dict size $first_stages] synchronizer first stages"
 
-# chains by location: each clock's flops are cut into slices along the strip
-# and each slice is walked in bands from north to south, alternating east
+# chains by location, each clock's flops cut into slices along the strip
+# and each slice walked in bands from north to south, alternating east
 # and west
 set band [expr {round(8 * 0.27 * $dbu)}]
 set chain 0
@@ -278,10 +278,10 @@ dict for {index order} $chains {
     incr position
   }
 
-  # The port is driven by an AND of the last flop and test_mode, so the
-  # functional net of the last flop carries no port load. The last flop has
+  # the port is driven by an AND of the last flop and test_mode, so the
+  # functional net of the last flop carries no port load. the last flop has
   # no reset, and the gate holds the port at 0 in functional mode as the RTL
-  # does. What drove the port before (a tie) is removed.
+  # does. what drove the port before (a tie) is removed.
   set port_name $::env(SCAN_OUT)\[$index\]
   set bterm [$block findBTerm $port_name]
   set old [$bterm getNet]
@@ -309,8 +309,8 @@ foreach index [dict keys $chains] {
 }
 close $report
 
-# Scan enable tree: the enable pins are taken in chain order, so that each
-# group of loads lies close together, and every level gets a buffer per group.
+# scan enable tree, with the enable pins taken in chain order so that each
+# group of loads lies close together, and a buffer per group at every level
 set enable_net [port_net $block $::env(SCAN_ENABLE)]
 set loads {}
 dict for {index order} $chains {

@@ -25,7 +25,7 @@ proc non_scan_master {name} {
   return 0
 }
 
-# The scan twin has two more pins, so each flop is rebuilt under its own
+# the scan twin has two more pins, so each flop is rebuilt under its own
 # name with the same nets, and the enable is joined at once.
 set swapped 0
 set kept {}

@@ -32,7 +32,7 @@ export NETLIST
 PLATFORM_SETTINGS = PLATFORM_DIR FLOW_VTS DONT_USE FLOW_THREADS
 
 # floorplan
-# outline frozen with the RTL: 52% of the first synthesis at 4:1
+# outline frozen with the RTL, at 52% utilization and 4:1
 export CORE_WIDTH = 419.148
 export CORE_HEIGHT = 104.760
 export CORE_MARGIN = 2
@@ -80,7 +80,7 @@ SCAN_SETTINGS = SCAN_SWAP SCAN_NON_SCAN_MASTERS SCAN_ENABLE SCAN_CHAINS SCAN_IN 
 # power grid
 export PDN_RAIL_WIDTH = 0.018
 export PDN_M5_WIDTH = 0.12
-# A pitch under 7 um puts a pair of M5 straps over every row span in a
+# a pitch under 7 um puts a pair of M5 straps over every row span in a
 # channel (9 um less the halo on each side).
 export PDN_M5_PITCH = 6.48
 export PDN_M6_WIDTH = 0.288
@@ -92,7 +92,7 @@ export PDN_M8_PITCH = 21.6
 export PDN_M9_PITCH = 21.6
 export PDN_CUT_PITCH_M5_M8 = 0.078
 export PDN_CUT_PITCH_M8_M9 = 0.114
-# Eight rows of V5 at 0.078 um make an M6 pad of 0.6 um, within the
+# eight rows of V5 at 0.078 um make an M6 pad of 0.6 um, within the
 # 0.64 um limit, and give V6 and V7 the same rows.
 export PDN_STACK_ROWS = 8
 
@@ -102,8 +102,8 @@ PDN_SETTINGS = PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITC
 # placement
 export PLACE_DENSITY = 0.75
 export PLACE_SEED = 1
-# Capacity held back from the global router for pin access and vias on
-# M2 to M4. Above them no cell pin is reached and the router subtracts the
+# capacity held back from the global router for pin access and vias on
+# M2 to M4. above them no cell pin is reached and the router subtracts the
 # grid's straps and stacks itself, so a smaller share is kept back, which
 # leaves M6 over the macro row the tracks that its buses need.
 export ROUTE_ADJUSTMENT = M2:0.25 M3:0.25 M4:0.25 M5:0.10 M6:0.10 M7:0.10
@@ -156,7 +156,7 @@ export MACRO_CLOCK_STEP = 45
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 export HOLD_BUFFER = BUFx2_ASAP7_75t_L
-# Sign-off drives the inputs with its own cells and read the register port
+# sign-off drives the inputs with its own cells and read the register port
 # paths 4 ps worse at the fast corner than the flow did.
 export HOLD_PORT_MARGIN = 12
 export HOLD_PORT_SETUP_ROOM = 60
@@ -194,7 +194,7 @@ GDS_CELLS = $(foreach vt,$(FLOW_VTS) R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 # the macro is a black box with no layout of its own
 GDS_ALLOW_EMPTY = ^fakeram_
 
-# Wire off the trunk layers up to this length is taken as the access to a
+# wire off the trunk layers up to this length is taken as the access to a
 # pin on M1 through the via stack.
 export TRUNK_ACCESS_LENGTH = 1.0
 

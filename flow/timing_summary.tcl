@@ -25,7 +25,7 @@ proc limit_violations {kind} {
   regexp -all {\(VIOLATED\)} $report
 }
 
-# Sign-off checks limits on nets under case analysis as well.
+# sign-off checks limits on nets under case analysis as well.
 proc limit_violations_everywhere {kind} {
   unset_case_analysis [get_ports $::env(CASE_PORTS)]
   set count [limit_violations $kind]
@@ -33,7 +33,7 @@ proc limit_violations_everywhere {kind} {
   return $count
 }
 
-# Earliest and latest arrival of a clock at the registers of one corner,
+# earliest and latest arrival of a clock at the registers of one corner,
 # without the derates, which the skew figure leaves out.
 proc clock_spread {clock corner} {
   unset_timing_derate

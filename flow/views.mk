@@ -1,4 +1,4 @@
-# Included anywhere in the Makefile, these rules leave its default goal alone.
+# included anywhere in the Makefile, these rules leave its default goal alone.
 view_saved_goal := $(.DEFAULT_GOAL)
 
 VIEW_DIR = build/views
@@ -16,7 +16,7 @@ view_files = qrx.gds qrx.lef qrx.v grade.tcl \
 view_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 view_layout = $(addprefix $(VIEW_DIR)/,qrx.lef qrx.v readback/wrapper.v $(foreach corner,$(VIEW_CORNERS),qrx_$(corner).spef))
 
-# Each session writes its log beside the views and shows its tail on failure.
+# each session writes its log beside the views and shows its tail on failure.
 define view_session
 	$(1) $(VIEW_PNR) -log $(VIEW_DIR)/$(2).log $(3) > /dev/null 2>&1 || { tail -n 20 $(VIEW_DIR)/$(2).log; exit 1; }
 endef
@@ -26,8 +26,8 @@ endef
 views: $(addprefix $(VIEW_DIR)/,$(view_files)) $(VIEW_DIR)/readback.txt
 	@cd $(VIEW_DIR) && sha256sum $(view_files) readback.txt > manifest.txt && cat manifest.txt
 
-# The GDS must hold the layout of every cell that it places, not only
-# references to them. The macro alone has no layout in the kit.
+# the GDS must hold the layout of every cell that it places, not only
+# references to them. the macro alone has no layout in the kit.
 $(VIEW_DIR)/qrx.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@.part
@@ -49,7 +49,7 @@ $(view_layout) &: $(VIEW_DEF) scripts/views_layout.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_RCX_RULES=$(VIEW_RCX_RULES) VIEW_CORNERS="$(VIEW_CORNERS)",layout,scripts/views_layout.tcl)
 
-# The timing views are written from a copy of the functional SDC without
+# the timing views are written from a copy of the functional SDC without
 # its driving cells, because the model would otherwise count the port
 # driver into every arc.
 $(VIEW_DIR)/model.sdc: constraints/qrx_func.sdc $(VIEW_DIR)/grade.tcl
@@ -65,8 +65,8 @@ $(VIEW_DIR)/qrx_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/qrx.v $(addprefix $(VIE
 	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call view_libs,$(corner))") VIEW_SDC=$< VIEW_SDC_OUT=$@,sdc_$*,scripts/views_sdc.tcl)
 
 # read-back
-# The block's ports are timed on the routed netlist with its parasitics, then
-# through the LEF and Liberty of each corner in a wrapper, and compared. The
+# the block's ports are timed on the routed netlist with its parasitics, then
+# through the LEF and Liberty of each corner in a wrapper, and compared. the
 # tolerance, in ps, covers the delay arcs, which carry the cells' late derate
 # on their wires too.
 VIEW_TOLERANCE = 3
@@ -99,7 +99,7 @@ $(VIEW_DIR)/readback.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/readback/
 	@cat $@
 
 # bad cases
-# A Liberty without one port, the model writer's Liberty before its delay
+# a Liberty without one port, the model writer's Liberty before its delay
 # arcs are derated, a LEF without pins and the mode's own SDC, which sources
 # the sign-off's helper, must each fail the read-back.
 define view_bad_case
