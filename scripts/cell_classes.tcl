@@ -1,5 +1,3 @@
-# Counts the cells of a placed or routed DEF by the step that added them,
-# from the master and the instance name.
 lassign $argv def_path
 
 set rules {

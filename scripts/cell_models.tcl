@@ -1,8 +1,8 @@
 lassign $argv model_dir output_path
 set flavors {R L SL}
 
-# The kit's models take their data and clock through the delayed copies of
-# the timing checks. Simulators that skip specify blocks leave those copies
+# the kit's models take their data and clock through the delayed copies of
+# the timing checks. simulators that skip specify blocks leave those copies
 # undriven, so each one is assigned from its port and the checks are dropped.
 proc convert {text} {
   regsub -all {specify.*?endspecify} $text {} text

@@ -2,7 +2,7 @@ set def $::env(CHECK_DEF)
 set report_path $::env(CHECK_REPORT)
 set clock_ports $::env(CHECK_CLOCKS)
 
-# Trunk wires stay on these layers. Below them, a trunk net may only drop
+# trunk wires stay on these layers. below them, a trunk net may only drop
 # through its via stacks and pin-access jogs, so every lower shape must lie
 # within this reach of one of the net's own pins.
 set trunk_layers {M6 M7}
@@ -47,9 +47,9 @@ proc output_net {inst} {
   return NULL
 }
 
-# Clock network: the nets from the clock ports through buffers, inverters
-# and clock gates. A trunk net is driven by a clock port, a buffer or an
-# inverter and feeds at least one buffer or inverter. A leaf net feeds only
+# clock network, the nets from the clock ports through buffers, inverters
+# and clock gates. a trunk net is driven by a clock port, a buffer or an
+# inverter and feeds at least one buffer or inverter. a leaf net feeds only
 # register, macro and clock-gate pins, and a clock gate's output net is
 # judged as a leaf because the gate sits at the bottom of its parent tree.
 set trunks {}

@@ -21,7 +21,7 @@ foreach file $::env(CHECK_SDC) {
 source $::env(RC_SCRIPT)
 set_propagated_clock [all_clocks]
 
-# A routed layout without a SPEF of its own is extracted here, because
+# a routed layout without a SPEF of its own is extracted here, because
 # placement estimates read the routed tree tens of picoseconds off.
 set block [ord::get_db_block]
 set routed 0
@@ -65,9 +65,9 @@ proc note {item detail} {
   lappend ::results "note  $item: $detail"
 }
 
-# Skew is the spread of the latest rising arrival over the clock pins of the
-# flip-flops of each clock. The arrivals carry the SDC's late derates, which
-# widen the spread by the same factor. Macro clock pins are reported on their
+# skew is the spread of the latest rising arrival over the clock pins of the
+# flip-flops of each clock. the arrivals carry the SDC's late derates, which
+# widen the spread by the same factor. macro clock pins are reported on their
 # own.
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -91,7 +91,7 @@ set die_area [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]
 expect {$die_area <= $die_area_max} "die area" [format "%.1f um2, at most %.0f" $die_area $die_area_max]
 expect {abs($aspect - $aspect_target) <= $aspect_tolerance} "core aspect" [format "%.2f, target %.1f" $aspect $aspect_target]
 
-# utilization: cells, taps and macros over the core
+# utilization of cells, taps and macros over the core
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set cell_area 0.0
 set macro_area 0.0
@@ -178,7 +178,7 @@ foreach entry [concat $west $east] {
 expect {$centre_right - $centre_left >= $centre_min} "centre region" \
   [format "%.1f to %.1f um, at least %.0f um wide" $centre_left $centre_right $centre_min]
 
-# halos: rows keep clear of every macro
+# rows clear of every macro
 set row_hits 0
 foreach row [$block getRows] {
   set row_box [box_of [$row getBBox]]
@@ -306,7 +306,7 @@ foreach fault [lrange $pin_faults 0 19] {
   lappend results "      $fault"
 }
 
-# power grid: straps by layer, fill between stacked vias aside
+# power grid straps by layer, without the fill between stacked vias
 set supply_layers {}
 set m6_over_macros 0
 set m5_over_macro {}
@@ -574,7 +574,7 @@ if {$check_chains} {
     }
     expect {$wrong == 0} "chain $index clock" "$wrong flops off [lindex $chain_clocks $index]"
 
-    # A synchronizer's first stage takes a flop of the other clock and feeds
+    # a synchronizer's first stage takes a flop of the other clock and feeds
     # only the data pin of its second stage.
     set last [lindex $members end]
     set own_clock [clock_of [$last findITerm CLK]]

@@ -1,4 +1,4 @@
-# Included anywhere in the Makefile, these rules leave its default goal alone.
+# included anywhere in the Makefile, these rules leave its default goal alone.
 own_saved_goal := $(.DEFAULT_GOAL)
 
 OWN_DIR = build/own
@@ -21,7 +21,7 @@ OWN_CELL_MODELS = $(OWN_DIR)/cells/asap7.v
 # Liberty of a corner, named as the slow corner's
 corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 
-# A check runs in a session of its own. It passes only on exit 0 with a
+# a check runs in a session of its own. it passes only on exit 0 with a
 # report that ends in a pass line.
 define own_check
 	@mkdir -p $(OWN_DIR)
@@ -36,7 +36,7 @@ define own_check
 	fi
 endef
 
-# A bad case must fail, and for each of the reasons listed.
+# a bad case must fail, and for each of the reasons listed.
 define own_bad_case
 	@mkdir -p $(OWN_DIR)/bad
 	@echo "check $(1) on a bad case, which must fail"
@@ -49,8 +49,8 @@ endef
 
 .PHONY: own-checks own-snapshot own-clock-layers own-clock-tree own-scan-chains own-scan-icarus own-bad-cases
 
-# The layout is copied first, so that a flow run alongside can't change it
-# midway. The copy takes no rule of the flow, so the checks never rebuild it.
+# the layout is copied first, so that a flow run alongside can't change it
+# midway. the copy takes no rule of the flow, so the checks never rebuild it.
 own-snapshot:
 	@mkdir -p $(OWN_DIR)
 	@test -n "$(OWN_SOURCE)" || { echo "no placed or routed layout in $(FLOW_DIR)"; exit 1; }
@@ -101,7 +101,7 @@ own-scan-icarus: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 include tools/own_sim.mk
 
 # bad cases
-# A scan output gate whose other input is not test_mode must end its chain.
+# a scan output gate whose other input is not test_mode must end its chain.
 own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	@mkdir -p $(OWN_DIR)/bad
 	@echo "scan chain trace on a bad case, which must fail"

@@ -7,7 +7,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $def
 
-# The pictures are drawn in a window that is never shown, so the display
+# the pictures are drawn in a window that is never shown, so the display
 # controls are set inside it.
 gui::show {
   gui::set_display_controls "Nets/*" visible false

@@ -95,9 +95,9 @@ proc is_test_mode_gate {name pin} {
   is_test_mode [dict get $::pins $name $other]
 }
 
-# Next element of a chain behind a net: a scan input or a scan output port,
+# next element of a chain behind a net, a scan input or a scan output port
 # reached through buffers, inverters and the test_mode gate at the port.
-# Functional fanout ends anywhere else.
+# functional fanout ends anywhere else.
 proc chain_targets {net} {
   set targets {}
   set queue [list [list $net 0]]

@@ -15,8 +15,8 @@ def main():
     parser.add_argument("--allow-empty", default="^$")
     args = parser.parse_args()
 
-    # Reader options and layer map come from the platform's technology file.
-    # The LEF files are named here with their full paths, because the file
+    # reader options and layer map come from the platform's technology file.
+    # the LEF files are named here with their full paths, because the file
     # would look for them next to the DEF, and a DEF read without them
     # loses its vias with only a warning.
     technology = db.Technology()
@@ -54,7 +54,7 @@ def main():
     if missing:
         sys.exit(f"{len(missing)} cells have no layout: {' '.join(missing[:10])}")
 
-    # Cells that the libraries hold but the design does not use are dropped.
+    # library cells that the design does not use
     for cell in list(layout.each_cell()):
         if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
             cell.prune_cell()

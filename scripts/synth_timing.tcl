@@ -13,8 +13,8 @@ check_setup -verbose > $reports/check_setup.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/hold.txt
 
-# The loop through the forwarding mux: the result registers of FD, WR and WB
-# feed the mux in front of modify, whose result is the FD register again.
+# loop through the forwarding mux, from the result registers of FD, WR and WB
+# through the mux in front of modify back to the FD register
 set fd [get_cells modify.fd_*]
 set wr_wb [get_cells {ack_fold.wr_* ack_fold.wb_* forward.wr_source_* forward.wb_source_*}]
 report_checks -path_delay max -from $fd -to $fd -digits 1 > $reports/md_loop.txt

@@ -11,8 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 # abstract for the chip top
 write_abstract_lef -bloat_occupied_layers $views/abstract_full.lef
 
-# Signals stop at the top routing layer and only the supply mesh lies above
-# it. The abstract keeps the obstructions of the routing layers and gives the
+# signals stop at the top routing layer and only the supply mesh lies above
+# it. the abstract keeps the obstructions of the routing layers and gives the
 # mesh layers as supply pins, so that the top can join them from above.
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 proc signal_layer {name} {
@@ -125,7 +125,7 @@ puts $out "endmodule"
 close $out
 
 # parasitics with the platform's extraction rules
-# The kit has one set of rules, so every corner gets the same extraction.
+# the kit has one set of rules, so every corner gets the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
 foreach corner $::env(VIEW_CORNERS) {

@@ -29,7 +29,7 @@ proc read_libraries {} {
   }
 }
 
-# The register port and chain 16 run on reg_clk, every other port on clk.
+# the register port and chain 16 run on reg_clk, every other port on clk.
 proc port_clock {name} {
   if {[string match reg_* $name] || [regexp {^scan_(in|out)\[16\]$} $name]} {
     return reg_clk
@@ -41,8 +41,8 @@ proc timed {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-# Clocks, case analysis, loads and the resets' hold exceptions come from the
-# block's constraints. Uncertainty and port budgets are left out and every
+# clocks, case analysis, loads and the resets' hold exceptions come from the
+# block's constraints. uncertainty and port budgets are left out and every
 # port is timed at zero delay from its clock at the port, so that the
 # figures are the block's own and mean the same as the Liberty arcs.
 proc port_constraints {} {
@@ -55,7 +55,7 @@ proc port_constraints {} {
   }
   close $source
   set_propagated_clock [all_clocks]
-  # The reset synchronizers clear the gated readies and valids through
+  # the reset synchronizers clear the gated readies and valids through
   # their asynchronous arcs, which the timer leaves out unless asked.
   set ::sta_preset_clear_arcs_enabled 1
   foreach port [all_inputs -no_clocks] {
@@ -69,8 +69,8 @@ proc port_constraints {} {
   }
 }
 
-# Paths from inputs straight to outputs are read first, late only, because
-# the resets have no hold check. They are then cut, so that the slack at
+# paths from inputs straight to outputs are read first, late only, because
+# the resets have no hold check. they are then cut, so that the slack at
 # each port is that of its own clock.
 proc port_timing {} {
   set lines {}
@@ -312,7 +312,7 @@ if {[llength $faults] > 0} {
 }
 
 # the same ports timed through the cell
-# The top's grade applies, but the cell's arcs already carry it, so its
+# the top's grade applies, but the cell's arcs already carry it, so its
 # delays are taken at 1.0.
 read_verilog $::env(VIEW_WRAPPER)
 link_design qrx_wrapper

@@ -16,9 +16,9 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The mode's constraints are copied with each port budget's reference, the
+# the mode's constraints are copied with each port budget's reference, the
 # register nearest the mean clock arrival at every corner, written out as a
-# pin of this layout. The copy then reads without the sign-off's helper.
+# pin of this layout. the copy then reads without the sign-off's helper.
 set source [open $::env(VIEW_SDC)]
 set lines [split [read -nonewline $source] \n]
 close $source

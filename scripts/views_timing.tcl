@@ -1,8 +1,8 @@
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 
-# The model writer derates the checks but leaves the delay arcs as the
-# libraries give them. The grade's cell derates are kept as the SDC sets
+# the model writer derates the checks but leaves the delay arcs as the
+# libraries give them. the grade's cell derates are kept as the SDC sets
 # them, so that the arcs can be derated below.
 set cell_derates {early 1.0 late 1.0}
 rename set_timing_derate set_timing_derate_in_tool
@@ -30,9 +30,9 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name qrx_$corner -cell_name qrx $views/readback/qrx_$corner.model.lib
 
 # derated delay arcs
-# A timing group is a delay arc when it has cell_rise or cell_fall tables.
-# Where a pin has two groups of one kind from one related pin, the smaller
-# holds the early times and the larger the late ones. A group alone serves
+# a timing group is a delay arc when it has cell_rise or cell_fall tables.
+# where a pin has two groups of one kind from one related pin, the smaller
+# holds the early times and the larger the late ones. a group alone serves
 # both, so it is written twice.
 proc table_start {line} {
   return [regexp {^\s*cell_(rise|fall)\s*\(} $line]

@@ -4,6 +4,6 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Taps, fillers and decaps have no function and no model, so the
+# taps, fillers and decaps have no function and no model, so the
 # netlist leaves them out.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)

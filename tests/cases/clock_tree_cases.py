@@ -21,7 +21,7 @@ def layout(bad, routed=True):
         ("flop_right_0", "DFFHQNx1_ASAP7_75t_L", 17010, 2700),
         ("flop_right_1", "DFFHQNx1_ASAP7_75t_L", 17010, 8100),
     ]
-    # The bad tree slows its right branch with SLVT delay cells, leaves that
+    # the bad tree slows its right branch with SLVT delay cells, leaves that
     # branch unrouted and runs half of its root net on M4.
     if bad:
         cells += [
@@ -83,7 +83,7 @@ def layout(bad, routed=True):
     else:
         nets.append(["- right_out ( right Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) + USE CLOCK"])
 
-    # Extraction refuses this hand-drawn wiring, so the clock tree check
+    # extraction refuses this hand-drawn wiring, so the clock tree check
     # reads copies without it and estimates the wires from placement.
     if not routed:
         nets = [[net[0]] for net in nets]

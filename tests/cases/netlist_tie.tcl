@@ -4,8 +4,7 @@ set file [open $input_path]
 set text [read $file]
 close $file
 
-# Statements are cut at semicolons, and a matching instance gets its pin
-# tied to the value.
+# pin tied in each statement of a matching instance
 set statements [split $text ";"]
 set edited 0
 set result {}
