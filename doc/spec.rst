@@ -348,7 +348,8 @@ of the time at 353 Mpps. The verdict link carries one word a packet (33% at
 353 Mpps) and the event link up to two (67%).
 
 The rate is measured at the signed-off clock by the testbench's sustained
-workload (figure ``throughput_mpps``). That run has not yet been made.
+workload (figure ``throughput_mpps``), which gives 424.2 Mpps: 4,500 verdicts
+in 11,249 cycles of 0.943 ns (sign-off bench of run r09).
 
 Floorplan
 ---------
