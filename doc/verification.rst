@@ -105,6 +105,10 @@ These checks are made in every cycle.
    * - ``reg_rdata``
      - the register's value, and stable while ``reg_ack`` is high after a
        read
+   * - ``cry_dec_req_ready``
+     - low while four decodes are in flight, and high while fewer are in
+       flight and no commit, verdict, event, register access or reset has
+       been seen for 32 cycles
 
 ``STATUS`` reads may lag a change of the core's state by 40 ns, the time
 for it to cross into the register-port domain. The argument and result
@@ -137,8 +141,10 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - every vector of decode.hex on four connections, one per bank, one
        decode at a time with no commit in flight, each exactly 6 cycles;
        prints ``FIGURE decode_cycles``; then 1,200 packets with a decode each
-       on four connections with random readies
-     - R4
+       on four connections with random readies; then 40 requests offered
+       back to back with the response link ready, which must be taken in
+       runs of four that start seven cycles apart
+     - R4, the decode acceptance rate
    * - ``split``
      - a stale packet and a packet whose frames A and B on two slots of bank
        0 exceed the connection credit together, its replay, credit spent
@@ -207,6 +213,17 @@ and result registers keep their values through a core reset. Seeds 4 to
 seeds 2 to 5 of ``decode``, ``split``, ``replay``, ``corereset``,
 ``regreset`` and ``backpressure``, also pass.
 
+The decode acceptance checks were added after those results. With them the
+twelve runs pass on the RTL (sign-off run mut/final), and so do seeds 4 to
+40 of the random run and seeds 2 to 5 of ``decode``, ``split``, ``replay``,
+``corereset``, ``regreset`` and ``backpressure``. ``decode`` takes the
+burst of 40 requests in 10 runs of four over 67 cycles. The ready check is
+judged in 975 cycles of ``decode``, 165 to 1,086 cycles of the runs with
+random traffic, and 21 to 29 cycles of the others. On a copy of the RTL
+that lets a fifth decode in (decode_five_in_flight.patch), ``decode``
+fails with ``decode request ready with 4 decodes in flight``. These checks
+have not yet been run on the netlists.
+
 On the netlists of the time, ``workload`` passes on the synthesized and the
 routed netlist from three random starts and from all ones. All twelve runs
 pass on the routed netlist from one random start, in 42 s together, and
@@ -216,32 +233,101 @@ netlist drives ``scan_out`` from its stitched chains.
 Surviving mutants
 -----------------
 
-The default draw of the sign-off (run r05) leaves three survivors of 30,
-against a bar of four, and no survivor of the 20 control mutants. Each was
-read against the RTL and the specification; the reasons below come from that
-reading, and no run has been made to show them.
+The default draw of the sign-off (run r05) left three survivors of 30,
+against a bar of four, and no survivor of the 20 control mutants. With the
+decode acceptance checks, sign-off run mut/final catches 28 of the 30 and
+all 20 control mutants. The two left are the ``read_gate`` and
+``md_has_rx`` mutants below, which the sign-off's own proof does not decide
+in its time. Each mutant is written again as a patch in tests/cases, which
+is applied to a copy of the RTL in the build folder, never to rtl/.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 20 50
 
    * - Mutant
-     - Why no run fails
+     - Settled by
+     - What was run
    * - ``qrx_decode.v`` line 96, ``head_valid && !grant`` stuck at 1 in
-       ``queue_full_next``
-     - The request queue reports itself full a cycle early, so
-       ``cry_dec_req_ready`` falls sooner under a burst. Responses and
-       their latency are unchanged, and the specification fixes no
-       acceptance rate for decode requests beyond the 7-cycle latency.
+       ``queue_full_next`` (mutant_decode_queue_full.patch)
+     - killed by seven runs (``backpressure`` in mut/final)
+     - The request queue reports itself full after every transfer, so
+       ``cry_dec_req_ready`` falls for a cycle and requests are taken at
+       most every other cycle. On the patched copy the ready check fails
+       ``decode``, ``split``, ``corereset``, ``regreset``,
+       ``backpressure`` and the three random runs (first message
+       ``decode request ready low with 1 decodes in flight and the RX
+       macros free``), and ``workload``, ``replay``, ``credit`` and
+       ``ranges`` pass. With the ready check switched off in a copy of
+       the testbench, ``decode`` fails at the burst with ``run of 1
+       requests``.
    * - ``qrx_clock_gate.v`` line 8, test enable inverted at the clock gate
-       of ``host_engine.read_gate``
-     - The core's read-data register then loads in every cycle, but its
-       input is the word selected by the held command until the handshake
-       ends, so the value that the front end captures is the same.
+       of ``host_engine.read_gate`` (mutant_read_gate.patch)
+     - open
+     - See below. By reading, no run within the clock relation of the
+       interface specification can show it, and the equivalence check has
+       not decided it.
    * - ``qrx_issue.v`` line 428, reset stuck at 1 in the logic of
-       ``issue.md_has_rx``
-     - A core reset in mid-traffic can leave one stale write of an RX word
-       in flight, and the reset sweep, which writes every word after it,
-       overwrites it before any port opens.
+       ``issue.md_has_rx`` (mutant_md_has_rx.patch)
+     - proved unobservable by ``make mutant-proofs``
+     - Three equivalence proofs, all EQUIVALENT, described below.
+
+The proofs are run by tools/mutant_proof.tcl through the targets of
+tools/mutant_proofs.mk. Each applies the patch, synthesizes the mutated
+unit with its registers kept, requires the synthesis self-check to have
+passed, and proves the netlist against the reference of the unchanged RTL.
+The same script is run on the decode mutant above, where it must find the
+difference, and it does (NOT-EQUIVALENT).
+
+With the mutant, ``md_has_rx`` takes ``rd_has_rx`` instead of 0 at an edge
+in reset. In the issue stage it is read only beside ``md_valid``, and its
+copies ``fd_has_rx`` and ``wr_has_rx`` only beside their valids. The
+modify stage reads it only into registers whose clock gate opens on
+``md_valid``. The proof is made of three checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Proof
+     - Claim
+   * - ``md_has_rx_issue``
+     - From a reset, the issue stage with the mutant gives the same values
+       at every output as the issue stage of the RTL, with ``md_has_rx``
+       seen as ``md_has_rx && md_valid`` (tests/cases/proof_issue_seen.v).
+       The script also requires ``md_has_rx`` to be named on exactly three
+       lines of qrx.v (its declaration and the two connections), so the
+       modify stage is its only other reader.
+   * - ``md_has_rx_modify``, ``md_has_rx_modify_back``
+     - The modify stage gives the same outputs whether it reads
+       ``md_has_rx`` or ``md_has_rx && md_valid``
+       (tests/cases/proof_modify_seen.v), in both directions, with its
+       clock gates taken as the enables of their registers.
+
+The modify proofs take each clock gate of the RTL for the enable of its
+registers, and each is a one-way proof (mode replace), so both directions
+are run. The mutant was first checked on the whole block. That job was
+INCONCLUSIVE after 900 s in mode replace and again in mode reset, with no
+relation found between the registers, and so was the same job on the issue
+and modify stages together.
+
+With the ``read_gate`` mutant, the read-data register of the host engine
+loads in every cycle instead of only at the decode of a core read. The
+register port loads ``reg_rdata`` from it only on the acknowledge of a core
+read, and the acknowledge stays high until the port has loaded the word.
+Between the decode and that load, neither the copied address nor the
+argument and result registers can change, so the word is the same. This
+rests on the core seeing every fall of the request level, which the
+interface specification bases on ``clk`` being at least four times as fast
+as ``reg_clk``. The register path (tests/cases/proof_register_path.v: the
+host port, the host engine and both reset synchronizers) makes ``reg_clk``
+from ``clk`` with 4 to 16 ``clk`` cycles to a period. On it the check finds
+no difference, but no proof either. ``make mutant-proofs-open`` ended
+INCONCLUSIVE with a 600 s budget, and runs of the same harness in the build
+folder ended so with 900 s, also with unset registers chosen after the
+reset. With ``reg_clk`` as a free input instead, the check reports
+NOT-EQUIVALENT at ``reg_rdata``, which was not traced further. The mutant
+stays a survivor until the check decides it.
 
 Equivalence
 -----------
@@ -291,6 +377,8 @@ Only credit grants cross commits on their own context, and only where the
 order makes no difference, so a command whose outcome depends on its place
 among the commits (an initialization, a close or a read) is never crossed
 with them. The order of a decode and a command on one connection is not
-specified, and no run crosses them. The scan shift mode (``scan_en`` high)
+specified, and no run crosses them. The decode ready rule is judged only
+after 32 cycles free of commits, commands and resets, so how long a commit
+or command holds a request back is not checked. The scan shift mode (``scan_en`` high)
 is not simulated by this testbench, and ``scan_out`` is not checked while
 ``test_mode`` is high.
