@@ -1,9 +1,4 @@
 # tclsh tools/mutant_proof.tcl OUT_DIR PROOF THREADS WALL "LIBS"
-#
-# Proves a mutant of the RTL equal to the RTL at the ports of a unit, or
-# shows the difference that a mutant must make. The mutant is a patch
-# applied to a copy of rtl/ below OUT_DIR/PROOF, synthesized with the
-# registers kept, and checked against the reference of the unchanged RTL.
 
 lassign $argv out_dir name threads wall libraries
 

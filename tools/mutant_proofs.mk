@@ -1,7 +1,6 @@
-# Equivalence proofs of surviving mutants, run by mutant_proof.tcl. Each
-# proof of MUTANT_PROOFS must pass; decode_queue_full is a mutant that the
-# testbench kills, and the check must find its difference. MUTANT_PROOFS_OPEN
-# are proofs that the checker has not decided yet.
+# equivalence proofs of surviving mutants
+# decode_queue_full is a mutant that the testbench kills, so its proof must
+# find the difference. MUTANT_PROOFS_OPEN holds proofs not decided yet.
 MUTANT_PROOF_DIR ?= build/mut/proof
 MUTANT_PROOF_THREADS ?= 4
 MUTANT_PROOF_WALL ?= 900
