@@ -95,3 +95,6 @@ export ROUTE_HOOK = tools/route_hook.tcl
 
 # the tree builder's own options
 export CTS_HOOK = tools/cts_hook.tcl
+
+# equivalence proofs of the surviving mutants
+include tools/mutant_proofs.mk
