@@ -270,14 +270,15 @@ is applied to a copy of the RTL in the build folder, never to rtl/.
    * - ``qrx_issue.v`` line 428, reset stuck at 1 in the logic of
        ``issue.md_has_rx`` (mutant_md_has_rx.patch)
      - proved unobservable by ``make mutant-proofs``
-     - Three equivalence proofs, all EQUIVALENT, described below.
+     - Three equivalence proofs, each proving the two sides equal, described
+       below.
 
 The proofs are run by tools/mutant_proof.tcl through the targets of
 tools/mutant_proofs.mk. Each applies the patch, synthesizes the mutated
 unit with its registers kept, requires the synthesis self-check to have
 passed, and proves the netlist against the reference of the unchanged RTL.
 The same script is run on the decode mutant above, where it must find the
-difference, and it does (NOT-EQUIVALENT).
+difference, and it does.
 
 With the mutant, ``md_has_rx`` takes ``rd_has_rx`` instead of 0 at an edge
 in reset. In the issue stage it is read only beside ``md_valid``, and its
@@ -306,9 +307,9 @@ modify stage reads it only into registers whose clock gate opens on
 
 The modify proofs take each clock gate of the RTL for the enable of its
 registers, and each is a one-way proof (mode replace), so both directions
-are run. The mutant was first checked on the whole block. That job was
-INCONCLUSIVE after 900 s in mode replace and again in mode reset, with no
-relation found between the registers, and so was the same job on the issue
+are run. The mutant was first checked on the whole block. That job ended with no
+answer after 900 s, with the registers free and again from reset, with no
+relation found between the registers, and so did the same job on the issue
 and modify stages together.
 
 With the ``read_gate`` mutant, the read-data register of the host engine
@@ -322,12 +323,12 @@ interface specification bases on ``clk`` being at least four times as fast
 as ``reg_clk``. The register path (tests/cases/proof_register_path.v: the
 host port, the host engine and both reset synchronizers) makes ``reg_clk``
 from ``clk`` with 4 to 16 ``clk`` cycles to a period. On it the check finds
-no difference, but no proof either. ``make mutant-proofs-open`` ended
-INCONCLUSIVE with a 600 s budget, and runs of the same harness in the build
-folder ended so with 900 s, also with unset registers chosen after the
-reset. With ``reg_clk`` as a free input instead, the check reports
-NOT-EQUIVALENT at ``reg_rdata``, which was not traced further. The mutant
-stays a survivor until the check decides it.
+no difference, but no proof either. ``make mutant-proofs-open`` ended with
+no answer with budgets of 600 s and 3,600 s, and runs of the same harness in
+the build folder ended so with 900 s, also with unset registers chosen after
+the reset. With ``reg_clk`` as a free input instead, the check finds a
+difference at ``reg_rdata``, which was not traced further. The mutant stays
+a survivor until the check decides it.
 
 Equivalence
 -----------
