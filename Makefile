@@ -237,11 +237,11 @@ $(placed_netlist): $(FLOW_DIR)/5_scan_stitch.odb
 	  -log $(logs)/write_netlist.log scripts/write_netlist.tcl > /dev/null
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) eqcheck EQ_NETLIST=$(placed_netlist)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(placed_def) --out build/signoff/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(placed_def) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 .PHONY: ci
 
