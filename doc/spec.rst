@@ -12,8 +12,9 @@ Verdicts and ACK-needed events go to the transport engine.
 The host initializes contexts and grants credit through a register port.
 
 The block is one flat level, to be closed in ASAP7 at 1.06 GHz (0.943 ns) at the
-slow corner (SS, 0.63 V, 100 C) under the long-life grade. It holds about
-50,000 cells and twelve 256x128 SRAM macros, and sits in a 4:1 strip between
+slow corner (SS, 0.63 V, 100 C) under the long-life grade. It holds 33,077
+synthesized cells, 53,881 cells with a function once placed, repaired and
+routed, and twelve 256x128 SRAM macros, and sits in a 4:1 strip between
 the crypto engine on the north edge and the transport engine on the south
 edge, with the register port on the west edge.
 
@@ -471,6 +472,26 @@ and M7 only. Leaf clusters are kept small enough to hold 50 ps edges at
 the slow corner within the 80 ps skew limit. The macros' clock pins hang on
 the register tree, not on a separate macro tree, so that the address
 registers in the channels and the macros they drive are clocked together.
+Each macro's clock comes 25 ps ahead of the registers' mean arrival, which
+its read path may use. The tree builder's own skew is bounded at 40 ps, and
+leaf groups more than 15 ps ahead of the median arrival get a delay buffer.
+
+.. list-table:: Clock tree of the released layout (run r09)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - ``clk`` insertion delay at SS
+     - 229.0 to 283.9 ps, 263.7 ps mean
+   * - ``clk`` skew at the registers, SS, TT, FF
+     - 54.9, 37.5 and 29.3 ps
+   * - ``clk`` macro arrivals at SS
+     - 233.8 to 247.8 ps
+   * - ``reg_clk`` insertion delay and skew at SS
+     - 139.0 to 147.9 ps, 8.9 ps
+   * - Largest clock-pin transition at TT
+     - 29.6 ps
 
 ``reg_clk`` drives only the register-port front end at the west edge, at
 10 ns in both modes, and is asynchronous to ``clk``. The request and
@@ -624,9 +645,10 @@ functional mode, where the last flop has no reset.
 Status of the figures
 ---------------------
 
-The timing budgets and bus wire counts in this document are estimates, made
-from the kit's data, a gate delay of about 40 ps and the macro's typical
-view. No run made them. The measured figures stand in the run records, which
-replace them. The synthesis of the frozen RTL gives 33,077 cells at queue
-depth 16 (run r08), and the routed layout of run r05 met setup at SS with
-28.6 ps to spare.
+The outline, the clock tree, the cell count and the throughput above are
+measured on the frozen design. The timing budgets and the bus wire counts
+remain the estimates they were made as, from the kit's data, a gate delay
+of about 40 ps and the macro's typical view. The released layout (run r09)
+meets setup at SS with 32.7 ps to spare and hold at FF with 6.7 ps, every
+port budget included, and its global route confirms the bus count over the
+macros: with 10% of M6 held back, 14 gcell edges remain one track over.
