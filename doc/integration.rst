@@ -456,11 +456,16 @@ Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins (about 19 mV at the slow corner's
-0.63 V). The drop of the chip's own grid, from the bumps to these pins,
-adds to it. The chip's budget for a rail must therefore leave 3% to each
-copy of the block. The block's power is taken as 3 mW for each of the twelve macros
-(36 mW) plus the logic's power at the workload's activity, which has not
-been measured yet.
+0.63 V). On the released layout (run r09) it is 0.89% (6.2 mV) on VDD and
+2.20% (15.4 mV) on VSS, with the supplies ideal at the pins. The drop of
+the chip's own grid, from the bumps to these pins, adds to it, so the
+chip's budget for a rail must leave 3% to each copy of the block.
+
+The block draws 81.5 mW at TT on the sustained workload of the testbench
+(run r09), of which about 72 mW is the twelve macros' share. That share is
+an estimate, because the macro has a typical Liberty view only and its
+power is taken from it, and the activity comes from a run without cell
+delays, so glitch power is left out. A chip holds two copies.
 
 What the top must provide
 -------------------------
