@@ -462,10 +462,10 @@ the chip's own grid, from the bumps to these pins, adds to it, so the
 chip's budget for a rail must leave 3% to each copy of the block.
 
 The block draws 81.5 mW at TT on the sustained workload of the testbench
-(run r09), of which about 72 mW is the twelve macros' share. That share is
-an estimate, because the macro has a typical Liberty view only and its
-power is taken from it, and the activity comes from a run without cell
-delays, so glitch power is left out. A chip holds two copies.
+(run r09), of which 35.9 mW is the twelve macros' share, about 3 mW each.
+That share is an estimate, because the macro has a typical Liberty view
+only, and the activity comes from a run without cell delays, so glitch
+power is left out. A chip holds two copies.
 
 What the top must provide
 -------------------------
