@@ -1,12 +1,16 @@
 name,figure,value
 qrx,bench_decode_cycles,6
 qrx,bench_throughput_mpps,424.2
-qrx,cell_area_um2,8125.84
+qrx,cell_area_um2,8419.54
 qrx,core_area_um2,43909.9
 qrx,die_area_um2,46191.9
-qrx,hold_slack_ns,0.007715
+qrx,excepted_endpoints,1474
+qrx,exceptions,30
+qrx,hold_slack_ns,0.006716
+qrx,max_delays_ns,0.943
 qrx,period_ns,0.943
-qrx,power_mw,81.2819
-qrx,setup_slack_ns,0.02857
+qrx,power_mw,81.5145
+qrx,setup_slack_ns,0.032719
 qrx,synth_cells,33077
-qrx,wire_length_um,825279
+qrx,timed_endpoints,41897
+qrx,wire_length_um,835902
