@@ -352,6 +352,16 @@ therefore also be checked flat, with the block's netlist and SPEF read under
 its instance, and a few picoseconds of hold margin should be kept inside the
 block for the difference.
 
+On the release layout (run r10) the read-back fails at every corner on
+one port. The view asks ``trn_vrd_ready`` for 147.7, 117.1 and 97.9 ps of
+hold at SS, TT and FF, where the layout needs 138.2, 108.1 and 90.1 ps.
+The model writer gives the falling-data hold at
+``verdict.verdict_queue.head_valid`` 13.5, 9.9 and 7.8 ps more than the
+timer does, and that check sets the port's figure in the view. The view is
+pessimistic there, so a top that meets it also meets the layout. Every
+other port agrees within 2.6 ps, and ``make views`` stays failing until
+the writer's figure is explained (see the r10 record).
+
 Clocks and resets at the boundary
 ---------------------------------
 
@@ -397,8 +407,8 @@ Port timing
 -----------
 
 The port budgets count from the mean arrival of ``clk`` at the block's
-registers, which the header of each view SDC gives for every corner (237.1 ps
-at SS in the views of run r06's layout, commit 9500420). The top must balance
+registers, which the header of each view SDC gives for every corner (244.0 ps
+at SS in the views of the release layout, run r10). The top must balance
 the engines' clocks against it. The Liberty arcs count from the clock at the
 block's pin and include the block's tree.
 

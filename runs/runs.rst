@@ -4,7 +4,8 @@ Runs
 Timing is at the slow corner (SS, 0.63 V, 100 C) with the grade's derates
 and 28 ps of setup uncertainty. Placement runs use ideal clocks, and their
 overflow is the global route's count against the capacity left after the
-25% layer adjustment. Hold, DRC and parasitics are only known from the clock
+layer adjustment (25% on every layer up to r07, and from r08 25% on M2 to
+M4 and 10% on M5 to M7). Hold, DRC and parasitics are only known from the clock
 tree onwards. Cell area is the standard cells after placement, without the
 12 macros (16,854 um2).
 
@@ -81,3 +82,43 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0 on 2ebf2ce
      - not read
      - `r06 <r06_grid_and_scan_out.rst>`_
+   * - r07
+     - c20f3d7, layout of 9500420
+     - whole sign-off
+     - +46.4
+     - 0
+     - +7.9 (FF)
+     - not read
+     - 0
+     - 8,076
+     - `r07 <r07_signoff_of_r06.rst>`_
+   * - r08
+     - c20f3d7, scripts of 3a6a922 to f30fb0e
+     - routed, GDS, own clock check
+     - +19.9 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 14 on 14 edges (1,691 before)
+     - not run
+     - 8,690 (flow)
+     - `r08 <r08_route_and_clock.rst>`_
+   * - r09
+     - c20f3d7, layout of f30fb0e
+     - whole sign-off, own checks
+     - +32.7
+     - 0
+     - +6.7 (FF)
+     - 14 on 14 edges
+     - 0
+     - 8,420
+     - `r09 <r09_signoff_of_r08.rst>`_
+   * - r10
+     - c20f3d7, release 1.0 at d536f03 (layout of f30fb0e)
+     - whole sign-off with the release bars, own checks, views
+     - +32.7
+     - 0
+     - +6.7 (FF)
+     - 14 on 14 edges
+     - 0
+     - 8,420
+     - `r10 <r10_release.rst>`_
