@@ -27,6 +27,79 @@ read_spef $views/qrx_$corner.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# internal delays from the timer
+# the model writer works some conditional arcs out apart from the timer (an
+# OA222 falling arc 13.5 ps short at SS on the path of trn_vrd_ready, shorter
+# than any arc of the cell in the library). every delay inside the block is
+# therefore written out and read in again as the timer gives it. the cells
+# and wires at the ports, and the checks, are left out of that file, so that
+# the view still follows the slew and load at each port.
+set internal_sdf $views/readback/internal_$corner.sdf
+write_sdf -compute_unused_arcs -digits 4 $views/readback/timer_$corner.sdf
+
+proc port_end {name} {
+  return [expr {[string first / $name] < 0}]
+}
+
+set source [open $views/readback/timer_$corner.sdf]
+set boundary {}
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) } $line -> from to]} {
+    if {[port_end $from] && ![port_end $to]} {
+      dict set boundary [lindex [split $to /] 0] 1
+    } elseif {[port_end $to] && ![port_end $from]} {
+      dict set boundary [lindex [split $from /] 0] 1
+    }
+  }
+}
+close $source
+
+set source [open $views/readback/timer_$corner.sdf]
+set out [open $internal_sdf w]
+set block {}
+set kept_cells 0
+set kept_wires 0
+while {[gets $source line] >= 0} {
+  if {$block ne ""} {
+    lappend block $line
+    if {$line eq " )"} {
+      set instance [lsearch -inline -regexp $block {^\s*\(INSTANCE}]
+      regexp {\(INSTANCE\s*([^)]*)\)} $instance -> instance
+      if {$instance eq "" || ![dict exists $boundary $instance]} {
+        set in_check 0
+        foreach cell_line $block {
+          if {[regexp {^  \(TIMINGCHECK} $cell_line]} {
+            set in_check 1
+          } elseif {$in_check} {
+            set in_check [expr {$cell_line ne "  )"}]
+          } elseif {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) } $cell_line -> from to] &&
+                     ([port_end $from] || [port_end $to])} {
+            continue
+          } else {
+            incr kept_wires [regexp {^\s*\(INTERCONNECT } $cell_line]
+            puts $out $cell_line
+          }
+        }
+        incr kept_cells [expr {$instance ne ""}]
+      }
+      set block {}
+    }
+    continue
+  }
+  if {$line eq " (CELL"} {
+    set block [list $line]
+    continue
+  }
+  puts $out $line
+}
+close $source
+close $out
+if {$kept_cells == 0 || $kept_wires == 0 || [dict size $boundary] == 0} {
+  error "no internal delays in $internal_sdf"
+}
+read_sdf $internal_sdf
+puts "internal delays of $kept_cells cells and $kept_wires wires read from the timer, [dict size $boundary] port cells left to the model writer"
+
 write_timing_model -library_name qrx_$corner -cell_name qrx $views/readback/qrx_$corner.model.lib
 
 # derated delay arcs
