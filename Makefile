@@ -23,7 +23,7 @@ define run_stage
 	if [ $$status -ne 0 ]; then tail -n 40 $(logs)/$(1).log; echo "stage $(1) failed"; exit 1; fi
 endef
 
-.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route picture-final cells clean FORCE
+.PHONY: floorplan scan pdn place cts global_route detail_route eco final gds signoff ci-flow report picture picture-route picture-final cells repair-trace clean FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -176,6 +176,16 @@ $(reports)/cell_classes.txt: $(FLOW_DIR)/final.def scripts/cell_classes.tcl
 
 cells: $(reports)/cell_classes.txt
 	@cat $<
+
+# repair cells of the final layout traced to their paths at SS
+TRACE_THREADS = 3
+repair-trace: $(FLOW_DIR)/final.def $(VIEW_DIR)/qrx_SS.spef
+	@mkdir -p $(reports)/repair_trace
+	TRACE_LAYOUT=$(FLOW_DIR)/final.odb TRACE_SPEF=$(VIEW_DIR)/qrx_SS.spef TRACE_OUT=$(reports)/repair_trace \
+	  SDC_FILES=constraints/qrx_func.sdc $(PNR_EXE) -exit -no_init -no_splash -threads $(TRACE_THREADS) \
+	  -log $(reports)/repair_trace/trace.log scripts/repair_trace.tcl > /dev/null 2>&1 || \
+	  { tail -n 20 $(reports)/repair_trace/trace.log; exit 1; }
+	@cat $(reports)/repair_trace/summary.txt
 
 # GDS with the cells' own layouts
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
