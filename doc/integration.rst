@@ -20,8 +20,9 @@ Hand-off views
 ``make views`` writes the hand-off views of the routed layout into
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
-committed. Sizes and figures in this section come from the views of run
-r06's layout (commit 9500420).
+committed. Sizes and figures in this section come from the views of the
+release layout, built by ``make views`` on a clean checkout of 91620fc
+(run r11).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ r06's layout (commit 9500420).
    * - ``qrx.gds``
      - the routed block with the layouts of the standard cells merged in
      -
-     - 122 MB
+     - 123 MB
    * - ``qrx.lef``
      - abstract: outline, signal pins, supply pins on M8 and M9,
        obstructions on M1 to M7
@@ -53,7 +54,7 @@ r06's layout (commit 9500420).
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
      - extracted parasitics of the signal nets, with the names of ``qrx.v``
      - SS, TT, FF
-     - 112 MB each
+     - 116 MB each
    * - ``qrx_func.sdc``, ``qrx_shift.sdc``
      - constraints of each mode, arranged by clock and interface
      - func, shift
@@ -98,6 +99,18 @@ corners loaded, the fast view would carry the slow corner's delays, and a
 driving cell on the clock port would be counted into every arc. The macro has
 a typical view only, so the arcs through a macro are estimates.
 
+The model writer works out a few conditional cell arcs apart from the timer.
+On the release layout it took the falling arc from B2 of one OA222 on the
+path of ``trn_vrd_ready`` 13.5 ps shorter at SS than the timer, and shorter
+than any of that cell's arcs in the library, so the view asked 9.5 ps more
+hold at that port than the layout needs (run r10). Each view is therefore
+written after every delay inside the block is annotated from the timer's own
+SDF of that corner. The cells and wires at the ports and all timing checks
+are left out of that SDF, so that the arcs still follow the edge at each
+input and the load at each output. Against views written without the
+annotation, every table of the release views stays within 1.5 ps, except the
+hold of ``trn_vrd_ready`` (run r11).
+
 The model writer derates the setup, hold, pulse-width and period checks with
 the grade, but writes the delay arcs (clock to output, input to output and
 the clock tree paths) with the libraries' own delays. ``make views`` therefore
@@ -111,8 +124,8 @@ Each view gives setup and hold to its clock for 341 and 339 inputs (the two
 resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 178 and 272 ps for ``clk`` and 109 and
-138 ps for ``reg_clk``. Some ports carry no arc in func, as listed below.
+At SS and an edge of 0 ps these are 186 and 281 ps for ``clk`` and 111 and
+143 ps for ``reg_clk`` on the release layout (run r11). Some ports carry no arc in func, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +205,9 @@ outputs, the path must stay within 943 ps, with no hold check, for example::
    set_false_path -hold -through [get_pins QRX/rst_n] -to ENGINE_REGISTERS
 
 where ``QRX`` is the block's instance. The path from the top's reset source to
-``rst_n`` is bounded by the top as well. In the views the longest arc, at an
-edge of 0 ps and a load of 4 fF, is 259.8 ps at SS (``trn_ack_valid``),
-189.0 ps at TT and 149.2 ps at FF.
+``rst_n`` is bounded by the top as well. In the views of the release layout
+the longest arc, at an edge of 0 ps and a load of 4 fF, is 263.5 ps at SS
+(``trn_vrd_valid``), 189.4 ps at TT and 147.4 ps at FF (run r11).
 
 Read-back
 ~~~~~~~~~
@@ -219,8 +232,9 @@ absolute path, an error or a query that matches nothing. Both view SDC files
 read cleanly.
 
 The table gives, for each corner and kind, the worst figure on each side and
-the largest difference, view less layout, from ``readback.txt`` of the views
-of run r06's layout (commit 9500420). Times are in ps.
+the largest difference, view less layout, from ``readback.txt`` of
+``make views`` on a clean checkout of 91620fc, which rebuilt the release
+layout with the same DEF (run r11). Times are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -235,106 +249,106 @@ of run r06's layout (commit 9500420). Times are in ps.
    * - SS
      - input setup
      - 341
-     - 420.5
-     - 420.5
-     - 0.0
+     - 382.2
+     - 382.2
+     - +0.3 (``trn_vrd_ready``)
    * - SS
      - input hold
      - 339
-     - 175.4
-     - 175.4
+     - 174.5
+     - 174.5
      - 0.0
    * - SS
      - clock to output, late
      - 233
-     - 532.3
-     - 534.3
-     - +2.3 (``reg_rdata[21]``)
+     - 548.7
+     - 551.1
+     - +2.7 (``reg_rdata[17]``)
    * - SS
      - clock to output, early
      - 233
-     - 289.8
-     - 289.7
-     - -0.2
-   * - SS
-     - reset to output, late
-     - 5
-     - 259.1
-     - 259.8
-     - +0.7 (``trn_ack_valid``)
-   * - TT
-     - input setup
-     - 341
-     - 294.9
-     - 294.9
-     - 0.0
-   * - TT
-     - input hold
-     - 339
-     - 128.9
-     - 128.9
-     - 0.0
-   * - TT
-     - clock to output, late
-     - 233
-     - 382.4
-     - 384.3
-     - +2.2 (``reg_rdata[21]``)
-   * - TT
-     - clock to output, early
-     - 233
-     - 212.2
-     - 212.1
-     - -0.2
-   * - TT
-     - reset to output, late
-     - 5
-     - 188.3
-     - 189.0
-     - +0.6 (``trn_ack_valid``)
-   * - FF
-     - input setup
-     - 341
-     - 227.8
-     - 227.8
-     - 0.0
-   * - FF
-     - input hold
-     - 339
-     - 101.1
-     - 101.1
-     - 0.0
-   * - FF
-     - clock to output, late
-     - 233
+     - 297.8
      - 297.7
-     - 299.6
-     - +2.2 (``reg_rdata[21]``)
+     - -0.3 (``trn_vrd_data[17]``)
+   * - SS
+     - reset to output, late
+     - 5
+     - 263.0
+     - 263.5
+     - +0.6 (``trn_vrd_valid``)
+   * - TT
+     - input setup
+     - 341
+     - 261.6
+     - 261.6
+     - +0.6 (``trn_vrd_ready``)
+   * - TT
+     - input hold
+     - 339
+     - 132.3
+     - 132.3
+     - 0.0
+   * - TT
+     - clock to output, late
+     - 233
+     - 395.4
+     - 397.6
+     - +2.5 (``reg_rdata[17]``)
+   * - TT
+     - clock to output, early
+     - 233
+     - 217.9
+     - 217.8
+     - -0.2 (``trn_vrd_data[9]``)
+   * - TT
+     - reset to output, late
+     - 5
+     - 188.8
+     - 189.4
+     - +0.5 (``trn_vrd_valid``)
+   * - FF
+     - input setup
+     - 341
+     - 195.6
+     - 195.6
+     - 0.0
+   * - FF
+     - input hold
+     - 339
+     - 112.5
+     - 112.5
+     - 0.0
+   * - FF
+     - clock to output, late
+     - 233
+     - 308.6
+     - 310.9
+     - +2.5 (``reg_rdata[17]``)
    * - FF
      - clock to output, early
      - 233
-     - 167.9
-     - 167.8
-     - -0.1
+     - 171.9
+     - 171.8
+     - -0.1 (``trn_vrd_valid``)
    * - FF
      - reset to output, late
      - 5
-     - 148.6
-     - 149.2
-     - +0.7 (``trn_ack_valid``)
+     - 146.8
+     - 147.4
+     - +0.6 (``trn_ack_valid``)
 
-Setup and hold agree to 0.1 ps, because the checks are derated by the model
-writer itself. The late delay arcs are up to 2.3 ps long for the reason given
-under Timing views, and the early ones within 0.2 ps. The worst input setup
-at SS is that of ``rst_n`` (420.5 ps), whose assertion reaches the data
-inputs of registers through the synchronizer's clear.
+Setup and hold agree to 0.6 ps. The late delay arcs are up to 2.7 ps long
+for the reason given under Timing views, and the early ones within 0.3 ps.
+The worst input setup at every corner is that of ``rst_n`` (382.2 ps at
+SS), whose assertion reaches the data inputs of registers through the
+synchronizer's clear.
 
 Each build also reads four bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 438.9 ps against 477.9 ps
-in the layout at SS. The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 423.5 ps against 460.9 ps
+in the layout at SS (run r11). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path.
@@ -351,16 +365,6 @@ A Liberty view leaves out the paths inside the block. The chip's timing must
 therefore also be checked flat, with the block's netlist and SPEF read under
 its instance, and a few picoseconds of hold margin should be kept inside the
 block for the difference.
-
-On the release layout (run r10) the read-back fails at every corner on
-one port. The view asks ``trn_vrd_ready`` for 147.7, 117.1 and 97.9 ps of
-hold at SS, TT and FF, where the layout needs 138.2, 108.1 and 90.1 ps.
-The model writer gives the falling-data hold at
-``verdict.verdict_queue.head_valid`` 13.5, 9.9 and 7.8 ps more than the
-timer does, and that check sets the port's figure in the view. The view is
-pessimistic there, so a top that meets it also meets the layout. Every
-other port agrees within 2.6 ps, and ``make views`` stays failing until
-the writer's figure is explained (see the r10 record).
 
 Clocks and resets at the boundary
 ---------------------------------

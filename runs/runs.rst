@@ -122,3 +122,23 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 8,420
      - `r10 <r10_release.rst>`_
+   * - r11
+     - c20f3d7, release layout rebuilt at 91620fc (same DEF as r10)
+     - views and their read-back, clean checkout
+     - as r10
+     - as r10
+     - as r10
+     - as r10
+     - not run
+     - as r10
+     - `r11 <r11_views_readback.rst>`_
+   * - r12
+     - c20f3d7, release layout (r10) and its stage databases
+     - repair cells traced, slow corner
+     - +19.0 (trace's own timing)
+     - not read
+     - not run
+     - not read
+     - not run
+     - not read
+     - `r12 <r12_repair_trace.rst>`_
