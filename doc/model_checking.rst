@@ -258,7 +258,12 @@ takes the command, and the host op issues first. The design keeps the weaker
 rule that the passing run checks: a command is applied after every commit
 whose verdict left before the command was first seen. Either the
 specification takes that rule, or IS must hold a host op until the commits
-that were queued when the core took the command have issued.
+that were queued when the core took the command have issued. The RTL takes
+the second course. The issue stage counts the commits queued when the core
+takes a command and holds the host op until they have issued
+(``host_barrier`` in ``qrx_issue.v``). That is known from the RTL only,
+because no testbench run crosses such a command with commits on its context
+(see the verification document, section Limits).
 
 **Event pair cut by a core reset** (``messages_strict2``,
 ``mc_event_pair_reset.txt``). The window event of a pair can be transferred
@@ -267,7 +272,8 @@ window event of a later commit. The interface specification says both that
 a core reset drops every event held and that a window event is always
 followed by its range event. The passing run allows a lone window event only
 across a core reset, which the transport engine sees as a gap of at least 256
-cycles in ``trn_ack_valid``. The specification should say so.
+cycles in ``trn_ack_valid``. The interface specification now says so, in
+section Resets.
 
 **Synchronizer timing of the register-port reset** (``messages_strict3``,
 ``mc_port_reset_short.txt``). With the synchronizer delays unbounded, the
