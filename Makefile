@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/settings.mk
 include scripts/own_checks.mk
 include flow/views.mk
+include scripts/mutant_formal.mk
 
 export PNR_EXE FLOW_VTS
 
