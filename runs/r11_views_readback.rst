@@ -106,6 +106,11 @@ largest input edge, where the second stage no longer follows the first
 stage's edge). Tables whose index points the writer chose differently (the
 reset arcs) were compared at their first point only.
 
+Outside the build, OpenSTA read the three Liberty files of the clean
+checkout's views without a message and found the cell ``qrx`` in each, and
+OpenROAD read ``qrx.lef`` with the kit's technology LEF. That was done once
+by hand.
+
 Not checked: the read-back still compares one input edge (0 ps) and one
 load (4 fF). The comparison with the writer's own tables shows only that
 the change is small elsewhere, since those tables come from the writer
