@@ -86,7 +86,7 @@ The SPEF files hold one extraction with the kit's extraction rules, which
 have one set for every corner, so the three files are the same. They are
 written by the router's extraction without via resistance, as the flow's own
 timing is, and are not sign-off's parasitics. With sign-off's parasitics of
-the same layout in their place, the port figures of the read-back below
+the layout of run r06 in their place, the port figures of its read-back
 moved by up to 12 ps at SS (``scan_in[6]`` setup 11.6 ps longer, ``trn_vrd_data[11]``
 clock to output 11.0 ps shorter).
 
@@ -116,7 +116,7 @@ the grade, but writes the delay arcs (clock to output, input to output and
 the clock tree paths) with the libraries' own delays. ``make views`` therefore
 scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
 for late times. The wires inside an arc then carry 1.092 in place of the
-grade's 1.05, which makes the late arcs up to 2.3 ps pessimistic (see the
+grade's 1.05, which makes the late arcs up to 2.7 ps pessimistic (see the
 read-back). The grade must not be applied to the block's cell again at the
 top.
 
