@@ -198,22 +198,45 @@ module formal_read_gate #(
     clk_phase <= !clk_phase;
   end
 
-  // Both copies start in reset from the same power-up state. clk starts
-  // high, so that each latch of a clock gate shows the state it holds.
+  // The proof and the cover start both copies just after the release of
+  // the two resets, because the interface defines behaviour from reset only.
+  // Every register with a reset holds its reset value, each synchronizer
+  // holds the reset value of its source, and the data registers without a
+  // reset (samples, copies, arguments, results, read registers, rdata) hold
+  // any value. The sweep may stand at any count, as it does while the port
+  // stays idle, so that a cover need not wait for it. Both resets may be
+  // asserted again at any later step. The deep trace search starts in reset
+  // from the fixed power-up instead.
   always @* begin
     if (first_step) begin
-      assume (clk && !rst_n && !reg_rst_n);
+      assume (clk);
       assume (`COMMON_STATE(golden) == `COMMON_STATE(mutant));
-      assume (`READ_STATE(golden) == `READ_STATE(mutant));
+      if (QUICK) begin
+        assume (!rst_n && !reg_rst_n);
+        assume (`READ_STATE(golden) == `READ_STATE(mutant));
+      end else begin
+        assume (golden.core_reset_sync.first && golden.core_reset_sync.second);
+        assume (golden.reg_reset_sync.first && golden.reg_reset_sync.second);
+        assume (golden.host_port.state == 2'd0);
+        assume (!golden.host_port.request && !golden.host_port.level && !golden.host_port.acknowledge);
+        assume (golden.host_port.core_reset);
+        assume (golden.host_port.core_sync.first == 2'd0 && golden.host_port.core_sync.second == 2'd0);
+        assume (golden.core.host_engine.state == 3'd0);
+        assume (!golden.core.host_engine.dropped && !golden.core.host_engine.acknowledge);
+        assume (!golden.core.host_engine.op_valid);
+        assume (golden.core.host_engine.sweeping && !golden.core.host_engine.ready);
+        assume (!golden.core.host_engine.level_sync.first && !golden.core.host_engine.level_sync.second);
+        assume (mutant.core.host_engine.read_gate.latch.enabled);
+        assume (mutant.core.host_engine.read_register == mutant.core.host_engine.read_value);
+      end
     end
   end
 
-  // Trace searches only: the core reset is not asserted again, and clk
-  // toggles at every step, without the clock relation only during the sweep.
+  // For the deep trace search only, the core reset is not asserted again and
+  // clk toggles at every step.
   always @* begin
     if (QUICK) begin
-      if (golden_sweep_active || CLOCK_RELATION)
-        assume (clk == clk_phase);
+      assume (clk == clk_phase);
       if (!first_step)
         assume (rst_n);
     end
@@ -258,6 +281,77 @@ module formal_read_gate #(
     end
   end
 
+  // handshake invariants
+  // The core acts on the request level one clk edge after its second
+  // synchronizer stage takes it, so from the third clk edge after a reg_clk
+  // rise it acts on the level that the port drives now, and before that on
+  // the level that the port drove before the rise.
+  reg level_before = 1'b0;
+
+  always @(posedge reg_clk)
+    level_before <= golden.host_port.level;
+
+  wire [2:0] clk_edges_since = (reg_rises != rises_seen) ? 3'd0 : clk_edges;
+  wire       port_level = golden.host_port.level;
+  wire       core_level = (clk_edges_since >= 3'd3) ? port_level : level_before;
+
+  wire [1:0] port_state = golden.host_port.state;
+  wire       port_reset_second = golden.reg_reset_sync.second;
+  wire       ack_first = golden.host_port.core_sync.first[1];
+  wire       ack_second = golden.host_port.core_sync.second[1];
+  wire       level_first = golden.core.host_engine.level_sync.first;
+  wire       level_second = golden.core.host_engine.level_sync.second;
+
+  wire [2:0]  engine_state = golden.core.host_engine.state;
+  wire        engine_dropped = golden.core.host_engine.dropped;
+  wire        engine_ack = golden.core.host_engine.acknowledge;
+  wire        copy_we = golden.core.host_engine.copy_we;
+  wire        engine_busy = (engine_state == 3'd2) || (engine_state == 3'd3);
+  wire        engine_live = (engine_state == 3'd1) || (engine_state == 3'd4) || (engine_busy && !engine_dropped);
+  wire        copy_current = (copy_we == golden.host_port.sample_we) &&
+                             (golden.core.host_engine.copy_addr == golden.host_port.sample_addr) &&
+                             (golden.core.host_engine.copy_wdata == golden.host_port.sample_wdata);
+  wire [31:0] read_value = golden.core.host_engine.read_value;
+  wire        read_settled = (golden.core.host_engine.read_register == read_value) &&
+                             (mutant.core.host_engine.read_register == read_value);
+
+  always @* begin
+    if (CLOCK_RELATION && !QUICK && !READ_PROBE) begin
+      // clock relation
+      assert ((clk_edges >= 3'd1) && (clk_edges <= 3'd4));
+
+      // request level synchronizer
+      if (clk_edges_since >= 3'd1)
+        assert (level_first == port_level);
+      if (clk_edges_since >= 3'd2)
+        assert (level_second == port_level);
+      if (clk_edges_since <= 3'd1)
+        assert (level_second == level_before);
+      if (clk_edges_since == 3'd0)
+        assert (level_first == level_before);
+
+      // port states
+      assert (port_level == (port_state == 2'd2));
+      if (port_state == 2'd1)
+        assert (!level_before && !ack_first);
+
+      // engine states
+      assert (engine_ack == (engine_state == 3'd4));
+      if (engine_busy)
+        assert (copy_we);
+      if (!core_level)
+        assert (!engine_live);
+      if (engine_live)
+        assert (copy_current);
+      if ((engine_state == 3'd4) && !copy_we)
+        assert (read_settled);
+
+      // an acknowledge on its way to the port belongs to the port's command
+      if ((port_state == 2'd2) && (ack_first || ack_second))
+        assert (copy_current && (copy_we || read_settled));
+    end
+  end
+
   // outputs, and the invariant that the read path alone can differ
   always @* begin
     if (!READ_PROBE) begin
@@ -283,7 +377,21 @@ module formal_read_gate #(
       assert (!(golden_reg_ack && core_read_acknowledged && (golden_reg_rdata != 32'd0)));
   end
 
-  always @*
-    cover (golden.core.host_engine.read_register != mutant.core.host_engine.read_register);
+  // reach a core read whose read registers differed while the port waited
+  // for it, and each reset in the middle of a command
+  reg read_registers_differed = 1'b0;
+
+  always @(posedge clk) begin
+    if (port_state == 2'd0)
+      read_registers_differed <= 1'b0;
+    else if ((port_state == 2'd2) && (golden.core.host_engine.read_register != mutant.core.host_engine.read_register))
+      read_registers_differed <= 1'b1;
+  end
+
+  always @* begin
+    cover (golden_reg_ack && core_read_acknowledged && read_registers_differed && (golden_reg_rdata != 32'd0));
+    cover ((port_state == 2'd2) && !golden_core_rst_n && (engine_state == 3'd4));
+    cover (!port_reset_second && engine_live && (engine_state == 3'd4));
+  end
 
 endmodule
