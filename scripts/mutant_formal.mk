@@ -2,7 +2,7 @@
 formal_saved_goal := $(.DEFAULT_GOAL)
 
 FORMAL_DIR ?= build/formal
-FORMAL_JOBS ?= 4
+FORMAL_JOBS ?= 3
 FORMAL_SBY = tests/cases/formal_read_gate.sby
 FORMAL_MUTANT = $(FORMAL_DIR)/mutant/qrx_host_engine_mutant.v
 FORMAL_RUN = $(FORMAL_DIR)/read_gate
