@@ -202,11 +202,12 @@ module formal_read_gate #(
   // the two resets, because the interface defines behaviour from reset only.
   // Every register with a reset holds its reset value, each synchronizer
   // holds the reset value of its source, and the data registers without a
-  // reset (samples, copies, arguments, results, read registers, rdata) hold
-  // any value. The sweep may stand at any count, as it does while the port
-  // stays idle, so that a cover need not wait for it. Both resets may be
-  // asserted again at any later step. The deep trace search starts in reset
-  // from the fixed power-up instead.
+  // reset (samples, copies, arguments, results, the golden read register,
+  // rdata) hold any value. The mutant read register holds the read value,
+  // which it takes at every clk edge. The sweep may stand at any count, as
+  // it does while the port stays idle, so that a cover need not wait for it.
+  // Both resets may be asserted again at any later step. The deep trace
+  // search starts in reset from the fixed power-up instead.
   always @* begin
     if (first_step) begin
       assume (clk);
