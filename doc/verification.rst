@@ -238,7 +238,8 @@ against a bar of four, and no survivor of the 20 control mutants. With the
 decode acceptance checks, sign-off run mut/final catches 28 of the 30 and
 all 20 control mutants. The two left are the ``read_gate`` and
 ``md_has_rx`` mutants below, which the sign-off's own proof does not decide
-in its time. Each mutant is written again as a patch in tests/cases, which
+in its time. Each is proved unobservable at the ports by a target of the
+project. Each mutant is written again as a patch in tests/cases, which
 is applied to a copy of the RTL in the build folder, never to rtl/.
 
 .. list-table::
@@ -263,10 +264,10 @@ is applied to a copy of the RTL in the build folder, never to rtl/.
        requests``.
    * - ``qrx_clock_gate.v`` line 8, test enable inverted at the clock gate
        of ``host_engine.read_gate`` (mutant_read_gate.patch)
-     - open
-     - See below. By reading, no run within the clock relation of the
-       interface specification can show it, and the equivalence check has
-       not decided it.
+     - proved unobservable within the clock relation by
+       ``make mutant-formal``
+     - A model-checking proof by induction on written invariants, described
+       below. The equivalence check has not decided it.
    * - ``qrx_issue.v`` line 428, reset stuck at 1 in the logic of
        ``issue.md_has_rx`` (mutant_md_has_rx.patch)
      - proved unobservable by ``make mutant-proofs``
@@ -326,9 +327,41 @@ from ``clk`` with 4 to 16 ``clk`` cycles to a period. On it the check finds
 no difference, but no proof either. ``make mutant-proofs-open`` ended with
 no answer with budgets of 600 s and 3,600 s, and runs of the same harness in
 the build folder ended so with 900 s, also with unset registers chosen after
-the reset. With ``reg_clk`` as a free input instead, the check finds a
-difference at ``reg_rdata``, which was not traced further. The mutant stays
-a survivor until the check decides it.
+the reset.
+
+``make mutant-formal`` decides it with a model checker instead
+(tests/cases/formal_read_gate.sv and formal_read_gate.sby, run r13). The
+miter holds the register path twice, unchanged and with the mutant, with
+every input shared and free, ``scan_en`` and ``test_mode`` low, and the
+clock relation as an assumption: ``reg_clk`` may rise only after four
+rising edges of ``clk`` since ``clk`` last saw it rise. Both copies start
+from the state after the two resets (every register with a reset at its
+reset value, the data registers without one at any value, the sweep at any
+count), because the interface defines behaviour from reset only, and either
+reset may be asserted again at any step. Every output is compared at every
+step, and ``reg_rdata`` while ``reg_ack`` is high after a read, which is
+when the interface makes it valid. Thirteen invariants, each an assertion
+and so proved as well, tie the two synchronizers and the handshake states of
+both domains together, so that the port loads ``reg_rdata`` only while the
+engine acknowledges the same read command and both read registers hold its
+word. With them the assertions are inductive in one step, and the proof
+passes in 3 s.
+
+The target fails unless the proof passes and three other tasks end as they
+must. With ``reg_clk`` free, a bounded search finds a difference at
+``reg_rdata`` in 18 steps (a port reset during a write to an argument
+register, whose late acknowledge the port then takes for the next read). A
+bounded search within the clock relation finds a core read acknowledged
+with a nonzero word, and three covers are reached (a read acknowledged after
+the two read registers differed, a core reset in the acknowledge state and
+a port reset during a command). With any one invariant removed the
+induction has no answer, and the target fails. With three ``clk`` edges in
+place of four the proof still passes, and with two it has no answer.
+
+The proof does not model metastability (each synchronizer stage is an ideal
+flop), runs in the functional mode only, and leaves the register-port and
+host-op inputs freer than their handshakes allow, which is the safe side.
+That every start state can be reached from reset was argued, not checked.
 
 Equivalence
 -----------

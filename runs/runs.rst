@@ -142,3 +142,13 @@ tree onwards. Cell area is the standard cells after placement, without the
      - not run
      - not read
      - `r12 <r12_repair_trace.rst>`_
+   * - r13
+     - c20f3d7, register path of the host port and host engine
+     - ``read_gate`` mutant proved by induction
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r13 <r13_read_gate_proof.rst>`_
