@@ -74,7 +74,7 @@ EQ_CONSTANTS ?= scan_en 0
 EQ_WALL ?= 3600
 EQ_THREADS ?= 3
 
-eqcheck: $(EQ_NETLIST)
+equiv: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH_EXE) ref --top qrx $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
@@ -85,7 +85,7 @@ eqcheck: $(EQ_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep "Verdict" run.log || tail -20 run.log; exit $$status
 
-.PHONY: synth synth-timing eqcheck tools-always
+.PHONY: synth synth-timing equiv tools-always
 
 # place and route
 PNR_FLAGS ?= -exit -no_init -no_splash -threads $(FLOW_THREADS)
