@@ -251,7 +251,7 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
-	$(MAKE) eqcheck EQ_NETLIST=$(placed_netlist)
+	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(placed_def) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 .PHONY: ci
