@@ -152,3 +152,13 @@ tree onwards. Cell area is the standard cells after placement, without the
      - not run
      - not run
      - `r13 <r13_read_gate_proof.rst>`_
+   * - r14
+     - c20f3d7, layout rebuilt at 8c9f138 (same DEF as r10)
+     - whole sign-off, own checks
+     - +32.7
+     - 0
+     - +6.7 (FF)
+     - 14 on 14 edges
+     - 0
+     - 8,420
+     - `r14 <r14_signoff_after_views.rst>`_
