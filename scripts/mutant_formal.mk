@@ -19,8 +19,8 @@ $(FORMAL_MUTANT): rtl/qrx_host_engine.v tests/cases/mutant_read_gate.patch
 	@grep -q '^module qrx_host_engine_mutant (' $@.new
 	@mv $@.new $@
 
-# The proof must pass. The run without the clock relation and the read
-# probe must each fail with a trace, and the cover must be reached. Every
+# the proof must pass. the run without the clock relation and the read
+# probe must each fail with a trace, and the cover must be reached. every
 # other end (a time-out, no answer, an error) fails the target.
 mutant-formal: $(FORMAL_MUTANT)
 	@rm -rf $(FORMAL_RUN)_proof $(FORMAL_RUN)_free $(FORMAL_RUN)_probe $(FORMAL_RUN)_cover

@@ -188,7 +188,7 @@ module formal_read_gate #(
     .core_rst_n(mutant_core_rst_n)
   );
 
-  // The script turns these two into flops of the solver's own step, so
+  // the script turns these two into flops of the solver's own step, so
   // first_step is high in the initial state only.
   reg first_step = 1'b1;
   reg clk_phase = 1'b1;
@@ -198,15 +198,15 @@ module formal_read_gate #(
     clk_phase <= !clk_phase;
   end
 
-  // The proof and the cover start both copies just after the release of
+  // the proof and the cover start both copies just after the release of
   // the two resets, because the interface defines behaviour from reset only.
-  // Every register with a reset holds its reset value, each synchronizer
+  // every register with a reset holds its reset value, each synchronizer
   // holds the reset value of its source, and the data registers without a
   // reset (samples, copies, arguments, results, the golden read register,
-  // rdata) hold any value. The mutant read register holds the read value,
-  // which it takes at every clk edge. The sweep may stand at any count, as
+  // rdata) hold any value. the mutant read register holds the read value,
+  // which it takes at every clk edge. the sweep may stand at any count, as
   // it does while the port stays idle, so that a cover need not wait for it.
-  // Both resets may be asserted again at any later step. The deep trace
+  // both resets may be asserted again at any later step. the deep trace
   // search starts in reset from the fixed power-up instead.
   always @* begin
     if (first_step) begin
@@ -233,7 +233,7 @@ module formal_read_gate #(
     end
   end
 
-  // For the deep trace search only, the core reset is not asserted again and
+  // for the deep trace search only, the core reset is not asserted again and
   // clk toggles at every step.
   always @* begin
     if (QUICK) begin
@@ -244,7 +244,7 @@ module formal_read_gate #(
   end
 
   // clock relation
-  // The clock domain counts its own edges since it last saw a rise of
+  // the clock domain counts its own edges since it last saw a rise of
   // reg_clk, and a rise is allowed only once it has counted four.
   reg [1:0] reg_rises = 2'd0;
   reg [1:0] rises_seen = 2'd0;
@@ -283,7 +283,7 @@ module formal_read_gate #(
   end
 
   // handshake invariants
-  // The core acts on the request level one clk edge after its second
+  // the core acts on the request level one clk edge after its second
   // synchronizer stage takes it, so from the third clk edge after a reg_clk
   // rise it acts on the level that the port drives now, and before that on
   // the level that the port drove before the rise.
@@ -371,7 +371,7 @@ module formal_read_gate #(
     end
   end
 
-  // The probe must fail. Its trace shows a core read acknowledged with a
+  // the probe must fail. its trace shows a core read acknowledged with a
   // nonzero word, far deeper than a cover search reaches in time.
   always @* begin
     if (READ_PROBE)
