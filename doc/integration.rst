@@ -469,16 +469,37 @@ straps on the same tracks. The grid below M9 is described in the
 Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
-each rail, measured from its M9 pins (about 19 mV at the slow corner's
-0.63 V). On the released layout (run r09) it is 0.89% (6.2 mV) on VDD and
-2.20% (15.4 mV) on VSS, with the supplies ideal at the pins. The drop of
-the chip's own grid, from the bumps to these pins, adds to it, so the
-chip's budget for a rail must leave 3% to each copy of the block.
+each rail, measured from its M9 pins. The sign-off takes the drop at the
+power corner (TT, 0.7 V), where 3% is 21 mV. On the released layout (run
+r10) it is 0.89% (6.2 mV) on VDD and 2.20% (15.4 mV) on VSS, with the
+supplies ideal at the pins. At the slow corner's 0.63 V the same 15.4 mV
+would be 2.44%. The drop of the chip's own grid, from the bumps to these
+pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
+of the block.
 
 The block draws 81.5 mW at TT on the sustained workload of the testbench
-(run r09), of which 35.9 mW is the twelve macros' share, about 3 mW each.
-That share is an estimate, because the macro has a typical Liberty view
-only, and the activity comes from a run without cell delays, so glitch
+(run r10), split by the sign-off as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT
+   * - Standard cells: sequential, combinational, clock tree
+     - 9.6 mW (4.0, 3.0 and 2.6 mW)
+   * - Twelve macros, from the macro's typical Liberty view
+     - 35.9 mW (3.0 mW each, nearly all internal power that does not follow
+       the access rate)
+   * - Twelve macros, the specification's estimate added to each
+     - 36.0 mW (3 mW each)
+   * - Total
+     - 81.5 mW
+
+Each macro is counted at its Liberty view plus the estimate, 6.0 mW a
+macro, and the IR analysis draws the same 6.0 mW at each macro. Where
+either part alone is the macro's true power, the total and the IR drop
+above are pessimistic by that part, about 36 mW of the 81.5 mW. The
+standard cells' activity comes from a run without cell delays, so glitch
 power is left out. A chip holds two copies.
 
 What the top must provide

@@ -48,9 +48,10 @@ then the project's own checks::
    * - Clock-pin transition, TT
      - 29.6 ps (limit 50 ps)
    * - Static IR drop
-     - 0.89% VDD, 2.20% VSS (limit 3%)
+     - 0.89% VDD, 2.20% VSS of 0.7 V at TT (limit 3%)
    * - Power on the workload, TT
-     - 81.5 mW, 35.9 mW of it the macros' estimate
+     - 81.5 mW: standard cells 9.6 mW, macros 71.9 mW (35.9 mW from
+       their Liberty view plus 3 mW a macro)
    * - Cell area, wire length
      - 8,419.5 um2, 835,902 um
    * - Die, core
