@@ -3,6 +3,7 @@ include flow/settings.mk
 include scripts/own_checks.mk
 include flow/views.mk
 include scripts/mutant_formal.mk
+include scripts/decode_bound.mk
 
 export PNR_EXE FLOW_VTS
 
@@ -249,6 +250,7 @@ $(placed_netlist): $(FLOW_DIR)/5_scan_stitch.odb
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(MAKE) decode-bound
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)

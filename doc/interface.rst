@@ -249,8 +249,16 @@ commit or host command, ``cry_dec_req_ready`` is high whenever fewer than
 four are in flight. With the response link ready, four requests are
 therefore accepted in consecutive cycles and the next one in the cycle
 after the first response is transferred, which makes four requests in
-every seven cycles. A commit or host command that reads or writes the RX
-macro of a request's bank can hold the request back.
+every seven cycles.
+
+A commit or host command that reads or writes the RX macro of a request's
+bank can hold the request back, by a bounded time whatever the rate of
+commits and commands. With the response link ready, a response is valid
+at most 16 cycles after its request's transfer, or 12 cycles while every
+decode in flight names a connection of one bank, and ``cry_dec_req_ready``
+is never low for more than five consecutive cycles. The worst case is a
+request behind another request of a different bank, each of which waits
+five cycles for its RX macro.
 
 A decode sees every commit whose verdict was transferred before the decode
 request was transferred, and no commit transferred after the decode

@@ -188,6 +188,27 @@ unless that macro is written at t+1 or read by the issuing op. When both
 wait for one macro, the grant alternates. No op issues and no decode read
 is granted while ``core_ready`` is low.
 
+A decode read at the head of the decode queue therefore waits only in two
+kinds of cycle: one in which an op of its bank, issued four cycles
+earlier, writes the RX macro at t+1, and one in which it loses its turn to
+an op that reads the macro. After a lost turn the decode wins the next
+clash, so no op that reads the macro issues until the decode is granted,
+and only the writes of the four ops issued up to the lost turn remain. An
+op cannot read the macro in a cycle in which it is written at t+1, so the
+two kinds add up to at most five cycles: a lost turn followed by four
+writes, or four writes followed by a lost turn. The next decode read in the
+queue becomes head in the cycle after the grant. If it names the same
+bank, no op of that bank issued during the wait other than the winner of
+the lost turn, so it loses at most one turn and finds at most one write
+left, and waits at most two cycles, or one after a wait of five. A request
+of the same bank behind a head that waits five cycles is therefore granted
+at most seven cycles after its transfer, and its response is valid five
+cycles after the grant, 12 cycles in all. A request of another bank finds
+its own macro unaffected by the first wait and can wait five cycles again,
+which gives 16 cycles. These bounds do not depend on the rate of commits or
+host commands. They are proved on the RTL by ``make decode-bound``, and the
+Lakeside-QRX interface states them in section Decode response.
+
 Credits
 -------
 
