@@ -4,6 +4,7 @@ include scripts/own_checks.mk
 include flow/views.mk
 include scripts/mutant_formal.mk
 include scripts/decode_bound.mk
+include scripts/bench_patches.mk
 
 export PNR_EXE FLOW_VTS
 
@@ -251,6 +252,7 @@ $(placed_netlist): $(FLOW_DIR)/5_scan_stitch.odb
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) decode-bound
+	$(MAKE) bench-patches
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)

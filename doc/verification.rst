@@ -71,13 +71,68 @@ rebuilt into the set of acknowledged packet numbers, compared with the set
 that the model's words give, and every number in it must have been accepted
 on that connection since it was initialized.
 
-The host process drives the four-phase register handshake on ``reg_clk``,
-randomizes address and data once ``reg_ack`` is seen, and applies a command
-to the model when its acknowledge arrives. Random traffic names a context
-that a command is open on only when the outcome is the same in either order:
-commits without frames meet a connection grant, and frames that end within
-the present credit meet a stream grant. Every other command waits until no
-commit offered or decode in flight names its context.
+The host process drives the four-phase register handshake on ``reg_clk``
+and randomizes address and data once ``reg_ack`` is seen. Random traffic
+names a context that a command is open on only when the outcome is the same
+in either order: commits without frames meet a connection grant, and frames
+that end within the present credit meet a stream grant. Every other command
+of the random traffic waits until no commit offered or decode in flight
+names its context. The crossing phases of ``replay`` and ``backpressure``
+drop that restriction.
+
+Commands among commits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``COMMAND`` is judged against the commits on its context, which
+is the connection for the connection commands and, for the stream commands,
+every commit with a frame on the slot. The point at which the core first
+sees the write is bracketed from port events alone.
+
+* The port samples ``reg_req`` at a rising edge of ``reg_clk``, and the core
+  sees the request only after the port has registered it. A commit
+  transferred at a ``clk`` edge up to the ``reg_clk`` edge that first samples
+  ``reg_req`` high for the write is therefore applied before the command.
+* ``reg_ack`` rises at a ``reg_clk`` edge after the command has completed. A
+  commit transferred at or after the rising edge of ``reg_ack`` is applied
+  after the command.
+* Between the two the command takes effect at one point in the context's
+  commit order, and each such split point is allowed.
+
+The checker keeps one copy of the model, called a world, for each split
+point still possible. A commit on the context that transfers inside the
+bracket splits every world still waiting for the command in two, one of
+them with the command applied just before that commit. At the acknowledge
+the command is applied to the worlds still waiting. Each verdict, event and
+``RESULT`` word that leaves the block is compared with every world, a world
+that disagrees is dropped, and the run fails when none agrees. Commits
+whose verdict had not left when the bracket opened are reported in that
+failure as queued before the command. Worlds that hold the same words are
+merged. After the outputs have drained, a world that still expects an
+output is dropped, and any word on which the rest differ is read back with
+``READ_RX``, ``READ_AC`` or ``READ_ST``, which leaves one world.
+
+A decode and a ``CONN_INIT`` or ``CONN_CLOSE`` on its connection may meet
+in either order while no commit on that connection is in flight. The
+monitor accepts the decode of the RX word before or after the command. It
+holds the decode to the word before when the response was transferred at
+or before the ``reg_clk`` edge that sampled the request, and to the word
+after when the request was transferred at or after the rising edge of
+``reg_ack``. A decode that meets both a commit and such a command fails,
+because no run sends one.
+
+Decode bounds under load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the response link ready, a decode response must be valid at most 12
+cycles after its request's transfer while every decode in flight names one
+bank, and ``cry_dec_req_ready`` must never be low for more than five
+consecutive cycles, whatever the commits and host commands on the RX macro
+of the request's bank. The two values are the constants
+``DECODE_RESPONSE_BOUND`` and ``DECODE_READY_LOW_BOUND`` of the testbench.
+They are checked in every cycle of the load phase of ``decode``, in which
+every decode names bank 2. The bound of 16 cycles for decodes of different
+banks is not reached by any run. It is proved, with the other two, by the
+decode wait proof below.
 
 These checks are made in every cycle.
 
@@ -108,7 +163,11 @@ These checks are made in every cycle.
    * - ``cry_dec_req_ready``
      - low while four decodes are in flight, and high while fewer are in
        flight and no commit, verdict, event, register access or reset has
-       been seen for 32 cycles
+       been seen for 32 cycles. In the load phase of ``decode``, never low
+       for more than five consecutive cycles
+   * - ``cry_dec_rsp_valid``
+     - in the load phase of ``decode``, high for each response at most 12
+       cycles after its request's transfer
 
 ``STATUS`` reads may lag a change of the core's state by 40 ns, the time
 for it to cross into the register-port domain. The argument and result
@@ -141,10 +200,19 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - every vector of decode.hex on four connections, one per bank, one
        decode at a time with no commit in flight, each exactly 6 cycles;
        prints ``FIGURE decode_cycles``; then 1,200 packets with a decode each
-       on four connections with random readies; then 40 requests offered
-       back to back with the response link ready, which must be taken in
-       runs of four that start seven cycles apart
-     - R4, the decode acceptance rate
+       on four connections with random readies; then 48 rounds of a
+       ``CONN_INIT`` or ``CONN_CLOSE`` among 32 decodes on its own
+       connection, with no commit in flight on it; then the load phase,
+       3,000 cycles on bank 2 with decodes offered back to back to four
+       connections, a commit offered every three cycles to the same
+       connections, ``READ_RX``, ``CONN_INIT`` and ``CONN_CLOSE`` on four
+       other connections of the bank, and the verdict link and later the
+       event link held low for 250 cycles, which prints the largest response
+       time and the longest ready-low stretch; then 40 requests offered back
+       to back with the response link ready, which must be taken in runs of
+       four that start seven cycles apart
+     - R4, the decode acceptance rate, the decode bounds under load, decode
+       and command on one connection
    * - ``split``
      - a stale packet and a packet whose frames A and B on two slots of bank
        0 exceed the connection credit together, its replay, credit spent
@@ -156,8 +224,13 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
    * - ``replay``
      - a connection grant and a stream grant issued at 16 times each around
        a commit and its replay, the two apart by 0 to 6 cycles, then 40
-       grants crossing random commits on two connections and two slots
-     - R2
+       grants crossing random commits on two connections and two slots;
+       then the trace of mc_host_order.txt in four variants, with 5 down to
+       2 ack-eliciting commits of connection 3 waiting for event credit
+       ahead of C0, C1 and C2 on connection 1, a ``CONN_CLOSE`` of
+       connection 1 and ``trn_ack_ready`` released 50 cycles after its
+       request; then 36 crossing rounds as in ``backpressure``
+     - R2, host commands against queued commits
    * - ``credit``
      - every command and undefined opcode, grants behind, equal, 2^39 and
        2^39 - 1 ahead, writes to aliases of ``COMMAND``, closed contexts,
@@ -186,8 +259,15 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
        release
    * - ``backpressure``
      - random traffic and commands with each output ready held low for 600
-       cycles, all three low, then random and bursty readies
-     - R5
+       cycles, all three low, then random and bursty readies; then 90
+       crossing rounds, ten of each order-dependent command and grant, on
+       eight connections and eight slots. A round holds the verdict link,
+       the event link, both or all three output links low and offers 12 to 31
+       commits, mostly on the command's context (or holds nothing and offers
+       up to 11), issues the command 0 to 79 cycles later, offers up to 13
+       more commits on the context at random gaps, and releases the links 10
+       to 309 cycles after the command was started
+     - R5, host commands against queued commits
    * - ``random +seed=1``, ``+seed=2``
      - 12,000 random packets (new, skipped, jumping, in-window, replayed and
        old numbers, zero to two frames, split and same-slot pairs, closed
@@ -223,6 +303,75 @@ random traffic, and 21 to 29 cycles of the others. On a copy of the RTL
 that lets a fifth decode in (decode_five_in_flight.patch), ``decode``
 fails with ``decode request ready with 4 decodes in flight``. These checks
 have not yet been run on the netlists.
+
+The checks of command order and the decode bounds under load were added
+next. With them the twelve runs pass on the frozen RTL (run r15) in 5.5 s
+of simulation together, between 0.11 s (``credit``) and 0.81 s
+(``random +seed=1``) each. Seeds 2 to 9 of ``decode``, ``split``,
+``replay``, ``credit``, ``corereset``, ``regreset`` and ``backpressure``, and
+seeds 4 to 20 of the random run, also pass. The figures below are from
+r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Measure
+     - Result
+   * - commands in ``backpressure`` with commits on their context queued or
+       inside the bracket
+     - 82 of 90 rounds, between 6 and 11 for each command, 35 of them with
+       the commit queue full, at most 16 commits inside one bracket and 17
+       worlds held at once
+   * - the same in ``replay``
+     - 107 (79 of them grants), 39 with the commit queue full, at most 23
+       commits inside one bracket and 18 worlds, one word read back to settle
+   * - trace of mc_host_order.txt in ``replay``
+     - 4 ack-eliciting commits pass with the event link held low. With 5,
+       4, 3 and 2 of them ahead, C0, C1 and C2 are accepted before the close
+   * - decodes against a ``CONN_INIT`` or ``CONN_CLOSE`` in ``decode``
+     - 857 in either order, 532 held to the word before and 633 to the word
+       after
+   * - load phase of ``decode``
+     - 1,204 decodes and 804 commits in 3,202 cycles, largest response time
+       10 cycles (bound 12), longest ready-low stretch 3 cycles (bound 5).
+       Seeds 2 to 5 give 10 and 3 as well
+
+The target ``bench-patches`` (scripts/bench_patches.mk) applies each listed
+patch to a copy of the RTL in its build folder, builds the testbench on it
+and requires the named run to fail with the named message. Both patched
+runs fail as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Patch
+     - Run
+     - First message
+   * - decode_five_in_flight.patch (a fifth decode let in)
+     - ``decode``
+     - ``decode request ready with 4 decodes in flight``
+   * - host_barrier_off.patch (a host op issues at its turn ahead of the
+       commits queued before it)
+     - ``replay``
+     - ``verdict of a commit queued before command 3 on 1 on its context:
+       got 000000006c010a2c, expected 0000000010010a2c``, which is C0 of
+       the trace given ``UNINIT`` instead of ``ACCEPTED``
+
+The target was also seen to fail on a patch that does not apply, on an
+empty patch and on a patch that leaves the run passing. The decode bounds
+were seen to fail in a copy of the testbench with the bounds set to 9 and
+2 (``decode request ready low for more than 2 cycles under commit load``
+and ``decode response not valid 9 cycles after its request under commit
+load``), and the check of a decode against a command in copies that leave
+out the word before or the word after (``decode response for request ...
+expected one of``).
+
+The sign-off's coverage and mutant checks in r15 give 99.73% of the lines
+and 99.47% of the branches, and catch 28 of the 30 mutants and all 20
+control mutants, as at release 1.0. The two survivors are the ``read_gate`` and ``md_has_rx`` mutants
+below.
 
 On the netlists of the time, ``workload`` passes on the synthesized and the
 routed netlist from three random starts and from all ones. All twelve runs
@@ -363,6 +512,55 @@ flop), runs in the functional mode only, and leaves the register-port and
 host-op inputs freer than their handshakes allow, which is the safe side.
 That every start state can be reached from reset was argued, not checked.
 
+Decode wait proof
+-----------------
+
+``make decode-bound`` proves the decode bounds of the Lakeside-QRX
+interface, section Decode response, with a model checker
+(tests/cases/formal_decode_wait.sv and formal_decode_wait.sby). The harness
+holds the decode unit, the commit queue, the issue stage and the output
+FIFOs of the RTL, connected as in the block, with the clock gates taken as
+the enables of their registers. Decode requests, commits, host ops, the
+output readies and the read data are free, a host op is held until it is
+taken, the response link is always ready, and the core leaves reset in the
+first step and stays ready. One request, chosen freely at its transfer, is
+followed to its response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Bound
+     - Value
+     - Counted
+   * - response time
+     - 16, or 12 with every request on one bank
+     - from the cycle of a request's transfer to the first cycle in which
+       its response is valid (6 when the RX macro is free)
+   * - ready low
+     - 5
+     - consecutive cycles with ``cry_dec_req_ready`` low
+   * - head wait
+     - 5
+     - cycles from a request's first cycle at the head of the decode queue
+       to the cycle of its read grant
+
+The three claims are proved by k-induction at depth 24 with nine invariants,
+each an assertion and so proved as well, and the claim of 12 cycles in a
+second proof with every request on bank 0. Covers reach each bound exactly,
+also with at most one host command, and a bounded search finds a trace for
+each bound lowered by one (15, 4, 4, and 11 on one bank). The target fails
+unless every task ends so. The worst response time needs two requests on
+different banks: the first loses its turn to an op of its bank and waits
+for four writes of that macro, and the second, on another bank, then does
+the same. In run r15 the eight tasks took 32 s on three solver processes.
+
+The proof leaves out core resets after the start, the reset sweep, scan,
+the register port and host engine (host ops may come faster than the
+engine sends them, which is the safe side), a response link that is not
+ready, under which no bound exists, and commit queue depths other than the
+block's 16.
+
 Equivalence
 -----------
 
@@ -407,12 +605,31 @@ resets. CI runs the same proof on the placed netlist.
 Limits
 ------
 
-Only credit grants cross commits on their own context, and only where the
-order makes no difference, so a command whose outcome depends on its place
-among the commits (an initialization, a close or a read) is never crossed
-with them. The order of a decode and a command on one connection is not
-specified, and no run crosses them. The decode ready rule is judged only
-after 32 cycles free of commits, commands and resets, so how long a commit
-or command holds a request back is not checked. The scan shift mode (``scan_en`` high)
-is not simulated by this testbench, and ``scan_out`` is not checked while
-``test_mode`` is high.
+The bracket of a command is as wide as the interface allows. The core sees
+a request through a synchronizer some ``clk`` cycles after the ``reg_clk``
+edge that samples it, but the interface gives no least delay, so commits
+transferred in those cycles are taken as free in order, although the rule
+puts them first. The acknowledge side is wide for the same reason, by the
+synchronizer back into the register-port domain.
+
+Decodes are compared with the first world only. The crossing rounds send no
+decode to a context that is crossed with commits, and the decode crossing
+in ``decode`` has no commit in flight on its connection, so no decode meets
+a command and a commit at once. Until one world is left, the check that an
+acknowledged number was accepted uses the numbers accepted in any world.
+The events themselves are compared with each world exactly.
+
+Commands whose place among the commits matters meet them only in the
+crossing rounds of ``replay`` and ``backpressure``, with commits that those
+rounds write, and never while a reset is asserted. A command cut off by the
+register-port reset is kept both as not run and at each split point. The
+random runs keep their own restriction to grants that commute with the
+commits they meet.
+
+The decode bounds are judged only in the load phase of ``decode``, on bank
+2 with the response link held ready, and the host commands of that phase
+name connections that no decode names. Elsewhere the decode ready rule is
+judged only after 32 cycles free of commits, commands and resets. The new
+checks have not been run on the netlists. The scan shift mode (``scan_en``
+high) is not simulated by this testbench, and ``scan_out`` is not checked
+while ``test_mode`` is high.

@@ -229,13 +229,106 @@ module qrx_tb;
   int event_total = 0;
   int response_total = 0;
   int request_total = 0;
-  bit [63:0] expected_verdicts[$];
-  bit [95:0] expected_events[$];
-  bit [127:0] expected_event_rx[$];
-  bit [127:0] expected_event_ac[$];
+
+  // one world for each place that an open or unresolved command may have taken among the commits
+  class qrx_world;
+    qrx_model model;
+    bit [63:0] verdicts[$];
+    bit [95:0] events[$];
+    bit [127:0] event_rx[$];
+    bit [127:0] event_ac[$];
+    bit [127:0] result_word;
+    bit result_known;
+    bit pending;
+    int split;
+
+    // receive words of the window's commits on the command's connection, for the decode history
+    int fix_commit[$];
+    bit [127:0] fix_before[$];
+    bit [127:0] fix_after[$];
+
+    // numbers accepted since an init or close of fresh_conn in this world
+    bit fresh;
+    int fresh_conn;
+    longint fresh_numbers[$];
+
+    function new(qrx_model state);
+      model = state;
+      result_word = '0;
+      result_known = 1'b0;
+      pending = 1'b0;
+      split = -1;
+      fresh = 1'b0;
+      fresh_conn = 0;
+    endfunction
+
+    function qrx_world copy();
+      qrx_model state;
+      qrx_world twin;
+      state = new();
+      state.rx = model.rx;
+      state.ac = model.ac;
+      state.st = model.st;
+      state.result = model.result;
+      twin = new(state);
+      twin.verdicts = verdicts;
+      twin.events = events;
+      twin.event_rx = event_rx;
+      twin.event_ac = event_ac;
+      twin.result_word = result_word;
+      twin.result_known = result_known;
+      twin.pending = pending;
+      twin.split = split;
+      twin.fix_commit = fix_commit;
+      twin.fix_before = fix_before;
+      twin.fix_after = fix_after;
+      twin.fresh = fresh;
+      twin.fresh_conn = fresh_conn;
+      twin.fresh_numbers = fresh_numbers;
+      return twin;
+    endfunction
+  endclass
+
+  qrx_world worlds[$];
+  localparam int WORLD_LIMIT = 256;
+  bit touched_conn[int];
+  bit touched_slot[int];
+  int fix_conn = -1;
+
+  // the command between the reg_clk edge that samples its request and its acknowledge
+  bit window_open = 1'b0;
+  bit [3:0] window_opcode = '0;
+  int window_index = 0;
+  bit [39:0] window_argument = '0;
+  int window_kind = 0;
+  string window_name = "";
+  realtime window_request_time = 0;
+  realtime window_times[$];
+  int window_queued = 0;
+  string queued_before[int];
+  int windows_crossed = 0;
+  int window_commits_most = 0;
+  int worlds_most = 1;
+  int settle_reads = 0;
+
+  // connection commands that change the RX word, for the decodes that cross them
+  int rx_log_conn[$];
+  realtime rx_log_request[$];
+  realtime rx_log_ack[$];
+  bit [127:0] rx_log_before[$];
+  bit [127:0] rx_log_after[$];
+  int decode_cross_before = 0;
+  int crossed_opcode[16] = '{default: 0};
+  int windows_queue_full = 0;
+  int response_log_conn[$];
+  realtime response_log_time[$];
+  int decode_cross_after = 0;
+  int decode_cross_either = 0;
 
   // commit history, indexed by commit number, for decode windows
   bit [9:0] history_conn[$];
+  int history_slot_a[$];
+  int history_slot_b[$];
   bit [127:0] history_before[$];
   bit [127:0] history_after[$];
 
@@ -243,6 +336,7 @@ module qrx_tb;
   bit [47:0] pending_request[$];
   int pending_low[$];
   int pending_cycle[$];
+  realtime pending_time[$];
   bit pending_seen[$];
   bit [63:0] last_response = '0;
   bit measure_decode = 1'b0;
@@ -310,14 +404,11 @@ module qrx_tb;
     checking = 1'b1;
     core_reset_time = $realtime;
     core_resets++;
-    model.clear();
-    expected_verdicts.delete();
-    expected_events.delete();
-    expected_event_rx.delete();
-    expected_event_ac.delete();
+    reset_worlds();
     pending_request.delete();
     pending_low.delete();
     pending_cycle.delete();
+    pending_time.delete();
     pending_seen.delete();
     verdict_seq = commit_count;
     for (int conn = 0; conn < 1024; conn++)
@@ -408,6 +499,8 @@ module qrx_tb;
     bit matched;
     string seen;
     int low;
+    int crossed;
+    realtime request_time;
 
     response_total++;
     if (pending_request.size() == 0) begin
@@ -418,6 +511,7 @@ module qrx_tb;
     request = pending_request.pop_front();
     low = pending_low.pop_front();
     void'(pending_cycle.pop_front());
+    request_time = pending_time.pop_front();
     void'(pending_seen.pop_front());
     conn = request[9:0];
 
@@ -438,7 +532,37 @@ module qrx_tb;
         seen = {seen, $sformatf(" %h", expected)};
       end
     end
-    if (first) begin
+
+    // a command on the connection is seen or not, unless the response left before its request could be seen
+    // or the request came after its acknowledge
+    crossed = 0;
+    foreach (rx_log_conn[n]) begin
+      if (rx_log_conn[n] != int'(conn))
+        continue;
+      if (rx_log_request[n] < $realtime && rx_log_ack[n] > request_time) begin
+        if (crossed == 0) begin
+          expected = qrx_model::decode_word(rx_log_before[n], request);
+          matched |= expected == cry_dec_rsp_data;
+          seen = {seen, $sformatf(" %h", expected)};
+        end
+        expected = qrx_model::decode_word(rx_log_after[n], request);
+        matched |= expected == cry_dec_rsp_data;
+        seen = {seen, $sformatf(" %h", expected)};
+        crossed++;
+      end
+      else if (request_time >= rx_log_ack[n] && request_time < rx_log_ack[n] + 200.0)
+        decode_cross_after++;
+    end
+    response_log_conn.push_back(int'(conn));
+    response_log_time.push_back($realtime);
+    if (response_log_conn.size() > 32) begin
+      void'(response_log_conn.pop_front());
+      void'(response_log_time.pop_front());
+    end
+    decode_cross_either += int'(crossed > 0);
+    if (crossed > 0 && !first)
+      fail($sformatf("decode on connection %0d crossed a commit and a command at once", conn));
+    if (first && crossed == 0) begin
       expected = qrx_model::decode_word(model.rx[conn], request);
       matched = expected == cry_dec_rsp_data;
       seen = $sformatf(" %h", expected);
@@ -450,8 +574,8 @@ module qrx_tb;
   // a decode is in flight from the transfer of its request to the transfer of its response
   function automatic void check_decode_ready();
     bit quiet;
-    if (!rst_n || !reg_rst_n || !ports_open || cry_cmt_valid || expected_verdicts.size() > 0 ||
-        expected_events.size() > 0 || host_active || reg_req || reg_ack !== 1'b0)
+    if (!rst_n || !reg_rst_n || !ports_open || cry_cmt_valid || most_outstanding() > 0 || host_active || reg_req ||
+        reg_ack !== 1'b0)
       busy_cycle = cycle;
     quiet = cycle - busy_cycle > QUIET_CYCLES;
     quiet_checks += int'(quiet);
@@ -460,6 +584,38 @@ module qrx_tb;
     else if (quiet && cry_dec_req_ready !== 1'b1 && pending_request.size() < DECODES_IN_FLIGHT)
       fail($sformatf("decode request ready low with %0d decodes in flight and the RX macros free",
                      pending_request.size()));
+  endfunction
+
+  // decode bounds under commit load, with the response link ready
+  localparam int DECODE_RESPONSE_BOUND = 12;
+  localparam int DECODE_READY_LOW_BOUND = 5;
+  bit watch_bounds = 1'b0;
+  int bound_cycles = 0;
+  int bound_response_worst = 0;
+  int bound_low_run = 0;
+  int bound_low_worst = 0;
+  int bound_late_cycle = -1;
+
+  function automatic void check_decode_bounds();
+    bound_cycles++;
+    if (cry_dec_rsp_ready !== 1'b1)
+      fail("decode response link not ready while the decode bounds are judged");
+    if (cry_dec_req_ready !== 1'b1) begin
+      bound_low_run++;
+      if (bound_low_run > bound_low_worst)
+        bound_low_worst = bound_low_run;
+      if (bound_low_run == DECODE_READY_LOW_BOUND + 1)
+        fail($sformatf("decode request ready low for more than %0d cycles under commit load (%0d decodes in flight)",
+                       DECODE_READY_LOW_BOUND, pending_request.size()));
+    end
+    else
+      bound_low_run = 0;
+    if (pending_request.size() > 0 && !pending_seen[0] && cycle - pending_cycle[0] >= DECODE_RESPONSE_BOUND &&
+        bound_late_cycle != pending_cycle[0]) begin
+      bound_late_cycle = pending_cycle[0];
+      fail($sformatf("decode response not valid %0d cycles after its request under commit load (request %h)",
+                     DECODE_RESPONSE_BOUND, pending_request[0]));
+    end
   endfunction
 
   function automatic void take_request(int verdicts_before);
@@ -471,58 +627,252 @@ module qrx_tb;
     pending_request.push_back(cry_dec_req_data);
     pending_low.push_back(verdicts_before);
     pending_cycle.push_back(cycle);
+    pending_time.push_back($realtime);
     pending_seen.push_back(1'b0);
     decode_taken = 1'b1;
   endfunction
 
   function automatic void take_commit();
     bit [9:0] conn;
-    bit [127:0] old_rx;
-    conn = cry_cmt_data[9:0];
-    old_rx = model.rx[conn];
+    bit [255:0] data;
+    bit accepted;
+    int count;
+    qrx_world twin;
+
+    data = cry_cmt_data;
+    conn = data[9:0];
     if (first_commit_cycle < 0)
       first_commit_cycle = cycle;
-    model.commit(cry_cmt_data);
-    if (trace)
-      $display("%0d commit %h verdict %h", cycle, cry_cmt_data, model.verdict);
+
+    // a world that still waits for the open command splits at each commit on its context
+    if (window_open && $realtime > window_request_time && on_context(data)) begin
+      count = worlds.size();
+      for (int w = 0; w < count; w++) begin
+        if (worlds[w].pending) begin
+          twin = worlds[w].copy();
+          world_command(twin, window_opcode, window_index, window_argument);
+          twin.pending = 1'b0;
+          twin.split = window_times.size();
+          worlds.push_back(twin);
+        end
+      end
+      window_times.push_back($realtime);
+      if (worlds.size() > worlds_most)
+        worlds_most = worlds.size();
+    end
+    if (window_open || worlds.size() > 1)
+      touch(data);
+
     history_conn.push_back(conn);
-    history_before.push_back(old_rx);
+    history_slot_a.push_back(data[96] ? int'(data[106:97]) : -1);
+    history_slot_b.push_back(data[164] ? int'(data[174:165]) : -1);
+    history_before.push_back(model.rx[conn]);
+    accepted = 1'b0;
+    foreach (worlds[w]) begin
+      world_commit(worlds[w], data, commit_count);
+      accepted |= worlds[w].model.verdict[27:26] == ACCEPTED;
+    end
     history_after.push_back(model.rx[conn]);
+    if (trace)
+      $display("%0d commit %h verdict %h (%0d worlds)", cycle, data, model.verdict, worlds.size());
     commit_count++;
     commit_taken = 1'b1;
-    expected_verdicts.push_back(model.verdict);
     result_counts[model.verdict[27:26]]++;
     status_counts[model.verdict[31:28]]++;
     status_counts[model.verdict[35:32]]++;
-    if (model.verdict[27:26] == ACCEPTED)
-      accepted_numbers[conn][longint'(cry_cmt_data[71:10])] = 1'b1;
-    if (model.event_count == 2) begin
-      if (check_ack_numbers)
-        check_acknowledged(conn, model.rx[conn], model.ac[conn]);
-      expected_events.push_back(model.window_event);
-      expected_events.push_back(model.range_event);
-      expected_event_rx.push_back(model.rx[conn]);
-      expected_event_ac.push_back(model.ac[conn]);
+    if (accepted)
+      accepted_numbers[conn][longint'(data[71:10])] = 1'b1;
+    if (model.event_count == 2 && check_ack_numbers)
+      check_acknowledged(conn, model.rx[conn], model.ac[conn]);
+    if (worlds.size() > 16)
+      merge_worlds();
+    if (worlds.size() > WORLD_LIMIT)
+      fail($sformatf("%0d outcomes of %s held open", worlds.size(), window_name));
+  endfunction
+
+  function automatic void world_commit(qrx_world world, bit [255:0] data, int number);
+    bit [9:0] conn;
+    bit [127:0] old_rx;
+    conn = data[9:0];
+    old_rx = world.model.rx[conn];
+    world.model.commit(data);
+    world.verdicts.push_back(world.model.verdict);
+    if (world.model.event_count == 2) begin
+      world.events.push_back(world.model.window_event);
+      world.events.push_back(world.model.range_event);
+      world.event_rx.push_back(world.model.rx[conn]);
+      world.event_ac.push_back(world.model.ac[conn]);
     end
+    if (world.fresh && int'(conn) == world.fresh_conn && world.model.verdict[27:26] == ACCEPTED)
+      world.fresh_numbers.push_back(longint'(data[71:10]));
+    if (int'(conn) == fix_conn) begin
+      world.fix_commit.push_back(number);
+      world.fix_before.push_back(old_rx);
+      world.fix_after.push_back(world.model.rx[conn]);
+    end
+  endfunction
+
+  function automatic void world_command(qrx_world world, bit [3:0] opcode, int index, bit [39:0] argument);
+    world.model.command(opcode, 10'(index), argument);
+    if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST) begin
+      world.result_word = world.model.result;
+      world.result_known = 1'b1;
+    end
+    if (opcode == CONN_INIT || opcode == CONN_CLOSE) begin
+      world.fresh = 1'b1;
+      world.fresh_conn = index;
+      world.fresh_numbers.delete();
+    end
+  endfunction
+
+  function automatic int least_outstanding();
+    int least;
+    least = worlds[0].verdicts.size() + worlds[0].events.size();
+    foreach (worlds[w])
+      if (worlds[w].verdicts.size() + worlds[w].events.size() < least)
+        least = worlds[w].verdicts.size() + worlds[w].events.size();
+    return least;
+  endfunction
+
+  function automatic int most_outstanding();
+    int most;
+    most = 0;
+    foreach (worlds[w])
+      if (worlds[w].verdicts.size() + worlds[w].events.size() > most)
+        most = worlds[w].verdicts.size() + worlds[w].events.size();
+    return most;
+  endfunction
+
+  // the worlds left are those that the outputs allow
+  function automatic void keep_worlds(qrx_world kept[$]);
+    qrx_world world;
+    worlds = kept;
+    model = worlds[0].model;
+    if (worlds.size() > 1 || window_open)
+      return;
+
+    // one outcome left, so the history and the accepted numbers follow it
+    world = worlds[0];
+    foreach (world.fix_commit[n]) begin
+      history_before[world.fix_commit[n]] = world.fix_before[n];
+      history_after[world.fix_commit[n]] = world.fix_after[n];
+    end
+    if (world.fresh) begin
+      accepted_numbers[world.fresh_conn].delete();
+      foreach (world.fresh_numbers[n])
+        accepted_numbers[world.fresh_conn][world.fresh_numbers[n]] = 1'b1;
+    end
+    world.fix_commit.delete();
+    world.fix_before.delete();
+    world.fix_after.delete();
+    world.fresh = 1'b0;
+    world.fresh_numbers.delete();
+    world.split = -1;
+    touched_conn.delete();
+    touched_slot.delete();
+    fix_conn = -1;
+  endfunction
+
+  function automatic void touch(bit [255:0] data);
+    touched_conn[int'(data[9:0])] = 1'b1;
+    if (data[96])
+      touched_slot[int'(data[106:97])] = 1'b1;
+    if (data[164])
+      touched_slot[int'(data[174:165])] = 1'b1;
+  endfunction
+
+  // worlds only differ in what was touched since they split
+  function automatic bit same_world(qrx_world a, qrx_world b);
+    if (a.verdicts.size() != b.verdicts.size() || a.events.size() != b.events.size() || a.result_known != b.result_known)
+      return 1'b0;
+    if (a.result_known && a.result_word != b.result_word)
+      return 1'b0;
+    foreach (a.verdicts[n])
+      if (a.verdicts[n] != b.verdicts[n])
+        return 1'b0;
+    foreach (a.events[n])
+      if (a.events[n] != b.events[n])
+        return 1'b0;
+    foreach (touched_conn[i])
+      if (a.model.rx[i] != b.model.rx[i] || a.model.ac[i] != b.model.ac[i])
+        return 1'b0;
+    foreach (touched_slot[i])
+      if (a.model.st[i] != b.model.st[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void merge_worlds();
+    qrx_world kept[$];
+    bit twin;
+    foreach (worlds[w]) begin
+      twin = 1'b0;
+      foreach (kept[k])
+        twin |= same_world(worlds[w], kept[k]);
+      if (!twin)
+        kept.push_back(worlds[w]);
+    end
+    if (kept.size() < worlds.size())
+      keep_worlds(kept);
+  endfunction
+
+  // a core reset leaves one state, cleared
+  function automatic void reset_worlds();
+    qrx_world kept[$];
+    kept.push_back(worlds[0]);
+    window_open = 1'b0;
+    keep_worlds(kept);
+    model.clear();
+    worlds[0].verdicts.delete();
+    worlds[0].events.delete();
+    worlds[0].event_rx.delete();
+    worlds[0].event_ac.delete();
+    worlds[0].result_known = 1'b0;
+    worlds[0].pending = 1'b0;
+    queued_before.delete();
+    rx_log_conn.delete();
+    rx_log_request.delete();
+    rx_log_ack.delete();
+    rx_log_before.delete();
+    rx_log_after.delete();
   endfunction
 
   function automatic void take_verdict();
     bit [63:0] expected;
+    qrx_world kept[$];
+    string seen;
+    int number;
     verdict_total++;
     if (verdict_total == window_first)
       window_first_cycle = cycle;
     if (verdict_total == window_last)
       window_last_cycle = cycle;
-    if (expected_verdicts.size() == 0) begin
-      fail($sformatf("verdict %h with no commit", trn_vrd_data));
-      return;
-    end
-    expected = expected_verdicts.pop_front();
+    number = verdict_seq;
     verdict_seq++;
     if (trace)
       $display("%0d verdict %h", cycle, trn_vrd_data);
-    if (trn_vrd_data !== expected)
-      fail($sformatf("verdict: got %h, expected %h", trn_vrd_data, expected));
+    seen = "";
+    foreach (worlds[w]) begin
+      if (worlds[w].verdicts.size() == 0)
+        continue;
+      expected = worlds[w].verdicts.pop_front();
+      seen = {seen, $sformatf(" %h", expected)};
+      if (trn_vrd_data === expected)
+        kept.push_back(worlds[w]);
+    end
+    if (seen == "")
+      fail($sformatf("verdict %h with no commit", trn_vrd_data));
+    else if (kept.size() == 0) begin
+      if (queued_before.exists(number))
+        fail($sformatf("verdict of a commit queued before %s on its context: got %h, expected%s", queued_before[number],
+                       trn_vrd_data, seen));
+      else
+        fail($sformatf("verdict: got %h, expected%s", trn_vrd_data, seen));
+    end
+    else if (kept.size() < worlds.size())
+      keep_worlds(kept);
+    if (queued_before.exists(number))
+      queued_before.delete(number);
   endfunction
 
   // rebuild the ACK state from the pair and hold it against the model and the packets accepted
@@ -560,26 +910,49 @@ module qrx_tb;
 
   function automatic void take_event();
     bit [95:0] expected;
+    bit [127:0] rx_word;
+    bit [127:0] ac_word;
+    bit [127:0] pair_rx;
+    bit [127:0] pair_ac;
+    qrx_world kept[$];
+    string seen;
     event_total++;
-    if (expected_events.size() == 0) begin
+    seen = "";
+    foreach (worlds[w]) begin
+      if (worlds[w].events.size() == 0)
+        continue;
+      expected = worlds[w].events.pop_front();
+      seen = {seen, $sformatf(" %h", expected)};
+      if (expected[95]) begin
+        rx_word = worlds[w].event_rx.pop_front();
+        ac_word = worlds[w].event_ac.pop_front();
+      end
+      if (trn_ack_data === expected) begin
+        if (kept.size() == 0) begin
+          pair_rx = rx_word;
+          pair_ac = ac_word;
+        end
+        kept.push_back(worlds[w]);
+      end
+    end
+    if (seen == "") begin
       fail($sformatf("event %h with no commit", trn_ack_data));
       return;
     end
-    expected = expected_events.pop_front();
-    if (trn_ack_data !== expected) begin
-      fail($sformatf("event: got %h, expected %h", trn_ack_data, expected));
+    if (kept.size() == 0) begin
+      fail($sformatf("event: got %h, expected%s", trn_ack_data, seen));
       previous_window_event = 1'b0;
       return;
     end
+    if (kept.size() < worlds.size())
+      keep_worlds(kept);
     if (!trn_ack_data[95]) begin
       previous_window_event = 1'b1;
       last_window_event = trn_ack_data;
     end
     else begin
       if (previous_window_event)
-        check_pair(last_window_event, trn_ack_data, expected_event_rx[0], expected_event_ac[0]);
-      void'(expected_event_rx.pop_front());
-      void'(expected_event_ac.pop_front());
+        check_pair(last_window_event, trn_ack_data, pair_rx, pair_ac);
       previous_window_event = 1'b0;
     end
   endfunction
@@ -598,10 +971,14 @@ module qrx_tb;
       decode_latency_last = cycle - pending_cycle[0];
       if (measure_decode && decode_latency_last > decode_latency_worst)
         decode_latency_worst = decode_latency_last;
+      if (watch_bounds && decode_latency_last > bound_response_worst)
+        bound_response_worst = decode_latency_last;
     end
 
     if (checking)
       check_decode_ready();
+    if (watch_bounds)
+      check_decode_bounds();
 
     if (cry_dec_rsp_valid === 1'b1 && cry_dec_rsp_ready)
       take_response(commits_before);
@@ -630,8 +1007,6 @@ module qrx_tb;
   bit argument_known[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit arguments_cleared = 1'b0;
   bit results_cleared = 1'b0;
-  bit [127:0] result_word = '0;
-  bit result_known = 1'b0;
 
   // status expectations
   bit status_core_reset = 1'b1;
@@ -645,6 +1020,7 @@ module qrx_tb;
   bit [15:0] host_address = '0;
   bit host_acknowledged = 1'b0;
   bit host_core_reset = 1'b0;
+  bit host_window_taken = 1'b0;
   realtime host_raise_time = 0;
   realtime host_ack_time = 0;
   int reg_low_edges = 0;
@@ -667,7 +1043,7 @@ module qrx_tb;
       for (int n = 0; n < 4; n++)
         argument_known[n] = 1'b0;
     end
-    result_known = 1'b0;
+    worlds[0].result_known = 1'b0;
     if (host_active)
       host_core_reset = 1'b1;
   endfunction
@@ -675,6 +1051,8 @@ module qrx_tb;
   always @(negedge reg_rst_n) begin
     reg_req = 1'b0;
     host_abort = 1'b1;
+    if (window_open)
+      abort_window();
     reg_reset_time = $realtime;
     status_core_reset = 1'b1;
     status_change_time = $realtime;
@@ -689,6 +1067,10 @@ module qrx_tb;
     end
     else begin
       reg_low_edges = 0;
+      if (reg_req && host_active && host_write && !host_abort && !host_window_taken && host_address[15:2] == 14'h8) begin
+        host_window_taken = 1'b1;
+        open_window();
+      end
       if (checking && reg_ack === 1'b1 && !previous_reg_ack) begin
         if (!previous_reg_req || !host_active)
           fail("reg_ack rose with no request");
@@ -711,6 +1093,132 @@ module qrx_tb;
     previous_reg_rdata = reg_rdata;
   end
 
+  // acknowledge of the open command
+  always @(posedge reg_ack) begin
+    if (window_open && host_active && !host_abort)
+      close_window();
+  end
+
+  function automatic int command_kind(bit [3:0] opcode);
+    case (opcode)
+      CONN_INIT, CONN_GRANT, CONN_CLOSE, READ_RX, READ_AC: return 1;
+      STREAM_OPEN, STREAM_GRANT, STREAM_CLOSE, READ_ST: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit on_context(bit [255:0] data);
+    if (window_kind == 1)
+      return int'(data[9:0]) == window_index;
+    if (window_kind == 2)
+      return (data[96] && int'(data[106:97]) == window_index) || (data[164] && int'(data[174:165]) == window_index);
+    return 1'b0;
+  endfunction
+
+  function automatic bit history_on_context(int number);
+    if (window_kind == 1)
+      return int'(history_conn[number]) == window_index;
+    if (window_kind == 2)
+      return history_slot_a[number] == window_index || history_slot_b[number] == window_index;
+    return 1'b0;
+  endfunction
+
+  // the core cannot have seen the write before this edge, so every commit transferred up to it comes first
+  function automatic void open_window();
+    window_opcode = reg_wdata[3:0];
+    window_index = int'(reg_wdata[25:16]);
+    window_argument = {arguments[1][7:0], arguments[0]};
+    window_kind = command_kind(window_opcode);
+    window_name = $sformatf("command %0d on %0d", window_opcode, window_index);
+    window_open = 1'b1;
+    window_request_time = $realtime;
+    window_times.delete();
+    foreach (worlds[w]) begin
+      worlds[w].pending = 1'b1;
+      worlds[w].split = -1;
+    end
+    if (window_kind == 1)
+      touched_conn[window_index] = 1'b1;
+    if (window_kind == 2)
+      touched_slot[window_index] = 1'b1;
+    if (window_opcode == CONN_INIT || window_opcode == CONN_CLOSE) begin
+      fix_conn = window_index;
+      rx_log_conn.push_back(window_index);
+      rx_log_request.push_back($realtime);
+      rx_log_ack.push_back(1.0e18);
+      rx_log_before.push_back(model.rx[window_index]);
+      rx_log_after.push_back(window_opcode == CONN_INIT ? {1'b1, 127'd0} : 128'd0);
+      if (rx_log_conn.size() > 64) begin
+        void'(rx_log_conn.pop_front());
+        void'(rx_log_request.pop_front());
+        void'(rx_log_ack.pop_front());
+        void'(rx_log_before.pop_front());
+        void'(rx_log_after.pop_front());
+      end
+    end
+    window_queued = 0;
+    for (int number = verdict_seq; number < commit_count; number++) begin
+      if (history_on_context(number)) begin
+        queued_before[number] = window_name;
+        window_queued++;
+      end
+    end
+    if (window_queued > 0 && cry_cmt_valid && cry_cmt_ready !== 1'b1)
+      windows_queue_full++;
+
+    // decodes on the connection that left up to here read it as it was
+    foreach (response_log_conn[n])
+      if (window_kind == 1 && response_log_conn[n] == window_index && response_log_time[n] > $realtime - 200.0)
+        decode_cross_before++;
+    if (trace)
+      $display("%0.3f ns %s requested, %0d commits without verdict", $realtime, window_name, commit_count - verdict_seq);
+  endfunction
+
+  // the command has completed, so every later commit comes after it
+  function automatic void close_window();
+    qrx_world kept[$];
+    int before_ack;
+    before_ack = 0;
+    foreach (window_times[n])
+      if (window_times[n] < $realtime)
+        before_ack++;
+    foreach (worlds[w]) begin
+      if (worlds[w].pending) begin
+        world_command(worlds[w], window_opcode, window_index, window_argument);
+        worlds[w].pending = 1'b0;
+        worlds[w].split = window_times.size();
+      end
+      if (worlds[w].split <= before_ack)
+        kept.push_back(worlds[w]);
+    end
+    if (rx_log_conn.size() > 0 && rx_log_ack[$] > 1.0e17)
+      rx_log_ack[$] = $realtime;
+    if (window_times.size() > 0 || window_queued > 0) begin
+      windows_crossed++;
+      crossed_opcode[window_opcode]++;
+    end
+    if (window_times.size() > window_commits_most)
+      window_commits_most = window_times.size();
+    if (worlds.size() > worlds_most)
+      worlds_most = worlds.size();
+    if (trace)
+      $display("%0.3f ns %s acknowledged, %0d commits on its context in between, %0d outcomes", $realtime, window_name,
+               window_times.size(), worlds.size());
+    window_open = 1'b0;
+    keep_worlds(kept);
+    merge_worlds();
+  endfunction
+
+  // a command cut off by the register-port reset may or may not have been carried out
+  function automatic void abort_window();
+    foreach (worlds[w])
+      worlds[w].pending = 1'b0;
+    if (rx_log_conn.size() > 0 && rx_log_ack[$] > 1.0e17)
+      rx_log_ack[$] = $realtime;
+    window_open = 1'b0;
+    keep_worlds(worlds);
+  endfunction
+
   // one four-phase access; done is 0 when a register-port reset cut it off
   task automatic register_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
                                  output bit done);
@@ -721,6 +1229,7 @@ module qrx_tb;
       @(negedge reg_clk);
     host_abort = 1'b0;
     host_acknowledged = 1'b0;
+    host_window_taken = 1'b0;
     host_core_reset = 1'b0;
     host_active = 1'b1;
     host_write = write;
@@ -807,12 +1316,7 @@ module qrx_tb;
       end
       14'hc, 14'hd, 14'he, 14'hf: begin
         index = int'(word - 14'hc);
-        if (!result_known) begin
-          expected = "any";
-          return 1'b1;
-        end
-        expected = $sformatf("%h", result_word[32 * index +: 32]);
-        return value == result_word[32 * index +: 32];
+        return result_matches(index, value, expected);
       end
       default: begin
         expected = "0";
@@ -821,16 +1325,35 @@ module qrx_tb;
     endcase
   endfunction
 
+  // each world keeps the result words of its own outcome
+  function automatic bit result_matches(int index, bit [31:0] value, output string expected);
+    qrx_world kept[$];
+    expected = "";
+    foreach (worlds[w]) begin
+      if (!worlds[w].result_known) begin
+        expected = {expected, " any"};
+        kept.push_back(worlds[w]);
+      end
+      else begin
+        expected = {expected, $sformatf(" %h", worlds[w].result_word[32 * index +: 32])};
+        if (value == worlds[w].result_word[32 * index +: 32])
+          kept.push_back(worlds[w]);
+      end
+    end
+    if (kept.size() == 0)
+      return 1'b0;
+    if (kept.size() < worlds.size())
+      keep_worlds(kept);
+    return 1'b1;
+  endfunction
+
+  // a command known to have run with no commit crossing it
   function automatic void apply_command(bit [3:0] opcode, int index, bit [39:0] argument);
     if (trace)
-      $display("%0d command %0d on %0d argument %h, requested at %0.1f ns", cycle, opcode, index, argument, host_raise_time);
-    model.command(opcode, 10'(index), argument);
-    if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST) begin
-      result_word = model.result;
-      result_known = 1'b1;
-    end
-    if (opcode == CONN_INIT || opcode == CONN_CLOSE)
-      accepted_numbers[index].delete();
+      $display("%0d command %0d on %0d argument %h applied", cycle, opcode, index, argument);
+    foreach (worlds[w])
+      world_command(worlds[w], opcode, index, argument);
+    keep_worlds(worlds);
   endfunction
 
   // what an acknowledged access means to the model and the register expectations
@@ -857,7 +1380,8 @@ module qrx_tb;
       // a command that a core reset overtook may or may not have run
       if (host_core_reset)
         return 1'b0;
-      apply_command(data[3:0], int'(data[25:16]), {arguments[1][7:0], arguments[0]});
+      if (window_open || !host_window_taken)
+        fail($sformatf("command %h acknowledged outside its window", data));
     end
     return 1'b1;
   endfunction
@@ -1357,13 +1881,13 @@ module qrx_tb;
     int waited;
     set_readies(100, 1);
     waited = 0;
-    while (commit_queue.size() > 0 || decode_queue.size() > 0 || expected_verdicts.size() > 0 ||
-           expected_events.size() > 0 || pending_request.size() > 0) begin
+    while (commit_queue.size() > 0 || decode_queue.size() > 0 || least_outstanding() > 0 ||
+           pending_request.size() > 0) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("not drained: %0d commits and %0d decodes offered, %0d verdicts, %0d events, %0d responses outstanding",
-                       commit_queue.size(), decode_queue.size(), expected_verdicts.size(), expected_events.size(),
+                       commit_queue.size(), decode_queue.size(), worlds[0].verdicts.size(), worlds[0].events.size(),
                        pending_request.size()));
         commit_queue.delete();
         decode_queue.delete();
@@ -1373,13 +1897,85 @@ module qrx_tb;
     wait_cycles(20);
   endtask
 
+  function automatic bit words_differ(int kind, int index);
+    foreach (worlds[w]) begin
+      if (kind == 0 && worlds[w].model.rx[index] != worlds[0].model.rx[index])
+        return 1'b1;
+      if (kind == 1 && worlds[w].model.ac[index] != worlds[0].model.ac[index])
+        return 1'b1;
+      if (kind == 2 && worlds[w].model.st[index] != worlds[0].model.st[index])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // after a drain the outputs rule out every world that still expects one, and reads settle the rest
+  task automatic settle_worlds();
+    qrx_world kept[$];
+    int conns[$];
+    int slots[$];
+    drain(5000);
+    wait_cycles(40);
+    if (worlds.size() > 1) begin
+      foreach (worlds[w])
+        if (worlds[w].verdicts.size() == 0 && worlds[w].events.size() == 0)
+          kept.push_back(worlds[w]);
+      if (kept.size() > 0)
+        keep_worlds(kept);
+      merge_worlds();
+    end
+    if (worlds.size() > 1) begin
+      foreach (touched_conn[i])
+        conns.push_back(i);
+      foreach (touched_slot[i])
+        slots.push_back(i);
+      foreach (conns[n]) begin
+        if (worlds.size() > 1 && words_differ(0, conns[n])) begin
+          read_context(READ_RX, conns[n]);
+          settle_reads++;
+        end
+        if (worlds.size() > 1 && words_differ(1, conns[n])) begin
+          read_context(READ_AC, conns[n]);
+          settle_reads++;
+        end
+      end
+      foreach (slots[n]) begin
+        if (worlds.size() > 1 && words_differ(2, slots[n])) begin
+          read_context(READ_ST, slots[n]);
+          settle_reads++;
+        end
+      end
+      merge_worlds();
+    end
+
+    // what is left differs only in the receive words between commits, which no decode has read
+    if (worlds.size() > 1) begin
+      kept.delete();
+      kept.push_back(worlds[0]);
+      keep_worlds(kept);
+    end
+  endtask
+
   task automatic finish_run();
     drain(20000);
+    if (worlds.size() > 1)
+      settle_worlds();
     $display("simulated %0.0f ns", $realtime);
     $display("commits %0d, verdicts %0d, events %0d, decodes %0d, responses %0d, ACK pairs rebuilt %0d",
              commit_count, verdict_total, event_total, request_total, response_total, ack_pairs_checked);
     if (crossings > 0)
       $display("grants crossed with commits %0d", crossings);
+    if (windows_crossed > 0) begin
+      $display("commands with commits on their context queued or in the window %0d (%0d with the commit queue full), at most %0d commits in one window and %0d outcomes held, %0d words read back to settle",
+               windows_crossed, windows_queue_full, window_commits_most, worlds_most, settle_reads);
+      $display("by opcode: init %0d, close %0d, read rx %0d, read ac %0d, grant %0d, open %0d, stream close %0d, read st %0d, stream grant %0d",
+               crossed_opcode[CONN_INIT], crossed_opcode[CONN_CLOSE], crossed_opcode[READ_RX], crossed_opcode[READ_AC],
+               crossed_opcode[CONN_GRANT], crossed_opcode[STREAM_OPEN], crossed_opcode[STREAM_CLOSE], crossed_opcode[READ_ST],
+               crossed_opcode[STREAM_GRANT]);
+    end
+    if (decode_cross_either + decode_cross_before + decode_cross_after > 0)
+      $display("decodes against a command on their connection: %0d either order, %0d held to before, %0d held to after",
+               decode_cross_either, decode_cross_before, decode_cross_after);
     $display("decode request ready judged against the decodes in flight in %0d cycles with the RX macros free", quiet_checks);
     $display("results accepted %0d, duplicate %0d, too old %0d, uninit %0d", result_counts[0], result_counts[1],
              result_counts[2], result_counts[3]);
@@ -1394,7 +1990,10 @@ module qrx_tb;
 
   initial begin
     real watchdog_ns;
+    qrx_world first_world;
     model = new();
+    first_world = new(model);
+    worlds.push_back(first_world);
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
@@ -1575,7 +2174,134 @@ module qrx_tb;
     traffic_slots.push_back(1001);
     decode_percent = 100;
     traffic_for(1200);
+    drain(3000);
+    decode_command_crossing(48);
+    decode_under_load(3000);
     decode_burst();
+  endtask
+
+  // decodes around a command on their own connection, with no commit in flight on it
+  task automatic decode_command_crossing(int rounds);
+    int conn;
+    bit [61:0] largest;
+    for (int n = 0; n < 8; n++)
+      command(CONN_INIT, 50 + n, 40'd1000);
+    for (int round = 0; round < rounds; round++) begin
+      conn = 50 + round % 8;
+
+      // a connection that has received, so that either command changes what a decode gives
+      if (!model.rx[conn][127])
+        command(CONN_INIT, conn, 40'd1000);
+      if (!model.rx[conn][126]) begin
+        push_commit(packet(conn, 62'(100000 + random_below(1 << 20)), 1'b1, '0, '0));
+        drain(1000);
+      end
+      largest = model.rx[conn][61:0];
+      fork
+        begin
+          wait_cycles(random_below(60));
+          command(round % 3 == 0 ? CONN_CLOSE : CONN_INIT, conn, 40'd1000);
+        end
+        for (int n = 0; n < 32; n++) begin
+          push_decode(decode_request(conn, largest + 62'(random_below(300)) - 62'd100, random_below(2)));
+          wait_cycles(random_below(8));
+        end
+      join
+      drain(1000);
+    end
+  endtask
+
+  // decodes back to back on one bank while commits and RX commands load its RX macro
+  task automatic decode_under_load(int cycles);
+    int conns[$];
+    int hosts[$];
+    int slots[$];
+    int conn;
+    int slot;
+    int length;
+    int done;
+    bit stop;
+    int decodes_before;
+    int commits_before;
+    for (int n = 0; n < 4; n++) begin
+      conns.push_back(402 + 4 * n);
+      hosts.push_back(418 + 4 * n);
+      slots.push_back(402 + 4 * n);
+      command(CONN_INIT, conns[n], 40'h40_0000_0000);
+      command(STREAM_OPEN, slots[n], 40'h40_0000_0000);
+      sent_any[conns[n]] = 1'b0;
+      sent_highest[slots[n]] = 40'd0;
+    end
+    drain(1000);
+    set_readies(100, 1);
+    wait_cycles(2);
+    decodes_before = request_total;
+    commits_before = commit_count;
+    watch_bounds = 1'b1;
+    stop = 1'b0;
+    done = 0;
+    fork
+      // one commit offered every three cycles
+      begin
+        for (int n = 0; n < cycles / 3; n++) begin
+          wait_cycles(3);
+          if (commit_queue.size() > 1)
+            continue;
+          conn = conns[random_below(4)];
+          slot = slots[random_below(4)];
+          length = 1 + random_below(1400);
+          sent_largest[conn] = sent_any[conn] ? sent_largest[conn] + 62'(1 + random_below(2)) : 62'd1;
+          sent_any[conn] = 1'b1;
+          commit_queue.push_back(packet(conn, sent_largest[conn], random_below(100) < 80,
+                                        frame(slot, sent_highest[slot], length, 1'b0), '0));
+          sent_highest[slot] += 40'(length);
+        end
+        stop = 1'b1;
+        done++;
+      end
+      // decodes back to back
+      begin
+        while (!stop) begin
+          if (decode_queue.size() < 2) begin
+            conn = conns[random_below(4)];
+            decode_queue.push_back(decode_request(conn, sent_largest[conn] + 62'(random_below(3)), random_below(4)));
+          end
+          @(negedge clk);
+        end
+        done++;
+      end
+      // commands on the RX macro of the same bank
+      begin
+        while (!stop) begin
+          conn = hosts[random_below(4)];
+          case (random_below(3))
+            0: read_context(READ_RX, conn);
+            1: command(CONN_INIT, conn, 40'd1000);
+            default: command(CONN_CLOSE, conn, 40'd0);
+          endcase
+        end
+        done++;
+      end
+      // commits queue up behind a held verdict link, then a held event link
+      begin
+        wait_cycles(cycles / 4);
+        set_ready(1, 0, 1);
+        wait_cycles(250);
+        set_ready(1, 100, 1);
+        wait_cycles(cycles / 4);
+        set_ready(2, 0, 1);
+        wait_cycles(250);
+        set_ready(2, 100, 1);
+        done++;
+      end
+    join_none
+    while (done < 4)
+      @(negedge clk);
+    drain(2000);
+    watch_bounds = 1'b0;
+    $display("decode under commit load on bank 2: %0d cycles, %0d decodes, %0d commits, largest response time %0d cycles (bound %0d), longest ready-low stretch %0d cycles (bound %0d)",
+             bound_cycles, request_total - decodes_before, commit_count - commits_before, bound_response_worst,
+             DECODE_RESPONSE_BOUND, bound_low_worst, DECODE_READY_LOW_BOUND);
   endtask
 
   // requests offered back to back with the response link ready, four taken in every DECODE_CYCLES + 1
@@ -1780,6 +2506,195 @@ module qrx_tb;
     read_context(READ_ST, 20);
   endtask
 
+  // order-dependent commands crossed with commits queued on their context
+  int cross_conns[$];
+  int cross_slots[$];
+
+  function automatic bit [255:0] cross_packet(int conn, int slot);
+    bit [61:0] number;
+    bit [67:0] frame_a;
+    bit [67:0] frame_b;
+    int draw;
+    draw = random_below(100);
+    if (!sent_any[conn])
+      number = 62'(1000 + random_below(1000));
+    else if (draw < 55)
+      number = sent_largest[conn] + 62'(1 + random_below(3));
+    else if (draw < 70)
+      number = sent_largest[conn] - 62'(random_below(3));
+    else if (draw < 82)
+      number = sent_largest[conn] - 62'(3 + random_below(60));
+    else if (draw < 88)
+      number = sent_largest[conn] - 62'(64 + random_below(40));
+    else
+      number = sent_largest[conn] + 62'(64 + random_below(200));
+    if (!sent_any[conn] || number > sent_largest[conn])
+      sent_largest[conn] = number;
+    sent_any[conn] = 1'b1;
+    frame_a = '0;
+    frame_b = '0;
+    if (random_below(100) < 85)
+      frame_a = random_frame(slot);
+    if (random_below(100) < 30)
+      frame_b = random_frame(cross_slots[random_below(cross_slots.size())]);
+    return packet(conn, number, random_below(100) < 70, frame_a, frame_b);
+  endfunction
+
+  // a commit on the command's context, or now and then on another
+  function automatic bit [255:0] context_packet(bit slot, int index);
+    int conn;
+    if (random_below(100) < 25)
+      return cross_packet(cross_conns[random_below(cross_conns.size())], cross_slots[random_below(cross_slots.size())]);
+    if (slot)
+      return cross_packet(cross_conns[random_below(cross_conns.size())], index);
+    return cross_packet(index, cross_slots[random_below(cross_slots.size())]);
+  endfunction
+
+  task automatic cross_commands(int rounds, int first);
+    bit [3:0] opcodes[9] = '{CONN_INIT, CONN_CLOSE, READ_RX, READ_AC, CONN_GRANT, STREAM_OPEN, STREAM_CLOSE, READ_ST,
+                             STREAM_GRANT};
+    bit [3:0] opcode;
+    bit slot;
+    int index;
+    int hold;
+    int fill;
+    int more;
+    bit [39:0] argument;
+
+    cross_conns.delete();
+    cross_slots.delete();
+    for (int n = 0; n < 8; n++) begin
+      cross_conns.push_back(first + n);
+      cross_slots.push_back(first + n);
+      command(CONN_INIT, first + n, 40'(20000 + random_below(40000)));
+      command(STREAM_OPEN, first + n, 40'(5000 + random_below(60000)));
+      sent_any[first + n] = 1'b0;
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      opcode = opcodes[round % 9];
+      slot = command_kind(opcode) == 2;
+      index = slot ? cross_slots[random_below(8)] : cross_conns[random_below(8)];
+      case (opcode)
+        CONN_INIT: argument = 40'(5000 + random_below(60000));
+        CONN_GRANT: argument = model.ac[index][39:0] + 40'(random_below(4000)) - 40'd500;
+        STREAM_OPEN: argument = 40'(2000 + random_below(60000));
+        STREAM_GRANT: argument = model.st[index][119:80] + 40'(random_below(4000)) - 40'd500;
+        default: argument = 40'd0;
+      endcase
+
+      // the commit queue fills behind the held output links
+      hold = random_below(5);
+      if (hold == 1 || hold >= 3)
+        set_ready(1, 0, 1);
+      if (hold >= 2)
+        set_ready(2, 0, 1);
+      if (hold == 4)
+        set_ready(0, 0, 1);
+      fill = hold > 0 ? 12 + random_below(20) : random_below(12);
+      for (int n = 0; n < fill; n++)
+        commit_queue.push_back(context_packet(slot, index));
+      wait_cycles(random_below(80));
+
+      more = random_below(14);
+      fork
+        begin
+          if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST)
+            read_context(opcode, index);
+          else
+            command(opcode, index, argument);
+        end
+        begin
+          for (int n = 0; n < more; n++) begin
+            wait_cycles(random_below(30));
+            commit_queue.push_back(context_packet(slot, index));
+          end
+        end
+        begin
+          wait_cycles(10 + random_below(300));
+          set_readies(100, 1);
+        end
+      join
+      if (opcode == CONN_INIT || opcode == CONN_CLOSE)
+        sent_any[index] = 1'b0;
+      settle_worlds();
+    end
+  endtask
+
+  // the message model's trace: a close meets commits of its connection queued behind a full event FIFO
+  task automatic queued_close();
+    int capacity;
+    int mark;
+    int waited;
+    int errors_before;
+    bit [61:0] number;
+
+    command(CONN_INIT, 3, 40'd100000);
+    number = 62'd1;
+    set_readies(100, 1);
+
+    // ack-eliciting commits that give their verdicts with the event link held low
+    set_ready(2, 0, 1);
+    capacity = 0;
+    forever begin
+      mark = verdict_total;
+      commit_queue.push_back(packet(3, number, 1'b1, '0, '0));
+      number++;
+      waited = 0;
+      while (verdict_total == mark && waited < 60) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (verdict_total == mark)
+        break;
+      capacity++;
+      if (capacity > 200) begin
+        fail("event link held low, and the verdicts never stop");
+        break;
+      end
+    end
+    drain(2000);
+    $display("queued close: %0d ack-eliciting commits pass with the event link held low", capacity);
+
+    // from one more than pass down to two fewer commits of connection 3 ahead of C0
+    for (int variant = 0; variant < 4; variant++) begin
+      errors_before = errors;
+      command(CONN_INIT, 1, 40'd100000);
+      command(STREAM_OPEN, 1, 40'd100000);
+      set_ready(2, 0, 1);
+      for (int n = 0; n < capacity + 1 - variant; n++) begin
+        commit_queue.push_back(packet(3, number, 1'b1, '0, '0));
+        number++;
+      end
+      wait_cycles(60);
+      mark = commit_count;
+      commit_queue.push_back(packet(1, 62'd10, 1'b1, frame(1, 0, 100, 1'b0), '0));
+      wait_cycles(20);
+      commit_queue.push_back(packet(1, 62'd11, 1'b1, frame(1, 100, 100, 1'b0), '0));
+      commit_queue.push_back(packet(1, 62'd12, 1'b1, frame(1, 200, 100, 1'b0), '0));
+      waited = 0;
+      while (commit_count < mark + 3 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (commit_count < mark + 3)
+        fail("queued close: commits on connection 1 not taken");
+      wait_cycles(5);
+      fork
+        command(CONN_CLOSE, 1, 40'd0);
+        begin
+          while (!(reg_req && host_address == ADDR_COMMAND))
+            #0.1;
+          wait_cycles(50);
+          set_ready(2, 100, 1);
+        end
+      join
+      drain(2000);
+      $display("queued close with %0d commits of connection 3 ahead: %0s", capacity + 1 - variant,
+               errors == errors_before ? "commits queued before the close applied first" : "failed");
+    end
+  endtask
+
   // a credit grant lands between a commit and its replay
   task automatic run_replay();
     int conn;
@@ -1858,6 +2773,11 @@ module qrx_tb;
     while (traffic_threads > 0)
       @(negedge clk);
     traffic_stop = 1'b0;
+
+    // commands whose place among the commits matters
+    drain(3000);
+    queued_close();
+    cross_commands(36, 300);
   endtask
 
   // ACK ranges against the vectors
@@ -2261,6 +3181,10 @@ module qrx_tb;
     wait_cycles(2000);
     stop_traffic();
     traffic_stop = 1'b0;
+
+    // order-dependent commands with the commit queue filled behind held readies
+    drain(3000);
+    cross_commands(90, 320);
   endtask
 
   // random mixed traffic against the model
