@@ -223,3 +223,28 @@ Review of the later changes
        of AC keep the 4:1 mux in front of MD.
      - Murphi pipeline model, whose variant without the four-behind
        refusal fails, and placed timing of the FD and WR stages in run r04
+   * - R17
+     - Commit C0 on connection 1 has issued and C1 and C2 wait in the commit
+       queue behind a full event FIFO when the core takes a ``CONN_CLOSE``
+       of connection 1. Host ops alternated with commits in IS, so the close
+       issued first and C1 and C2 found the connection closed, although the
+       interface's ordering rule puts them before the command.
+     - serious
+     - IS counts the commits queued when the core takes a command and holds
+       the host op until they have issued.
+     - Murphi message model, runs ``replay`` (the trace in four variants)
+       and ``backpressure`` (every order-dependent command crossed with
+       queued commits), which fail on the RTL without the hold
+       (``make bench-patches``)
+   * - R18
+     - The interface said that commits and host commands on a request's RX
+       macro can hold a decode back, with no bound, so the chip top could
+       not size its wait for a packet number.
+     - moderate
+     - The wait is bounded by the alternation of decode reads and ops in
+       IS: five cycles at the head of the queue, a response within 16
+       cycles of its request (12 on one bank) and the request ready low for
+       at most five cycles, at any commit rate. The interface states the
+       bounds.
+     - ``make decode-bound`` (proof on the RTL, with each bound reached),
+       and the load phase of run ``decode``

@@ -261,9 +261,13 @@ specification takes that rule, or IS must hold a host op until the commits
 that were queued when the core took the command have issued. The RTL takes
 the second course. The issue stage counts the commits queued when the core
 takes a command and holds the host op until they have issued
-(``host_barrier`` in ``qrx_issue.v``). That is known from the RTL only,
-because no testbench run crosses such a command with commits on its context
-(see the verification document, section Limits).
+(``host_barrier`` in ``qrx_issue.v``). The testbench run ``replay`` carries
+the trace of ``mc_host_order.txt`` in four variants, and ``replay`` and
+``backpressure`` cross every order-dependent command with commits queued on
+its context, judged against the rule of the interface specification (run
+r15). They pass on the RTL. On a copy of the RTL without the barrier
+(``host_barrier_off.patch``, ``make bench-patches``) ``replay`` fails, with
+the first commit of the trace refused as uninitialized.
 
 **Event pair cut by a core reset** (``messages_strict2``,
 ``mc_event_pair_reset.txt``). The window event of a pair can be transferred
