@@ -628,7 +628,10 @@ The registers at the ID and STATUS addresses are held in the register-port
 domain and answer within a few ``reg_clk`` cycles, even while the core is in
 reset. Every other address is carried out by the core, which copies the
 address, data and write flag in the cycle in which it first sees the
-request.
+request. The core first sees a request later than two ``reg_clk`` periods
+after the ``reg_clk`` edge that first samples ``reg_req`` high for it,
+because the port registers the request and raises its request level to the
+core in two steps, and the level then passes a synchronizer on ``clk``.
 
 .. list-table::
    :header-rows: 1

@@ -88,10 +88,10 @@ is the connection for the connection commands and, for the stream commands,
 every commit with a frame on the slot. The point at which the core first
 sees the write is bracketed from port events alone.
 
-* The port samples ``reg_req`` at a rising edge of ``reg_clk``, and the core
-  sees the request only after the port has registered it. A commit
-  transferred at a ``clk`` edge up to the ``reg_clk`` edge that first samples
-  ``reg_req`` high for the write is therefore applied before the command.
+* The core first sees the write later than two ``reg_clk`` periods (20 ns)
+  after the ``reg_clk`` edge that first samples ``reg_req`` high for it, as
+  the interface states. A commit transferred at a ``clk`` edge up to that
+  time is therefore applied before the command.
 * ``reg_ack`` rises at a ``reg_clk`` edge after the command has completed. A
   commit transferred at or after the rising edge of ``reg_ack`` is applied
   after the command.
@@ -305,12 +305,13 @@ fails with ``decode request ready with 4 decodes in flight``. These checks
 have not yet been run on the netlists.
 
 The checks of command order and the decode bounds under load were added
-next. With them the twelve runs pass on the frozen RTL (run r15) in 5.5 s
-of simulation together, between 0.11 s (``credit``) and 0.81 s
+next. With them the twelve runs pass on the frozen RTL (run r15) in 5.0 to
+5.5 s of simulation together, between 0.11 s (``credit``) and 0.81 s
 (``random +seed=1``) each. Seeds 2 to 9 of ``decode``, ``split``,
 ``replay``, ``credit``, ``corereset``, ``regreset`` and ``backpressure``, and
-seeds 4 to 20 of the random run, also pass. The figures below are from
-r15.
+seeds 4 to 20 of the random run, also pass. The bracket was then narrowed
+to the interface's least delay of two ``reg_clk`` periods, and the twelve
+runs pass again (run r17). The figures below are from r17.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +321,11 @@ r15.
      - Result
    * - commands in ``backpressure`` with commits on their context queued or
        inside the bracket
-     - 82 of 90 rounds, between 6 and 11 for each command, 35 of them with
-       the commit queue full, at most 16 commits inside one bracket and 17
-       worlds held at once
+     - 80 of 90 rounds, 35 of them with the commit queue full, at most 16
+       commits inside one bracket and 17 worlds held at once
    * - the same in ``replay``
-     - 107 (79 of them grants), 39 with the commit queue full, at most 23
-       commits inside one bracket and 18 worlds, one word read back to settle
+     - 86, 42 with the commit queue full, at most 19 commits inside one
+       bracket and 17 worlds
    * - trace of mc_host_order.txt in ``replay``
      - 4 ack-eliciting commits pass with the event link held low. With 5,
        4, 3 and 2 of them ahead, C0, C1 and C2 are accepted before the close
@@ -605,12 +605,12 @@ resets. CI runs the same proof on the placed netlist.
 Limits
 ------
 
-The bracket of a command is as wide as the interface allows. The core sees
-a request through a synchronizer some ``clk`` cycles after the ``reg_clk``
-edge that samples it, but the interface gives no least delay, so commits
-transferred in those cycles are taken as free in order, although the rule
-puts them first. The acknowledge side is wide for the same reason, by the
-synchronizer back into the register-port domain.
+The bracket of a command is as narrow as the interface allows. The core
+sees a request through a synchronizer some ``clk`` cycles after the least
+delay of two ``reg_clk`` periods that the interface gives, so commits
+transferred in those few cycles are taken as free in order, although the
+rule puts them first. The acknowledge side is wide by the synchronizer back
+into the register-port domain, where the rule leaves the order free.
 
 Decodes are compared with the first world only. The crossing rounds send no
 decode to a context that is crossed with commits, and the decode crossing

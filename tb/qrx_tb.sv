@@ -295,7 +295,9 @@ module qrx_tb;
   bit touched_slot[int];
   int fix_conn = -1;
 
-  // the command between the reg_clk edge that samples its request and its acknowledge
+  // the command between the reg_clk edge that samples its request and its acknowledge.
+  // the core sees a request only two reg_clk periods after that edge, so commits up to then come first.
+  localparam real REQUEST_SEEN_NS = 20.0;
   bit window_open = 1'b0;
   bit [3:0] window_opcode = '0;
   int window_index = 0;
@@ -1123,7 +1125,7 @@ module qrx_tb;
     return 1'b0;
   endfunction
 
-  // the core cannot have seen the write before this edge, so every commit transferred up to it comes first
+  // called at the reg_clk edge that samples the request
   function automatic void open_window();
     window_opcode = reg_wdata[3:0];
     window_index = int'(reg_wdata[25:16]);
@@ -1131,7 +1133,7 @@ module qrx_tb;
     window_kind = command_kind(window_opcode);
     window_name = $sformatf("command %0d on %0d", window_opcode, window_index);
     window_open = 1'b1;
-    window_request_time = $realtime;
+    window_request_time = $realtime + REQUEST_SEEN_NS;
     window_times.delete();
     foreach (worlds[w]) begin
       worlds[w].pending = 1'b1;
