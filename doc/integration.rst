@@ -509,7 +509,11 @@ What the top must provide
   the middle of the north edge.
 * The crypto engine to the north and the transport engine to the south,
   with their links inside the port budgets and following the valid/ready
-  rules of the Lakeside-QRX interface, section Ports.
+  rules of the Lakeside-QRX interface, section Ports. With its response
+  link ready, the crypto engine must allow for a decode response up to 16
+  cycles after the request (6 uncontended) and for the request ready low
+  for up to five cycles, as section Decode response of the interface
+  states.
 * A host driver for the register port in the ``reg_rst_n`` domain, which
   follows the four-phase handshake and the command rules of the
   Lakeside-QRX interface, section Register port.
