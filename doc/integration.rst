@@ -470,15 +470,15 @@ Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins. The sign-off takes the drop at the
-power corner (TT, 0.7 V), where 3% is 21 mV. On the released layout (run
-r10) it is 0.89% (6.2 mV) on VDD and 2.20% (15.4 mV) on VSS, with the
+power corner (TT, 0.7 V), where 3% is 21 mV. On the released layout (runs
+r10 and r17) it is 0.89% (6.2 mV) on VDD and 2.20% (15.4 mV) on VSS, with the
 supplies ideal at the pins. At the slow corner's 0.63 V the same 15.4 mV
 would be 2.44%. The drop of the chip's own grid, from the bumps to these
 pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
 of the block.
 
 The block draws 81.5 mW at TT on the sustained workload of the testbench
-(run r10), split by the sign-off as below.
+(runs r10 and r17), split by the sign-off as below.
 
 .. list-table::
    :header-rows: 1

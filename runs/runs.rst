@@ -162,3 +162,33 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 8,420
      - `r14 <r14_signoff_after_views.rst>`_
+   * - r15
+     - c20f3d7, testbench and proofs at 5b34226
+     - command order and decode wait in the testbench, decode wait proved
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r15 <r15_ordering_and_decode_wait.rst>`_
+   * - r16
+     - c20f3d7, layout rebuilt at 5b34226 (same DEF as r10)
+     - whole sign-off with the release bars, own checks
+     - +32.7
+     - 0
+     - +6.7 (FF)
+     - 14 on 14 edges
+     - 0
+     - 8,420
+     - `r16 <r16_release_bars_5b34226.rst>`_
+   * - r17
+     - c20f3d7, layout rebuilt at 13a6778 (same DEF as r10)
+     - release 1.0.1: whole sign-off with the release bars, own checks
+     - +32.7
+     - 0
+     - +6.7 (FF)
+     - 14 on 14 edges
+     - 0
+     - 8,420
+     - `r17 <r17_release_1_0_1.rst>`_
