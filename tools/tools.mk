@@ -93,6 +93,9 @@ PNR_FLAGS ?= -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # the router's own settings for the routing stages
 export ROUTE_HOOK = tools/route_hook.tcl
 
+# the repair settings, set before global placement
+export PLACE_HOOK = tools/place_hook.tcl
+
 # the tree builder's own options
 export CTS_HOOK = tools/cts_hook.tcl
 
