@@ -61,7 +61,7 @@ $(FLOW_DIR)/3_pdn.odb: $(stamps)/pdn.sha
 
 # global placement
 $(stamps)/global_place.sha: FORCE $(FLOW_DIR)/3_pdn.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/3_pdn.odb $(constraints) $(common) flow/global_place.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/3_pdn.odb $(constraints) $(common) $(PLACE_HOOK) flow/global_place.tcl -- \
 	  $(PLATFORM_SETTINGS) $(PLACE_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/4_global_place.odb: $(stamps)/global_place.sha

@@ -76,3 +76,35 @@ proc buffer_bare_ports {buffer} {
     puts "buffer at port $name"
   }
 }
+
+# setup repair sizes, swaps and rebuilds first, and buffers only where that
+# leaves the worst slack under the margin: the buffering pass of the repair
+# otherwise takes out and puts in buffers by the thousand on paths that
+# already meet it (see the specification, Design repair).
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "setup after sizing: worst slack %.1f ps against a margin of %s ps" $worst $margin]
+  if {$worst < $margin} {
+    repair_timing -setup -setup_margin $margin
+  }
+}
+
+# hold repair pads with the delay cells alone, which the flow bars
+# elsewhere: one of them gives the delay of two or three of the smallest
+# buffers, which the repair would otherwise take (see the specification,
+# Design repair). the buffers are barred for the repair and freed after it.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  set buffers {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {![get_property $cell dont_use]} {
+      lappend buffers $cell
+    }
+  }
+  set_dont_use $buffers
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+  unset_dont_use $buffers
+}

@@ -136,9 +136,9 @@ foreach corner {slow fast} {
 read_constraints_after_tree
 estimate_parasitics -placement
 repair_design_everywhere
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 delay_input_ports $::env(HOLD_PORT_MARGIN) $::env(HOLD_BUFFER) $::env(HOLD_PORT_SETUP_ROOM)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 buffer_bare_ports $::env(PORT_BUFFER)
 connect_supplies
 detailed_placement

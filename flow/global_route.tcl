@@ -15,8 +15,8 @@ global_route -guide_file $flow_dir/route.guide -congestion_report_file $reports/
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_everywhere
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 buffer_bare_ports $::env(PORT_BUFFER)
 connect_supplies
 detailed_placement
