@@ -24,6 +24,14 @@ check_placement -verbose
 global_route -end_incremental -guide_file $flow_dir/route.guide \
   -congestion_report_file $reports/global_route_congestion.rpt
 
+# the incremental route keeps the nets that the repairs left alone where they
+# were and leaves the overflow around the new cells (run r18: 284 tracks over
+# the adjusted capacity, where a whole route of the same netlist leaves 66).
+# the repaired netlist is therefore routed again as a whole, and its routes
+# give the guides.
+global_route -guide_file $flow_dir/route.guide -congestion_report_file $reports/global_route_congestion.rpt \
+  -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -verbose
+
 if {[check_antennas] > 0} {
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
 }
