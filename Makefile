@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/settings.mk
+include tools/overflow.mk
 include scripts/own_checks.mk
 include flow/views.mk
 include scripts/mutant_formal.mk
@@ -216,6 +217,25 @@ signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# the release 1.1 targets that sign-off has no figure for: repair cells and
+# the overflow of the global route. the others are goals of the sign-off.
+release_target_cases = tests/cases/release_targets_bad
+
+release-targets: $(reports)/cell_classes.txt $(reports)/route_overflow.txt
+	python3 scripts/release_targets.py $(reports)/cell_classes.txt $(reports)/route_overflow.txt
+
+# the check must fail on its bad case, on both targets
+release-targets-bad:
+	@mkdir -p build
+	@echo "release target check on a bad case, which must fail"
+	@if python3 scripts/release_targets.py $(release_target_cases)/cell_classes.txt $(release_target_cases)/overflow.txt \
+	  > build/release_targets_bad.txt; then echo "release target check passed a bad case"; exit 1; fi
+	@grep -q "^FAIL repair cells" build/release_targets_bad.txt && grep -q "^FAIL global route overflow" build/release_targets_bad.txt || \
+	  { cat build/release_targets_bad.txt; echo "release target check missed a fault"; exit 1; }
+	@echo "release target check failed as expected"
+
+.PHONY: release-targets release-targets-bad
+
 # a check must fail on its bad case, and for the reasons listed.
 define expect_failure
 	@echo "check $(1) on a bad case, which must fail"
@@ -253,6 +273,7 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) decode-bound
 	$(MAKE) bench-patches
+	$(MAKE) release-targets-bad
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)
