@@ -134,3 +134,19 @@ names = [
   "reg_addr[1]"
 ]
 reason = "reserved bits of the decode request and the commit, and reg_addr[1:0], which the register port ignores as the interface specification says"
+
+# release 1.1 targets: area and power recovery on the RTL of release 1.0.1.
+# the repair cells and the global route overflow have no sign-off figure;
+# make release-targets judges them.
+[[goal]]
+figure = "placed_cells"
+max = 48000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7900.0
+
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.8
