@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/clock_repair.tcl
+source flow/vt_recover.tcl
 load_corners 9_detail_route
 read_constraints_after_tree
 set_layers
@@ -11,6 +12,10 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 timing_summary $reports/eco_before.txt
+
+# power first: cells with slack to spare go to LVT before the repair rounds,
+# which then judge the result in every mode.
+recover_vt $::env(VT_RECOVER_SLACK) $::env(VT_RECOVER_SLEW) $::env(VT_RECOVER_KEEP) $::env(VT_RECOVER_BATCH)
 
 proc cell_state {} {
   set state {}
