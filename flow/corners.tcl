@@ -18,6 +18,10 @@ proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
+  # a stage may hold data nets under the grade's transition limit
+  if {[info exists ::data_slew_limit]} {
+    set_max_transition $::data_slew_limit [current_design]
+  }
 }
 
 proc set_layers {} {

@@ -3,6 +3,11 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/clock_repair.tcl
 source flow/vt_recover.tcl
+# sign-off's extraction reads the transition at the end of a long routed
+# net up to about 1.5% above the flow's (run r18: 90.8 and 91.3 ps where the
+# flow read 90 or less), so the repairs on the routed design hold data nets
+# to ECO_MAX_SLEW ps.
+set ::data_slew_limit $::env(ECO_MAX_SLEW)
 load_corners 9_detail_route
 read_constraints_after_tree
 set_layers
@@ -60,6 +65,34 @@ proc legalize_new_cells {before} {
   }
 }
 
+# nets whose loads still break the transition limit in any mode. a repair
+# that finds nothing to change on such a net leaves it as the detailed router
+# drew it, which may be a detour around a crowded area (run r18: 2-pin nets
+# of about 20 um with 130 to 170 um of wire), so its wires are drawn again.
+proc slew_violation_nets {} {
+  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  read_constraints_after_tree
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict values $nets
+}
+
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
     || [limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0
@@ -86,6 +119,11 @@ while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
   connect_supplies
   legalize_new_cells $before
   set touched [changed_nets $before]
+  foreach net [slew_violation_nets] {
+    if {[lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
   puts "eco round [expr {$rounds + 1}]: [llength $touched] nets touched"
   if {[llength $touched] == 0} {
     global_route -end_incremental
