@@ -592,6 +592,152 @@ pop of an output register of about 100 enables. SLVT is held to 25% of the
 cells, with LVT elsewhere, and the SLVT share is kept for the MD loop and
 these ready paths.
 
+Repair and buffering
+--------------------
+
+Release 1.1 keeps the RTL, the constraints, the grade and the outline of
+release 1.0.1 and changes where and with what the layout is repaired. The
+derivations below use the slow-corner LVT Liberty of the kit (input
+transition 40 ps) and the per-micron resistance and capacitance of the
+platform's wire model.
+
+Design repair
+~~~~~~~~~~~~~
+
+The design is repaired for slew, load and fanout once, on the detailed
+placement, after the scan chains are stitched and before the clock tree.
+Global placement is timed but changes no cell: in release 1.0.1 its own
+repair made 11,341 buffers against estimated limits with ideal clocks,
+which the later stages checked again (run r12). The clock-tree and
+global-route stages repair only what the built tree and the routes break.
+
+Setup repair sizes cells, swaps pins and rebuilds logic first, and buffers
+only if that leaves the worst slack under the flow's margin. Its buffering
+pass otherwise took out and put in buffers by the thousand on paths that
+already met the margin (run r18). Repair gives the slack beyond its aim
+back as smaller cells. The flow's margins are those of release 1.0.1:
+``SETUP_MARGIN`` 10 ps, ``HOLD_MARGIN`` 5 ps and the synthesis margin of
+40 ps; only the routed-design repair's transition limit is new (below).
+
+Hold repair pads with one delay cell, ``HB4xp67``, which gives about 32 ps
+at FF where the smallest buffer, ``BUFx2``, gives 14 ps. The flow bars the
+kit's ``xp`` cells elsewhere and frees this one for hold repair and for the
+delay chains at the input ports alone, so a hold chain takes about half as
+many cells.
+
+On the routed design, before its repair rounds, cells trade slack for power
+by threshold voltage. In the kit's TT Liberty an SLVT cell takes about
+twice the internal power of its LVT twin, which has the same outline and
+pins, so the swap needs no new wires. Every SLVT cell with at least 30 ps
+of setup slack and at most 60 ps of transition at its outputs is tried, in
+batches of 512 from the largest slack down; a batch that brings the worst
+setup slack under 20 ps, or adds a transition or load violation, is taken
+back and tried again in halves. The 20 ps keeps twice the flow's
+``SETUP_MARGIN``, and the 60 ps bound leaves a third of the 90 ps limit for
+the weaker drive of the LVT twin. The repair rounds that follow judge every
+mode. In run r18 this took 5,784 of 8,030 SLVT cells to LVT and the
+standard-cell power from 9.29 to 9.17 mW.
+
+The routed-design repair holds data nets to 87 ps, 3 ps under the grade's
+90 ps, which is unchanged. Sign-off's extraction read the end of two long
+routed nets 0.8 and 1.3 ps above the flow's own figure (90.8 and 91.3 ps,
+run r18), so the flow's 90 ps let them through; 3 ps covers twice the
+larger difference. Where the repair leaves a failing net unchanged, its
+wires are drawn again in the next round, since in the crowded south strip
+the detailed router drew some 2-pin nets of about 20 um with 130 to 170 um
+of wire (run r18).
+
+Long nets
+~~~~~~~~~
+
+Each write bit leaves the centre for one macro pin in each bank (5 fF a
+pin), and each read bit comes back from one macro. Over the macro row M6 is
+the only east-west layer (section Bus wires over the macros). For a
+repeater of drive resistance R driving a wire of length L with resistance r
+and capacitance c per micron into a load C, the far-end transition is about
+the root of the sum of the squares of the driver's own transition at the
+load cL + C and of twice the wire's Elmore delay rL(cL/2 + C).
+
+.. list-table:: Reach of one repeater within the 90 ps transition limit, into one macro pin
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Repeater and layer
+     - r (ohm/um), c (fF/um)
+     - Far-end transition at 120 um
+     - Reach for 75 ps
+   * - ``BUFx8`` (0.67 kohm), default wire
+     - 32.3, 0.173
+     - about 110 ps
+     - about 90 um
+   * - ``BUFx8`` on M6
+     - 11.9, 0.176
+     - about 55 ps
+     - about 160 um
+   * - ``BUFx12f`` (0.48 kohm) on M6
+     - 11.9, 0.176
+     - about 50 ps
+     - about 170 um
+
+On M6 one ``BUFx8`` a side therefore reaches every macro pin of a bank pair
+from the centre with two stages, against the four to eight buffers of
+release 1.0.1 (run r12). Three plans built on this were tried (run r18):
+repeaters of ``BUFx12f`` every 120 um and of ``BUFx8`` every 130 and 170 um,
+on nets held to M6 and M7. The estimates of placement confirmed the reach
+(``BUFx8`` at 150 to 180 um read 49 to 57 ps), but each plan ended global
+route with more cells than the repair's own buffering: the repair keeps a
+margin for what routing may add to long nets, and sized the planned
+repeaters down or buffered their nets again. Holding every net of the
+macros to M6 and M7 overfilled those layers in the centre, and detailed
+routing did not close (run r18). Release 1.1 therefore plans no repeaters
+and holds no net to a layer; the design repair buffers these nets on the
+default layers, once. The derivation stands for the chip's own long nets.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` has 9,544 loads, 1.05 fF each (the scan flops' SE pin). Release
+1.0.1 drove them in groups of 24 in chain order with ``BUFx4`` at every
+level: a leaf net of 24 pins and its wire loads a ``BUFx4`` with about 34 fF,
+where it reaches 90 ps, and the upper levels spread 24 buffers over up to
+the whole die, so repair added 1,147 cells to the tree (run r12). The tree
+is now built by region, with the transition at each driver derived for
+about 60 ps:
+
+.. list-table:: Scan enable tree
+   :header-rows: 1
+   :widths: 16 22 36 26
+
+   * - Level
+     - Driver
+     - Loads
+     - Load and transition
+   * - leaf
+     - ``BUFx8``
+     - at most 24 enable pins whose box has a half perimeter of at most 30 um
+     - 25 fF of pins and about 9 fF of wire, about 59 ps
+   * - region
+     - ``BUFx12``
+     - at most 16 leaf buffers (0.82 fF) within 80 um
+     - about 33 fF, about 45 ps
+   * - tap
+     - ``BUFx16f``
+     - at most 4 region buffers (1.16 fF) within 60 um, of one step of the trunk
+     - about 20 fF, under 40 ps
+   * - trunk
+     - ``BUFx12f``
+     - a repeater every 30 um along the north band, 8 um below the core's
+       edge, from the port westwards, each feeding its step's taps
+     - under 30 ps
+
+Groups are formed by halving the longer side of their box at the median
+until both bounds hold. The trunk puts about 14 stages between the port and
+the farthest leaf, which counts only in shift, where the period is 10 ns.
+In func ``scan_en`` is held at 0. On the layout of release 1.1 (run r19) the design
+repair still put 13 buffers into the tree, behind which 27 of the 9,500
+enable pins hang, against 1,147 repair cells on the tree of release
+1.0.1.
+
 Power grid
 ----------
 
@@ -600,7 +746,9 @@ a mesh on M8 and M9, and the block's supply pins on M9. Over the macro rows
 there are no M6 straps. M5 straps reach the macros' M4 supply pins and join
 M8 through via stacks. The IR-drop budget and its share with the chip are
 given in the Lakeside-QRX integration notes, section Supply pins and IR
-drop.
+drop. Release 1.1 keeps this grid unchanged: the overflow that remains at
+global route lies at the foot of the pin channels, not on the strap
+columns (run r18).
 
 Reset
 -----
@@ -648,7 +796,10 @@ Status of the figures
 The outline, the clock tree, the cell count and the throughput above are
 measured on the frozen design. The timing budgets and the bus wire counts
 remain the estimates they were made as, from the kit's data, a gate delay
-of about 40 ps and the macro's typical view. The released layout (run r09)
-meets setup at SS with 32.7 ps to spare and hold at FF with 6.7 ps, every
-port budget included, and its global route confirms the bus count over the
-macros: with 10% of M6 held back, 14 gcell edges remain one track over.
+of about 40 ps and the macro's typical view. The layout of release 1.1
+(run r19) meets setup at SS with 20.7 ps to spare and hold at FF with 8.8
+ps, every port budget included (release 1.0.1, run r17: 32.7 and 6.7 ps).
+Its global route ends 66 gcell edges one track over the adjusted capacity
+(25% held back on M2 to M4, 10% on M5 to M7): 20 on M2, 28 on M4 and 18
+on M6, in the south strip at the foot of the pin channels of banks 1 and
+2 (release 1.0.1: 14 edges on the strap columns).
