@@ -248,3 +248,62 @@ Review of the later changes
        bounds.
      - ``make decode-bound`` (proof on the RTL, with each bound reached),
        and the load phase of run ``decode``
+
+Layout findings of release 1.1
+------------------------------
+
+Release 1.1 keeps the RTL, the floorplan and the grid of release 1.0.1 and
+changes the layout flow. The findings below were shown on the release
+1.0.1 layout (run r12) or on the layouts of run r18; a finding whose target
+is not met is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Timing-driven global placement repaired the design against estimated
+       limits with ideal clocks, and 11,341 of its buffers were checked
+       again by later stages; 18,185 repair cells made up 34% of the cells
+       with a function.
+     - moderate
+     - The design is repaired once, after the scan chains; setup repair
+       sizes before it buffers and gives spare slack back; hold repair pads
+       with delay cells.
+     - runs r18 and r19, ``make cells`` and the sign-off goal on
+       ``placed_cells``
+   * - L2
+     - The ``scan_en`` tree of ``BUFx4`` at fanout 24 in chain order broke
+       the 90 ps limit, and repair added 1,147 cells to it.
+     - minor
+     - The tree is built by region, each level derived for about 60 ps
+       (specification, Scan enable tree).
+     - run r19 (``make repair-trace``): 13 repair cells on the tree, not
+       none (open)
+   * - L3
+     - Sign-off's extraction read two long routed nets 0.8 and 1.3 ps over
+       the 90 ps limit where the flow read them within it, and a detoured
+       2-pin net of 20 um read 114 ps after three repair rounds.
+     - serious
+     - The routed-design repair holds data nets to 87 ps and draws again
+       the wires of a net that its repair leaves failing.
+     - run r18 (layout x) and the sign-off check ``electrical`` of run r19
+   * - L4
+     - Global routing ends over the adjusted capacity in the south strip at
+       the foot of the pin channels of banks 1 and 2 (66 tracks on 66
+       edges, all with free tracks).
+     - minor
+     - None found within the floorplan and grid (run r18).
+     - open: ``signoff/pending`` row route_overflow, ``make
+       release-targets``
+   * - L5
+     - The standard cells draw more than the 8.8 mW target on the workload
+       at TT; the scan flops and the clock tree take 6.6 mW of it.
+     - minor
+     - Fewer repair cells and LVT by slack (9.58 to 9.17 mW, run r18).
+     - open: ``signoff/pending`` row on the goal ``std_cell_power_mw``
