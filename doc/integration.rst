@@ -21,8 +21,8 @@ Hand-off views
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
 committed. Sizes and figures in this section come from the views of the
-release layout, built by ``make views`` on a clean checkout of 91620fc
-(run r11).
+layout of release 1.1, built by ``make views`` on the clean checkout of
+09a29e7 of run r19 (release 1.0.1: run r11).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ release layout, built by ``make views`` on a clean checkout of 91620fc
    * - ``qrx.gds``
      - the routed block with the layouts of the standard cells merged in
      -
-     - 123 MB
+     - 127 MB
    * - ``qrx.lef``
      - abstract: outline, signal pins, supply pins on M8 and M9,
        obstructions on M1 to M7
@@ -45,16 +45,16 @@ release layout, built by ``make views`` on a clean checkout of 91620fc
      - the routed netlist with the scan chains stitched, without taps and
        fillers
      -
-     - 6.2 MB
+     - 6.0 MB
    * - ``qrx_SS.lib``, ``qrx_TT.lib``, ``qrx_FF.lib``
      - timing model of the ports, cell ``qrx`` in the libraries ``qrx_SS``,
        ``qrx_TT`` and ``qrx_FF``
      - func, SS, TT, FF
-     - 1.7 to 1.8 MB each
+     - 1.7 MB each
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
      - extracted parasitics of the signal nets, with the names of ``qrx.v``
      - SS, TT, FF
-     - 116 MB each
+     - 115 MB each
    * - ``qrx_func.sdc``, ``qrx_shift.sdc``
      - constraints of each mode, arranged by clock and interface
      - func, shift
@@ -116,7 +116,8 @@ the grade, but writes the delay arcs (clock to output, input to output and
 the clock tree paths) with the libraries' own delays. ``make views`` therefore
 scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
 for late times. The wires inside an arc then carry 1.092 in place of the
-grade's 1.05, which makes the late arcs up to 2.7 ps pessimistic (see the
+grade's 1.05, which makes the late arcs up to 1.9 ps pessimistic on the
+layout of release 1.1 and 2.7 ps on that of release 1.0.1 (see the
 read-back). The grade must not be applied to the block's cell again at the
 top.
 
@@ -124,8 +125,9 @@ Each view gives setup and hold to its clock for 341 and 339 inputs (the two
 resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 186 and 281 ps for ``clk`` and 111 and
-143 ps for ``reg_clk`` on the release layout (run r11). Some ports carry no arc in func, as listed below.
+At SS and an edge of 0 ps these are 185 and 280 ps for ``clk`` and 98 and
+124 ps for ``reg_clk`` on the layout of release 1.1, falling edges, which
+are the later (run r19; release 1.0.1: 186, 281, 111 and 143 ps, run r11). Some ports carry no arc in func, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +208,9 @@ outputs, the path must stay within 943 ps, with no hold check, for example::
 
 where ``QRX`` is the block's instance. The path from the top's reset source to
 ``rst_n`` is bounded by the top as well. In the views of the release layout
-the longest arc, at an edge of 0 ps and a load of 4 fF, is 263.5 ps at SS
-(``trn_vrd_valid``), 189.4 ps at TT and 147.4 ps at FF (run r11).
+the longest arc, at an edge of 0 ps and a load of 4 fF, is 277.7 ps at SS
+(``trn_ack_valid``), 199.8 ps at TT and 155.8 ps at FF (release 1.1, run
+r19).
 
 Read-back
 ~~~~~~~~~
@@ -233,8 +236,9 @@ read cleanly.
 
 The table gives, for each corner and kind, the worst figure on each side and
 the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on a clean checkout of 91620fc, which rebuilt the release
-layout with the same DEF (run r11). Times are in ps.
+``make views`` on the clean checkout of 09a29e7 of run r19, the layout of
+release 1.1. Times are in ps; the read-back names the reset rows "input to
+output".
 
 .. list-table::
    :header-rows: 1
@@ -249,106 +253,104 @@ layout with the same DEF (run r11). Times are in ps.
    * - SS
      - input setup
      - 341
-     - 382.2
-     - 382.2
-     - +0.3 (``trn_vrd_ready``)
+     - 368.9
+     - 368.9
+     - +0.0 (``reg_wdata[15]``)
    * - SS
      - input hold
      - 339
-     - 174.5
-     - 174.5
+     - 190.1
+     - 190.1
      - 0.0
    * - SS
      - clock to output, late
      - 233
-     - 548.7
-     - 551.1
-     - +2.7 (``reg_rdata[17]``)
+     - 488.7
+     - 490.5
+     - +1.9 (``reg_rdata[10]``)
    * - SS
      - clock to output, early
      - 233
-     - 297.8
-     - 297.7
-     - -0.3 (``trn_vrd_data[17]``)
+     - 258.6
+     - 258.6
+     - -0.3 (``trn_vrd_data[33]``)
    * - SS
      - reset to output, late
      - 5
-     - 263.0
-     - 263.5
+     - 277.0
+     - 277.7
+     - +0.7 (``trn_ack_valid``)
+   * - TT
+     - input setup
+     - 341
+     - 253.4
+     - 253.4
+     - +0.0 (``reg_rst_n``)
+   * - TT
+     - input hold
+     - 339
+     - 137.1
+     - 137.1
+     - +0.0 (``cry_cmt_data[198]``)
+   * - TT
+     - clock to output, late
+     - 233
+     - 357.9
+     - 359.5
+     - +1.7 (``reg_rdata[10]``)
+   * - TT
+     - clock to output, early
+     - 233
+     - 188.1
+     - 188.1
+     - -0.2 (``trn_vrd_valid``)
+   * - TT
+     - reset to output, late
+     - 5
+     - 199.2
+     - 199.8
      - +0.6 (``trn_vrd_valid``)
-   * - TT
-     - input setup
-     - 341
-     - 261.6
-     - 261.6
-     - +0.6 (``trn_vrd_ready``)
-   * - TT
-     - input hold
-     - 339
-     - 132.3
-     - 132.3
-     - 0.0
-   * - TT
-     - clock to output, late
-     - 233
-     - 395.4
-     - 397.6
-     - +2.5 (``reg_rdata[17]``)
-   * - TT
-     - clock to output, early
-     - 233
-     - 217.9
-     - 217.8
-     - -0.2 (``trn_vrd_data[9]``)
-   * - TT
-     - reset to output, late
-     - 5
-     - 188.8
-     - 189.4
-     - +0.5 (``trn_vrd_valid``)
    * - FF
      - input setup
      - 341
-     - 195.6
-     - 195.6
-     - 0.0
+     - 191.1
+     - 191.1
+     - +0.0 (``reg_wdata[12]``)
    * - FF
      - input hold
      - 339
-     - 112.5
-     - 112.5
+     - 106.1
+     - 106.1
      - 0.0
    * - FF
      - clock to output, late
      - 233
-     - 308.6
-     - 310.9
-     - +2.5 (``reg_rdata[17]``)
+     - 283.9
+     - 285.5
+     - +1.6 (``trn_ack_data[16]``)
    * - FF
      - clock to output, early
      - 233
-     - 171.9
-     - 171.8
-     - -0.1 (``trn_vrd_valid``)
+     - 147.1
+     - 147.1
+     - -0.2 (``reg_rdata[24]``)
    * - FF
      - reset to output, late
      - 5
-     - 146.8
-     - 147.4
-     - +0.6 (``trn_ack_valid``)
+     - 155.1
+     - 155.8
+     - +0.7 (``trn_vrd_valid``)
 
-Setup and hold agree to 0.6 ps. The late delay arcs are up to 2.7 ps long
+Setup and hold agree within 0.1 ps. The late delay arcs are up to 1.9 ps long
 for the reason given under Timing views, and the early ones within 0.3 ps.
-The worst input setup at every corner is that of ``rst_n`` (382.2 ps at
-SS), whose assertion reaches the data inputs of registers through the
-synchronizer's clear.
+The worst input setup at SS is that of ``reg_wdata[15]`` (368.9 ps).
 
 Each build also reads four bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 423.5 ps against 460.9 ps
-in the layout at SS (run r11). The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 418.8 ps against 455.9 ps
+in the layout at SS (run r19). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path.
@@ -470,15 +472,16 @@ Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins. The sign-off takes the drop at the
-power corner (TT, 0.7 V), where 3% is 21 mV. On the released layout (runs
-r10 and r17) it is 0.89% (6.2 mV) on VDD and 2.20% (15.4 mV) on VSS, with the
-supplies ideal at the pins. At the slow corner's 0.63 V the same 15.4 mV
-would be 2.44%. The drop of the chip's own grid, from the bumps to these
+power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.1
+(run r19) it is 0.89% (6.2 mV) on VDD and 1.94% (13.6 mV) on VSS, with the
+supplies ideal at the pins (release 1.0.1, run r17: 0.89% and 2.20%, 15.4
+mV). At the slow corner's 0.63 V the same 13.6 mV would be 2.16%. The drop of the chip's own grid, from the bumps to these
 pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
 of the block.
 
-The block draws 81.5 mW at TT on the sustained workload of the testbench
-(runs r10 and r17), split by the sign-off as below.
+The block draws 81.1 mW at TT on the sustained workload of the testbench
+(release 1.1, run r19), split by the sign-off as below. Release 1.0.1
+drew 81.5 mW (run r17), 9.58 mW of it in the standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -486,21 +489,22 @@ The block draws 81.5 mW at TT on the sustained workload of the testbench
    * - Part
      - Power at TT
    * - Standard cells: sequential, combinational, clock tree
-     - 9.6 mW (4.0, 3.0 and 2.6 mW)
+     - 9.17 mW (4.01, 2.58 and 2.59 mW)
    * - Twelve macros, from the macro's typical Liberty view
-     - 35.9 mW (3.0 mW each, nearly all internal power that does not follow
+     - 35.95 mW (3.0 mW each, nearly all internal power that does not follow
        the access rate)
    * - Twelve macros, the specification's estimate added to each
      - 36.0 mW (3 mW each)
    * - Total
-     - 81.5 mW
+     - 81.1 mW
 
 Each macro is counted at its Liberty view plus the estimate, 6.0 mW a
 macro, and the IR analysis draws the same 6.0 mW at each macro. Where
 either part alone is the macro's true power, the total and the IR drop
-above are pessimistic by that part, about 36 mW of the 81.5 mW. The
+above are pessimistic by that part, about 36 mW of the 81.1 mW. The
 standard cells' activity comes from a run without cell delays, so glitch
-power is left out. A chip holds two copies.
+power is left out. Leakage is 1.66 mW of the total, 1.55 mW of it in the
+macros' Liberty view. A chip holds two copies.
 
 What the top must provide
 -------------------------
