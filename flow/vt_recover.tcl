@@ -1,7 +1,7 @@
-# threshold voltage by slack. an SLVT cell of the kit takes about twice the
-# internal power and several times the leakage of its LVT twin, which has
-# the same outline and pins, so a routed cell can take its twin without new
-# wires. cells whose paths keep slack to spare take their LVT twin, in
+# threshold voltage by slack. at TT an SLVT cell of the kit leaks about ten
+# times as much as its LVT twin (BUFx2: 13.6 against 1.3 nW) and takes
+# somewhat more internal power; the twin has the same outline and pins, so
+# a routed cell can take it without new wires. cells whose paths keep slack to spare take their LVT twin, in
 # batches from the largest slack down; a batch that brings the worst setup
 # slack below the kept slack, or adds a slew or load violation, is taken back
 # and tried again in halves.
