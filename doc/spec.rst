@@ -626,9 +626,11 @@ delay chains at the input ports alone, so a hold chain takes about half as
 many cells.
 
 On the routed design, before its repair rounds, cells trade slack for power
-by threshold voltage. In the kit's TT Liberty an SLVT cell takes about
-twice the internal power of its LVT twin, which has the same outline and
-pins, so the swap needs no new wires. Every SLVT cell with at least 30 ps
+by threshold voltage. In the kit's TT Liberty an SLVT cell leaks about ten
+times as much as its LVT twin (``BUFx2``: 13.6 against 1.3 nW) and takes
+somewhat more internal power (``BUFx2``: 5 to 17% at the first load of its
+table); the twin has the same outline and pins, so the swap needs no new
+wires. Every SLVT cell with at least 30 ps
 of setup slack and at most 60 ps of transition at its outputs is tried, in
 batches of 512 from the largest slack down; a batch that brings the worst
 setup slack under 20 ps, or adds a transition or load violation, is taken
@@ -636,7 +638,7 @@ back and tried again in halves. The 20 ps keeps twice the flow's
 ``SETUP_MARGIN``, and the 60 ps bound leaves a third of the 90 ps limit for
 the weaker drive of the LVT twin. The repair rounds that follow judge every
 mode. In run r18 this took 5,784 of 8,030 SLVT cells to LVT and the
-standard-cell power from 9.29 to 9.17 mW.
+standard-cell power from 9.29 to 9.17 mW, 0.08 mW of it leakage.
 
 The routed-design repair holds data nets to 87 ps, 3 ps under the grade's
 90 ps, which is unchanged. Sign-off's extraction read the end of two long

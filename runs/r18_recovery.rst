@@ -202,9 +202,10 @@ back. The instance report of layout F2 shows where the rest lies: the
 edge, and the clock tree's leaf buffers 1.8 mW, most of it switching the
 flops' clock pins and the leaf wires; larger leaf clusters changed nothing
 (layout y). The repair buffers take 1.5 mW, the logic about 1 mW, the hold
-and port cells 0.1 mW, and leakage 0.2 mW. SLVT cells take about twice the
-internal power of their LVT twins in the kit's TT Liberty, so layout x
-takes LVT wherever the slack allows. With the flops and their clocking
+and port cells 0.1 mW, and leakage 0.2 mW. An SLVT cell leaks about ten
+times as much as its LVT twin in the kit's TT Liberty and takes somewhat
+more internal power, so layout x takes LVT wherever the slack allows; of
+its 0.12 mW, 0.08 mW is leakage. With the flops and their clocking
 fixed by the frozen RTL (9,500 flops, 44 clock gates), 8.8 mW would need
 about 0.4 mW more from the repair buffers and logic, a quarter of what
 they take; no further measure that the report supports was found. The
