@@ -192,3 +192,24 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 8,420
      - `r17 <r17_release_1_0_1.rst>`_
+   * - r18
+     - c20f3d7, layout flow changed at be46ffa to f43db6f
+     - area and power recovery attempts, to the routed layout and
+       ``signoff run --only`` for the kept ones
+     - +20.7 (layout x)
+     - 0
+     - +8.8 (FF)
+     - 66 on 66 edges (kept flow)
+     - 0
+     - 7,784 (layout x)
+     - `r18 <r18_recovery.rst>`_
+   * - r19
+     - c20f3d7, layout at 09a29e7 (same DEF as r18's layout x)
+     - release 1.1: whole sign-off with the release bars, own checks
+     - +20.7
+     - 0
+     - +8.8 (FF)
+     - 66 on 66 edges
+     - 0
+     - 7,784
+     - `r19 <r19_release_1_1.rst>`_
