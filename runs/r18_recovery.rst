@@ -53,7 +53,7 @@ Attempts on cells and area
      - not judged
      - tree only
    * - c
-     - a, with the repair giving spare slack back (spend slack)
+     - a, with the repair giving spare slack back
      - 51,873
      - not judged
      - not judged
