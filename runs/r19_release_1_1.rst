@@ -119,7 +119,11 @@ global-route stage added 997 hold cells and sized 3,489 cells, and the
 setup repair after sizing left +20.0 ps against its 10 ps margin, so it
 did not buffer.
 
-``make release-targets`` on the same build::
+``make release-targets`` reads the repair cells from ``make cells`` and the
+overflow from the log of the global-route stage; the overflow reader failed,
+as it must, on a log that holds only the overflow of the first routes, and
+``make release-targets-bad`` fails on both targets of its hand-written
+case. On the same build it gave::
 
    pass repair cells (make cells): 9873, at most 12000
    FAIL global route overflow (tracks): 66, at most 0
