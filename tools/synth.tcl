@@ -51,6 +51,17 @@ if {$::env(SYNTH_SETUP_MARGIN) > 0} {
   set_clock_uncertainty -setup [expr {28 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk]
 }
 
+# clock gates from register enables
+# Registers on the free clock whose enable holds them on most cycles get a
+# library gate in place of their load multiplexer (see the specification,
+# Clock gating in synthesis). Registers that the RTL already gates get none,
+# so that no clock passes two gates.
+if {$::env(SYNTH_CLOCK_GATE_CELL) ne ""} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE_CELL)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) -not_behind_gates
+}
+
 synthesize -stages $out/stages
 
 # reports

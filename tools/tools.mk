@@ -26,6 +26,9 @@ SYNTH_PARAMETERS ?=
 SYNTH_SETUP_MARGIN ?= 40
 SYNTH_NO_FULL_ADDERS ?= 1
 SYNTH_KEEP_HIERARCHY ?= 0
+SYNTH_CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS ?= 4
+SYNTH_CLOCK_GATE_MAX_BITS ?= 64
 SYNTH_INPUTS = $(DESIGN_RTL) $(SYNTH_SDC) constraints/grade.tcl tools/synth.tcl
 
 # The stamp changes only when the content of the inputs, the settings or the
@@ -36,6 +39,7 @@ $(SYNTH_DIR)/inputs.sha256: tools-always
 	  echo "parameters $(SYNTH_PARAMETERS)" && \
 	  echo "hierarchy $(SYNTH_KEEP_HIERARCHY)" && \
 	  echo "margin $(SYNTH_SETUP_MARGIN) no_full_adders $(SYNTH_NO_FULL_ADDERS)" && \
+	  echo "clock gate $(SYNTH_CLOCK_GATE_CELL) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_MAX_BITS)" && \
 	  $(SYNTH_EXE) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -44,6 +48,7 @@ $(SYNTH_DIR)/qrx.v: $(SYNTH_DIR)/inputs.sha256
 	SYNTH_OUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(DESIGN_RTL)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_KEEP_HIERARCHY=$(SYNTH_KEEP_HIERARCHY) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) SYNTH_NO_FULL_ADDERS=$(SYNTH_NO_FULL_ADDERS) \
+	SYNTH_CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE_CELL)" SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt
