@@ -61,7 +61,31 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates that synthesis inserted come with their test enable tied low.
+# each takes the scan enable, as the RTL's gates do, so that the chains
+# shift through it.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq $enable_net} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  incr joined
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+
 puts "swapped $swapped flops for scan flops"
+puts "joined $joined clock gates to the scan enable"
 puts "kept [llength $kept] flops out of scan:"
 foreach name [lsort $kept] {
   puts "  $name"
