@@ -70,7 +70,7 @@ $(FLOW_DIR)/4_global_place.odb: $(stamps)/global_place.sha
 
 # scan chains
 $(stamps)/scan_stitch.sha: FORCE $(FLOW_DIR)/4_global_place.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/4_global_place.odb $(common) flow/scan_stitch.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/4_global_place.odb $(common) flow/scan_stitch.tcl flow/scan_enable_tree.tcl -- \
 	  $(PLATFORM_SETTINGS) $(SCAN_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/5_scan_stitch.odb: $(stamps)/scan_stitch.sha
@@ -78,8 +78,8 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(stamps)/scan_stitch.sha
 
 # detailed placement
 $(stamps)/detail_place.sha: FORCE $(FLOW_DIR)/5_scan_stitch.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/5_scan_stitch.odb $(constraints) $(common) flow/detail_place.tcl -- \
-	  $(PLATFORM_SETTINGS) $(PLACE_SETTINGS) PNR_EXE
+	@flow/hash_stamp $@ $(FLOW_DIR)/5_scan_stitch.odb $(constraints) $(common) flow/detail_place.tcl flow/scan_enable_tree.tcl -- \
+	  $(PLATFORM_SETTINGS) $(PLACE_SETTINGS) $(SCAN_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/6_detail_place.odb: $(stamps)/detail_place.sha
 	$(call run_stage,detail_place,flow/detail_place.tcl)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_enable_tree.tcl
 load_stage 5_scan_stitch
 read_constraints
 
@@ -16,6 +17,13 @@ repair_design
 connect_supplies
 detailed_placement
 optimize_mirroring
+
+# the scan enable tree was built from the places of global placement, which
+# legalization and repair moved: built again from the legal places, and its
+# new buffers legalized, so that no net of it stretches past its bounds.
+build_scan_enable_tree [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE)] getNet]
+connect_supplies
+detailed_placement
 check_placement -verbose
 
 # every cell on the rails, now that the rows are legal

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_enable_tree.tcl
 load_stage 4_global_place
 
 set db [ord::get_db]
@@ -101,11 +102,6 @@ proc fed_data_pins {net} {
     }
   }
   return $pins
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # scan flops by clock
@@ -256,11 +252,6 @@ proc remove_unloaded {net} {
   }
 }
 
-proc place_at {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 # stitch
 set out_gate [$db findMaster $::env(SCAN_OUT_GATE)]
 set test_mode_net [port_net $block $::env(SCAN_TEST_MODE)]
@@ -309,129 +300,9 @@ foreach index [dict keys $chains] {
 }
 close $report
 
-# scan enable tree, designed for the transition limit by region (see the
-# specification, Scan enable tree). the loads are split into compact groups,
-# each driven by a buffer at its centre: the enable pins in groups of at most
-# the leaf fanout within the leaf span, the leaf buffers in groups of at most
-# the region fanout within the region span. a trunk of repeaters runs along
-# the north band from the port, and each step of it drives one tap buffer,
-# and its taps take the region buffers of its slice of the die, a few each.
-set enable_net [port_net $block $::env(SCAN_ENABLE)]
-set loads {}
-foreach iterm [$enable_net getITerms] {
-  lappend loads [concat [centre [$iterm getInst]] [list $iterm]]
-}
-
-# groups of at most $fanout points whose box has a half perimeter of at most
-# $span, by halving the longer side of the box at the median
-proc split_groups {points fanout span} {
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $points] <= $fanout && $width + $height <= $span} {
-    return [list $points]
-  }
-  if {[llength $points] < 2} {
-    return [list $points]
-  }
-  set index [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index $index $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
-    [split_groups [lrange $sorted $half end] $fanout $span]
-}
-
-# one buffer for each group, at the mean place of its loads. returns the
-# buffers' inputs as points.
-proc drive_groups {groups master prefix} {
-  set block [ord::get_db_block]
-  set inputs {}
-  set number 0
-  foreach group $groups {
-    set name ${prefix}_$number
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    set x 0
-    set y 0
-    foreach point $group {
-      lassign $point load_x load_y iterm
-      $iterm disconnect
-      $iterm connect $net
-      incr x $load_x
-      incr y $load_y
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    [$buffer findITerm Y] connect $net
-    place_at $buffer $x $y
-    lappend inputs [list $x $y [$buffer findITerm A]]
-    incr number
-  }
-  return $inputs
-}
-
-proc microns {value} {
-  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-# a tap buffer at the mean place of its region buffers, fed from the trunk
-proc drive_tap {group input master name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  set x 0
-  set y 0
-  foreach point $group {
-    lassign $point load_x load_y iterm
-    $iterm connect $net
-    incr x $load_x
-    incr y $load_y
-  }
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  place_at $buffer [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-}
-
-set leaf_groups [split_groups $loads $::env(SCAN_ENABLE_LEAF_FANOUT) [microns $::env(SCAN_ENABLE_LEAF_SPAN)]]
-set leaves [drive_groups $leaf_groups [$db findMaster $::env(SCAN_ENABLE_LEAF_BUFFER)] scan_enable_leaf]
-set region_groups [split_groups $leaves $::env(SCAN_ENABLE_REGION_FANOUT) [microns $::env(SCAN_ENABLE_REGION_SPAN)]]
-set regions [drive_groups $region_groups [$db findMaster $::env(SCAN_ENABLE_REGION_BUFFER)] scan_enable_region]
-
-# trunk from the port westwards, one repeater a step, each with a tap
-set core [$block getCoreArea]
-set step [microns $::env(SCAN_ENABLE_TRUNK_STEP)]
-set trunk_y [expr {[$core yMax] - [microns $::env(SCAN_ENABLE_TRUNK_DEPTH)]}]
-set trunk_master [$db findMaster $::env(SCAN_ENABLE_TRUNK_BUFFER)]
-set tap_master [$db findMaster $::env(SCAN_ENABLE_TAP_BUFFER)]
-set slices [dict create]
-foreach region $regions {
-  set slice [expr {([$core xMax] - [lindex $region 0]) / $step}]
-  dict lappend slices $slice $region
-}
-set last_slice [tcl::mathfunc::max {*}[dict keys $slices]]
-set input $enable_net
-for {set slice 0} {$slice <= $last_slice} {incr slice} {
-  set x [expr {[$core xMax] - $slice * $step - $step / 2}]
-  set name scan_enable_trunk_$slice
-  set repeater [odb::dbInst_create $block $trunk_master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  [$repeater findITerm A] connect $input
-  [$repeater findITerm Y] connect $net
-  place_at $repeater $x $trunk_y
-  set input $net
-  if {![dict exists $slices $slice]} {
-    continue
-  }
-  set tap_groups [split_groups [dict get $slices $slice] $::env(SCAN_ENABLE_TAP_FANOUT) \
-    [microns $::env(SCAN_ENABLE_TAP_SPAN)]]
-  set number 0
-  foreach group $tap_groups {
-    drive_tap $group $net $tap_master scan_enable_tap_${slice}_$number
-    incr number
-  }
-}
-puts "scan enable tree: [llength $loads] loads, [llength $leaves] leaf buffers, [llength $regions] region buffers, [expr {$last_slice + 1}] trunk steps"
+# scan enable tree, from the places of global placement. detailed
+# placement builds it again from the legal places.
+build_scan_enable_tree [port_net $block $::env(SCAN_ENABLE)]
 
 connect_supplies
 
