@@ -202,7 +202,10 @@ DETAIL_ROUTE_SETTINGS = FAST_LIBS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_SEED RCX_
 # move some loads, so a few nets can take more than three rounds (run r18)
 export ECO_ROUNDS = 6
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = -0.1
+# hold repair on the routed design pads every end to at least zero slack;
+# the grade's hold uncertainty and derate are in the constraints, so no
+# margin is added or taken off (specification, Design repair)
+export ECO_HOLD_MARGIN = 0
 export ECO_CLOCK_SLEW_TARGET = 47
 # data transition limit of the routed-design repair, 3 ps under the grade's
 export ECO_MAX_SLEW = 87
