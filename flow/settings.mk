@@ -70,15 +70,15 @@ export SCAN_CHAINS = clk:16 reg_clk:1
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 # the scan enable tree by region, derived in the specification (Scan enable
-# tree): leaf groups of 16 enable pins within 24 um, region groups of 16 leaf
+# tree): leaf groups of 24 enable pins within 30 um, region groups of 12 leaf
 # buffers within 80 um, and a trunk along the north band whose steps each
 # feed taps of at most four region buffers, which stand beside it. the tree
 # is built again after legalization, from the legal places.
-export SCAN_ENABLE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
-export SCAN_ENABLE_LEAF_FANOUT = 16
-export SCAN_ENABLE_LEAF_SPAN = 24
+export SCAN_ENABLE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_FANOUT = 24
+export SCAN_ENABLE_LEAF_SPAN = 30
 export SCAN_ENABLE_REGION_BUFFER = BUFx12_ASAP7_75t_L
-export SCAN_ENABLE_REGION_FANOUT = 16
+export SCAN_ENABLE_REGION_FANOUT = 12
 export SCAN_ENABLE_REGION_SPAN = 80
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_TAP_BUFFER = BUFx16f_ASAP7_75t_L
