@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/settings.mk
 include tools/overflow.mk
+include tools/load_share.mk
 include scripts/own_checks.mk
 include flow/views.mk
 include scripts/mutant_formal.mk
