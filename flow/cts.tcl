@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/clock_repair.tcl
 source flow/hold.tcl
+source flow/scan_enable_tree.tcl
 load_corners 6_detail_place
 read_constraints
 set_layers
@@ -122,6 +123,12 @@ estimate_parasitics -placement
 balance_macro_clocks $::env(MACRO_CLOCK_LEAD) $::env(MACRO_CLOCK_BUFFER) $::env(MACRO_CLOCK_STEP)
 sharpen_clock_nets $::env(CTS_SLEW_TARGET) 4
 delay_early_leaves $::env(CLOCK_PIN) $::env(CTS_LEAF_WINDOW) $::env(CTS_LEAF_DELAY) 2
+connect_supplies
+detailed_placement
+
+# the tree builder moves clock gates next to their flops, and their test
+# enables with them, so the scan enable tree is built again from here
+build_scan_enable_tree [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 connect_supplies
 detailed_placement
 order_chains_by_tree $::env(SCAN_IN)*

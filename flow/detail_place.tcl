@@ -24,11 +24,6 @@ optimize_mirroring
 build_scan_enable_tree [[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE)] getNet]
 connect_supplies
 detailed_placement
-
-# the tree's cells are sized for its bounds. setup repair would take the
-# slack of the shift paths as smaller cells, which then break the transition
-# limit, so the cells are kept as built.
-set_dont_touch [get_cells scan_enable_*]
 check_placement -verbose
 
 # every cell on the rails, now that the rows are legal

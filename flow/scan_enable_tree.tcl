@@ -2,10 +2,10 @@
 # specification, Scan enable tree). the loads are split into compact groups,
 # each driven by a buffer at its centre: the enable pins in groups of at most
 # the leaf fanout within the leaf span, the leaf buffers in groups of at most
-# the region fanout within the region span. a trunk of repeaters runs along
-# the north band from the port, and each step of it drives tap buffers that
-# stand beside it, and its taps take the region buffers of its slice of the
-# die, a few each.
+# the region fanout within the region span, and the region buffers in tap
+# groups. a trunk of repeaters runs along the north band from the port, and
+# each tap hangs from its step of the trunk through a drop of repeaters, one
+# every drop step, so that no net of the tree runs far.
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -70,21 +70,41 @@ proc drive_groups {groups master prefix} {
   return $inputs
 }
 
-# a tap buffer beside the trunk, at the mean x of its region buffers, so
-# that the trunk's nets stay in the north band
-proc drive_tap {group input master name y} {
+# a tap at the centre of its region buffers, fed from the trunk net through
+# repeaters that stand one drop step apart on the way down
+proc drive_tap {group input master drop_master name trunk_y step} {
   set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach point $group {
+    lassign $point load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+
+  set drop_y $trunk_y
+  set number 0
+  while {$drop_y - $y > $step} {
+    set repeater [odb::dbInst_create $block $drop_master ${name}_drop_${number}_buffer]
+    set net [odb::dbNet_create $block ${name}_drop_$number]
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $net
+    place_at $repeater $x $drop_y
+    set input $net
+    set drop_y [expr {$drop_y - $step}]
+    incr number
+  }
+
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
-  set x 0
   foreach point $group {
-    lassign $point load_x load_y iterm
-    $iterm connect $net
-    incr x $load_x
+    [lindex $point 2] connect $net
   }
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  place_at $buffer [expr {$x / [llength $group]}] $y
+  place_at $buffer $x $y
 }
 
 # enable pins behind the port, through the buffers of an earlier tree and
@@ -123,9 +143,13 @@ proc scan_enable_pins {enable_net} {
 proc remove_scan_enable_tree {} {
   global tree_buffers
   foreach inst $tree_buffers {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $tree_buffers {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $net setDoNotTouch 0
         odb::dbNet_destroy $net
       }
     }
@@ -179,8 +203,16 @@ proc build_scan_enable_tree {enable_net} {
       [microns $::env(SCAN_ENABLE_TAP_SPAN)]]
     set number 0
     foreach group $tap_groups {
-      drive_tap $group $net $tap_master scan_enable_tap_${slice}_$number $trunk_y
+      drive_tap $group $net $tap_master $trunk_master scan_enable_tap_${slice}_$number $trunk_y \
+        [microns $::env(SCAN_ENABLE_DROP_STEP)]
       incr number
+    }
+  }
+  # later repair would take the shift paths' slack as smaller cells, which
+  # then break the transition limit, so the cells are kept as built
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+      $inst setDoNotTouch 1
     }
   }
   puts "scan enable tree: [llength $loads] loads, $removed old buffers removed, [llength $leaves] leaf buffers, [llength $regions] region buffers, [expr {$last_slice + 1}] trunk steps"
