@@ -84,17 +84,22 @@ proc drive_tap {group input master drop_master name trunk_y step} {
   set x [expr {$x / [llength $group]}]
   set y [expr {$y / [llength $group]}]
 
-  set drop_y $trunk_y
   set number 0
-  while {$drop_y - $y > $step} {
-    set repeater [odb::dbInst_create $block $drop_master ${name}_drop_${number}_buffer]
-    set net [odb::dbNet_create $block ${name}_drop_$number]
-    [$repeater findITerm A] connect $input
-    [$repeater findITerm Y] connect $net
-    place_at $repeater $x $drop_y
-    set input $net
-    set drop_y [expr {$drop_y - $step}]
-    incr number
+  if {$trunk_y - $y > $step} {
+    set drop_y $trunk_y
+    while {1} {
+      set repeater [odb::dbInst_create $block $drop_master ${name}_drop_${number}_buffer]
+      set net [odb::dbNet_create $block ${name}_drop_$number]
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm Y] connect $net
+      place_at $repeater $x $drop_y
+      set input $net
+      incr number
+      if {$drop_y - $y <= $step} {
+        break
+      }
+      set drop_y [expr {$drop_y - $step}]
+    }
   }
 
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -180,6 +185,7 @@ proc build_scan_enable_tree {enable_net} {
   set trunk_y [expr {[$core yMax] - [microns $::env(SCAN_ENABLE_TRUNK_DEPTH)]}]
   set trunk_master [$db findMaster $::env(SCAN_ENABLE_TRUNK_BUFFER)]
   set tap_master [$db findMaster $::env(SCAN_ENABLE_TAP_BUFFER)]
+  set drop_master [$db findMaster $::env(SCAN_ENABLE_DROP_BUFFER)]
   set slices [dict create]
   foreach region $regions {
     set slice [expr {([$core xMax] - [lindex $region 0]) / $step}]
@@ -203,7 +209,7 @@ proc build_scan_enable_tree {enable_net} {
       [microns $::env(SCAN_ENABLE_TAP_SPAN)]]
     set number 0
     foreach group $tap_groups {
-      drive_tap $group $net $tap_master $trunk_master scan_enable_tap_${slice}_$number $trunk_y \
+      drive_tap $group $net $tap_master $drop_master scan_enable_tap_${slice}_$number $trunk_y \
         [microns $::env(SCAN_ENABLE_DROP_STEP)]
       incr number
     }

@@ -71,7 +71,7 @@ export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 # the scan enable tree by region, derived in the specification (Scan enable
 # tree): leaf groups of 24 enable pins within 30 um, region groups of 8 leaf
-# buffers within 60 um, taps of at most four region buffers at their centre,
+# buffers within 60 um, taps of at most six region buffers at their centre,
 # and a trunk along the north band from which each tap hangs through
 # repeaters 40 um apart. the tree is built again after legalization and
 # after the clock tree, from the legal places.
@@ -83,18 +83,19 @@ export SCAN_ENABLE_REGION_FANOUT = 8
 export SCAN_ENABLE_REGION_SPAN = 60
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_TAP_BUFFER = BUFx16f_ASAP7_75t_L
-export SCAN_ENABLE_TAP_FANOUT = 4
+export SCAN_ENABLE_TAP_FANOUT = 6
 export SCAN_ENABLE_TAP_SPAN = 60
 export SCAN_ENABLE_TRUNK_STEP = 30
 export SCAN_ENABLE_TRUNK_DEPTH = 8
 export SCAN_ENABLE_DROP_STEP = 40
+export SCAN_ENABLE_DROP_BUFFER = BUFx8_ASAP7_75t_L
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_L
 export SCAN_TEST_MODE = test_mode
 
 SCAN_SETTINGS = SCAN_SWAP SCAN_NON_SCAN_MASTERS SCAN_ENABLE SCAN_CHAINS SCAN_IN SCAN_OUT \
   SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_LEAF_FANOUT SCAN_ENABLE_LEAF_SPAN SCAN_ENABLE_REGION_BUFFER \
   SCAN_ENABLE_REGION_FANOUT SCAN_ENABLE_REGION_SPAN SCAN_ENABLE_TRUNK_BUFFER SCAN_ENABLE_TAP_BUFFER SCAN_ENABLE_TAP_FANOUT SCAN_ENABLE_TAP_SPAN \
-  SCAN_ENABLE_TRUNK_STEP SCAN_ENABLE_TRUNK_DEPTH SCAN_ENABLE_DROP_STEP SCAN_OUT_GATE SCAN_TEST_MODE
+  SCAN_ENABLE_TRUNK_STEP SCAN_ENABLE_TRUNK_DEPTH SCAN_ENABLE_DROP_STEP SCAN_ENABLE_DROP_BUFFER SCAN_OUT_GATE SCAN_TEST_MODE
 
 # power grid
 export PDN_RAIL_WIDTH = 0.018
