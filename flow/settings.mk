@@ -70,21 +70,21 @@ export SCAN_CHAINS = clk:16 reg_clk:1
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 # the scan enable tree by region, derived in the specification (Scan enable
-# tree): leaf groups of 24 enable pins within 30 um, region groups of 8 leaf
-# buffers within 60 um, taps of at most six region buffers at their centre,
-# and a trunk along the north band from which each tap hangs through
-# repeaters 40 um apart. the tree is built again after legalization and
+# tree): leaf groups of 24 enable pins within 30 um, region groups of 6 leaf
+# buffers within 50 um, taps of at most eight region buffers within 80 um at
+# their centre, and a trunk along the north band from which each tap hangs
+# through repeaters 40 um apart. the tree is built again after legalization and
 # after the clock tree, from the legal places.
 export SCAN_ENABLE_LEAF_BUFFER = BUFx12_ASAP7_75t_L
 export SCAN_ENABLE_LEAF_FANOUT = 24
 export SCAN_ENABLE_LEAF_SPAN = 30
 export SCAN_ENABLE_REGION_BUFFER = BUFx12_ASAP7_75t_L
-export SCAN_ENABLE_REGION_FANOUT = 8
-export SCAN_ENABLE_REGION_SPAN = 60
+export SCAN_ENABLE_REGION_FANOUT = 6
+export SCAN_ENABLE_REGION_SPAN = 50
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_TAP_BUFFER = BUFx16f_ASAP7_75t_L
-export SCAN_ENABLE_TAP_FANOUT = 6
-export SCAN_ENABLE_TAP_SPAN = 60
+export SCAN_ENABLE_TAP_FANOUT = 8
+export SCAN_ENABLE_TAP_SPAN = 80
 export SCAN_ENABLE_TRUNK_STEP = 30
 export SCAN_ENABLE_TRUNK_DEPTH = 8
 export SCAN_ENABLE_DROP_STEP = 40
