@@ -71,7 +71,8 @@ proc drive_groups {groups master prefix} {
 }
 
 # a tap at the centre of its region buffers, fed from the trunk net through
-# repeaters that stand one drop step apart on the way down
+# repeaters that stand one drop step apart on the way down. the first stands
+# beside the trunk, so the trunk takes one small input for each tap.
 proc drive_tap {group input master drop_master name trunk_y step} {
   set block [ord::get_db_block]
   set x 0
@@ -85,21 +86,19 @@ proc drive_tap {group input master drop_master name trunk_y step} {
   set y [expr {$y / [llength $group]}]
 
   set number 0
-  if {$trunk_y - $y > $step} {
-    set drop_y $trunk_y
-    while {1} {
-      set repeater [odb::dbInst_create $block $drop_master ${name}_drop_${number}_buffer]
-      set net [odb::dbNet_create $block ${name}_drop_$number]
-      [$repeater findITerm A] connect $input
-      [$repeater findITerm Y] connect $net
-      place_at $repeater $x $drop_y
-      set input $net
-      incr number
-      if {$drop_y - $y <= $step} {
-        break
-      }
-      set drop_y [expr {$drop_y - $step}]
+  set drop_y $trunk_y
+  while {1} {
+    set repeater [odb::dbInst_create $block $drop_master ${name}_drop_${number}_buffer]
+    set net [odb::dbNet_create $block ${name}_drop_$number]
+    [$repeater findITerm A] connect $input
+    [$repeater findITerm Y] connect $net
+    place_at $repeater $x $drop_y
+    set input $net
+    incr number
+    if {$drop_y - $y <= $step} {
+      break
     }
+    set drop_y [expr {$drop_y - $step}]
   }
 
   set buffer [odb::dbInst_create $block $master ${name}_buffer]
