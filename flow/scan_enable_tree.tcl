@@ -41,6 +41,40 @@ proc split_groups {points fanout span} {
     [split_groups [lrange $sorted $half end] $fanout $span]
 }
 
+# groups that never span a macro: the points are first split by the gap
+# between macros that they stand in, or the band above the macro row
+proc split_by_gaps {points fanout span} {
+  set edges {}
+  set top 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend edges [$box xMax]
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  set parts [dict create]
+  foreach point $points {
+    lassign $point x y
+    if {$y > $top} {
+      dict lappend parts north $point
+      continue
+    }
+    set gap 0
+    foreach edge $edges {
+      if {$edge <= $x} {
+        incr gap
+      }
+    }
+    dict lappend parts $gap $point
+  }
+  set groups {}
+  dict for {part members} $parts {
+    lappend groups {*}[split_groups $members $fanout $span]
+  }
+  return $groups
+}
+
 # one buffer for each group, at the mean place of its loads. returns the
 # buffers' inputs as points.
 proc drive_groups {groups master prefix} {
@@ -173,9 +207,9 @@ proc build_scan_enable_tree {enable_net} {
   set removed [llength $::tree_buffers]
   remove_scan_enable_tree
 
-  set leaf_groups [split_groups $loads $::env(SCAN_ENABLE_LEAF_FANOUT) [microns $::env(SCAN_ENABLE_LEAF_SPAN)]]
+  set leaf_groups [split_by_gaps $loads $::env(SCAN_ENABLE_LEAF_FANOUT) [microns $::env(SCAN_ENABLE_LEAF_SPAN)]]
   set leaves [drive_groups $leaf_groups [$db findMaster $::env(SCAN_ENABLE_LEAF_BUFFER)] scan_enable_leaf]
-  set region_groups [split_groups $leaves $::env(SCAN_ENABLE_REGION_FANOUT) [microns $::env(SCAN_ENABLE_REGION_SPAN)]]
+  set region_groups [split_by_gaps $leaves $::env(SCAN_ENABLE_REGION_FANOUT) [microns $::env(SCAN_ENABLE_REGION_SPAN)]]
   set regions [drive_groups $region_groups [$db findMaster $::env(SCAN_ENABLE_REGION_BUFFER)] scan_enable_region]
 
   # trunk from the port westwards, one repeater a step, with its taps
