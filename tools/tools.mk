@@ -104,5 +104,12 @@ export PLACE_HOOK = tools/place_hook.tcl
 # the tree builder's own options
 export CTS_HOOK = tools/cts_hook.tcl
 
+# setup repair's own options: it rebuilds no cones of logic. in run r26 the
+# global-route repair rebuilt 735 cones, placed their new cells up to 125 um
+# from their drivers on weak gates, and left 500 nets over the transition
+# limit on the routed design, which two rounds of the routed-design repair
+# brought down only to 143.
+export SETUP_REPAIR_OPTIONS = -skip_remap
+
 # equivalence proofs of the surviving mutants
 include tools/mutant_proofs.mk
