@@ -81,16 +81,17 @@ proc buffer_bare_ports {buffer} {
   }
 }
 
-# setup repair sizes, swaps and rebuilds first, and buffers only where that
-# leaves the worst slack under the margin: the buffering pass of the repair
+# setup repair sizes and swaps first, and buffers only where that leaves
+# the worst slack under the margin: the buffering pass of the repair
 # otherwise takes out and puts in buffers by the thousand on paths that
-# already meet it (see the specification, Design repair).
+# already meet it (see the specification, Design repair). the tools' own
+# options of the repair come from SETUP_REPAIR_OPTIONS.
 proc repair_setup {margin} {
-  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal {*}$::env(SETUP_REPAIR_OPTIONS)
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts [format "setup after sizing: worst slack %.1f ps against a margin of %s ps" $worst $margin]
   if {$worst < $margin} {
-    repair_timing -setup -setup_margin $margin
+    repair_timing -setup -setup_margin $margin {*}$::env(SETUP_REPAIR_OPTIONS)
   }
 }
 

@@ -110,7 +110,7 @@ while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
     repair_design_everywhere
   }
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
   }
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
