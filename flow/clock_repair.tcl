@@ -17,6 +17,20 @@ proc sharpen_clock_nets {limit passes} {
   return $resized
 }
 
+# the clock gate that drives the input of a buffer, if any
+proc clock_gate_before {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc sharpen_clock_nets_once {limit} {
   set sizes $::env(CTS_SIZES)
   set db [ord::get_db]
@@ -50,7 +64,21 @@ proc sharpen_clock_nets_once {limit} {
       puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] of [[$driver getMaster] getName] has no larger size"
       continue
     }
+    # a larger buffer right behind a clock gate slows the gate's own net,
+    # and the gate has no larger size (run r27: 55 ps behind an ICGx1 of the
+    # RTL), so the change is taken back where that net would pass the limit
+    set master [$driver getMaster]
     $driver swapMaster [$db findMaster [lindex $sizes [expr {$position + 1}]]]
+    set gate [clock_gate_before $driver]
+    if {$gate ne ""} {
+      set input [get_pins [$driver getName]/A]
+      set input_slew [expr {max([get_property $input actual_rise_transition_max], [get_property $input actual_fall_transition_max])}]
+      if {$input_slew > $limit} {
+        $driver swapMaster $master
+        puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] kept, since the clock gate [$gate getName] before it would give [format %.1f $input_slew] ps"
+        continue
+      }
+    }
     lappend resized [$driver getName]
     puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] enlarged"
   }
