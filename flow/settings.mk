@@ -163,7 +163,11 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SLEW = 40
 export CTS_SLEW_TARGET = 35
-export CTS_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# sizes that sharpen a slow clock net, weakest first. BUFx12 drives about as
+# BUFx12f with half its input (1.16 against 2.26 fF), so a buffer behind an
+# ICGx1 of the RTL can still take a step (run r28: 54.8 ps behind
+# forward.return_rx_gate, whose buffer was held at BUFx8)
+export CTS_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 # skew at the registers, routing included, half the tree's 80 ps target
 export CTS_SKEW_LIMIT = 40
