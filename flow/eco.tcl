@@ -93,6 +93,69 @@ proc slew_violation_nets {} {
   dict values $nets
 }
 
+# a 2-pin net over the transition limit whose wire runs several times its
+# half perimeter has been drawn round a crowded area or a macro (run r29: 21
+# um across macro 3 of bank 1 with 170 um of wire, 116 ps). it is split by a
+# repeater at each end of the detour's far side, in the columns of its two
+# pins, so that each part stays short wherever the router takes it.
+set detours 0
+proc split_detoured_nets {ratio master_name} {
+  global detours
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach net [slew_violation_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1} {
+      continue
+    }
+    set pins [$net getTermBBox]
+    set half_perimeter [expr {max([$pins dx] + [$pins dy], [$block getDbUnitsPerMicron])}]
+    if {[$wire getLength] <= $ratio * $half_perimeter} {
+      continue
+    }
+    set span [$wire getBBox]
+    if {[$span yMax] - [$pins yMax] >= [$pins yMin] - [$span yMin]} {
+      set y [$span yMax]
+    } else {
+      set y [$span yMin]
+    }
+    set load [lindex $loads 0]
+    set name eco_detour_$detours
+    set near_driver [odb::dbInst_create $block $master ${name}_driver_side]
+    set near_load [odb::dbInst_create $block $master ${name}_load_side]
+    set first [odb::dbNet_create $block ${name}_first]
+    set second [odb::dbNet_create $block ${name}_second]
+    $driver disconnect
+    $driver connect $first
+    [$near_driver findITerm A] connect $first
+    [$near_driver findITerm Y] connect $second
+    [$near_load findITerm A] connect $second
+    [$near_load findITerm Y] connect $net
+    foreach {repeater pin} [list $near_driver $driver $near_load $load] {
+      set box [[$pin getInst] getBBox]
+      $repeater setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+      $repeater setPlacementStatus PLACED
+    }
+    puts "eco: [$net getName] of [format %.1f [expr {[$wire getLength] / 1000.0}]] um over [format %.1f [expr {$half_perimeter / 1000.0}]] um split at y = [format %.1f [expr {$y / 1000.0}]] um"
+    incr detours
+    incr count
+  }
+  return $count
+}
+
 proc violations {} {
   expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
     || [limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0
@@ -105,6 +168,7 @@ set rounds 0
 while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
   set before [cell_state]
   global_route -start_incremental
+  split_detoured_nets $::env(ECO_DETOUR_RATIO) $::env(ECO_DETOUR_BUFFER)
   sharpen_clock_nets $::env(ECO_CLOCK_SLEW_TARGET) 1
   if {[limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0} {
     repair_design_everywhere
