@@ -7,7 +7,7 @@ set rules {
   {clock tree}  {name clkbuf_* name clock_spine_* name clock_tap_* name *_clock_delay_*}
   hold          {name hold*}
   {port buffers} {name input* name output* name port_buffer_*}
-  {timing and slew repair} {name rebuffer* name split* name load_slew* name remap* name wire* name gate_clone*}
+  {timing and slew repair} {name rebuffer* name split* name load_slew* name remap* name wire* name gate_clone* name eco_detour_*}
   {scan enable and outputs} {name scan_enable_* name scan_out_gate_*}
   logic         {name *}
 }
