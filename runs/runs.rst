@@ -213,3 +213,113 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 7,784
      - `r19 <r19_release_1_1.rst>`_
+   * - r20
+     - c20f3d7, layout at 2ffe1f3 (gated registers)
+     - routed, GDS, sign-off power, size and placement
+     - +11.0 (flow)
+     - 0
+     - +7.3 (FF, flow)
+     - 170 on 168 edges
+     - 0
+     - 7,783
+     - `r20 <r20_clock_gating.rst>`_
+   * - r21
+     - c20f3d7, layout at d481437
+     - routed, GDS
+     - +4.5 (flow)
+     - 0
+     - +6.8 (FF, flow)
+     - 193 on 190 edges
+     - not read
+     - not read
+     - `r21 to r26 <r21_scan_enable_tree.rst>`_
+   * - r22
+     - c20f3d7, layout at d2b4103
+     - global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `r21 to r26 <r21_scan_enable_tree.rst>`_
+   * - r23
+     - c20f3d7, layout at 1d9a13e
+     - global route
+     - +22.2 (flow)
+     - 0
+     - +7.3 (FF, flow)
+     - 339 on 328 edges
+     - not run
+     - not read
+     - `r21 to r26 <r21_scan_enable_tree.rst>`_
+   * - r24
+     - c20f3d7, layout at 403ac3c
+     - global route
+     - +16.3 (flow)
+     - 0
+     - +7.6 (FF, flow)
+     - 150 on 149 edges
+     - not run
+     - not read
+     - `r21 to r26 <r21_scan_enable_tree.rst>`_
+   * - r25
+     - c20f3d7, layout at d2cdd7c
+     - global route
+     - +15.8 (flow)
+     - 0
+     - +8.0 (FF, flow)
+     - 446 on 433 edges
+     - not run
+     - not read
+     - `r21 to r26 <r21_scan_enable_tree.rst>`_
+   * - r26
+     - c20f3d7, layout at 2186687
+     - routed, repair stopped after two rounds
+     - +22.6 (flow, global route)
+     - 0
+     - +6.4 (FF, flow)
+     - 253 on 248 edges
+     - not read
+     - not read
+     - `r21 to r26 <r21_scan_enable_tree.rst>`_
+   * - r27
+     - c20f3d7, layout at 6d0ad1a
+     - routed, GDS
+     - +19.5 (flow)
+     - 0
+     - +7.8 (FF, flow)
+     - 433 on 422 edges
+     - 0
+     - not read
+     - `r27 to r30 <r27_routed_repairs.rst>`_
+   * - r28
+     - c20f3d7, layout at 9625f52
+     - routed, GDS
+     - +7.3 (flow)
+     - 0
+     - +8.2 (FF, flow)
+     - 482 on 465 edges
+     - 0
+     - not read
+     - `r27 to r30 <r27_routed_repairs.rst>`_
+   * - r29
+     - c20f3d7, layout at 1d90d2d
+     - routed, GDS, sign-off slack and electrical
+     - +12.1 (flow); met (sign-off slack)
+     - 0
+     - +4.5 (FF, flow); met (sign-off slack)
+     - 160 on 159 edges
+     - 0
+     - not read
+     - `r27 to r30 <r27_routed_repairs.rst>`_
+   * - r30
+     - c20f3d7, layout at 022d383
+     - release 1.2: whole sign-off, record and release bars, own checks
+     - +24.2
+     - 0
+     - +7.4 (FF)
+     - 160 on 159 edges
+     - 0
+     - 7,763
+     - `r30 <r30_release_1_2.rst>`_
