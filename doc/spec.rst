@@ -476,6 +476,16 @@ Each macro's clock comes 25 ps ahead of the registers' mean arrival, which
 its read path may use. The tree builder's own skew is bounded at 40 ps, and
 leaf groups more than 15 ps ahead of the median arrival get a delay buffer.
 
+A clock net whose edge at a buffer input comes out above 35 ps after the
+tree, or above 47 ps on the routed design, has its driver enlarged one
+size (``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``, ``BUFx12f``,
+``BUFx16f``, ``BUFx24``). The RTL's gates are ``ICGx1`` cells with no larger
+size, which reach 45.6 ps at 2.88 fF at SS, so a buffer right behind a gate
+is enlarged only where the gate's own net stays within the target. An
+enlargement to ``BUFx12f`` (2.26 fF) behind two of them left 55.1 and 52.6
+ps on the routed design (run r27), and ``BUFx12`` gives about the drive of
+``BUFx12f`` with half its input.
+
 .. list-table:: Clock tree of the released layout (run r09)
    :header-rows: 1
    :widths: 50 50
@@ -492,6 +502,86 @@ leaf groups more than 15 ps ahead of the median arrival get a delay buffer.
      - 139.0 to 147.9 ps, 8.9 ps
    * - Largest clock-pin transition at TT
      - 29.6 ps
+
+Clock gating in synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL gates the clocks of 8,111 of its 9,504 flops through 44 gates of its
+own. Of the 1,393 flops that it leaves on the free clock, 870 are FIFO
+storage words that reload their own value through a load-enable multiplexer
+on every cycle on which they do not load. Synthesis turns such load enables
+into library clock gates. The RTL is unchanged, and the equivalence check
+reads each gate as the enable it replaces.
+
+On the release 1.1 layout at TT on the workload, a free-clock ``SDFHx1``
+flop takes 1.27 uW of internal power and a gated one 0.25 uW, and each RTL
+gate takes 0.82 uW in all (run r19). A flop behind a gate therefore saves
+about 1.0 uW, plus its share of the leaf buffers (0.49 uW on average), on
+each cycle on which the gate is closed. A gate costs its own power and a
+2.1 fF pin on its leaf. At a load share of 50 % four bits save about 3 uW,
+several times the gate's cost, so words of fewer than four bits behind one
+enable keep their multiplexer. At most 64 bits go behind one gate: 64
+clock pins of 0.46 fF and their wire come to about 45 fF, which the tree
+builder splits into leaves behind the gate, as it does behind the RTL's
+gates. The 15 inserted gates take 0.43 uW each on the workload (run r30).
+
+The gate cell is ``ICGx4`` (LVT). It has the CLK pin load of ``ICGx1`` and
+drives 23 fF with a 39 ps edge at SS, four times the load of ``ICGx1`` for
+the same edge. A gate is not inserted where the enable is late, untimed or
+on a path under an exception, or where the RTL already gates the register.
+Each inserted gate takes ``scan_en`` as its test enable, as the RTL's gates
+do, so every gate is open in shift and the chains shift through its flops.
+The enable and test-enable pins of every gate are timed against its clock
+pin as setup and hold checks, at SS and FF in both modes, with the grade's
+derate and uncertainties and without an exception.
+
+.. list-table:: Registers on the free clock after gating, with their clock and internal power on the release 1.1 layout (run r19, TT, workload)
+   :header-rows: 1
+   :widths: 42 9 11 38
+
+   * - Group
+     - Flops
+     - Power (uW)
+     - Reason left ungated
+   * - pipeline tags and flags of the issue stage (``*_conn``,
+       ``*_sta_slot``, ``*_stb_slot``, ``*_code``, ``*_valid`` and others)
+     - 250
+     - 492
+     - loaded on every cycle, or one bit behind its enable
+   * - macro address, enable, write and select registers of the banks
+     - 128
+     - 254
+     - loaded on every cycle
+   * - valid flags, FIFO pointers and counts, queue occupancy
+     - 71
+     - 141
+     - loaded on every cycle, or fewer than four bits behind one enable
+   * - counts with a synchronous reset (``commit_queue`` indexes,
+       ``host_engine.sweep_count``, ``issue.host_barrier``)
+     - 21
+     - 41
+     - no enable that synthesis can gate
+   * - register-port words on ``reg_clk`` (``host_port.sample_*``,
+       ``host_port.rdata``)
+     - 79
+     - 15
+     - ends of the clock crossing's path exceptions, so the enable stays a
+       multiplexer; clocked at a tenth of the rate of ``clk``
+   * - synchronizers
+     - 10
+     - 11
+     - loaded on every cycle
+   * - total
+     - 559
+     - 954
+     -
+
+The power column is each group's flop internal power and its share of the
+leaf buffers that clock it (``make register-power``). The 834 flops behind
+the 15 inserted gates (the tail words of ``verdict.event_queue``,
+``decode.response_fifo`` and ``verdict.verdict_queue``) took 1,504 uW on
+the same layout, and their words load on at most 0.3 % of the workload's
+cycles.
 
 ``reg_clk`` drives only the register-port front end at the west edge, at
 10 ns in both modes, and is asynchronous to ``clk``. The request and
@@ -611,13 +701,21 @@ repair made 11,341 buffers against estimated limits with ideal clocks,
 which the later stages checked again (run r12). The clock-tree and
 global-route stages repair only what the built tree and the routes break.
 
-Setup repair sizes cells, swaps pins and rebuilds logic first, and buffers
-only if that leaves the worst slack under the flow's margin. Its buffering
+Setup repair sizes cells and swaps pins first, and buffers only if that
+leaves the worst slack under the flow's margin. It rebuilds no cones of
+logic: in run r26 the global-route stage rebuilt 735 cones, whose new cells
+stood up to 125 um from their drivers and left 500 nets over the transition
+limit on the routed design. Its buffering
 pass otherwise took out and put in buffers by the thousand on paths that
 already met the margin (run r18). Repair gives the slack beyond its aim
 back as smaller cells. The flow's margins are those of release 1.0.1:
 ``SETUP_MARGIN`` 10 ps, ``HOLD_MARGIN`` 5 ps and the synthesis margin of
 40 ps; only the routed-design repair's transition limit is new (below).
+The routed-design repair pads hold to at least zero slack
+(``ECO_HOLD_MARGIN`` 0 ps). Release 1.1 used -0.1 ps, which let hold end up
+to 0.1 ps short at ends that met it narrowly. No positive margin is added
+there, because the hold uncertainty of the grade is already in the
+constraints that the repair and sign-off both read.
 
 Hold repair pads with one delay cell, ``HB4xp67``, which gives about 32 ps
 at FF where the smallest buffer, ``BUFx2``, gives 14 ps. The flow bars the
@@ -647,7 +745,12 @@ run r18), so the flow's 90 ps let them through; 3 ps covers twice the
 larger difference. Where the repair leaves a failing net unchanged, its
 wires are drawn again in the next round, since in the crowded south strip
 the detailed router drew some 2-pin nets of about 20 um with 130 to 170 um
-of wire (run r18).
+of wire (run r18). A 2-pin net that still fails with a wire more than
+four times its half perimeter is split by a ``BUFx8`` in the column of each
+pin at the far side of its detour. Such nets cross a macro of a bank from
+one channel to the next, and the router draws them over the macro where M6
+has room, with up to 170 um of wire for 21 um, which no driver takes within
+90 ps (run r29). In run r30 the repair split nine of them.
 
 Long nets
 ~~~~~~~~~
@@ -698,47 +801,68 @@ default layers, once. The derivation stands for the chip's own long nets.
 Scan enable tree
 ~~~~~~~~~~~~~~~~
 
-``scan_en`` has 9,544 loads, 1.05 fF each (the scan flops' SE pin). Release
-1.0.1 drove them in groups of 24 in chain order with ``BUFx4`` at every
-level: a leaf net of 24 pins and its wire loads a ``BUFx4`` with about 34 fF,
-where it reaches 90 ps, and the upper levels spread 24 buffers over up to
-the whole die, so repair added 1,147 cells to the tree (run r12). The tree
-is now built by region, with the transition at each driver derived for
-about 60 ps:
+``scan_en`` has 9,559 loads: the SE pins of the 9,500 scan flops (1.05 fF
+each) and the test enables of the 44 RTL gates and the 15 gates that
+synthesis inserts. It is driven by a tree that the flow builds by region,
+with every net derived for about 40 ps at SS, well inside the 90 ps limit,
+so that the design repair, which buffers nets that meet their limit only
+narrowly for what routing may add, leaves it alone.
 
 .. list-table:: Scan enable tree
    :header-rows: 1
-   :widths: 16 22 36 26
+   :widths: 14 18 40 28
 
    * - Level
      - Driver
      - Loads
-     - Load and transition
+     - Transition after the clock tree, placement estimate (run r26)
    * - leaf
-     - ``BUFx8``
-     - at most 24 enable pins whose box has a half perimeter of at most 30 um
-     - 25 fF of pins and about 9 fF of wire, about 59 ps
+     - ``BUFx12``
+     - at most 24 enable pins whose box has a half perimeter of at most
+       30 um, within one gap between macros or the band above them
+     - 650 nets, at most 36 ps
    * - region
      - ``BUFx12``
-     - at most 16 leaf buffers (0.82 fF) within 80 um
-     - about 33 fF, about 45 ps
+     - at most 6 leaf buffers (1.16 fF) within 50 um, within one gap
+     - 164 nets, at most 22 ps
    * - tap
      - ``BUFx16f``
-     - at most 4 region buffers (1.16 fF) within 60 um, of one step of the trunk
-     - about 20 fF, under 40 ps
+     - at most 8 region buffers within 80 um, placed at their centre
+     - 32 nets, at most 24 ps
+   * - drop
+     - ``BUFx8``
+     - the next drop repeater or the tap, at most 40 um below
+     - 52 nets, at most 31 ps
    * - trunk
-     - ``BUFx12f``
+     - ``BUFx16f``
      - a repeater every 30 um along the north band, 8 um below the core's
-       edge, from the port westwards, each feeding its step's taps
-     - under 30 ps
+       edge, from the port westwards, with the first drop repeater of each
+       of its step's taps beside it
+     - 12 nets, at most 27 ps
 
 Groups are formed by halving the longer side of their box at the median
-until both bounds hold. The trunk puts about 14 stages between the port and
-the farthest leaf, which counts only in shift, where the period is 10 ns.
-In func ``scan_en`` is held at 0. On the layout of release 1.1 (run r19) the design
-repair still put 13 buffers into the tree, behind which 27 of the 9,500
-enable pins hang, against 1,147 repair cells on the tree of release
-1.0.1.
+until both bounds hold. A group never spans a macro, because its net would
+have to pass over or around it: in run r25 a region net of 25 ps at
+placement that joined a leaf in the channel of bank 1 to leaves in the
+centre was buffered by the repair after the global route. Each tap hangs
+from the trunk through a ``BUFx8`` beside it, so that a trunk step takes
+one 0.82 fF input for each of its taps, and through further repeaters 40 um
+apart down to the tap. A 40 um drop on the default wire adds about 15 ps
+to the repeater's own edge (section Long nets).
+
+The tree is built three times: for the chains' stitch from the places of
+global placement, after legalization from the legal places, and after the
+clock tree, which moves clock gates beside their flops and their test
+enables with them (in run r21 this stretched two leaf nets to 85 and 90 um).
+Each build removes the earlier tree and any buffer that repair put into it.
+The tree's cells are kept as built, because setup repair otherwise takes
+the slack of the shift paths as smaller cells (taps down to ``BUFx2`` in run
+r20), which then break the transition limit.
+
+The tree puts up to 18 stages between the port and the farthest leaf, which
+counts only in shift, where the period is 10 ns. In func ``scan_en`` is
+held at 0. The global-route repair put no cell into the tree of run r26,
+against 13 in release 1.1 (run r19) and 1,147 in release 1.0.1 (run r12).
 
 Power grid
 ----------
@@ -784,8 +908,10 @@ so the tester controls reset. The two flops of each reset synchronizer are
 the only flops left out of the chains, because they need an asynchronous
 clear and no ASAP7 scan flop has one.
 
-Clock gates are ICGx1 cells behind the wrapper, with ``scan_en`` on their
-test enable. Flops are swapped for scan flops after the floorplan and
+The RTL's clock gates are ICGx1 cells behind the wrapper, with ``scan_en``
+on their test enable. Synthesis ties the test enable of the gates that it
+inserts low, and the scan stage joins each to ``scan_en``, so every gate is
+open in shift. Flops are swapped for scan flops after the floorplan and
 stitched by location after a first global placement. ASAP7 scan flops have
 only an inverted output, and the chains invert. In the RTL ``scan_out`` is
 driven low until the chains are stitched. In the layout each ``scan_out`` is
@@ -798,10 +924,12 @@ Status of the figures
 The outline, the clock tree, the cell count and the throughput above are
 measured on the frozen design. The timing budgets and the bus wire counts
 remain the estimates they were made as, from the kit's data, a gate delay
-of about 40 ps and the macro's typical view. The layout of release 1.1
-(run r19) meets setup at SS with 20.7 ps to spare and hold at FF with 8.8
-ps, every port budget included (release 1.0.1, run r17: 32.7 and 6.7 ps).
-Its global route ends 66 gcell edges one track over the adjusted capacity
-(25% held back on M2 to M4, 10% on M5 to M7): 20 on M2, 28 on M4 and 18
-on M6, in the south strip at the foot of the pin channels of banks 1 and
-2 (release 1.0.1: 14 edges on the strap columns).
+of about 40 ps and the macro's typical view. The layout of release 1.2
+(run r30) meets setup at SS with 24.2 ps to spare and hold at FF with 7.4
+ps, every port budget included (release 1.1, run r19: 20.7 and 8.8 ps).
+Its standard cells draw 7.76 mW on the workload at TT (release 1.1: 9.17
+mW). Its global route ends 160 tracks over the adjusted capacity (25% held
+back on M2 to M4, 10% on M5 to M7) on 159 gcell edges, 33 on M2, 82 on M4
+and 40 on M6 among them, at the foot of the centre region where the
+transport-engine pins enter (release 1.1: 66 edges, in the south strip at
+the foot of the pin channels of banks 1 and 2).
