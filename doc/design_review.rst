@@ -281,10 +281,11 @@ is not met is marked open.
      - The ``scan_en`` tree of ``BUFx4`` at fanout 24 in chain order broke
        the 90 ps limit, and repair added 1,147 cells to it.
      - minor
-     - The tree is built by region, each level derived for about 60 ps
-       (specification, Scan enable tree).
-     - run r19 (``make repair-trace``): 13 repair cells on the tree, not
-       none (open)
+     - The tree is built by region, each level derived for about 40 ps,
+       built again after legalization and after the clock tree, kept as
+       built, with no group across a macro (specification, Scan enable
+       tree).
+     - run r19: 13 repair cells on the tree; runs r26 and r30: none
    * - L3
      - Sign-off's extraction read two long routed nets 0.8 and 1.3 ps over
        the 90 ps limit where the flow read them within it, and a detoured
@@ -298,12 +299,141 @@ is not met is marked open.
        the foot of the pin channels of banks 1 and 2 (66 tracks on 66
        edges, all with free tracks).
      - minor
-     - None found within the floorplan and grid (run r18).
+     - None found within the floorplan and grid (run r18). With the gated
+       registers of release 1.2 the same place ends at 160 tracks on 159
+       edges (run r30).
      - open: ``signoff/pending`` row route_overflow, ``make
        release-targets``
    * - L5
      - The standard cells draw more than the 8.8 mW target on the workload
        at TT; the scan flops and the clock tree take 6.6 mW of it.
      - minor
-     - Fewer repair cells and LVT by slack (9.58 to 9.17 mW, run r18).
-     - open: ``signoff/pending`` row on the goal ``std_cell_power_mw``
+     - Fewer repair cells and LVT by slack (9.58 to 9.17 mW, run r18), then
+       clock gates inserted by synthesis on the 834 FIFO tail flops that
+       the RTL left on the free clock (release 1.2).
+     - runs r20 and r30, the sign-off goal ``std_cell_power_mw``
+
+Review of release 1.2
+---------------------
+
+Release 1.2 keeps the RTL, the constraints, the floorplan and the grid of
+release 1.1. Synthesis gates the clocks of registers that the RTL leaves
+on the free clock, and the scan enable tree is built anew. The plan of
+these changes (specification, sections Clock gating in synthesis and Scan
+enable tree) was reviewed against the requirements before the release
+layout was built on it. A finding whose check is not in place is marked
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan named no equivalence check of the netlist with inserted
+       gates, in which 834 flops take a gated clock in place of their
+       load-enable multiplexer and 15 test enables are rewired.
+     - serious
+     - CI's proof of the placed netlist against the RTL stands, with the
+       synthesis stages as hints and ``scan_en`` held at 0.
+     - CI (``make equiv`` on the placed netlist), run r20: equivalent
+   * - G2
+     - Gates with leaves behind them receive their clock earlier than their
+       flops, and that time comes off the enable path, which synthesis
+       judged with ideal clocks.
+     - moderate
+     - The enable setup and hold checks at each gate are read on the routed
+       layout at SS and FF in both modes.
+     - sign-off check ``slack`` (gating), run r30
+   * - G3
+     - ``scan_en`` is a constant in both modes, so the test-enable checks of
+       the gates and the shift-to-capture change of ``scan_en`` are not
+       timed.
+     - minor
+     - None in this release: the modes and constraints are those of release
+       1.1, where the same holds for the 9,500 scan flops and the 44 RTL
+       gates.
+     - not covered (open)
+   * - G4
+     - Taps placed beside the trunk drive region buffers up to 90 um south,
+       so the long net moves from the trunk to the taps.
+     - moderate
+     - Taps stand at the centre of their regions and hang from the trunk
+       through repeaters at most 40 um apart.
+     - runs r21 to r26 (transition of every tree net after the clock tree,
+       repair cells in the tree); none in runs r26 and r30
+   * - G5
+     - Tree cells kept as built could hold a transition violation that
+       sign-off alone would find.
+     - minor
+     - Every tree net is derived for about 40 ps, and the tree's repair
+       cells are counted in each run record.
+     - sign-off check ``electrical``, run r30
+   * - G6
+     - Skew is judged only on the new layout, with no corner named, and the
+       transition only at the clock pins.
+     - minor
+     - Skew at SS and FF and the largest clock-net transition are read on
+       the release layout.
+     - sign-off check ``clocks``, flow reports of run r30
+   * - G7
+     - The plan gives no projected saving and no measurement after the
+       layout; the gated clock nets have no RTL activity.
+     - moderate
+     - The table by register group of run r19 gives the saving before the
+       layout, and sign-off's power of each layout gives it after, with the
+       activity of a gate-level run of the workload.
+     - runs r19 and r30, ``make register-power``
+   * - G8
+     - The gate cell and the 64-bit cap rest on drive alone, and the gate's
+       cost was taken from the RTL's ICGx1.
+     - minor
+     - The 15 inserted gates take 6 uW in all on the workload (run r20), so
+       the cell choice moves the power by less than 0.01 mW.
+     - run r20, power by instance
+   * - G9
+     - The FIFOs' 870 free bits and their 834 gated bits leave 36 bits
+       unexplained.
+     - minor
+     - They are the pointers, counts and flags of the three FIFOs, listed
+       with every other ungated group and its reason in the specification.
+     - ``make register-power``
+   * - G10
+     - The gated FIFOs feed the transport and crypto engine links, whose
+       port budgets could move with the gated clock.
+     - minor
+     - None needed beyond sign-off, which checks every port budget.
+     - sign-off check ``slack``, run r30
+   * - G11
+     - A hold margin of 0 ps leaves no room for the difference between the
+       repair's parasitics and sign-off's.
+     - minor
+     - The repair runs on the routed design with extracted parasitics at
+       both corners, and sign-off times hold with its own extraction.
+     - sign-off check ``slack`` (hold at FF), run r30
+   * - G12
+     - The scan shift bad case with one gate's test enable tied low could
+       pass if the gate's functional enable stayed high.
+     - minor
+     - The case expects failures on exactly the chains that hold the
+       gate's flops, and the scan stage removes the tie that synthesis
+       left.
+     - ``make own-checks`` (bad case, chains 9, 10 and 11 in run r20)
+   * - G13
+     - The change could be taken for an ECO of the frozen design.
+     - minor
+     - Release 1.2 is a rebuild of the frozen RTL with changed flow
+       settings, not an ECO, and ``make signoff`` rebuilds it from a clean
+       checkout.
+     - release run r30
+   * - G14
+     - The layout scripts could find the inserted gates by names that
+       synthesis gives them.
+     - minor
+     - The scan stage finds every clock gate by its cell and joins its test
+       enable; only the bad case in the tools' rules names a gate.
+     - code of the scan stage
