@@ -21,8 +21,8 @@ Hand-off views
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
 committed. Sizes and figures in this section come from the views of the
-layout of release 1.1, built by ``make views`` on the clean checkout of
-09a29e7 of run r19 (release 1.0.1: run r11).
+layout of release 1.2, built by ``make views`` on the checkout of 71c1a43
+and the build of run r30 (release 1.1: run r19).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ layout of release 1.1, built by ``make views`` on the clean checkout of
    * - ``qrx.gds``
      - the routed block with the layouts of the standard cells merged in
      -
-     - 127 MB
+     - 130 MB
    * - ``qrx.lef``
      - abstract: outline, signal pins, supply pins on M8 and M9,
        obstructions on M1 to M7
@@ -45,7 +45,7 @@ layout of release 1.1, built by ``make views`` on the clean checkout of
      - the routed netlist with the scan chains stitched, without taps and
        fillers
      -
-     - 6.0 MB
+     - 5.9 MB
    * - ``qrx_SS.lib``, ``qrx_TT.lib``, ``qrx_FF.lib``
      - timing model of the ports, cell ``qrx`` in the libraries ``qrx_SS``,
        ``qrx_TT`` and ``qrx_FF``
@@ -54,7 +54,7 @@ layout of release 1.1, built by ``make views`` on the clean checkout of
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
      - extracted parasitics of the signal nets, with the names of ``qrx.v``
      - SS, TT, FF
-     - 115 MB each
+     - 119 MB each
    * - ``qrx_func.sdc``, ``qrx_shift.sdc``
      - constraints of each mode, arranged by clock and interface
      - func, shift
@@ -117,17 +117,17 @@ the clock tree paths) with the libraries' own delays. ``make views`` therefore
 scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
 for late times. The wires inside an arc then carry 1.092 in place of the
 grade's 1.05, which makes the late arcs up to 1.9 ps pessimistic on the
-layout of release 1.1 and 2.7 ps on that of release 1.0.1 (see the
-read-back). The grade must not be applied to the block's cell again at the
+layouts of releases 1.2 and 1.1 and 2.7 ps on that of release 1.0.1 (see
+the read-back). The grade must not be applied to the block's cell again at the
 top.
 
 Each view gives setup and hold to its clock for 341 and 339 inputs (the two
 resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 185 and 280 ps for ``clk`` and 98 and
-124 ps for ``reg_clk`` on the layout of release 1.1, falling edges, which
-are the later (run r19; release 1.0.1: 186, 281, 111 and 143 ps, run r11). Some ports carry no arc in func, as listed below.
+At SS and an edge of 0 ps these are 191 and 284 ps for ``clk`` and 79 and
+103 ps for ``reg_clk`` on the layout of release 1.2, falling edges, which
+are the later (run r30; release 1.1: 185, 280, 98 and 124 ps, run r19). Some ports carry no arc in func, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +236,9 @@ read cleanly.
 
 The table gives, for each corner and kind, the worst figure on each side and
 the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on the clean checkout of 09a29e7 of run r19, the layout of
-release 1.1. Times are in ps; the read-back names the reset rows "input to
-output".
+``make views`` on the checkout of 71c1a43 and the build of run r30, the
+layout of release 1.2. Times are in ps; the read-back names the reset rows
+"input to output".
 
 .. list-table::
    :header-rows: 1
@@ -253,104 +253,104 @@ output".
    * - SS
      - input setup
      - 341
-     - 368.9
-     - 368.9
-     - +0.0 (``reg_wdata[15]``)
+     - 439.6
+     - 439.6
+     - +0.0 (``cry_cmt_data[170]``)
    * - SS
      - input hold
      - 339
-     - 190.1
-     - 190.1
-     - 0.0
+     - 184.2
+     - 184.2
+     - +0.0 (``cry_cmt_data[121]``)
    * - SS
      - clock to output, late
      - 233
-     - 488.7
-     - 490.5
-     - +1.9 (``reg_rdata[10]``)
+     - 477.9
+     - 479.7
+     - +1.9 (``trn_ack_data[64]``)
    * - SS
      - clock to output, early
      - 233
-     - 258.6
-     - 258.6
-     - -0.3 (``trn_vrd_data[33]``)
+     - 236.8
+     - 236.8
+     - -0.3 (``trn_vrd_data[22]``)
    * - SS
      - reset to output, late
      - 5
-     - 277.0
-     - 277.7
-     - +0.7 (``trn_ack_valid``)
-   * - TT
-     - input setup
-     - 341
-     - 253.4
-     - 253.4
-     - +0.0 (``reg_rst_n``)
-   * - TT
-     - input hold
-     - 339
-     - 137.1
-     - 137.1
-     - +0.0 (``cry_cmt_data[198]``)
-   * - TT
-     - clock to output, late
-     - 233
-     - 357.9
-     - 359.5
-     - +1.7 (``reg_rdata[10]``)
-   * - TT
-     - clock to output, early
-     - 233
-     - 188.1
-     - 188.1
-     - -0.2 (``trn_vrd_valid``)
-   * - TT
-     - reset to output, late
-     - 5
-     - 199.2
-     - 199.8
+     - 270.6
+     - 271.2
      - +0.6 (``trn_vrd_valid``)
+   * - TT
+     - input setup
+     - 341
+     - 308.9
+     - 308.9
+     - +0.0 (``reg_addr[14]``)
+   * - TT
+     - input hold
+     - 339
+     - 133.9
+     - 133.9
+     - -0.0 (``cry_cmt_data[209]``)
+   * - TT
+     - clock to output, late
+     - 233
+     - 346.3
+     - 347.7
+     - +1.7 (``trn_ack_data[64]``)
+   * - TT
+     - clock to output, early
+     - 233
+     - 170.6
+     - 170.6
+     - -0.2 (``trn_vrd_data[27]``)
+   * - TT
+     - reset to output, late
+     - 5
+     - 194.8
+     - 195.4
+     - +0.6 (``trn_ack_valid``)
    * - FF
      - input setup
      - 341
-     - 191.1
-     - 191.1
-     - +0.0 (``reg_wdata[12]``)
+     - 237.4
+     - 237.4
+     - -0.0 (``cry_cmt_data[204]``)
    * - FF
      - input hold
      - 339
-     - 106.1
-     - 106.1
-     - 0.0
+     - 111.0
+     - 111.0
+     - -0.0 (``cry_cmt_data[201]``)
    * - FF
      - clock to output, late
      - 233
-     - 283.9
-     - 285.5
-     - +1.6 (``trn_ack_data[16]``)
+     - 271.9
+     - 273.3
+     - +1.8 (``trn_ack_data[64]``)
    * - FF
      - clock to output, early
      - 233
-     - 147.1
-     - 147.1
-     - -0.2 (``reg_rdata[24]``)
+     - 132.5
+     - 132.5
+     - -0.1 (``reg_rdata[29]``)
    * - FF
      - reset to output, late
      - 5
-     - 155.1
-     - 155.8
+     - 151.1
+     - 151.7
      - +0.7 (``trn_vrd_valid``)
 
 Setup and hold agree within 0.1 ps. The late delay arcs are up to 1.9 ps long
 for the reason given under Timing views, and the early ones within 0.3 ps.
-The worst input setup at SS is that of ``reg_wdata[15]`` (368.9 ps).
+The worst input setup at SS is that of ``cry_cmt_data[170]`` (439.6 ps).
 
 Each build also reads four bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 418.8 ps against 455.9 ps
-in the layout at SS (run r19). The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 398.7 ps against 433.7 ps
+in the layout at SS (run r30). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path.
@@ -461,6 +461,14 @@ controller and drives ``test_mode`` and ``scan_en``. In shift mode
 ``test_mode`` passes each reset pin straight to the block's registers, and the
 tester controls both resets.
 
+The block holds 59 clock gates: the RTL's 44 (``ICGx1``) and 15 that
+synthesis inserts on the tail words of its three FIFOs (``ICGx4``). The test
+enable of every gate is on ``scan_en``, so while the controller holds
+``scan_en`` high every gate is open and all 17 chains shift through the
+gated flops. With ``scan_en`` low the gates follow their functional
+enables, so a capture cycle loads a gated flop only where its enable is
+true. No gate has a test enable of its own at the boundary.
+
 Supply pins and IR drop
 -----------------------
 
@@ -472,16 +480,16 @@ Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins. The sign-off takes the drop at the
-power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.1
-(run r19) it is 0.89% (6.2 mV) on VDD and 1.94% (13.6 mV) on VSS, with the
-supplies ideal at the pins (release 1.0.1, run r17: 0.89% and 2.20%, 15.4
-mV). At the slow corner's 0.63 V the same 13.6 mV would be 2.16%. The drop of the chip's own grid, from the bumps to these
+power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.2
+(run r30) it is 0.89% (6.2 mV) on VDD and 1.65% (11.6 mV) on VSS, with the
+supplies ideal at the pins (release 1.1, run r19: 0.89% and 1.94%, 13.6
+mV). At the slow corner's 0.63 V the same 11.6 mV would be 1.84%. The drop of the chip's own grid, from the bumps to these
 pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
 of the block.
 
-The block draws 81.1 mW at TT on the sustained workload of the testbench
-(release 1.1, run r19), split by the sign-off as below. Release 1.0.1
-drew 81.5 mW (run r17), 9.58 mW of it in the standard cells.
+The block draws 79.7 mW at TT on the sustained workload of the testbench
+(release 1.2, run r30), split by the sign-off as below. Release 1.1 drew
+81.1 mW (run r19), 9.17 mW of it in the standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -489,22 +497,52 @@ drew 81.5 mW (run r17), 9.58 mW of it in the standard cells.
    * - Part
      - Power at TT
    * - Standard cells: sequential, combinational, clock tree
-     - 9.17 mW (4.01, 2.58 and 2.59 mW)
+     - 7.76 mW (2.93, 2.67 and 2.16 mW)
    * - Twelve macros, from the macro's typical Liberty view
      - 35.95 mW (3.0 mW each, nearly all internal power that does not follow
        the access rate)
    * - Twelve macros, the specification's estimate added to each
      - 36.0 mW (3 mW each)
    * - Total
-     - 81.1 mW
+     - 79.7 mW
 
 Each macro is counted at its Liberty view plus the estimate, 6.0 mW a
 macro, and the IR analysis draws the same 6.0 mW at each macro. Where
 either part alone is the macro's true power, the total and the IR drop
-above are pessimistic by that part, about 36 mW of the 81.1 mW. The
+above are pessimistic by that part, about 36 mW of the 79.7 mW. The
 standard cells' activity comes from a run without cell delays, so glitch
 power is left out. Leakage is 1.66 mW of the total, 1.55 mW of it in the
 macros' Liberty view. A chip holds two copies.
+
+The registers take most of the standard cells' power, and it depends on
+how often their clocks run. On the workload, by register group (``make
+register-power``, run r30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Flop internal power
+     - Leaf clock buffers, shared by sink
+   * - behind the RTL's 44 clock gates
+     - 8,111
+     - 2.08 mW
+     - 0.77 mW
+   * - behind the 15 gates that synthesis inserts (FIFO tail words)
+     - 834
+     - 0.02 mW
+     - 0.001 mW
+   * - on the free clock
+     - 559
+     - 0.69 mW
+     - 0.31 mW
+
+The inserted gates stay closed on nearly every cycle of the workload, since
+the tail words load on at most 0.3% of its cycles. A workload that fills
+the FIFOs more often draws more, up to about 1.5 mW more in these flops
+and their leaves if every word loaded on every cycle (release 1.1 layout,
+run r19).
 
 What the top must provide
 -------------------------
