@@ -103,8 +103,7 @@ Change
 Synthesis turns load enables of at least 4 bits into ``ICGx4`` gates of at
 most 64 bits, none behind the RTL's own gates (specification, Clock gating
 in synthesis). It inserted 15 gates for 834 bits, one for each tail word,
-and kept no multiplexer for a late enable (note SEQ-011 of the synthesis
-log). The scan stage joins the test enable of each inserted gate to
+and kept no multiplexer for a late enable, by its own log. The scan stage joins the test enable of each inserted gate to
 ``scan_en``. The cells after synthesis fell from 33,077 to 32,518. In the
 same run the routed-design hold margin went from -0.1 to 0 ps, and the
 ``scan_en`` tree was built again after legalization, with leaves of 16 pins

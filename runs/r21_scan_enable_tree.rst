@@ -99,8 +99,8 @@ The causes, in order of their finding:
      - 27.0
 
 Run r26 was built on to the routed design, where it showed a fault of its
-own: the global-route stage's setup repair had rebuilt 735 cones of logic
-(note RSZ-9903 of its log), whose new cells stood up to 125 um from their
+own: the global-route stage's setup repair had rebuilt 735 cones of logic,
+by its log, whose new cells stood up to 125 um from their
 drivers on weak gates, and the routed design held 500 nets over the 87 ps
 limit of the routed-design repair, with transitions up to 422 ps (84 in run
 r20). The routed-design repair took two rounds to bring its slew violations

@@ -52,8 +52,8 @@ its input (run r29).
 The net of run r29 ran 21 um from a buffer in the channel east of macro 3
 of bank 1 to one in the channel west of it. The router drew it over the
 macro at y = 57 um, where M6 had room, with 170 um of wire, and no driver
-meets 90 ps over that. The repair does not cut routed nets (its note
-RSZ-9430 named the driver). A failing 2-pin net whose wire is more than
+meets 90 ps over that. The repair does not cut routed nets, and its log
+named the driver as one whose limit it could not meet. A failing 2-pin net whose wire is more than
 four times its half perimeter is now split by a ``BUFx8`` in the column of
 each pin at the far side of the detour. In run r30 the rounds split nine
 such nets, of 89 to 167 um over 15 to 32 um::
