@@ -216,6 +216,17 @@ empty build folder, during this run, rebuilt release 1.0.1 to GDS, and
 ``make cells`` on it gave 53,881 cells with a function, as in run r17.
 Neither whole sign-off was run again.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 6e7113d, which differs from 71c1a43 in
+documents only, with an empty home folder, passed in about 16 minutes: the
+functional sign-off checks, ``make decode-bound``, ``make bench-patches``,
+``make release-targets-bad``, the flow through the stitched global
+placement with its checks, the equivalence proof of the placed netlist
+with the inserted gates against the RTL (equivalent, exit 0), and the early
+sign-off on the placed DEF.
+
 Not run
 -------
 
