@@ -5,11 +5,9 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# scan shift holds the test controls high, so the reset pins reach the flops
+# scan shift holds test_mode high, so the reset pins reach the flops
 # straight, past the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# every flop loads its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] grade.tcl]
 
@@ -64,6 +62,15 @@ set_input_delay {*}$host_edge -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$host_edge -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$host_edge -min 0 [get_ports {scan_out[16]}]
 
+# scan enable
+# the chip's test controller launches scan_en from a register on the falling
+# edge of the shift clock, and its wire across the chip takes at most 2.5 ns.
+# the change between shift and capture thus reaches every SE and test-enable
+# pin between half a period after one rising edge and the next.
+set_input_delay {*}$core_edge -clock_fall -max 2500 [get_ports scan_en]
+set_input_delay {*}$core_edge -clock_fall -min 0 [get_ports scan_en]
+
+# resets
 # resets
 # rst_n and reg_rst_n are asserted asynchronously and released through the
 # reset synchronizers, so they have no cycle relation to either clock. each is

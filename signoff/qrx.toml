@@ -60,6 +60,12 @@ modes = ["func"]
 input_ns = [0.0, 0.377]
 output_ns = [0.0, 0.377]
 
+# scan enable in shift, from the falling edge of the shift clock
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
 # drivers and loads of every other port
 [[timing.port]]
 name = "*"
