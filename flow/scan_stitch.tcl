@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan_enable_tree.tcl
+source flow/spare_cells.tcl
 load_stage 4_global_place
 
 set db [ord::get_db]
@@ -303,6 +304,8 @@ close $report
 # scan enable tree, from the places of global placement. detailed
 # placement builds it again from the legal places.
 build_scan_enable_tree [port_net $block $::env(SCAN_ENABLE)]
+
+place_spare_cells $block
 
 connect_supplies
 
