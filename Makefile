@@ -71,8 +71,8 @@ $(FLOW_DIR)/4_global_place.odb: $(stamps)/global_place.sha
 
 # scan chains
 $(stamps)/scan_stitch.sha: FORCE $(FLOW_DIR)/4_global_place.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/4_global_place.odb $(common) flow/scan_stitch.tcl flow/scan_enable_tree.tcl -- \
-	  $(PLATFORM_SETTINGS) $(SCAN_SETTINGS) PNR_EXE
+	@flow/hash_stamp $@ $(FLOW_DIR)/4_global_place.odb $(common) flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl -- \
+	  $(PLATFORM_SETTINGS) $(SCAN_SETTINGS) $(SPARE_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/5_scan_stitch.odb: $(stamps)/scan_stitch.sha
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl)
@@ -182,6 +182,17 @@ $(reports)/cell_classes.txt: $(FLOW_DIR)/final.def scripts/cell_classes.tcl
 cells: $(reports)/cell_classes.txt
 	@cat $<
 
+# spare cells of the final layout, with their places and tie nets
+$(reports)/spare_cells.txt: $(FLOW_DIR)/final.def scripts/spare_list.tcl
+	SPARE_LAYOUT=$(FLOW_DIR)/final.def SPARE_LIST=$@ $(OPENROAD_EXE) -exit -no_init -no_splash \
+	  -log $(logs)/spare_list.log scripts/spare_list.tcl > /dev/null 2>&1 || { tail -n 20 $(logs)/spare_list.log; exit 1; }
+
+spares: $(reports)/spare_cells.txt
+	@tail -n 1 $(logs)/spare_list.log
+	@echo "spare list: $<"
+
+.PHONY: spares
+
 # repair cells of the final layout traced to their paths at SS
 TRACE_THREADS = 3
 repair-trace: $(FLOW_DIR)/final.def $(VIEW_DIR)/qrx_SS.spef
@@ -254,7 +265,7 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 	$(call run_stage,flow_checks,flow/checks.tcl,CHECK_DEF=$(placed_def) CHECK_REPORT=$(reports)/flow_checks.txt)
 	$(call run_stage,check_floorplan,scripts/check_floorplan.tcl,CHECK_DEF=$(placed_def) CHECK_CHAINS=1 CHECK_REPORT=$(reports)/check_floorplan.txt)
 	$(call expect_failure,flow_checks_bad,CHECK_DEF=tests/cases/floorplan_bad.def SDC_FILES=tests/cases/unmatched.sdc,flow/checks.tcl,constraints set-up orientation supply)
-	$(call expect_failure,check_floorplan_bad,CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=0,scripts/check_floorplan.tcl,orientation south pins die.area core.size)
+	$(call expect_failure,check_floorplan_bad,CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=0,scripts/check_floorplan.tcl,orientation south pins die.area core.size spare)
 	@cat $(foreach stage,floorplan scan pdn global_place scan_stitch flow_checks check_floorplan,$(logs)/$(stage).time)
 	@echo "placed DEF for the early sign-off: $(placed_def)"
 

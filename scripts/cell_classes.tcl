@@ -4,6 +4,8 @@ set rules {
   macros        {master fakeram_*}
   fill          {master FILLER* master DECAP*}
   {taps and end caps} {master TAPCELL*}
+  {spare ties}  {name spare_*_tie_*}
+  {spare cells} {name spare_*}
   {clock tree}  {name clkbuf_* name clock_spine_* name clock_tap_* name *_clock_delay_*}
   hold          {name hold*}
   {port buffers} {name input* name output* name port_buffer_*}
@@ -54,7 +56,7 @@ if {!$inside} {
 set functional 0
 foreach {class count} $counts {
   puts [format "%-26s %7d" $class $count]
-  if {$class ni {macros fill {taps and end caps}}} {
+  if {$class ni {macros fill {taps and end caps} {spare ties} {spare cells}}} {
     incr functional $count
   }
 }

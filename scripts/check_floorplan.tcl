@@ -23,6 +23,7 @@ set chain_clocks {clk clk clk clk clk clk clk clk clk clk clk clk clk clk clk cl
 set chain_spread_max 4
 set non_scan_max 4
 set enable_fanout_max 32
+set spare_clusters_expected [expr {[lindex $::env(SPARE_CENTRE_GRID) 0] * [lindex $::env(SPARE_CENTRE_GRID) 1] + $::env(SPARE_BAND_CLUSTERS) + $macro_count}]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -479,15 +480,70 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
+# an input on the output of a tie cell
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# spare cells: every input tied but a flop's clock, every output open, fixed
+set spare_count 0
+set tie_count 0
+set spare_faults {}
+set spare_clusters {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  regexp {^spare_([a-z]+_[0-9]+)_} [$inst getName] -> cluster
+  dict incr spare_clusters $cluster
+  if {[string match TIE* [$master getName]]} {
+    incr tie_count
+  } else {
+    incr spare_count
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    lappend spare_faults "[$inst getName] not fixed"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match $::env(SPARE_CLOCKED) [$master getName]]} {
+        if {[clock_of $iterm] eq ""} {
+          lappend spare_faults "[$inst getName] unclocked"
+        }
+      } elseif {![tied $iterm]} {
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] not tied"
+      }
+    } elseif {[$iterm isOutputSignal] && ![string match TIE* [$master getName]] && [$iterm getNet] ne "NULL"} {
+      lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] connected"
+    }
+  }
+}
+expect {[dict size $spare_clusters] == $spare_clusters_expected && [llength $spare_faults] == 0} "spare cells" \
+  "$spare_count spares and $tie_count ties in [dict size $spare_clusters] clusters of $spare_clusters_expected, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
+
 if {$check_chains} {
   set scan_flops {}
+  set spare_flops 0
   set non_scan {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
-    if {[string match SDF* [$master getName]]} {
+    if {[string match SDF* [$master getName]] && [tied [$inst findITerm D]] && [tied [$inst findITerm SI]] && [tied [$inst findITerm SE]]} {
+      # a spare flop, out of the chains
+      incr spare_flops
+    } elseif {[string match SDF* [$master getName]]} {
       dict set scan_flops $inst 0
     } else {
       set asynchronous [expr {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"}]
@@ -596,7 +652,7 @@ if {$check_chains} {
       incr missed
     }
   }
-  expect {$missed == 0} "scan flops in chains" "$missed of [dict size $scan_flops] in no chain"
+  expect {$missed == 0} "scan flops in chains" "$missed of [dict size $scan_flops] in no chain, and $spare_flops spare flops with every data input tied"
   set core_lengths [lmap entry $lengths {expr {[lindex $entry 0] < 16 ? [lindex $entry 1] : [continue]}}]
   if {[llength $core_lengths] > 0} {
     set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]

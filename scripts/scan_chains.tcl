@@ -201,17 +201,38 @@ for {set chain 0} {$chain < [llength $chain_clock]} {incr chain} {
   set chain_order($chain) $order
 }
 
-# every scan flop on a chain
+# a pin on the output of a tie cell
+proc tied {name pin} {
+  if {![dict exists $::pins $name $pin]} {
+    return 0
+  }
+  set net [dict get $::pins $name $pin]
+  if {![dict exists $::driver $net]} {
+    return 0
+  }
+  string match TIE* [dict get $::master [lindex [dict get $::driver $net] 0]]
+}
+
+# every scan flop on a chain, but the spare flops, whose data inputs are tied
 set scan_flops 0
+set spare_flops 0
 dict for {name cell} $master {
-  if {[string match SDF* $cell]} {
-    incr scan_flops
-    if {![dict exists $on_chain $name]} {
-      fail "scan flop $name is on no chain"
+  if {![string match SDF* $cell]} {
+    continue
+  }
+  if {[tied $name D] && [tied $name SI] && [tied $name SE]} {
+    incr spare_flops
+    if {[dict exists $on_chain $name]} {
+      fail "spare flop $name is on chain [dict get $on_chain $name]"
     }
+    continue
+  }
+  incr scan_flops
+  if {![dict exists $on_chain $name]} {
+    fail "scan flop $name is on no chain"
   }
 }
-puts $report "scan flops $scan_flops on chains [dict size $on_chain]"
+puts $report "scan flops $scan_flops on chains [dict size $on_chain], spare flops $spare_flops"
 for {set chain 0} {$chain < [llength $chain_clock]} {incr chain} {
   puts $report "chain $chain order"
   foreach name $chain_order($chain) {
@@ -224,5 +245,5 @@ set file [open [file rootname $report_path].args w]
 puts $file [join $plusargs \n]
 close $file
 
-puts "$scan_flops scan flops, [dict size $on_chain] on chains, [llength $failures] faults"
+puts "$scan_flops scan flops, [dict size $on_chain] on chains, $spare_flops spare flops, [llength $failures] faults"
 exit [expr {[llength $failures] > 0}]
