@@ -9,7 +9,7 @@ set short_net 10.0
 set tree_fanout 8
 set long_reach 40.0
 
-set prefixes {rebuffer split load_slew remap wire gate_clone}
+set prefixes {rebuffer split load_slew remap wire gate_clone eco_detour}
 
 # layout and libraries
 if {$with_timing} {
