@@ -55,6 +55,16 @@ $(view_layout) &: $(VIEW_DEF) scripts/views_layout.tcl
 $(VIEW_DIR)/model.sdc: constraints/qrx_func.sdc $(VIEW_DIR)/grade.tcl
 	grep -v "^set_driving_cell" $< > $@
 
+# worst paths from scan_en in shift, to the SE pins of the flops and the
+# clock gates, one session a corner
+$(VIEW_DIR)/scan_enable_%.txt: $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_%.spef constraints/qrx_shift.sdc scripts/scan_enable_paths.tcl
+	$(call view_session,PATH_CORNER=$* PATH_LIBS="$(call view_libs,$*)" PATH_NETLIST=$(VIEW_DIR)/qrx.v PATH_SPEF=$(VIEW_DIR)/qrx_$*.spef \
+	  PATH_SDC=constraints/qrx_shift.sdc PATH_REPORT=$@,scan_enable_$*,scripts/scan_enable_paths.tcl)
+
+.PHONY: scan-enable-paths
+scan-enable-paths: $(VIEW_DIR)/scan_enable_SS.txt $(VIEW_DIR)/scan_enable_FF.txt
+	@cat $^
+
 # one session a corner, so that no view takes another corner's delays
 $(VIEW_DIR)/qrx_%.lib: $(VIEW_DEF) $(VIEW_DIR)/qrx_%.spef $(VIEW_DIR)/model.sdc scripts/views_timing.tcl
 	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_SDC=$(VIEW_DIR)/model.sdc,timing_$*,scripts/views_timing.tcl)
