@@ -122,7 +122,7 @@ picture-final: $(FLOW_DIR)/final.def
 late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl flow/hold.tcl
 
 $(stamps)/cts.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) $(CTS_HOOK) flow/cts.tcl flow/scan_enable_tree.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) $(CTS_HOOK) flow/cts.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl -- \
 	  $(PLATFORM_SETTINGS) $(CTS_SETTINGS) $(SCAN_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/7_cts.odb: private FLOW_THREADS = $(LATE_THREADS)

@@ -4,6 +4,7 @@ source flow/timing_summary.tcl
 source flow/clock_repair.tcl
 source flow/hold.tcl
 source flow/scan_enable_tree.tcl
+source flow/spare_cells.tcl
 load_corners 6_detail_place
 read_constraints
 set_layers
@@ -43,6 +44,7 @@ set step [expr {round($::env(CTS_SPINE_STEP) * $dbu)}]
 set spine_master [$db findMaster $::env(CTS_SPINE_BUFFER)]
 set tap_master [$db findMaster $::env(CTS_TAP_BUFFER)]
 
+set spare_clocks [unhang_spare_clocks $port_net]
 set sinks [$port_net getITerms]
 set root_net [clock_net clock_spine_root]
 clock_buffer $spine_master clock_spine_root_buffer $root_x $spine_y $port_net $root_net
@@ -116,6 +118,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -max_slew $::env(CTS_MAX_SLEW) {*}$tree_options
+hang_spare_clocks $spare_clocks
 set_propagated_clock [all_clocks]
 
 set reports $flow_dir/reports

@@ -272,3 +272,84 @@ proc place_spare_cells {block} {
   }
   puts "spare cells placed: $placed"
 }
+
+# the spare flops' clock pins are taken off the port net while the tree is
+# built, so that the tree builder balances the registers with a function
+# alone, and are then hung on the nearest leaf of the free clock.
+proc unhang_spare_clocks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  puts "spare flops off the clock for the tree: [llength $pins]"
+  return $pins
+}
+
+# a leaf net behind buffers alone, with no clock gate up to the port
+proc spare_free_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc hang_spare_clocks {pins} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} {
+      continue
+    }
+    if {[spare_free_leaf $net]} {
+      dict set leaves $net [lmap iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }]
+    } else {
+      dict set leaves $net {}
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    dict for {net points} $leaves {
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of the free clock for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "%s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
