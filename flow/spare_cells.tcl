@@ -230,7 +230,9 @@ proc place_spare_cells {block} {
       lappend obstacles [list $start [$row_box yMin] [expr {$start + $width}] [$row_box yMax]]
 
       set prefix spare_${region}_${number}
-      set tie_net [odb::dbNet_create $block ${prefix}_tie_$part]
+      # the net takes a name of its own, since a netlist shares one name
+      # space between wires and instances
+      set tie_net [odb::dbNet_create $block ${prefix}_low_$part]
       set at $start
       set index 0
       foreach master $masters {
@@ -275,7 +277,8 @@ proc place_spare_cells {block} {
 
 # the spare flops' clock pins are taken off the port net while the tree is
 # built, so that the tree builder balances the registers with a function
-# alone, and are then hung on the nearest leaf of the free clock.
+# alone, and are then hung on the nearest leaf of the same clock. a leaf
+# behind a clock gate serves as well, since a spare flop loads nothing.
 proc unhang_spare_clocks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -290,11 +293,11 @@ proc unhang_spare_clocks {net} {
   return $pins
 }
 
-# a leaf net behind buffers alone, with no clock gate up to the port
-proc spare_free_leaf {net} {
+# a leaf net of the spare flops' clock, behind buffers and clock gates
+proc spare_clock_leaf {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $::env(SPARE_CLOCK)}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -302,10 +305,17 @@ proc spare_free_leaf {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return 0
+    }
     if {$net eq "NULL"} {
       return 0
     }
@@ -323,7 +333,7 @@ proc hang_spare_clocks {pins} {
     if {$net eq "NULL" || [dict exists $leaves $net]} {
       continue
     }
-    if {[spare_free_leaf $net]} {
+    if {[spare_clock_leaf $net]} {
       dict set leaves $net [lmap iterm [$net getITerms] {
         set box [$iterm getBBox]
         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
