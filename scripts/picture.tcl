@@ -7,12 +7,24 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $def
 
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
+}
+
 # the pictures are drawn in a window that is never shown, so the display
 # controls are set inside it.
 gui::show {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  # spare clusters in the highlight colour
+  if {$spares > 0} {
+    select -type Inst -name "spare_*" -highlight 0
+  }
   save_image -width 2400 $out/layout.png
+  gui::clear_highlights -1
 
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Nets/Power" visible true
