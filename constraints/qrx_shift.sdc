@@ -71,7 +71,6 @@ set_input_delay {*}$core_edge -clock_fall -max 2500 [get_ports scan_en]
 set_input_delay {*}$core_edge -clock_fall -min 0 [get_ports scan_en]
 
 # resets
-# resets
 # rst_n and reg_rst_n are asserted asynchronously and released through the
 # reset synchronizers, so they have no cycle relation to either clock. each is
 # bounded by 943 ps from its pin, the functional core clock period, and has
