@@ -437,3 +437,116 @@ open.
      - The scan stage finds every clock gate by its cell and joins its test
        enable; only the bad case in the tools' rules names a gate.
      - code of the scan stage
+
+Review of release 1.3
+---------------------
+
+Release 1.3 keeps the RTL, the functional constraints, the floorplan and
+the grid of release 1.2. It adds spare cells for changes in metal and times
+``scan_en`` in shift. The plan of these changes (specification, sections
+Spare cells and Scan enable in shift) was reviewed against the
+requirements before the release layout was built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reach of a spare covers its output only. A change that takes the
+       QN of an ``SDFHx1`` that drives 3 fF into a ``NAND2x2`` 39 um away
+       adds 8.8 fF to it and a 146 ps edge, and about 130 ps to the path.
+     - serious
+     - The specification gives the input side (an ``SDFHx1`` reaches about
+       5 um into a ``NAND2x2`` input and 13 um into a 0.5 fF input), makes
+       the reach a screen, and requires each change to be timed and
+       checked for transition at SS and FF by its own sign-off. A change
+       whose sources are weak and far from every cluster is not possible in
+       metal alone.
+     - open for each change: its own sign-off (integration notes, section
+       Changes in metal)
+   * - S2
+     - A spare clock gate used in a change delays the clock of its flops by
+       about 60 ps (gate and wire to the cluster and back), takes the skew
+       past 80 ps, loads its leaf past 50 ps, and breaks the chains through
+       its flops unless its test enable is joined to ``scan_en``.
+     - serious
+     - No spare clock gate is placed. A change gates a register by a hold
+       multiplexer on the free clock, or changes the enable of an existing
+       gate with logic spares.
+     - specification, section Spare cells; settings of the spare stage
+   * - S3
+     - The reach figures took the wire as a lumped load. With the wire's
+       resistance a ``BUFx4`` meets 80 ps at 92 um, not 137 um.
+     - moderate
+     - Reach computed as in section Long nets, with the wire's Elmore
+       delay; shares of the weakest reach 80 to 89%.
+     - specification, section Spare cells
+   * - S4
+     - ``ICGx4`` drives 23 fF with a 72 ps edge at SS, not 39 ps; 39.7 ps
+       is reached at 11.5 fF.
+     - minor
+     - Figure corrected in section Clock gating in synthesis. The gates
+       drive leaf buffers, whose edges sign-off judges.
+     - sign-off check ``electrical``
+   * - S5
+     - Names of the form ``spare_REGION_CLUSTER_CELL`` repeat within a
+       cluster that holds two cells of one kind.
+     - minor
+     - Row and index added to every name, and tie nets named apart from
+       their cells.
+     - ``make spares``
+   * - S6
+     - The Test section named the reset synchronizers' flops as the only
+       flops out of the chains, which the spare flops contradict.
+     - minor
+     - The section names the spare flops. The chain checks take a scan
+       flop whose data, scan input and scan enable are all tied as a spare
+       and report it apart.
+     - CI's placed check and ``make own-checks`` (scan chains)
+   * - S7
+     - Every tie is low, so a change that needs a constant 1 (a ``NAND3x2``
+       used as a 2-input NAND) has none.
+     - minor
+     - One ``TIEHIx1`` a cluster, its output open.
+     - CI's placed check (spare cells)
+   * - S8
+     - Every spare flop is on ``clk``; a change in the register-port front
+       end needs one on ``reg_clk``.
+     - minor
+     - Such a change moves the flop's clock pin to a ``reg_clk`` net in
+       metal; the westmost clusters are nearest.
+     - specification, section Spare cells
+   * - S9
+     - One change of the plan's own examples (an AND in two places) takes
+       both ``NAND2x2`` and both ``INVx2`` of a full cluster, and a channel
+       cluster cannot make it.
+     - minor
+     - The limit is stated in the specification.
+     - specification, section Spare cells
+   * - T1
+     - The SE pins of chain 16 are clocked by ``reg_clk``, while the input
+       delay of ``scan_en`` is on ``clk``; with the clocks unrelated in
+       shift these ends would be unconstrained.
+     - moderate
+     - The shift constraints relate the two clocks, as they did before, the
+       crossings keep their bounds and hold exceptions, and the SE pins of
+       chain 16 are timed from the falling edge of ``clk``. The top must
+       run both clocks in phase in shift (integration notes, section Scan).
+     - sign-off checks ``constrained`` and ``slack`` in shift
+   * - T2
+     - The budget was stated against the block's ``clk`` pin, while the
+       constraint counts from the mean clock arrival at the registers.
+     - minor
+     - The specification states the budget against the registers' mean
+       arrival, as for every port.
+     - sign-off check ``sdc``
+   * - T3
+     - The target named setup at SS and hold at FF only.
+     - minor
+     - Paths from ``scan_en`` are reported for setup and hold at SS and FF.
+     - ``make scan-enable-paths``

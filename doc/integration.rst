@@ -440,10 +440,15 @@ block's pin and include the block's tree.
      - west, M4
      - 5 ns on ``reg_clk``
      - the same with 5 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``test_mode``, ``scan_in``, ``scan_out``
      - east, M4
      - static in func, timed at 100 MHz in shift
-     - ``test_mode`` and ``scan_en`` at 0 in func and at 1 in shift
+     - ``test_mode`` at 0 in func and at 1 in shift
+   * - ``scan_en``
+     - east, M4
+     - 0 in func; in shift, 2.5 ns after the falling edge of ``clk``
+     - launched by a register on the falling edge of the shift clock,
+       reaching the pin at most 2.5 ns after that edge and not before it
 
 All block inputs are registered at the edge and all outputs come from
 registers, except ``cry_dec_rsp_ready``, ``trn_vrd_ready`` and
@@ -468,6 +473,17 @@ enable of every gate is on ``scan_en``, so while the controller holds
 gated flops. With ``scan_en`` low the gates follow their functional
 enables, so a capture cycle loads a gated flop only where its enable is
 true. No gate has a test enable of its own at the boundary.
+
+The chip's test controller must drive ``scan_en`` from a register clocked
+on the falling edge of the shift clock, so that a change between shift and
+capture reaches the block's pin within 2.5 ns after that edge and not
+before it. The shift constraints of the block state this as an input delay
+on the falling edge of ``clk`` (Lakeside-QRX specification, section Scan
+enable in shift), and sign-off times every path from the pin to the SE
+pins and the gates' test enables at SS and FF against it. In shift,
+``reg_clk`` must run at the same 100 MHz as ``clk`` and in phase with it,
+since the enables of chain 16 are timed from the same edge. The shift view
+SDC carries the input delay with its reference register.
 
 Supply pins and IR drop
 -----------------------
@@ -544,6 +560,56 @@ the FIFOs more often draws more, up to about 1.5 mW more in these flops
 and their leaves if every word loaded on every cycle (release 1.1 layout,
 run r19).
 
+Changes in metal
+----------------
+
+The layout carries 281 spare cells in 25 clusters, each cluster with its
+own tie cells, so that a small change of logic after tape-out can be made
+in the metal and via layers alone (Lakeside-QRX specification, section
+Spare cells). Thirteen full clusters stand in the centre region and the
+north band, and one smaller cluster at the middle of each macro's pin
+channel. ``make spares`` writes the list from the final layout
+(``build/flow/reports/spare_cells.txt``): each spare's instance, cell,
+place and orientation, its input pins with their tie nets and its output
+pins, which are open. A spare is named ``spare_REGION_CLUSTER_CELL_ROW_INDEX``,
+a tie ``spare_REGION_CLUSTER_tie_ROW`` with its net
+``spare_REGION_CLUSTER_low_ROW``, and the tie-high of a cluster, whose
+output is open, ``spare_REGION_CLUSTER_tie_high``. The spare flops are
+clocked from the nearest leaf of ``clk``.
+
+A change is made as follows.
+
+1. The fix is written as a patch of the RTL under ``eco/``, which make
+   applies to a copy of the frozen RTL. Synthesis of the copy gives the
+   changed cones, and the testbench runs on the patched copy.
+2. The changed logic is mapped by hand onto the spares of the cluster
+   nearest the registers that it touches, within the reach that the
+   specification gives for each cell. A 2:1 multiplexer is an ``AO22x2``
+   with an ``INVx2`` on its select. A spare flop that takes a register
+   bit is joined to a neighbouring chain in the same change, or is listed
+   as untested by the scan patterns.
+3. A script on the final database of this release, run as a stage of its
+   own after the final stage, takes each used input off its tie net and
+   joins it to its new net, joins the outputs, moves the changed loads,
+   removes the wires of every net whose pins changed and routes them
+   again, incrementally. No instance is added, removed, moved, resized or
+   swapped, fill cells included, and the spares keep their places.
+
+A change may touch the signal wires on M2 to M7 and the vias V1 to V6
+between them. The front-end layers, the cells' own layouts with their M1,
+the M1 and M2 rails, the power straps on M5 and M6, the mesh on M8 and M9
+with its vias, and the pins stay as they are.
+
+Such a change is signed off with a configuration of its own beside
+``signoff/qrx.toml``, which includes the same locked limits, the same modes
+and constraints, and a ``[frozen]`` table whose start is the final layout
+of this release. The table keeps the base layers (the same cells in the
+same places, fill too), the pins, the ports and the outline, and freezes
+the layers M1, V7, V8, M8 and M9, each with its reason. ``files.synth`` is
+the synthesized netlist of the patched RTL, and the testbench runs on the
+patched copy. The change's own targets and its run record come with it.
+No change in metal has been built or signed off on this release.
+
 What the top must provide
 -------------------------
 
@@ -559,8 +625,10 @@ What the top must provide
 * A host driver for the register port in the ``reg_rst_n`` domain, which
   follows the four-phase handshake and the command rules of the
   Lakeside-QRX interface, section Register port.
-* ``test_mode`` and ``scan_en`` tied low in functional use, and the 17 scan
-  chains joined to the chip's scan controller.
+* ``test_mode`` and ``scan_en`` tied low in functional use, the 17 scan
+  chains joined to the chip's scan controller, and in shift ``scan_en``
+  from a register on the falling edge of the shift clock within 2.5 ns of
+  that edge (see Scan).
 * The bound of 943 ps from ``rst_n`` through the block's reset-to-output
   arcs to the engines' registers (see Reset to output).
 * M9 supply straps joined to the block's pins, and no other wire over the

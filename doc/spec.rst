@@ -526,14 +526,16 @@ builder splits into leaves behind the gate, as it does behind the RTL's
 gates. The 15 inserted gates take 0.43 uW each on the workload (run r30).
 
 The gate cell is ``ICGx4`` (LVT). It has the CLK pin load of ``ICGx1`` and
-drives 23 fF with a 39 ps edge at SS, four times the load of ``ICGx1`` for
-the same edge. A gate is not inserted where the enable is late, untimed or
+drives 11.5 fF with a 40 ps edge at SS, four times the 2.9 fF that
+``ICGx1`` drives with the same edge. A gate is not inserted where the enable is late, untimed or
 on a path under an exception, or where the RTL already gates the register.
 Each inserted gate takes ``scan_en`` as its test enable, as the RTL's gates
 do, so every gate is open in shift and the chains shift through its flops.
-The enable and test-enable pins of every gate are timed against its clock
-pin as setup and hold checks, at SS and FF in both modes, with the grade's
-derate and uncertainties and without an exception.
+The enable pin of every gate is timed against its clock pin as setup and
+hold checks at SS and FF in both modes, and its test-enable pin in shift,
+where ``scan_en`` has its input delay (section Scan enable in shift), with
+the grade's derate and uncertainties and without an exception. In func the
+test enables carry the constant 0 of ``scan_en``.
 
 .. list-table:: Registers on the free clock after gating, with their clock and internal power on the release 1.1 layout (run r19, TT, workload)
    :header-rows: 1
@@ -860,9 +862,228 @@ the slack of the shift paths as smaller cells (taps down to ``BUFx2`` in run
 r20), which then break the transition limit.
 
 The tree puts up to 18 stages between the port and the farthest leaf, which
-counts only in shift, where the period is 10 ns. In func ``scan_en`` is
-held at 0. The global-route repair put no cell into the tree of run r26,
+counts only in shift, where the period is 10 ns and the tree has about
+2.5 ns (section Scan enable in shift). In func ``scan_en`` is held at 0. The global-route repair put no cell into the tree of run r26,
 against 13 in release 1.1 (run r19) and 1,147 in release 1.0.1 (run r12).
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a small change of logic found after
+tape-out can be made in the metal and via layers alone. They stand in
+clusters placed after global placement, with every input tied low through
+a tie cell of their cluster and every output open, and no later stage
+moves, sizes or swaps them.
+
+The fixes made to this RTL since its first synthesis were changes of
+control terms: the restart of the host-op barrier (a term in the load
+condition of a 5-bit count), the commit ready (an AND with ``core_ready``
+in two places) and the test bypass of the reset synchronizer (two kept
+terms). Each took one to six gates in one unit. A change of a register
+word's load condition takes about one gate a bit. A full cluster therefore
+holds about ten gates of the common functions and one scan flop, enough
+for one such change in its region. The commit ready fix, for example,
+takes both ``NAND2x2`` and both ``INVx2`` of one full cluster, and a
+channel cluster makes one such term. A datapath change such as the 63-bit
+decode bounds is beyond spares in any number.
+
+.. list-table:: Spare cells of one cluster
+   :header-rows: 1
+   :widths: 18 12 12 38 20
+
+   * - Cell (LVT)
+     - Full cluster
+     - Channel cluster
+     - Use in a change
+     - Reach (um)
+   * - ``INVx2``
+     - 2
+     - 1
+     - inversion, the select of a multiplexer
+     - 62
+   * - ``BUFx4``
+     - 1
+     - 1
+     - a repeater for a longer wire
+     - 92
+   * - ``NAND2x2``, ``NOR2x2``
+     - 2 each
+     - 1 each
+     - AND and OR terms of an enable or a condition
+     - 56, 61
+   * - ``NAND3x2``, ``NOR3x2``
+     - 1 each
+     -
+     - three-input terms
+     - 49, 57
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     -
+     - a condition with its hold term, inside a change
+     - 27, 27, 25, 24
+   * - ``AO22x2``
+     - 1
+     - 1
+     - a 2:1 multiplexer with an inverter on its select (the kit has no
+       multiplexer cell)
+     - 62
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     -
+     - a compare or a polarity
+     - 62, 62
+   * - ``SDFHx2``
+     - 1
+     -
+     - a register bit
+     - 52
+   * - ``TIELOx1``
+     - 2
+     - 1
+     - the tie of one row of the cluster
+     -
+   * - ``TIEHIx1``
+     - 1
+     - 1
+     - a constant 1 for a change, its output open
+     -
+
+The reach is the default wire that the cell drives into one input of
+1.2 fF with an 80 ps edge at its far end at SS, with a 40 ps edge at the
+cell's own input (slow LVT Liberty, 32.3 ohm/um and 0.173 fF/um). The far
+end's edge is taken as in section Long nets, the root of the sum of the
+squares of the cell's own edge at the wire's and pin's load and of twice
+the wire's Elmore delay. The other 10 ps of the grade's 90 ps limit are
+kept for a slower input edge and a route that is not straight. The kit
+has no AOI or OAI cell above ``x1``. Those cells reach about 25 um and
+serve inside a change, driving another spare of their cluster, or end it
+through an inverter.
+
+The reach covers the spare's output only. A change also loads the nets
+that it takes into a spare with the wire to the cluster and the spare's
+input (0.5 fF for ``BUFx4`` and ``AO22x2``, 1.9 fF for ``NAND2x2`` and
+``NOR2x2``, 2.3 to 2.6 fF for ``NAND3x2`` and ``NOR3x2``), and their
+drivers were sized for their own loads. An ``SDFHx1`` that already drives
+3 fF reaches only about 5 um into a ``NAND2x2`` input and 13 um into a
+0.5 fF input within the limit, so a change whose sources are weak and far
+from the cluster takes them through the cluster's ``BUFx4`` or ``AO22x2``,
+or is not possible in metal alone. The reach is therefore a screen, and
+every change is timed and checked for transition at SS and FF by its own
+sign-off (Lakeside-QRX integration notes, section Changes in metal).
+
+The pin channels hold the hold buffers and repeaters of the macros' pins,
+and the banks' registers stand at their north ends, in reach of the band's
+clusters. Only the innermost channel of bank 1 takes registers, which the
+commit queue spills into from the centre (9 of the 9,500 scan flops lie in
+the other channels, run r33). A change in a channel is a select or an
+enable of a macro input, so a channel cluster holds a smaller mix, without
+a flop.
+
+.. list-table:: Clusters, their regions and spacing
+   :header-rows: 1
+   :widths: 22 22 20 18 18
+
+   * - Region
+     - Clusters
+     - Farthest point from a cluster
+     - Weakest reach that ends a change
+     - Share of it
+   * - centre region, 110 x 84 um between banks 1 and 2
+     - 6 full, 3 columns by 2 rows
+     - 36.7 / 2 + 42 / 2 = 39.3 um
+     - 49 um (``NAND3x2``)
+     - 80%
+   * - north band, 419 x 20.8 um above the macro row
+     - 7 full, 60 um apart at mid-height
+     - 59.9 / 2 + 10.4 = 40.3 um
+     - 49 um
+     - 82%
+   * - pin channel of each macro, 9 x 84 um
+     - 12 channel clusters, one at the middle of each
+     - 4.5 + 42 = 46.5 um
+     - 56 um (``NAND2x2``)
+     - 83%
+
+Distances are Manhattan. The rest of each reach is kept for a route that is
+longer than the Manhattan distance. The flow finds the regions from the
+macros: the centre is the widest gap between macro columns together with
+their channels, the band lies between the top of the macro row and the
+core's edge, and each channel lies on the pin side of its macro, which the
+macro's signal pins give.
+
+.. list-table:: Spare cells in all
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Clusters
+     - Cells
+     - Area (um2)
+   * - full cluster, 17 spares and 3 ties
+     - 13
+     - 260
+     - 13 x 2.887 = 37.5
+   * - channel cluster, 5 spares and 2 ties
+     - 12
+     - 84
+     - 12 x 0.685 = 8.2
+   * - total
+     - 25
+     - 344 (281 spares, 63 ties)
+     - 45.8
+
+Against release 1.2 (run r30), the spares take placed cells from 47,112 to
+about 47,456 against 48,000, and cell area from 7,763.0 to about
+7,809 um2 against 7,900 um2.
+
+Each full cluster is two rows deep, a channel cluster one row, placed at
+the free sites nearest its centre. Each row has its own ``TIELOx1`` in its
+middle, and every input of the row's spares is on that tie's net. A change
+takes a pin off the tie net and joins it to its new net in metal and vias,
+and the tie net keeps its other pins. Every output is left open, the
+``TIEHIx1``'s too.
+
+Spares are placed in the stage that stitches the chains, on the global
+placement, and fixed there before legalization, which moves the other
+cells off them. The spares other than flops, the ties and the tie nets are
+kept as placed against the repair and sizing commands. The flops are not,
+because the tree builder must join their clock pins (it stops on a kept
+flop). Repair has nothing to do on them, since they load nothing and no
+path reaches them, and the threshold-voltage pass takes only SLVT cells.
+Instances are named ``spare_REGION_CLUSTER_CELL_ROW_INDEX``, ties
+``spare_REGION_CLUSTER_tie_ROW`` and ``spare_REGION_CLUSTER_tie_high``, and
+tie nets ``spare_REGION_CLUSTER_low_ROW``.
+``make cells`` counts spares and ties as classes of their own, apart from
+the cells with a function, and ``make spares`` writes the list of spares
+from the final layout.
+
+A spare flop is clocked by ``clk``, so no register is left unclocked, and
+its data, scan input and scan enable are tied low. Its clock pin is taken
+off the clock while the tree is built, so that the tree builder balances
+the registers with a function alone, and is then joined to the sink of a
+``clk`` leaf nearest to it, behind a clock gate or not. Built as sinks of
+the tree, the 25 flops changed its clusters, and the layout of run r32
+came out with 336 more hold buffers than release 1.2. Hung on the nearest
+leaf, the spare flops of the channel clusters stood 29 to 103 um from any
+register (run r33), which is why those clusters hold none. Its data pin carries a constant, which the timer
+does not count as an endpoint. The spare flops are kept out of the chains,
+which stay as stitched. A change that uses one joins it to a chain in the
+same metal change, or lists it as untested by the scan patterns. A change
+in the register-port front end moves the clock pin of a spare flop from
+``clk`` to a ``reg_clk`` net in the same way. The nearest to the west edge
+is that of the westmost band cluster. The 13 spare flops cost their clock
+power, at most about 1.8 uW each on the workload (the internal power of a
+free-clock ``SDFHx1`` with its data toggling, 1.27 uW, and its share of
+the leaf buffers, 0.49 uW, run r19), about 0.02 mW in all. The other spares and ties only leak, under 1 uW in all at TT.
+
+No spare clock gate is placed. A gate that a change puts between a leaf
+net and a group of flops delays their clock by the gate's own delay and
+the wire to the cluster and back, about 60 ps for a group 40 um from the
+cluster, which takes the skew past 80 ps and moves every path into and
+out of the group by as much, against the 24 ps of setup and 7 ps of hold
+left at release 1.2. A change gates a register with a hold multiplexer
+(``AO22x2`` and ``INVx2``) on the free clock instead, or changes the enable
+of one of the 59 gates with logic spares.
 
 Power grid
 ----------
@@ -900,13 +1121,15 @@ Test
 ----
 
 Sign-off covers two modes. In func, ``test_mode`` and ``scan_en`` are 0. In
-shift, both are 1 and ``clk`` and ``reg_clk`` run at 100 MHz. Seventeen
+shift, ``test_mode`` is 1, ``scan_en`` is 1 while the chains shift and 0 for
+the capture cycle between loads, and ``clk`` and ``reg_clk`` run at 100 MHz. Seventeen
 chains shift, chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``, so no
 chain mixes clocks, and no chain ends on the first stage of a synchronizer.
 ``test_mode`` makes each reset synchronizer pass its pin straight through,
 so the tester controls reset. The two flops of each reset synchronizer are
-the only flops left out of the chains, because they need an asynchronous
-clear and no ASAP7 scan flop has one.
+the only functional flops left out of the chains, because they need an
+asynchronous clear and no ASAP7 scan flop has one. The 13 spare flops are
+out of the chains too (section Spare cells).
 
 The RTL's clock gates are ICGx1 cells behind the wrapper, with ``scan_en``
 on their test enable. Synthesis ties the test enable of the gates that it
@@ -917,6 +1140,39 @@ only an inverted output, and the chains invert. In the RTL ``scan_out`` is
 driven low until the chains are stitched. In the layout each ``scan_out`` is
 the AND of its chain's last flop and ``test_mode``, so it stays low in
 functional mode, where the last flop has no reset.
+
+Scan enable in shift
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's test controller drives ``scan_en`` from a register clocked on
+the falling edge of the shift clock. A change of ``scan_en`` then leaves
+half a period, 5 ns, before the next rising edge and half a period after
+the last one, so neither setup nor hold at the SE pins depends on the
+chip's skew between the controller and the block. Like every port budget
+of the block, the input delay counts from the mean arrival of the clock at
+the block's registers. The shift constraints give ``scan_en`` an input
+delay on the falling edge of ``clk`` of at most 2.5 ns, for the
+controller's clock-to-output, its clock's skew to the block's registers
+and the wire across the chip, and of at least 0 ns, for a controller right
+beside the block whose clock comes with the block's. The other 2.5 ns are
+for the block's tree of up to 18 stages (about 0.6 ns at SS, section Scan
+enable tree) and the setup of the SE pin. The earliest change comes at the
+falling edge, half a period after the rising edge at which the enables
+were last sampled, so hold has about 5 ns, less the spread of the clock's
+arrival at the registers.
+
+Every path from ``scan_en`` to the SE pins of the scan flops and to the
+test enables of the 59 clock gates, and so the change from shift to
+capture and back, is timed in shift at SS and FF with the grade's derate
+and uncertainties and without an exception. With ``scan_en`` free, the
+functional paths into the D pins are timed at the shift period too. In
+func ``scan_en`` is held at 0, so the test enables carry a constant there
+and have no path. The ``scan_en`` tree is built as before and takes no
+repair cell. The flops of chain 16 take ``scan_en`` on the same tree, and
+their SE pins are timed from the falling edge of ``clk`` to ``reg_clk``.
+The shift constraints relate the two clocks, which run at the same
+100 MHz from the tester in phase, and the crossings between them keep
+their bounds and hold exceptions as in func.
 
 Status of the figures
 ---------------------
