@@ -301,7 +301,8 @@ is not met is marked open.
      - minor
      - None found within the floorplan and grid (run r18). With the gated
        registers of release 1.2 the same place ends at 160 tracks on 159
-       edges (run r30).
+       edges (run r30), and with the spares of release 1.3 at 161 tracks
+       on 161 edges (run r34).
      - open: ``signoff/pending`` row route_overflow, ``make
        release-targets``
    * - L5
@@ -354,10 +355,12 @@ open.
        the gates and the shift-to-capture change of ``scan_en`` are not
        timed.
      - minor
-     - None in this release: the modes and constraints are those of release
-       1.1, where the same holds for the 9,500 scan flops and the 44 RTL
-       gates.
-     - not covered (open)
+     - None in release 1.2. Release 1.3 gives ``scan_en`` an input delay on
+       the falling edge of the shift clock in the shift constraints, so
+       every path from it to the SE pins and test enables is timed at SS
+       and FF with no exception.
+     - sign-off checks ``slack`` and ``constrained`` in shift and ``make
+       scan-enable-paths``, run r34 (closed)
    * - G4
      - Taps placed beside the trunk drive region buffers up to 90 um south,
        so the long net moves from the trunk to the taps.
@@ -478,7 +481,8 @@ requirements before the release layout was built on it.
      - No spare clock gate is placed. A change gates a register by a hold
        multiplexer on the free clock, or changes the enable of an existing
        gate with logic spares.
-     - specification, section Spare cells; settings of the spare stage
+     - specification, section Spare cells; settings of the spare stage;
+       ``make spares`` (run r34: no clock gate among the spares)
    * - S3
      - The reach figures took the wire as a lumped load. With the wire's
        resistance a ``BUFx4`` meets 80 ps at 92 um, not 137 um.
@@ -513,7 +517,7 @@ requirements before the release layout was built on it.
        used as a 2-input NAND) has none.
      - minor
      - One ``TIEHIx1`` a cluster, its output open.
-     - CI's placed check (spare cells)
+     - CI's placed check (spare cells); ``make spares``, run r34
    * - S8
      - Every spare flop is on ``clk``; a change in the register-port front
        end needs one on ``reg_clk``.
@@ -537,16 +541,17 @@ requirements before the release layout was built on it.
        crossings keep their bounds and hold exceptions, and the SE pins of
        chain 16 are timed from the falling edge of ``clk``. The top must
        run both clocks in phase in shift (integration notes, section Scan).
-     - sign-off checks ``constrained`` and ``slack`` in shift
+     - sign-off checks ``constrained`` and ``slack`` in shift, run r34;
+       ``make scan-enable-paths`` (the worst setup end is a chain 16 flop)
    * - T2
      - The budget was stated against the block's ``clk`` pin, while the
        constraint counts from the mean clock arrival at the registers.
      - minor
      - The specification states the budget against the registers' mean
        arrival, as for every port.
-     - sign-off check ``sdc``
+     - sign-off check ``sdc``, run r34
    * - T3
      - The target named setup at SS and hold at FF only.
      - minor
      - Paths from ``scan_en`` are reported for setup and hold at SS and FF.
-     - ``make scan-enable-paths``
+     - ``make scan-enable-paths``, run r34

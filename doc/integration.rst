@@ -21,8 +21,8 @@ Hand-off views
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
 committed. Sizes and figures in this section come from the views of the
-layout of release 1.2, built by ``make views`` on the checkout of 71c1a43
-and the build of run r30 (release 1.1: run r19).
+layout of release 1.3, built by ``make views`` on the build of run r34 at
+304a7bb (release 1.2: run r30, release 1.1: run r19).
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ and the build of run r30 (release 1.1: run r19).
      - the routed netlist with the scan chains stitched, without taps and
        fillers
      -
-     - 5.9 MB
+     - 6.0 MB
    * - ``qrx_SS.lib``, ``qrx_TT.lib``, ``qrx_FF.lib``
      - timing model of the ports, cell ``qrx`` in the libraries ``qrx_SS``,
        ``qrx_TT`` and ``qrx_FF``
@@ -54,7 +54,7 @@ and the build of run r30 (release 1.1: run r19).
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
      - extracted parasitics of the signal nets, with the names of ``qrx.v``
      - SS, TT, FF
-     - 119 MB each
+     - 120 MB each
    * - ``qrx_func.sdc``, ``qrx_shift.sdc``
      - constraints of each mode, arranged by clock and interface
      - func, shift
@@ -88,7 +88,10 @@ written by the router's extraction without via resistance, as the flow's own
 timing is, and are not sign-off's parasitics. With sign-off's parasitics of
 the layout of run r06 in their place, the port figures of its read-back
 moved by up to 12 ps at SS (``scan_in[6]`` setup 11.6 ps longer, ``trn_vrd_data[11]``
-clock to output 11.0 ps shorter).
+clock to output 11.0 ps shorter). Inside the block the difference is
+larger: on the layout of release 1.3 the worst setup path at SS reads
+-12.2 ps on these parasitics and +13.4 ps on sign-off's (run r34), so a
+flat timing of the chip on them reads the block's paths pessimistically.
 
 Timing views
 ~~~~~~~~~~~~
@@ -116,18 +119,19 @@ the grade, but writes the delay arcs (clock to output, input to output and
 the clock tree paths) with the libraries' own delays. ``make views`` therefore
 scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
 for late times. The wires inside an arc then carry 1.092 in place of the
-grade's 1.05, which makes the late arcs up to 1.9 ps pessimistic on the
-layouts of releases 1.2 and 1.1 and 2.7 ps on that of release 1.0.1 (see
-the read-back). The grade must not be applied to the block's cell again at the
+grade's 1.05, which makes the late arcs up to 1.8 ps pessimistic on the
+layout of release 1.3, 1.9 ps on those of releases 1.2 and 1.1 and 2.7 ps
+on that of release 1.0.1 (see the read-back). The grade must not be applied to the block's cell again at the
 top.
 
 Each view gives setup and hold to its clock for 341 and 339 inputs (the two
 resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 191 and 284 ps for ``clk`` and 79 and
-103 ps for ``reg_clk`` on the layout of release 1.2, falling edges, which
-are the later (run r30; release 1.1: 185, 280, 98 and 124 ps, run r19). Some ports carry no arc in func, as listed below.
+At SS and an edge of 0 ps these are 193 and 284 ps for ``clk`` and 77 and
+101 ps for ``reg_clk`` on rising edges, and 207 and 299 ps and 81 and
+106 ps on falling edges, on the layout of release 1.3 (run r34; release
+1.2: 191, 284, 79 and 103 ps, run r30). Some ports carry no arc in func, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +156,12 @@ Each view SDC is the mode's constraint file as sign-off reads it, with two
 changes. The line that sources the sign-off's helper is left out, and the
 reference of each port budget is written as the clock pin of one register of
 this layout, the one nearest the mean clock arrival at all three corners.
-In both modes these are ``commit_queue.slot[12].data[36]$_DFF_P_/CLK`` for
-``clk`` and ``host_port.request$_SDFF_PP0_/CLK`` for ``reg_clk``. The header
-of each file gives the mean arrivals, 237.1, 175.1 and 140.3 ps for ``clk``
-and 130.7, 101.1 and 84.4 ps for ``reg_clk`` at SS, TT and FF.
+In both modes these are ``commit_queue.slot[0].data[57]$_DFF_P_/CLK`` for
+``clk`` and ``host_port.acknowledge$_DFFE_PP_/CLK`` for ``reg_clk`` on the
+layout of release 1.3. The header of each file gives the mean arrivals,
+247.9, 183.5 and 147.3 ps for ``clk`` and 95.2, 72.5 and 59.7 ps for
+``reg_clk`` at SS, TT and FF (run r34). The shift SDC gives ``scan_en``
+its input delay on the falling edge against the same reference.
 
 A view SDC reads with ``grade.tcl`` beside it and nothing else. It constrains
 the block as the top of a timing session, on ``qrx.v`` with its SPEF, with the
@@ -236,8 +242,8 @@ read cleanly.
 
 The table gives, for each corner and kind, the worst figure on each side and
 the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on the checkout of 71c1a43 and the build of run r30, the
-layout of release 1.2. Times are in ps; the read-back names the reset rows
+``make views`` on the build of run r34 at 304a7bb, the layout of release
+1.3. Times are in ps; the read-back names the reset rows
 "input to output".
 
 .. list-table::
@@ -253,104 +259,104 @@ layout of release 1.2. Times are in ps; the read-back names the reset rows
    * - SS
      - input setup
      - 341
-     - 439.6
-     - 439.6
-     - +0.0 (``cry_cmt_data[170]``)
+     - 425.8
+     - 425.8
+     - +0.0 (``cry_cmt_data[121]``)
    * - SS
      - input hold
      - 339
-     - 184.2
-     - 184.2
-     - +0.0 (``cry_cmt_data[121]``)
+     - 199.2
+     - 199.2
+     - -0.0 (``cry_cmt_data[142]``)
    * - SS
      - clock to output, late
      - 233
-     - 477.9
-     - 479.7
-     - +1.9 (``trn_ack_data[64]``)
+     - 486.9
+     - 488.5
+     - +1.8 (``reg_rdata[13]``)
    * - SS
      - clock to output, early
      - 233
-     - 236.8
-     - 236.8
-     - -0.3 (``trn_vrd_data[22]``)
+     - 242.1
+     - 242.1
+     - -0.3 (``trn_vrd_data[21]``)
    * - SS
      - reset to output, late
      - 5
-     - 270.6
-     - 271.2
-     - +0.6 (``trn_vrd_valid``)
+     - 254.9
+     - 255.5
+     - +0.7 (``trn_vrd_valid``)
    * - TT
      - input setup
      - 341
-     - 308.9
-     - 308.9
-     - +0.0 (``reg_addr[14]``)
+     - 295.9
+     - 295.9
+     - +0.0 (``cry_cmt_data[229]``)
    * - TT
      - input hold
      - 339
-     - 133.9
-     - 133.9
-     - -0.0 (``cry_cmt_data[209]``)
+     - 145.3
+     - 145.3
+     - -0.0 (``cry_cmt_data[223]``)
    * - TT
      - clock to output, late
      - 233
-     - 346.3
-     - 347.7
-     - +1.7 (``trn_ack_data[64]``)
+     - 354.4
+     - 356.0
+     - +1.6 (``trn_ack_data[27]``)
    * - TT
      - clock to output, early
      - 233
-     - 170.6
-     - 170.6
-     - -0.2 (``trn_vrd_data[27]``)
+     - 175.2
+     - 175.1
+     - -0.2 (``trn_vrd_data[1]``)
    * - TT
      - reset to output, late
      - 5
-     - 194.8
-     - 195.4
+     - 185.6
+     - 186.2
      - +0.6 (``trn_ack_valid``)
    * - FF
      - input setup
      - 341
-     - 237.4
-     - 237.4
-     - -0.0 (``cry_cmt_data[204]``)
+     - 223.9
+     - 223.9
+     - +0.0 (``cry_cmt_data[185]``)
    * - FF
      - input hold
      - 339
-     - 111.0
-     - 111.0
-     - -0.0 (``cry_cmt_data[201]``)
+     - 114.0
+     - 114.0
+     - -0.0 (``cry_cmt_data[226]``)
    * - FF
      - clock to output, late
      - 233
-     - 271.9
-     - 273.3
-     - +1.8 (``trn_ack_data[64]``)
+     - 282.8
+     - 284.3
+     - +1.7 (``trn_ack_data[33]``)
    * - FF
      - clock to output, early
      - 233
-     - 132.5
-     - 132.5
-     - -0.1 (``reg_rdata[29]``)
+     - 136.5
+     - 136.5
+     - -0.1 (``trn_ack_data[7]``)
    * - FF
      - reset to output, late
      - 5
-     - 151.1
-     - 151.7
+     - 145.8
+     - 146.4
      - +0.7 (``trn_vrd_valid``)
 
-Setup and hold agree within 0.1 ps. The late delay arcs are up to 1.9 ps long
+Setup and hold agree within 0.1 ps. The late delay arcs are up to 1.8 ps long
 for the reason given under Timing views, and the early ones within 0.3 ps.
-The worst input setup at SS is that of ``cry_cmt_data[170]`` (439.6 ps).
+The worst input setup at SS is that of ``cry_cmt_data[121]`` (425.8 ps).
 
 Each build also reads four bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 398.7 ps against 433.7 ps
-in the layout at SS (run r30). The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 410.6 ps against 446.7 ps
+in the layout at SS (run r34). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path.
@@ -496,15 +502,16 @@ Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins. The sign-off takes the drop at the
-power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.2
-(run r30) it is 0.89% (6.2 mV) on VDD and 1.65% (11.6 mV) on VSS, with the
-supplies ideal at the pins (release 1.1, run r19: 0.89% and 1.94%, 13.6
-mV). At the slow corner's 0.63 V the same 11.6 mV would be 1.84%. The drop of the chip's own grid, from the bumps to these
+power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.3
+(run r34) it is 0.89% (6.2 mV) on VDD and 1.62% (11.3 mV) on VSS, with the
+supplies ideal at the pins (release 1.2, run r30: 0.89% and 1.65%, 11.6
+mV). At the slow corner's 0.63 V the same 11.3 mV would be 1.80%. The drop of the chip's own grid, from the bumps to these
 pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
 of the block.
 
-The block draws 79.7 mW at TT on the sustained workload of the testbench
-(release 1.2, run r30), split by the sign-off as below. Release 1.1 drew
+The block draws 79.8 mW at TT on the sustained workload of the testbench
+(release 1.3, run r34), split by the sign-off as below. Release 1.2 drew
+79.7 mW (run r30), 7.76 mW of it in the standard cells, and release 1.1
 81.1 mW (run r19), 9.17 mW of it in the standard cells.
 
 .. list-table::
@@ -513,19 +520,20 @@ The block draws 79.7 mW at TT on the sustained workload of the testbench
    * - Part
      - Power at TT
    * - Standard cells: sequential, combinational, clock tree
-     - 7.76 mW (2.93, 2.67 and 2.16 mW)
+     - 7.81 mW (2.94, 2.68 and 2.19 mW), of which the spare cells take
+       7.5 uW
    * - Twelve macros, from the macro's typical Liberty view
      - 35.95 mW (3.0 mW each, nearly all internal power that does not follow
        the access rate)
    * - Twelve macros, the specification's estimate added to each
      - 36.0 mW (3 mW each)
    * - Total
-     - 79.7 mW
+     - 79.8 mW
 
 Each macro is counted at its Liberty view plus the estimate, 6.0 mW a
 macro, and the IR analysis draws the same 6.0 mW at each macro. Where
 either part alone is the macro's true power, the total and the IR drop
-above are pessimistic by that part, about 36 mW of the 79.7 mW. The
+above are pessimistic by that part, about 36 mW of the 79.8 mW. The
 standard cells' activity comes from a run without cell delays, so glitch
 power is left out. Leakage is 1.66 mW of the total, 1.55 mW of it in the
 macros' Liberty view. A chip holds two copies.

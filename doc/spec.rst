@@ -1034,7 +1034,10 @@ macro's signal pins give.
 
 Against release 1.2 (run r30), the spares take placed cells from 47,112 to
 about 47,456 against 48,000, and cell area from 7,763.0 to about
-7,809 um2 against 7,900 um2.
+7,809 um2 against 7,900 um2. The layout of release 1.3 came out with 264
+more cells with a function than release 1.2, most of them hold and repair
+cells of its own tree and routes, at 47,720 placed cells and 7,835.9 um2
+(run r34).
 
 Each full cluster is two rows deep, a channel cluster one row, placed at
 the free sites nearest its centre. Each row has its own ``TIELOx1`` in its
@@ -1047,8 +1050,8 @@ Spares are placed in the stage that stitches the chains, on the global
 placement, and fixed there before legalization, which moves the other
 cells off them. The spares other than flops, the ties and the tie nets are
 kept as placed against the repair and sizing commands. The flops are not,
-because the tree builder must join their clock pins (it stops on a kept
-flop). Repair has nothing to do on them, since they load nothing and no
+because the clock tree stage joins their clock pins to its leaves, and the
+tree builder stops on a kept flop. Repair has nothing to do on them, since they load nothing and no
 path reaches them, and the threshold-voltage pass takes only SLVT cells.
 Instances are named ``spare_REGION_CLUSTER_CELL_ROW_INDEX``, ties
 ``spare_REGION_CLUSTER_tie_ROW`` and ``spare_REGION_CLUSTER_tie_high``, and
@@ -1180,12 +1183,13 @@ Status of the figures
 The outline, the clock tree, the cell count and the throughput above are
 measured on the frozen design. The timing budgets and the bus wire counts
 remain the estimates they were made as, from the kit's data, a gate delay
-of about 40 ps and the macro's typical view. The layout of release 1.2
-(run r30) meets setup at SS with 24.2 ps to spare and hold at FF with 7.4
-ps, every port budget included (release 1.1, run r19: 20.7 and 8.8 ps).
-Its standard cells draw 7.76 mW on the workload at TT (release 1.1: 9.17
-mW). Its global route ends 160 tracks over the adjusted capacity (25% held
-back on M2 to M4, 10% on M5 to M7) on 159 gcell edges, 33 on M2, 82 on M4
-and 40 on M6 among them, at the foot of the centre region where the
-transport-engine pins enter (release 1.1: 66 edges, in the south strip at
-the foot of the pin channels of banks 1 and 2).
+of about 40 ps and the macro's typical view. The layout of release 1.3
+(run r34) meets setup at SS with 13.4 ps to spare and hold at FF with 7.0
+ps, every port budget and every path from ``scan_en`` in shift included
+(release 1.2, run r30: 24.2 and 7.4 ps). Its standard cells draw 7.81 mW
+on the workload at TT, 7.5 uW of it in the spare cells (release 1.2: 7.76
+mW). Its global route ends 161 tracks over the adjusted capacity (25% held
+back on M2 to M4, 10% on M5 to M7) on 161 gcell edges, 36 on M2, 83 on M4
+and 37 on M6 among them, 126 at the foot of the centre region where the
+transport-engine pins enter (release 1.2: 160 tracks on 159 edges, release
+1.1: 66 edges).

@@ -323,3 +323,43 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 7,763
      - `r30 <r30_release_1_2.rst>`_
+   * - r31
+     - c20f3d7, layout before bded4af (with spare clock gates)
+     - detailed route; stopped in the routed-design repair
+     - +24.4 (flow, global route)
+     - 0
+     - +7.6 (FF, flow, global route)
+     - 91
+     - 0
+     - not read
+     - `r31 to r33 <r31_spare_cells.rst>`_
+   * - r32
+     - c20f3d7, layout at 8215e38
+     - routed, GDS; sign-off stopped at the netlist readers
+     - +7.2 (flow)
+     - 0
+     - +4.9 (FF, flow)
+     - 408 on 394 edges
+     - 0
+     - not read
+     - `r31 to r33 <r31_spare_cells.rst>`_
+   * - r33
+     - c20f3d7, layouts at dddb2c5 and dcab9a7
+     - global route; both tries stopped
+     - +21.7 (flow, global route, first try)
+     - 0
+     - not read
+     - 163 (first try)
+     - not run
+     - not read
+     - `r31 to r33 <r31_spare_cells.rst>`_
+   * - r34
+     - c20f3d7, layout at 304a7bb
+     - release 1.3: whole sign-off, record and release bars, own checks
+     - +13.4
+     - 0
+     - +7.0 (FF)
+     - 161 on 161 edges
+     - 0
+     - 7,836
+     - `r34 <r34_release_1_3.rst>`_
