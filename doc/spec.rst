@@ -527,15 +527,16 @@ gates. The 15 inserted gates take 0.43 uW each on the workload (run r30).
 
 The gate cell is ``ICGx4`` (LVT). It has the CLK pin load of ``ICGx1`` and
 drives 11.5 fF with a 40 ps edge at SS, four times the 2.9 fF that
-``ICGx1`` drives with the same edge. A gate is not inserted where the enable is late, untimed or
-on a path under an exception, or where the RTL already gates the register.
-Each inserted gate takes ``scan_en`` as its test enable, as the RTL's gates
-do, so every gate is open in shift and the chains shift through its flops.
-The enable pin of every gate is timed against its clock pin as setup and
-hold checks at SS and FF in both modes, and its test-enable pin in shift,
-where ``scan_en`` has its input delay (section Scan enable in shift), with
-the grade's derate and uncertainties and without an exception. In func the
-test enables carry the constant 0 of ``scan_en``.
+``ICGx1`` drives with the same edge. A gate is not inserted where the
+enable is late, untimed or on a path under an exception, or where the RTL
+already gates the register. Each inserted gate takes ``scan_en`` as its
+test enable, as the RTL's gates do, so every gate is open in shift and the
+chains shift through its flops. The enable pin of every gate is timed
+against its clock pin as setup and hold checks at SS and FF in both modes,
+and its test-enable pin in shift, where ``scan_en`` has its input delay
+(section Scan enable in shift), with the grade's derate and uncertainties
+and without an exception. In func the test enables carry the constant 0 of
+``scan_en``.
 
 .. list-table:: Registers on the free clock after gating, with their clock and internal power on the release 1.1 layout (run r19, TT, workload)
    :header-rows: 1
@@ -862,9 +863,10 @@ the slack of the shift paths as smaller cells (taps down to ``BUFx2`` in run
 r20), which then break the transition limit.
 
 The tree puts up to 18 stages between the port and the farthest leaf, which
-counts only in shift, where the period is 10 ns and the tree has about
-2.5 ns (section Scan enable in shift). In func ``scan_en`` is held at 0. The global-route repair put no cell into the tree of run r26,
-against 13 in release 1.1 (run r19) and 1,147 in release 1.0.1 (run r12).
+counts only in shift, where the period is 10 ns and the tree has about 2.5
+ns (section Scan enable in shift). In func ``scan_en`` is held at 0. The
+global-route repair put no cell into the tree of run r26, against 13 in
+release 1.1 (run r19) and 1,147 in release 1.0.1 (run r12).
 
 Spare cells
 -----------
@@ -1051,8 +1053,9 @@ placement, and fixed there before legalization, which moves the other
 cells off them. The spares other than flops, the ties and the tie nets are
 kept as placed against the repair and sizing commands. The flops are not,
 because the clock tree stage joins their clock pins to its leaves, and the
-tree builder stops on a kept flop. Repair has nothing to do on them, since they load nothing and no
-path reaches them, and the threshold-voltage pass takes only SLVT cells.
+tree builder stops on a kept flop. Repair has nothing to do on them, since
+they load nothing and no path reaches them, and the threshold-voltage pass
+takes only SLVT cells.
 Instances are named ``spare_REGION_CLUSTER_CELL_ROW_INDEX``, ties
 ``spare_REGION_CLUSTER_tie_ROW`` and ``spare_REGION_CLUSTER_tie_high``, and
 tie nets ``spare_REGION_CLUSTER_low_ROW``.
@@ -1061,23 +1064,28 @@ the cells with a function, and ``make spares`` writes the list of spares
 from the final layout.
 
 A spare flop is clocked by ``clk``, so no register is left unclocked, and
-its data, scan input and scan enable are tied low. Its clock pin is taken
-off the clock while the tree is built, so that the tree builder balances
-the registers with a function alone, and is then joined to the sink of a
-``clk`` leaf nearest to it, behind a clock gate or not. Built as sinks of
-the tree, the 25 flops changed its clusters, and the layout of run r32
-came out with 336 more hold buffers than release 1.2. Hung on the nearest
-leaf, the spare flops of the channel clusters stood 29 to 103 um from any
-register (run r33), which is why those clusters hold none. Its data pin carries a constant, which the timer
-does not count as an endpoint. The spare flops are kept out of the chains,
-which stay as stitched. A change that uses one joins it to a chain in the
-same metal change, or lists it as untested by the scan patterns. A change
-in the register-port front end moves the clock pin of a spare flop from
-``clk`` to a ``reg_clk`` net in the same way. The nearest to the west edge
-is that of the westmost band cluster. The 13 spare flops cost their clock
-power, at most about 1.8 uW each on the workload (the internal power of a
-free-clock ``SDFHx1`` with its data toggling, 1.27 uW, and its share of
-the leaf buffers, 0.49 uW, run r19), about 0.02 mW in all. The other spares and ties only leak, under 1 uW in all at TT.
+its data, scan input and scan enable are tied low. Its data pin carries a
+constant, which the timer does not count as an endpoint. Its clock pin is
+taken off the clock while the tree is built, so that the tree builder
+balances the registers with a function alone, and is then joined to the
+sink of a ``clk`` leaf nearest to it, behind a clock gate or not. Built as
+sinks of the tree, the 25 flops of the first plan changed its clusters,
+and the layout of run r32 came out with 336 more hold buffers than release
+1.2. Hung on the nearest leaf, the spare flops of the channel clusters
+stood 29 to 103 um from any register (run r33), which is why those
+clusters hold none.
+
+The spare flops are kept out of the chains, which stay as stitched. A
+change that uses one joins it to a chain in the same metal change, or
+lists it as untested by the scan patterns. A change in the register-port
+front end moves the clock pin of a spare flop from ``clk`` to a
+``reg_clk`` net in the same way. The nearest to the west edge is that of
+the westmost band cluster. The 13 spare flops cost their clock power, at
+most about 1.8 uW each on the workload (the internal power of a free-clock
+``SDFHx1`` with its data toggling, 1.27 uW, and its share of the leaf
+buffers, 0.49 uW, run r19), about 0.02 mW in all, and the other spares and
+ties only leak. On the layout of release 1.3 the spare cells took 7.5 uW
+on the workload at TT, 7.1 uW of it in the flops (run r34).
 
 No spare clock gate is placed. A gate that a change puts between a leaf
 net and a group of flops delays their clock by the gate's own delay and
@@ -1124,15 +1132,15 @@ Test
 ----
 
 Sign-off covers two modes. In func, ``test_mode`` and ``scan_en`` are 0. In
-shift, ``test_mode`` is 1, ``scan_en`` is 1 while the chains shift and 0 for
-the capture cycle between loads, and ``clk`` and ``reg_clk`` run at 100 MHz. Seventeen
-chains shift, chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``, so no
-chain mixes clocks, and no chain ends on the first stage of a synchronizer.
-``test_mode`` makes each reset synchronizer pass its pin straight through,
-so the tester controls reset. The two flops of each reset synchronizer are
-the only functional flops left out of the chains, because they need an
-asynchronous clear and no ASAP7 scan flop has one. The 13 spare flops are
-out of the chains too (section Spare cells).
+shift, ``test_mode`` is 1, ``scan_en`` is 1 while the chains shift and 0
+for the capture cycle between loads, and ``clk`` and ``reg_clk`` run at 100
+MHz. Seventeen chains shift, chains 0 to 15 on ``clk`` and chain 16 on
+``reg_clk``, so no chain mixes clocks, and no chain ends on the first stage
+of a synchronizer. ``test_mode`` makes each reset synchronizer pass its pin
+straight through, so the tester controls reset. The two flops of each reset
+synchronizer are the only functional flops left out of the chains, because
+they need an asynchronous clear and no ASAP7 scan flop has one. The 13
+spare flops are out of the chains too (section Spare cells).
 
 The RTL's clock gates are ICGx1 cells behind the wrapper, with ``scan_en``
 on their test enable. Synthesis ties the test enable of the gates that it

@@ -200,9 +200,10 @@ Repair cells and overflow
 
 ``make release-targets``::
 
-   pass  repair cells (make cells): 10445 (at most 12000)
-   FAIL  global route overflow (tracks): 161 (at most 0)
+   pass repair cells (make cells): 10445, at most 12000
+   FAIL global route overflow (tracks): 161, at most 0
    edges over capacity at global route: 161
+   FAIL 1 of 2 targets missed
 
 ``make repair-trace``, with the views' SS parasitics, traced all 10,445
 repair cells, the 10 detour repeaters of the routed-design repair among
@@ -218,12 +219,24 @@ with no violation. The overflow stays listed in ``signoff/pending``.
 Views
 -----
 
-``make views`` on the layout of r34 wrote the GDS, LEF, netlist, SPEF,
-Liberty and SDC of both modes, each corner's timing view in a session of
-its own, and read them back within 1.8 ps at SS, TT and FF (largest: clock
+``make views`` on the layout of r34, at 304a7bb and again on the release
+build at 53fc9e0 with the same read-back, wrote the GDS, LEF, netlist,
+SPEF, Liberty and SDC of both modes, each corner's timing view in a
+session of its own, and read them back within 1.8 ps at SS, TT and FF (largest: clock
 to output, late, +1.8 ps at ``reg_rdata[13]`` at SS). The shift view SDC
 carries the input delay of ``scan_en`` with its reference register,
 ``commit_queue.slot[0].data[57]$_DFF_P_/CLK``.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME passed on fc2d05f in
+about 12 minutes and on 53fc9e0 in about 14: the function checks, the
+decode bound proof, the patched benches, the release target check's bad
+case, the flow to the stitched placement with its checks and their bad
+cases (the placed check counted 281 spares and 63 ties in 25 clusters),
+the equivalence proof of the placed netlist with the spares, and the
+early sign-off on the placed DEF.
 
 What was not run
 ----------------
