@@ -151,7 +151,9 @@ and the shift constraints::
 The 13 SE pins left are those of the spare flops, which are tied. The
 worst setup end is a flop of chain 16 on ``reg_clk``, timed from the
 falling edge of ``clk`` (review finding T1). The ``scan_en`` tree took no
-repair cell (``make cells``: 927 cells, as built).
+repair cell: traced from the port through the final DEF, it holds 910
+buffers, every one of them built by the tree stage, and no other cell
+(``make cells`` counts 927 with the 17 ``scan_out`` gates).
 
 Worst setup path
 ----------------
@@ -181,7 +183,10 @@ Spare cells
 -----------
 
 ``make spares`` lists the 344 spare cells and ties from the final DEF,
-cluster by cluster, with their tie nets, and every output open. CI's
+cluster by cluster, with their tie nets, and every output open. All 344
+stand in the final DEF with the cell, place and orientation that the
+stitch stage gave them (compared with its DEF), so no repair, sizing,
+threshold-voltage swap or legalization touched them. CI's
 placed check passed on them (293 + 63 before the channel flops were
 dropped; 281 and 63 in r34), and ``make own-checks`` reported the 13 spare
 flops apart from the 9,500 scan flops on the chains. The 13 spare flops
