@@ -96,7 +96,6 @@ $(reports)/placed_timing.txt: $(stamps)/report.sha
 report: $(reports)/placed_timing.txt
 
 # pictures of the placed layout, its grid and its overflow map
-OPENROAD_EXE ?= openroad
 
 picture: $(reports)/placed_timing.txt
 	PICTURE_DEF=$(FLOW_DIR)/6_detail_place.def PICTURE_DIR=$(reports) PICTURE_CONGESTION=$(reports)/congestion.rpt \
@@ -120,6 +119,7 @@ picture-final: $(FLOW_DIR)/final.def
 
 # clock tree
 late_scripts = $(common) flow/corners.tcl flow/timing_summary.tcl flow/clock_repair.tcl flow/hold.tcl
+routed_scripts = $(late_scripts) flow/extract.tcl
 
 $(stamps)/cts.sha: FORCE $(FLOW_DIR)/6_detail_place.odb
 	@flow/hash_stamp $@ $(FLOW_DIR)/6_detail_place.odb $(constraints) $(late_scripts) $(CTS_HOOK) flow/cts.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl -- \
@@ -144,7 +144,7 @@ global_route: $(FLOW_DIR)/8_global_route.odb
 
 # detailed route
 $(stamps)/detail_route.sha: FORCE $(FLOW_DIR)/8_global_route.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/8_global_route.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/detail_route.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/8_global_route.odb $(constraints) $(routed_scripts) $(ROUTE_HOOK) flow/detail_route.tcl -- \
 	  $(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/9_detail_route.odb: private FLOW_THREADS = $(LATE_THREADS)
@@ -155,7 +155,7 @@ detail_route: $(FLOW_DIR)/9_detail_route.odb
 
 # repairs on the routed design
 $(stamps)/eco.sha: FORCE $(FLOW_DIR)/9_detail_route.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(late_scripts) $(ROUTE_HOOK) flow/vt_recover.tcl flow/eco.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(routed_scripts) $(ROUTE_HOOK) flow/vt_recover.tcl flow/eco.tcl -- \
 	  $(PLATFORM_SETTINGS) $(ECO_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/10_eco.odb: private FLOW_THREADS = $(LATE_THREADS)
@@ -166,14 +166,33 @@ eco: $(FLOW_DIR)/10_eco.odb
 
 # fill, final database, DEF and netlist
 $(stamps)/final.sha: FORCE $(FLOW_DIR)/10_eco.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/10_eco.odb $(constraints) $(late_scripts) flow/final.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/10_eco.odb $(constraints) $(routed_scripts) flow/final.tcl -- \
 	  $(PLATFORM_SETTINGS) $(FINAL_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/final.def: private FLOW_THREADS = $(LATE_THREADS)
 $(FLOW_DIR)/final.def: $(stamps)/final.sha
 	$(call run_stage,final,flow/final.tcl)
 
-final: $(FLOW_DIR)/final.def
+# final timing of each mode at each corner, one session each
+TIMING_MODES = func shift
+TIMING_CORNERS = SS TT FF
+TIMING_THREADS = 2
+timing_case = $(subst _, ,$*)
+final_timing = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(reports)/final/timing_$(mode)_$(corner).txt))
+
+$(reports)/final/timing_%.txt: $(FLOW_DIR)/final.def flow/final_timing.tcl $(constraints)
+	@mkdir -p $(@D)
+	@TIMING_MODE=$(word 1,$(timing_case)) TIMING_CORNER=$(word 2,$(timing_case)) \
+	  TIMING_LIBS="$(subst _SS_,_$(word 2,$(timing_case))_,$(SLOW_LIBS))" TIMING_DEF=$(FLOW_DIR)/final.def \
+	  TIMING_SPEF=$(FLOW_DIR)/final.spef TIMING_SDC=constraints/qrx_$(word 1,$(timing_case)).sdc TIMING_REPORT=$@ \
+	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(TIMING_THREADS) -log $(@D)/timing_$*.log flow/final_timing.tcl \
+	  > /dev/null 2>&1 || { rm -f $@; tail -n 20 $(@D)/timing_$*.log; exit 1; }
+
+$(reports)/final/timing.txt: $(final_timing)
+	cat $^ > $@
+
+final: $(FLOW_DIR)/final.def $(reports)/final/timing.txt
+	@cat $(reports)/final/timing.txt
 
 # cells of the final layout by the step that added them
 $(reports)/cell_classes.txt: $(FLOW_DIR)/final.def scripts/cell_classes.tcl
@@ -195,9 +214,9 @@ spares: $(reports)/spare_cells.txt
 
 # repair cells of the final layout traced to their paths at SS
 TRACE_THREADS = 3
-repair-trace: $(FLOW_DIR)/final.def $(VIEW_DIR)/qrx_SS.spef
+repair-trace: $(FLOW_DIR)/final.def
 	@mkdir -p $(reports)/repair_trace
-	TRACE_LAYOUT=$(FLOW_DIR)/final.odb TRACE_SPEF=$(VIEW_DIR)/qrx_SS.spef TRACE_OUT=$(reports)/repair_trace \
+	TRACE_LAYOUT=$(FLOW_DIR)/final.odb TRACE_SPEF=$(FLOW_DIR)/final.spef TRACE_OUT=$(reports)/repair_trace \
 	  SDC_FILES=constraints/qrx_func.sdc $(PNR_EXE) -exit -no_init -no_splash -threads $(TRACE_THREADS) \
 	  -log $(reports)/repair_trace/trace.log scripts/repair_trace.tcl > /dev/null 2>&1 || \
 	  { tail -n 20 $(reports)/repair_trace/trace.log; exit 1; }
@@ -223,7 +242,7 @@ SIGNOFF_FLAGS ?=
 
 # the own checks run even when the sign-off fails, and either failure
 # fails the target.
-signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt
+signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt $(reports)/final/timing.txt
 	@status=0; \
 	$(SIGNOFF_EXE) run signoff/qrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

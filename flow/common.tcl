@@ -27,6 +27,19 @@ proc set_route_adjustments {} {
   }
 }
 
+# routed wires are extracted by flow/extract.tcl in a session of the open
+# tool, whose extractor sign-off uses too. the router's own extractor read
+# 6.7% more capacitance from the same rules (run r35), so every step that
+# times routed wires reads the SPEF that this writes.
+proc extract_routed {def spef} {
+  set log [file rootname $spef].log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+      -threads 1 -log $log flow/extract.tcl > /dev/null 2>@1} message]} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  read_spef $spef
+}
+
 proc load_stage {name} {
   read_libraries
   read_db $::flow_dir/$name.odb

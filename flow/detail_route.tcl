@@ -12,12 +12,10 @@ set reports $flow_dir/reports
 detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
 
-# the database and the DEF are written before extraction, which drops the
-# patches of the router.
 save_stage 9_detail_route
 
 check_antennas -report_file $reports/detail_route_antennas.txt
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_routed $flow_dir/9_detail_route.def $flow_dir/9_detail_route.spef
 timing_summary $reports/detail_route_timing.txt
 report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/detail_route_setup_paths.txt

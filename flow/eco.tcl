@@ -15,7 +15,7 @@ source_route_hook
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_spef $flow_dir/9_detail_route.spef
 timing_summary $reports/eco_before.txt
 
 # power first: cells with slack to spare go to LVT before the repair rounds,
@@ -156,8 +156,12 @@ proc split_detoured_nets {ratio master_name} {
   return $count
 }
 
+proc setup_short {} {
+  expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)}
+}
+
 proc violations {} {
-  expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0
+  expr {[setup_short] || [sta::worst_slack_cmd min] < 0
     || [limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0
     || [llength [bare_ports]] > 0}
 }
@@ -173,7 +177,7 @@ while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
   if {[limit_violations_everywhere -max_slew] > 0 || [limit_violations -max_capacitance] > 0} {
     repair_design_everywhere
   }
-  if {[sta::worst_slack_cmd max] < 0} {
+  if {[setup_short]} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
   }
   if {[sta::worst_slack_cmd min] < 0} {
@@ -208,11 +212,13 @@ while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
       -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
   }
   incr rounds
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  file mkdir $flow_dir/eco_rounds
+  write_def $flow_dir/eco_rounds/round_$rounds.def
+  extract_routed $flow_dir/eco_rounds/round_$rounds.def $flow_dir/eco_rounds/round_$rounds.spef
 }
 
 check_placement -verbose
 save_stage 10_eco
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_routed $flow_dir/10_eco.def $flow_dir/10_eco.spef
 timing_summary $reports/eco_after.txt

@@ -87,7 +87,7 @@ foreach fault $faults {
 close $out
 
 # multi-corner timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_routed $flow_dir/final.def $flow_dir/final.spef
 timing_summary $reports/final_timing.txt
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count $::env(REPORT_PATHS) -sort_by_slack \

@@ -218,11 +218,20 @@ export GLOBAL_ROUTE_ITERATIONS = 100
 export ANTENNA_MARGIN = 10
 export DETAIL_ROUTE_ITERATIONS = 64
 export DETAIL_ROUTE_SEED = 0
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# extraction of routed wires (flow/extract.tcl), in the open tool's session
+# on a DEF. ohms a cut, from the ASAP7 platform's layer RC script in
+# OpenROAD-flow-scripts, which sets V1 to V8; the technology LEF has none.
+# V7 and above carry the supply mesh alone, which is not extracted.
+OPENROAD_EXE ?= openroad
+export OPENROAD_EXE
+export EXTRACT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export EXTRACT_CUT_OHMS = V1:17.2 V2:17.2 V3:17.2 V4:11.8 V5:11.8 V6:8.2 V7:8.2 V8:6.3
+EXTRACT_SETTINGS = EXTRACT_RULES EXTRACT_CUT_OHMS OPENROAD_EXE
 
 GLOBAL_ROUTE_SETTINGS = SETUP_REPAIR_OPTIONS FAST_LIBS CASE_PORTS PORT_BUFFER HOLD_DELAY_CELLS GLOBAL_ROUTE_ITERATIONS ANTENNA_MARGIN SETUP_MARGIN HOLD_MARGIN \
   ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPORT_PATHS
-DETAIL_ROUTE_SETTINGS = FAST_LIBS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_SEED RCX_RULES \
+DETAIL_ROUTE_SETTINGS = FAST_LIBS DETAIL_ROUTE_ITERATIONS DETAIL_ROUTE_SEED $(EXTRACT_SETTINGS) \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPORT_PATHS
 
 # repairs on the routed design
@@ -233,7 +242,10 @@ export ECO_ROUNDS = 6
 # split by two repeaters at the far side of its detour
 export ECO_DETOUR_RATIO = 4
 export ECO_DETOUR_BUFFER = BUFx8_ASAP7_75t_L
-export ECO_SETUP_MARGIN = 5
+# setup repair runs while the worst setup slack is under this many ps and
+# aims at it; the extraction is sign-off's, so the margin is the slack that
+# the release keeps (specification, Design repair)
+export ECO_SETUP_MARGIN = 15
 # hold repair on the routed design pads every end to at least zero slack;
 # the grade's hold uncertainty and derate are in the constraints, so no
 # margin is added or taken off (specification, Design repair)
@@ -248,12 +260,12 @@ export ECO_MAX_SLEW = 87
 # first, and at most VT_RECOVER_TRIES batches are timed.
 export VT_RECOVER_SLACK = 30
 export VT_RECOVER_SLEW = 60
-export VT_RECOVER_KEEP = 20
+export VT_RECOVER_KEEP = 40
 export VT_RECOVER_BATCH = 512
 export VT_RECOVER_TRIES = 4000
 
 ECO_SETTINGS = SETUP_REPAIR_OPTIONS ECO_DETOUR_RATIO ECO_DETOUR_BUFFER FAST_LIBS CASE_PORTS PORT_BUFFER ECO_CLOCK_SLEW_TARGET ECO_MAX_SLEW VT_RECOVER_SLACK VT_RECOVER_SLEW VT_RECOVER_KEEP VT_RECOVER_BATCH VT_RECOVER_TRIES CTS_SIZES ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_MARGIN DETAIL_ROUTE_ITERATIONS \
-  DETAIL_ROUTE_SEED RCX_RULES ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  DETAIL_ROUTE_SEED $(EXTRACT_SETTINGS) ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # fill and hand-off
 export FILL_CELLS = $(foreach vt,$(FLOW_VTS) R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -267,4 +279,4 @@ GDS_ALLOW_EMPTY = ^fakeram_
 # pin on M1 through the via stack.
 export TRUNK_ACCESS_LENGTH = 1.0
 
-FINAL_SETTINGS = FAST_LIBS CASE_PORTS FILL_CELLS RCX_RULES REPORT_PATHS TRUNK_ACCESS_LENGTH
+FINAL_SETTINGS = FAST_LIBS CASE_PORTS FILL_CELLS $(EXTRACT_SETTINGS) REPORT_PATHS TRUNK_ACCESS_LENGTH

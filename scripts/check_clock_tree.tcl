@@ -21,7 +21,7 @@ foreach file $::env(CHECK_SDC) {
 source $::env(RC_SCRIPT)
 set_propagated_clock [all_clocks]
 
-# a routed layout without a SPEF of its own is extracted here, because
+# a routed layout is timed on the SPEF of the flow's extraction, because
 # placement estimates read the routed tree tens of picoseconds off.
 set block [ord::get_db_block]
 set routed 0
@@ -36,12 +36,7 @@ if {$spef ne "" && [file exists $spef]} {
   read_spef $spef
   set parasitics "extracted, $spef"
 } elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
-  set spef [file rootname $report_path].spef
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted here, $spef"
+  error "the layout is routed and its SPEF is missing: '$spef'"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -6,13 +6,13 @@ OWN_THREADS = 2
 OWN_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(OWN_THREADS)
 OWN_CLOCKS = clk reg_clk
 OWN_CORNERS = SS TT FF
-# extracted parasitics, when the views were written from this very layout
-OWN_VIEW_SPEF = build/views/qrx_SS.spef
-OWN_SPEF ?= $(if $(shell test "$(OWN_VIEW_SPEF)" -nt "$(OWN_SOURCE)" && echo newer),$(OWN_VIEW_SPEF))
+# a routed stage leaves the SPEF of the flow's extraction beside its DEF
+own_routed = final.def 10_eco.def 9_detail_route.def
 
 # the latest layout of the flow, routed or placed
 own_stages = final.def 10_eco.def 9_detail_route.def 8_global_route.def 7_cts.def 6_detail_place.def
 OWN_SOURCE ?= $(firstword $(wildcard $(addprefix $(FLOW_DIR)/,$(own_stages))))
+OWN_SPEF ?= $(if $(filter $(own_routed),$(notdir $(OWN_SOURCE))),$(basename $(OWN_SOURCE)).spef)
 OWN_DEF = $(OWN_DIR)/layout.def
 OWN_NETLIST = $(OWN_DIR)/layout.v
 OWN_SYNTH_NETLIST ?= $(SYNTH_DIR)/qrx.v
@@ -79,7 +79,7 @@ own-clock-tree: $(OWN_DEF)
 
 own-clock-tree-%: $(OWN_DEF)
 	$(call own_check,clock_tree_$*,CHECK_DEF=$(OWN_DEF) CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" \
-	  CHECK_SDC="$(SDC_FILES)" CHECK_SPEF=$(OWN_SPEF) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules,scripts/check_clock_tree.tcl)
+	  CHECK_SDC="$(SDC_FILES)" CHECK_SPEF=$(OWN_SPEF),scripts/check_clock_tree.tcl)
 
 # scan chains traced through the netlist
 $(OWN_DIR)/scan/chains.txt: $(OWN_NETLIST) scripts/scan_chains.tcl
@@ -119,9 +119,31 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl,skew SLVT)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-bad-simulation
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-final-timing-bad
 
 # every own check, each run whatever the one before gave
-own_targets = own-clock-layers own-clock-tree own-scan-chains own-scan-simulation own-scan-icarus own-reset-simulation own-bad-cases
+# the flow's final timing of each mode and corner against sign-off's figures
+OWN_SIGNOFF_REPORT = build/signoff/qrx/report.json
+OWN_TIMING_TOLERANCE = 1
+OWN_TIMING = $(FLOW_DIR)/reports/final/timing.txt
+
+own-final-timing: $(OWN_TIMING)
+	@mkdir -p $(OWN_DIR)
+	@echo "check final_timing"
+	@tclsh scripts/timing_against_signoff.tcl $(OWN_SIGNOFF_REPORT) $(OWN_TIMING) $(OWN_TIMING_TOLERANCE) > $(OWN_DIR)/final_timing.txt; \
+	  status=$$?; cat $(OWN_DIR)/final_timing.txt; exit $$status
+
+# the comparison must fail on a figure 2 ps off sign-off's and on a figure
+# that sign-off lacks
+own-final-timing-bad:
+	@echo "check final_timing on a bad case, which must fail"
+	@if tclsh scripts/timing_against_signoff.tcl tests/cases/final_timing_bad/report.json tests/cases/final_timing_bad/timing.txt \
+	  $(OWN_TIMING_TOLERANCE) > $(OWN_DIR)/final_timing_bad.txt; then echo "final_timing passed a bad case"; exit 1; fi
+	@grep -q "^FAIL setup func SS" $(OWN_DIR)/final_timing_bad.txt && grep -q "^FAIL sign-off gives no hold_slack_shift_FF_ns" $(OWN_DIR)/final_timing_bad.txt || \
+	  { cat $(OWN_DIR)/final_timing_bad.txt; echo "final_timing missed a fault"; exit 1; }
+	@echo "final_timing failed as expected"
+
+own_targets = own-clock-layers own-clock-tree own-scan-chains own-scan-simulation own-scan-icarus own-reset-simulation own-final-timing own-bad-cases
 
 own-checks: own-snapshot
 	@echo "own checks on $(OWN_SOURCE)"
