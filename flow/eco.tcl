@@ -3,8 +3,8 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/clock_repair.tcl
 source flow/vt_recover.tcl
-# sign-off's extraction reads the transition at the end of a long routed
-# net up to about 1.5% above the flow's (run r18: 90.8 and 91.3 ps where the
+# sign-off read the transition at the end of a long routed net up to about
+# 1.5% above the router's own timing (run r18: 90.8 and 91.3 ps where the
 # flow read 90 or less), so the repairs on the routed design hold data nets
 # to ECO_MAX_SLEW ps.
 set ::data_slew_limit $::env(ECO_MAX_SLEW)

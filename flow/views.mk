@@ -8,23 +8,31 @@ VIEW_DEF = $(FLOW_DIR)/final.def
 VIEW_GDS = $(FLOW_DIR)/final.gds
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_BAD = $(VIEW_DIR)/readback/bad
+VIEW_OPENROAD = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(VIEW_THREADS)
+view_mode_corners = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
 view_files = qrx.gds qrx.lef qrx.v grade.tcl \
-  $(foreach mode,$(VIEW_MODES),qrx_$(mode).sdc) \
+  $(foreach case,$(view_mode_corners),qrx_$(case).sdc) \
   $(foreach corner,$(VIEW_CORNERS),qrx_$(corner).lib qrx_$(corner).spef)
 view_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
-view_layout = $(addprefix $(VIEW_DIR)/,qrx.lef qrx.v readback/wrapper.v $(foreach corner,$(VIEW_CORNERS),qrx_$(corner).spef))
+view_layout = $(addprefix $(VIEW_DIR)/,qrx.lef qrx.v readback/wrapper.v)
 
 # each session writes its log beside the views and shows its tail on failure.
 define view_session
 	$(1) $(VIEW_PNR) -log $(VIEW_DIR)/$(2).log $(3) > /dev/null 2>&1 || { tail -n 20 $(VIEW_DIR)/$(2).log; exit 1; }
 endef
 
+# the same in the open tool's session, for the steps that must read as
+# sign-off reads: extraction, the SDC's references and the comparison
+define view_open_session
+	$(1) $(VIEW_OPENROAD) -log $(VIEW_DIR)/$(2).log $(3) > /dev/null 2>&1 || { tail -n 20 $(VIEW_DIR)/$(2).log; exit 1; }
+endef
+
 .PHONY: views
 
-views: $(addprefix $(VIEW_DIR)/,$(view_files)) $(VIEW_DIR)/readback.txt
-	@cd $(VIEW_DIR) && sha256sum $(view_files) readback.txt > manifest.txt && cat manifest.txt
+views: $(addprefix $(VIEW_DIR)/,$(view_files)) $(VIEW_DIR)/readback.txt $(VIEW_DIR)/against_signoff.txt
+	@cd $(VIEW_DIR) && sha256sum $(view_files) readback.txt against_signoff.txt > manifest.txt && cat manifest.txt
 
 # the GDS must hold the layout of every cell that it places, not only
 # references to them. the macro alone has no layout in the kit.
@@ -44,10 +52,20 @@ $(VIEW_DIR)/grade.tcl: constraints/grade.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
-# abstract, netlist, read-back wrapper and extracted parasitics
+# abstract, netlist and read-back wrapper
 $(view_layout) &: $(VIEW_DEF) scripts/views_layout.tcl
 	@mkdir -p $(VIEW_DIR)
-	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_RCX_RULES=$(VIEW_RCX_RULES) VIEW_CORNERS="$(VIEW_CORNERS)",layout,scripts/views_layout.tcl)
+	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR),layout,scripts/views_layout.tcl)
+
+# parasitics by the flow's extraction. the kit's rules hold one model, so
+# every corner gets the same file.
+$(VIEW_DIR)/extracted.spef: $(VIEW_DEF) flow/extract.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call view_open_session,EXTRACT_DEF=$(VIEW_DEF) EXTRACT_SPEF=$@.part,extract,flow/extract.tcl)
+	mv $@.part $@
+
+$(VIEW_DIR)/qrx_%.spef: $(VIEW_DIR)/extracted.spef
+	cp $< $@
 
 # the timing views are written from a copy of the functional SDC without
 # its driving cells, because the model would otherwise count the port
@@ -69,10 +87,55 @@ scan-enable-paths: $(VIEW_DIR)/scan_enable_SS.txt $(VIEW_DIR)/scan_enable_FF.txt
 $(VIEW_DIR)/qrx_%.lib: $(VIEW_DEF) $(VIEW_DIR)/qrx_%.spef $(VIEW_DIR)/model.sdc scripts/views_timing.tcl
 	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_SDC=$(VIEW_DIR)/model.sdc,timing_$*,scripts/views_timing.tcl)
 
-# constraints of each mode with the reference registers of the port budgets
-# resolved on this layout
-$(VIEW_DIR)/qrx_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/qrx.v $(addprefix $(VIEW_DIR)/,$(foreach corner,$(VIEW_CORNERS),qrx_$(corner).spef)) scripts/views_sdc.tcl
-	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call view_libs,$(corner))") VIEW_SDC=$< VIEW_SDC_OUT=$@,sdc_$*,scripts/views_sdc.tcl)
+# constraints of each mode at each corner, with the reference registers of
+# the port budgets resolved on this layout
+define view_sdc_rule
+$(VIEW_DIR)/qrx_$(1)_$(2).sdc: constraints/qrx_$(1).sdc $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_$(2).spef scripts/views_sdc.tcl
+	$$(call view_open_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(2) VIEW_LIBS="$$(call view_libs,$(2))" \
+	  VIEW_SDC=$$< VIEW_SDC_OUT=$$@,sdc_$(1)_$(2),scripts/views_sdc.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(mode),$(corner)))))
+
+# the hand-off netlist, SPEF and SDC of each mode and corner timed as the
+# chip's timing reads them, against sign-off's figures of the same layout:
+# the worst setup and hold slack and every path of sign-off's path reports
+# within VIEW_SIGNOFF_TOLERANCE ps. at func SS the worst setup endpoints are
+# timed again on sign-off's own parasitics in the same session.
+VIEW_SIGNOFF_DIR = build/signoff/qrx
+VIEW_SIGNOFF_TOLERANCE = 1
+VIEW_WIDE_ENDPOINTS = 400
+view_wide = $(if $(filter func_SS,$(1)),VIEW_WIDE_SPEF=$(VIEW_SIGNOFF_DIR)/parasitics/SS.spef VIEW_WIDE_ENDPOINTS=$(VIEW_WIDE_ENDPOINTS))
+view_signoff = VIEW_DIR=$(VIEW_DIR) VIEW_SIGNOFF_DIR=$(VIEW_SIGNOFF_DIR) VIEW_SIGNOFF_TOLERANCE=$(VIEW_SIGNOFF_TOLERANCE)
+
+define view_signoff_rule
+$(VIEW_DIR)/signoff/$(1)_$(2).txt: $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_$(2).spef $(VIEW_DIR)/qrx_$(1)_$(2).sdc scripts/views_signoff.tcl $(VIEW_SIGNOFF_DIR)/report.json
+	@mkdir -p $$(@D)
+	$$(call view_open_session,$$(view_signoff) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$$(call view_libs,$(2))" \
+	  VIEW_SPEF=$(VIEW_DIR)/qrx_$(2).spef VIEW_REPORT=$$@.part $$(call view_wide,$(1)_$(2)),signoff/$(1)_$(2),scripts/views_signoff.tcl)
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_signoff_rule,$(mode),$(corner)))))
+
+$(VIEW_DIR)/against_signoff.txt: $(foreach case,$(view_mode_corners),$(VIEW_DIR)/signoff/$(case).txt) $(VIEW_BAD)/signoff_cases.txt
+	@{ echo "hand-off views of $(VIEW_DEF) against sign-off in $(VIEW_SIGNOFF_DIR), times in ps"; \
+	  for case in $(view_mode_corners); do echo; grep -v "^pass$$" $(VIEW_DIR)/signoff/$$case.txt; done; \
+	  echo; cat $(VIEW_BAD)/signoff_cases.txt; } > $@
+	@cat $@
+
+# bad case: the SPEF of the router's own extraction, the set-up of release
+# 1.3, must fail the comparison at func SS.
+$(VIEW_BAD)/router_extraction.spef: $(VIEW_DEF) tests/cases/router_extraction.tcl
+	@mkdir -p $(@D)
+	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_BAD_SPEF=$@.part,readback/bad/router_extraction,tests/cases/router_extraction.tcl)
+	mv $@.part $@
+
+$(VIEW_BAD)/signoff_cases.txt: $(VIEW_BAD)/router_extraction.spef $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_func_SS.sdc scripts/views_signoff.tcl
+	@echo "comparison of the router's extraction with sign-off, which must fail"
+	@if $(view_signoff) VIEW_MODE=func VIEW_CORNER=SS VIEW_LIBS="$(call view_libs,SS)" VIEW_SPEF=$< VIEW_REPORT=$(VIEW_BAD)/router_extraction.txt \
+	  $(VIEW_OPENROAD) -log $(VIEW_BAD)/router_extraction.log scripts/views_signoff.tcl > /dev/null 2>&1; then \
+	  echo "the comparison passed the router's extraction"; exit 1; fi
+	@grep -q "^FAIL worst setup" $(VIEW_BAD)/router_extraction.txt || { echo "the comparison missed the worst setup slack"; exit 1; }
+	@{ echo "bad case router_extraction, which fails:"; grep "^FAIL" $(VIEW_BAD)/router_extraction.txt | head -n 3; } > $@
 
 # read-back
 # the block's ports are timed on the routed netlist with its parasitics, then
@@ -81,7 +144,6 @@ $(VIEW_DIR)/qrx_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/qrx.v $(addprefix $(VIE
 # on their wires too.
 VIEW_TOLERANCE = 3
 view_readback = VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/model.sdc
-VIEW_BAD = $(VIEW_DIR)/readback/bad
 VIEW_BAD_PORT = cry_cmt_valid
 view_bad_corner = $(firstword $(VIEW_CORNERS))
 
@@ -101,10 +163,10 @@ $(VIEW_DIR)/readback/constraints_%.txt: $(VIEW_DIR)/qrx_%.sdc $(VIEW_DIR)/qrx.v 
 	  VIEW_LIBS="$(SLOW_LIBS)",readback/constraints_$*,scripts/views_readback.tcl)
 
 $(VIEW_DIR)/readback.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/readback/abstract_$(corner).txt) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/readback/constraints_$(mode).txt) $(VIEW_BAD)/cases.txt
+  $(foreach case,$(view_mode_corners),$(VIEW_DIR)/readback/constraints_$(case).txt) $(VIEW_BAD)/cases.txt
 	@{ echo "read-back of the views of $(VIEW_DEF), times in ps"; \
 	  for corner in $(VIEW_CORNERS); do echo; echo "corner $$corner"; grep -v "^pass$$" $(VIEW_DIR)/readback/abstract_$$corner.txt; done; \
-	  echo; for mode in $(VIEW_MODES); do grep -v "^pass$$" $(VIEW_DIR)/readback/constraints_$$mode.txt; done; \
+	  echo; for case in $(view_mode_corners); do grep -v "^pass$$" $(VIEW_DIR)/readback/constraints_$$case.txt; done; \
 	  echo; cat $(VIEW_BAD)/cases.txt; } > $@
 	@cat $@
 

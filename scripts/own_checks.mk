@@ -47,7 +47,7 @@ define own_bad_case
 	@echo "$(1) failed as expected"
 endef
 
-.PHONY: own-checks own-snapshot own-clock-layers own-clock-tree own-scan-chains own-scan-icarus own-bad-cases
+.PHONY: own-checks own-snapshot own-clock-layers own-clock-tree own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
 
 # the layout is copied first, so that a flow run alongside can't change it
 # midway. the copy takes no rule of the flow, so the checks never rebuild it.
@@ -127,7 +127,7 @@ OWN_SIGNOFF_REPORT = build/signoff/qrx/report.json
 OWN_TIMING_TOLERANCE = 1
 OWN_TIMING = $(FLOW_DIR)/reports/final/timing.txt
 
-own-final-timing: $(OWN_TIMING)
+own-final-timing:
 	@mkdir -p $(OWN_DIR)
 	@echo "check final_timing"
 	@tclsh scripts/timing_against_signoff.tcl $(OWN_SIGNOFF_REPORT) $(OWN_TIMING) $(OWN_TIMING_TOLERANCE) > $(OWN_DIR)/final_timing.txt; \

@@ -124,10 +124,3 @@ puts $out "  qrx block ([join $connections {, }]);"
 puts $out "endmodule"
 close $out
 
-# parasitics with the platform's extraction rules
-# the kit has one set of rules, so every corner gets the same extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-foreach corner $::env(VIEW_CORNERS) {
-  write_spef $views/qrx_$corner.spef
-}

@@ -1,34 +1,35 @@
 set views $::env(VIEW_DIR)
-set corners $::env(VIEW_CORNERS)
+set corner $::env(VIEW_CORNER)
 
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(VIEW_LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+# one corner a session, as sign-off times them, so that each port budget's
+# reference is the register that sign-off takes at that corner. one register
+# for all three corners read port paths up to 1.1 ps off sign-off (run r35).
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
 }
 read_verilog $views/qrx.v
 link_design qrx
-foreach corner $corners {
-  read_spef -corner $corner $views/qrx_$corner.spef
-}
+read_spef $views/qrx_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # the mode's constraints are copied with each port budget's reference, the
-# register nearest the mean clock arrival at every corner, written out as a
+# register nearest the mean clock arrival at this corner, written out as a
 # pin of this layout. the copy then reads without the sign-off's helper.
 set source [open $::env(VIEW_SDC)]
 set lines [split [read -nonewline $source] \n]
 close $source
 set out [open $::env(VIEW_SDC_OUT).part w]
-puts $out "# [file tail $::env(VIEW_SDC)] with the port budgets' references of the layout [file tail $::env(VIEW_DEF)],"
+puts $out "# [file tail $::env(VIEW_SDC)] with the port budgets' references of the layout [file tail $::env(VIEW_DEF)] at $corner,"
 puts $out "# written by make views; grade.tcl must lie in the same folder"
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival $name $corner]}]
-  puts $out "# mean arrival of $name at its registers, ps: [join $means {, }]"
+  puts $out [format "# mean arrival of %s at its registers, ps: %.1f" $name [mean_clock_arrival $name]]
 }
 set references 0
 foreach line $lines {
