@@ -131,6 +131,7 @@ if {[info exists ::env(TRACE_SPEF)] && $::env(TRACE_SPEF) ne ""} {
 # before the clock tree the clocks stay ideal, as placement timed them
 set propagated [expr {![info exists ::env(TRACE_IDEAL_CLOCKS)] || !$::env(TRACE_IDEAL_CLOCKS)}]
 if {$propagated} {
+  set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
   foreach file $::env(SDC_FILES) {
     read_sdc $file
