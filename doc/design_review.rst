@@ -302,7 +302,8 @@ is not met is marked open.
      - None found within the floorplan and grid (run r18). With the gated
        registers of release 1.2 the same place ends at 160 tracks on 159
        edges (run r30), and with the spares of release 1.3 at 161 tracks
-       on 161 edges (run r34).
+       on 161 edges (run r34), a global route that release 1.4 keeps
+       (run r36).
      - open: ``signoff/pending`` row route_overflow, ``make
        release-targets``
    * - L5
@@ -555,3 +556,61 @@ requirements before the release layout was built on it.
      - minor
      - Paths from ``scan_en`` are reported for setup and hold at SS and FF.
      - ``make scan-enable-paths``, run r34
+
+Findings of release 1.4
+-----------------------
+
+Release 1.4 keeps the RTL, the constraints, the floorplan, the grid and
+the spare plan of release 1.3 and changes how routed wires are extracted
+and timed. The findings below were shown on the layout of release 1.3 (run
+r35). No plan of the architecture changed, so no new plan review was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The hand-off SPEF read the worst setup path at SS at -12.2 ps where
+       sign-off read +13.4 ps, so a flat timing of the chip would see the
+       block fail setup. The router's extractor took 6.7% more capacitance
+       from the same rules and guessed via resistances 1.7 times the
+       platform's.
+     - serious
+     - The open extractor with the platform's cut resistances writes the
+       hand-off SPEF (specification, Extraction and routed timing).
+     - ``make views``, comparison with sign-off at every mode and corner
+       and its bad case, run r36
+   * - E2
+     - The routed-design repair, the final report and ``make repair-trace``
+       timed on the same extraction, up to 25 ps off sign-off.
+     - moderate
+     - Every routed stage reads the SPEF of the open extractor, and the
+       final figures come from one open-timer session for each mode and
+       corner.
+     - own check ``final_timing`` and its bad case, run r36
+   * - E3
+     - The router's timer read single setup endpoints up to 7.5 ps off
+       sign-off's on the same SPEF.
+     - minor
+     - The final figures come from the open timer, and the routed-design
+       repair keeps 1.6 ps over the slack of release 1.3.
+     - own check ``final_timing``, run r36
+   * - E4
+     - One hand-off SDC for three corners took a port budget reference
+       that read port paths up to 1.1 ps off sign-off's at SS.
+     - minor
+     - The hand-off SDC is written for each mode and corner, with the
+       reference that sign-off takes at that corner.
+     - ``make views``, comparison with sign-off, run r36
+   * - E5
+     - The integration notes gave the cause of the pessimistic SPEF as an
+       extraction without via resistance, which would have made it
+       optimistic.
+     - minor
+     - The notes give the measured cause.
+     - run r35

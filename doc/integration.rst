@@ -21,8 +21,8 @@ Hand-off views
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
 committed. Sizes and figures in this section come from the views of the
-layout of release 1.3, built by ``make views`` on the build of run r34 at
-304a7bb (release 1.2: run r30, release 1.1: run r19).
+layout of release 1.4, built by ``make views`` on the build of run r36
+(release 1.3: run r34, release 1.2: run r30, release 1.1: run r19).
 
 .. list-table::
    :header-rows: 1
@@ -52,12 +52,14 @@ layout of release 1.3, built by ``make views`` on the build of run r34 at
      - func, SS, TT, FF
      - 1.7 MB each
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
-     - extracted parasitics of the signal nets, with the names of ``qrx.v``
+     - extracted parasitics of the signal nets, with the names of ``qrx.v``,
+       the same extraction as sign-off's
      - SS, TT, FF
-     - 120 MB each
-   * - ``qrx_func.sdc``, ``qrx_shift.sdc``
-     - constraints of each mode, arranged by clock and interface
-     - func, shift
+     - 136 MB each
+   * - ``qrx_func_SS.sdc`` to ``qrx_shift_FF.sdc``
+     - constraints of each mode at each corner, arranged by clock and
+       interface
+     - func, shift; SS, TT, FF
      - 7 kB each
    * - ``grade.tcl``
      - the grade set-up (derates, transition limits, clock-layer rule),
@@ -68,6 +70,11 @@ layout of release 1.3, built by ``make views`` on the build of run r34 at
      - the read-back of the views described below
      -
      - 3 kB
+   * - ``against_signoff.txt``
+     - the hand-off netlist, SPEF and SDC timed against sign-off, described
+       below
+     -
+     - 12 kB
 
 ``manifest.txt`` holds the SHA-256 of each file.
 
@@ -82,16 +89,22 @@ given on M8 (five east-west straps each) and M9 (20 north-south straps each).
 M1 to M7 are obstructed over the whole outline, and M8 and M9 carry no
 obstruction, so that the top can join the supply straps from above.
 
-The SPEF files hold one extraction with the kit's extraction rules, which
-have one set for every corner, so the three files are the same. They are
-written by the router's extraction without via resistance, as the flow's own
-timing is, and are not sign-off's parasitics. With sign-off's parasitics of
-the layout of run r06 in their place, the port figures of its read-back
-moved by up to 12 ps at SS (``scan_in[6]`` setup 11.6 ps longer, ``trn_vrd_data[11]``
-clock to output 11.0 ps shorter). Inside the block the difference is
-larger: on the layout of release 1.3 the worst setup path at SS reads
--12.2 ps on these parasitics and +13.4 ps on sign-off's (run r34), so a
-flat timing of the chip on them reads the block's paths pessimistically.
+The SPEF files hold sign-off's extraction of the layout: the open
+extractor of OpenROAD on the final DEF, with the platform's extraction
+rules and cut resistances, as the specification gives them (section
+Extraction and routed timing). The rules hold one model for every corner,
+so the three files are the same. The flow's own timing from detailed
+routing on reads the same SPEF.
+
+Up to release 1.3 the SPEF came from the router's own extractor, which read
+6.7% more capacitance from the same rules and, with no cut resistance in
+the database, guessed via resistances about 1.7 times the platform's. These
+notes gave the cause as an extraction without via resistance, which was
+wrong. On the layout of release 1.3 the worst setup path at SS read -12.2
+ps on that SPEF and +13.4 ps on sign-off's, and over its 875 worst setup
+endpoints the old SPEF read up to 25.6 ps and on average 9.5 ps less slack
+(run r35). A flat timing of the chip on the SPEF of release 1.3 or earlier
+reads the block's paths that much too pessimistically.
 
 Timing views
 ~~~~~~~~~~~~
@@ -120,7 +133,7 @@ the clock tree paths) with the libraries' own delays. ``make views`` therefore
 scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
 for late times. The wires inside an arc then carry 1.092 in place of the
 grade's 1.05, which makes the late arcs up to 1.8 ps pessimistic on the
-layout of release 1.3, 1.9 ps on those of releases 1.2 and 1.1 and 2.7 ps
+layouts of releases 1.4 and 1.3, 1.9 ps on those of releases 1.2 and 1.1 and 2.7 ps
 on that of release 1.0.1 (see the read-back). The grade must not be applied to the block's cell again at the
 top.
 
@@ -128,10 +141,11 @@ Each view gives setup and hold to its clock for 341 and 339 inputs (the two
 resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 193 and 284 ps for ``clk`` and 77 and
-101 ps for ``reg_clk`` on rising edges, and 207 and 299 ps and 81 and
-106 ps on falling edges, on the layout of release 1.3 (run r34; release
-1.2: 191, 284, 79 and 103 ps, run r30). Some ports carry no arc in func, as listed below.
+At SS and an edge of 0 ps these are 192 and 275 ps for ``clk`` and 79 and
+104 ps for ``reg_clk`` on rising edges, and 203 and 290 ps and 83 and
+109 ps on falling edges, on the layout of release 1.4 (run r36). Release
+1.3 gave 193, 284, 77 and 101 ps on the rising edges on the router's own
+extraction (run r34), and release 1.2 191, 284, 79 and 103 ps (run r30). Some ports carry no arc in func, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +166,24 @@ At SS and an edge of 0 ps these are 193 and 284 ps for ``clk`` and 77 and
 Constraints
 ~~~~~~~~~~~
 
-Each view SDC is the mode's constraint file as sign-off reads it, with two
-changes. The line that sources the sign-off's helper is left out, and the
-reference of each port budget is written as the clock pin of one register of
-this layout, the one nearest the mean clock arrival at all three corners.
-In both modes these are ``commit_queue.slot[0].data[57]$_DFF_P_/CLK`` for
-``clk`` and ``host_port.acknowledge$_DFFE_PP_/CLK`` for ``reg_clk`` on the
-layout of release 1.3. The header of each file gives the mean arrivals,
-247.9, 183.5 and 147.3 ps for ``clk`` and 95.2, 72.5 and 59.7 ps for
-``reg_clk`` at SS, TT and FF (run r34). The shift SDC gives ``scan_en``
-its input delay on the falling edge against the same reference.
+Each view SDC is the mode's constraint file as sign-off reads it at one
+corner, with two changes. The line that sources the sign-off's helper is
+left out, and the reference of each port budget is written as the clock pin
+of one register of this layout, the one nearest the mean clock arrival at
+that corner, which sign-off takes in its session of that corner. The top
+reads the SDC of the corner that it times. Up to release 1.3 one file
+served all three corners, with the register nearest the mean at every
+corner, and read port paths up to 1.1 ps off sign-off's (run r35).
+
+On the layout of release 1.4 the references of ``clk`` are
+``commit_queue.slot[10].data[93]$_DFF_P_/CLK`` at SS,
+``ack_fold.wb_rx[14]$_DFF_P_/CLK`` at TT and
+``modify.fd_ac[14]$_DFF_P_/CLK`` at FF, and that of ``reg_clk`` is
+``host_port.rdata[22]$_DFFE_PP_/CLK`` at every corner, in both modes. The
+header of each file gives the mean arrivals at its corner, 241.1, 177.6 and
+141.7 ps for ``clk`` and 97.3, 73.9 and 60.6 ps for ``reg_clk`` at SS, TT
+and FF (run r36). The shift SDC gives ``scan_en`` its input delay on the
+falling edge against the same reference.
 
 A view SDC reads with ``grade.tcl`` beside it and nothing else. It constrains
 the block as the top of a timing session, on ``qrx.v`` with its SPEF, with the
@@ -188,7 +210,10 @@ The read-back reads the views in this way, one corner at a time. For the flat
 check of the chip, ``qrx.v`` is read under the block's instance with
 ``read_spef -path`` and the SPEF of the corner, and the block's own
 exceptions (the crossings between ``clk`` and ``reg_clk`` and the reset
-bounds of ``qrx_func.sdc``) are carried over to that instance.
+bounds of the functional SDC) are carried over to that instance. The
+block's SDC of that mode and corner gives them, and the comparison below
+shows that the netlist, SPEF and SDC of each mode and corner read the
+block's paths as sign-off does.
 
 Reset to output
 ~~~~~~~~~~~~~~~
@@ -242,9 +267,8 @@ read cleanly.
 
 The table gives, for each corner and kind, the worst figure on each side and
 the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on the build of run r34 at 304a7bb, the layout of release
-1.3. Times are in ps; the read-back names the reset rows
-"input to output".
+``make views`` on the build of run r36, the layout of release 1.4. Times
+are in ps; the read-back names the reset rows "input to output".
 
 .. list-table::
    :header-rows: 1
@@ -259,104 +283,104 @@ the largest difference, view less layout, from ``readback.txt`` of
    * - SS
      - input setup
      - 341
-     - 425.8
-     - 425.8
-     - +0.0 (``cry_cmt_data[121]``)
+     - 420.0
+     - 420.0
+     - +0.0 (``cry_dec_req_data[19]``)
    * - SS
      - input hold
      - 339
-     - 199.2
-     - 199.2
-     - -0.0 (``cry_cmt_data[142]``)
+     - 188.7
+     - 188.7
+     - -0.0 (``cry_cmt_data[22]``)
    * - SS
      - clock to output, late
      - 233
-     - 486.9
-     - 488.5
-     - +1.8 (``reg_rdata[13]``)
+     - 474.6
+     - 476.0
+     - +1.8 (``reg_rdata[14]``)
    * - SS
      - clock to output, early
      - 233
-     - 242.1
-     - 242.1
+     - 240.9
+     - 240.9
      - -0.3 (``trn_vrd_data[21]``)
    * - SS
      - reset to output, late
      - 5
-     - 254.9
-     - 255.5
+     - 253.4
+     - 254.0
      - +0.7 (``trn_vrd_valid``)
    * - TT
      - input setup
      - 341
-     - 295.9
-     - 295.9
-     - +0.0 (``cry_cmt_data[229]``)
+     - 291.7
+     - 291.7
+     - -0.0 (``reg_wdata[13]``)
    * - TT
      - input hold
      - 339
-     - 145.3
-     - 145.3
-     - -0.0 (``cry_cmt_data[223]``)
+     - 136.3
+     - 136.3
+     - -0.0 (``cry_cmt_data[214]``)
    * - TT
      - clock to output, late
      - 233
-     - 354.4
-     - 356.0
-     - +1.6 (``trn_ack_data[27]``)
+     - 347.9
+     - 349.1
+     - +1.5 (``reg_rdata[14]``)
    * - TT
      - clock to output, early
      - 233
-     - 175.2
-     - 175.1
+     - 174.1
+     - 174.0
      - -0.2 (``trn_vrd_data[1]``)
    * - TT
      - reset to output, late
      - 5
-     - 185.6
-     - 186.2
-     - +0.6 (``trn_ack_valid``)
+     - 184.4
+     - 185.0
+     - +0.7 (``trn_vrd_valid``)
    * - FF
      - input setup
      - 341
-     - 223.9
-     - 223.9
-     - +0.0 (``cry_cmt_data[185]``)
+     - 220.8
+     - 220.8
+     - -0.0 (``reg_addr[8]``)
    * - FF
      - input hold
      - 339
-     - 114.0
-     - 114.0
-     - -0.0 (``cry_cmt_data[226]``)
+     - 105.5
+     - 105.5
+     - +0.0 (``cry_cmt_data[143]``)
    * - FF
      - clock to output, late
      - 233
-     - 282.8
-     - 284.3
-     - +1.7 (``trn_ack_data[33]``)
+     - 276.6
+     - 277.9
+     - +1.5 (``reg_rdata[14]``)
    * - FF
      - clock to output, early
      - 233
-     - 136.5
-     - 136.5
-     - -0.1 (``trn_ack_data[7]``)
+     - 135.6
+     - 135.6
+     - -0.1 (``trn_ack_valid``)
    * - FF
      - reset to output, late
      - 5
-     - 145.8
-     - 146.4
-     - +0.7 (``trn_vrd_valid``)
+     - 144.8
+     - 145.4
+     - +0.6 (``trn_vrd_valid``)
 
 Setup and hold agree within 0.1 ps. The late delay arcs are up to 1.8 ps long
 for the reason given under Timing views, and the early ones within 0.3 ps.
-The worst input setup at SS is that of ``cry_cmt_data[121]`` (425.8 ps).
+The worst input setup at SS is 420.0 ps (run r36).
 
 Each build also reads four bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 410.6 ps against 446.7 ps
-in the layout at SS (run r34). The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 399.5 ps against 434.9 ps
+in the layout at SS (run r36). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path.
@@ -364,10 +388,37 @@ path.
 The read-back does not cover everything. The shift mode has no Liberty view
 and is read back as an SDC only. The Liberty tables are compared at one input
 edge (0 ps) and one load (4 fF). The SPEF enters only through the layout's
-side, and the comparison with sign-off's parasitics above was made by hand
-once, not by the build. The GDS is checked for empty cells only, and no DRC or
-LVS is run on it. The SDC files are read by the place-and-route tool's timer
-only.
+side; the comparison below judges it. The GDS is checked for empty cells
+only, and no DRC or LVS is run on it.
+
+Against sign-off
+~~~~~~~~~~~~~~~~
+
+``make views`` also times the hand-off netlist, SPEF and SDC of each mode
+and corner, in one session of the open timer each, as a chip's flat timing
+reads them, and compares the result with sign-off's run on the same layout
+(``VIEW_SIGNOFF_DIR``, by default ``build/signoff/qrx``, so ``make
+signoff`` comes first). It fails when the worst setup or hold slack of a
+mode and corner, or the slack of any path in sign-off's setup and hold path
+reports (from the path's startpoint to its endpoint), differs by more than
+1 ps (``VIEW_SIGNOFF_TOLERANCE``), or when sign-off's figures or reports are
+missing. At func SS it also times the worst 400 setup endpoints of each
+path group on the hand-off SPEF and again on sign-off's own SPEF in the
+same session, and fails on a difference over 1 ps. ``against_signoff.txt``
+holds every line.
+
+On the layout of release 1.4 (run r36) every figure agreed. The worst setup
+and hold slack of each mode and corner came within 0.01 ps of sign-off's,
+and each of the 27 or 28 paths of sign-off's reports of each mode and
+corner within 0.05 ps, which is the rounding of those reports. The worst
+setup slack at SS is +15.85 ps in both. The wider comparison at func SS
+took 887 endpoints, with a largest difference of 0.000 ps, since the
+hand-off SPEF and sign-off's are the same extraction. These are the SPEF
+and SDC to use for a flat timing of the chip.
+
+Its bad case is the SPEF of release 1.3's set-up, the router's own
+extractor on the same final DEF, which must fail the comparison at func SS
+on the worst setup slack.
 
 A Liberty view leaves out the paths inside the block. The chip's timing must
 therefore also be checked flat, with the block's netlist and SPEF read under
@@ -502,15 +553,16 @@ Lakeside-QRX specification, section Power grid.
 
 The static IR drop inside the block is held within 3% of the supply for
 each rail, measured from its M9 pins. The sign-off takes the drop at the
-power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.3
-(run r34) it is 0.89% (6.2 mV) on VDD and 1.62% (11.3 mV) on VSS, with the
-supplies ideal at the pins (release 1.2, run r30: 0.89% and 1.65%, 11.6
-mV). At the slow corner's 0.63 V the same 11.3 mV would be 1.80%. The drop of the chip's own grid, from the bumps to these
+power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.4
+(run r36) it is 0.89% (6.2 mV) on VDD and 1.62% (11.3 mV) on VSS, with the
+supplies ideal at the pins, as on that of release 1.3 (run r34; release
+1.2, run r30: 0.89% and 1.65%, 11.6 mV). At the slow corner's 0.63 V the same 11.3 mV would be 1.80%. The drop of the chip's own grid, from the bumps to these
 pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
 of the block.
 
 The block draws 79.8 mW at TT on the sustained workload of the testbench
-(release 1.3, run r34), split by the sign-off as below. Release 1.2 drew
+(release 1.4, run r36, as release 1.3 in run r34), split by the sign-off as
+below. Release 1.2 drew
 79.7 mW (run r30), 7.76 mW of it in the standard cells, and release 1.1
 81.1 mW (run r19), 9.17 mW of it in the standard cells.
 
@@ -520,8 +572,8 @@ The block draws 79.8 mW at TT on the sustained workload of the testbench
    * - Part
      - Power at TT
    * - Standard cells: sequential, combinational, clock tree
-     - 7.81 mW (2.94, 2.68 and 2.19 mW), of which the spare cells take
-       7.5 uW
+     - 7.81 mW (2.94, 2.68 and 2.18 mW), of which the spare cells take
+       7.4 uW
    * - Twelve macros, from the macro's typical Liberty view
      - 35.95 mW (3.0 mW each, nearly all internal power that does not follow
        the access rate)

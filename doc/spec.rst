@@ -711,14 +711,10 @@ stood up to 125 um from their drivers and left 500 nets over the transition
 limit on the routed design. Its buffering
 pass otherwise took out and put in buffers by the thousand on paths that
 already met the margin (run r18). Repair gives the slack beyond its aim
-back as smaller cells. The flow's margins are those of release 1.0.1:
-``SETUP_MARGIN`` 10 ps, ``HOLD_MARGIN`` 5 ps and the synthesis margin of
-40 ps; only the routed-design repair's transition limit is new (below).
-The routed-design repair pads hold to at least zero slack
-(``ECO_HOLD_MARGIN`` 0 ps). Release 1.1 used -0.1 ps, which let hold end up
-to 0.1 ps short at ends that met it narrowly. No positive margin is added
-there, because the hold uncertainty of the grade is already in the
-constraints that the repair and sign-off both read.
+back as smaller cells. Up to global route the margins are those of release
+1.0.1: ``SETUP_MARGIN`` 10 ps, ``HOLD_MARGIN`` 5 ps and the synthesis
+margin of 40 ps. The margins of the routed-design repair are derived in
+section Extraction and routed timing.
 
 Hold repair pads with one delay cell, ``HB4xp67``, which gives about 32 ps
 at FF where the smallest buffer, ``BUFx2``, gives 14 ps. The flow bars the
@@ -734,19 +730,21 @@ table); the twin has the same outline and pins, so the swap needs no new
 wires. Every SLVT cell with at least 30 ps
 of setup slack and at most 60 ps of transition at its outputs is tried, in
 batches of 512 from the largest slack down; a batch that brings the worst
-setup slack under 20 ps, or adds a transition or load violation, is taken
-back and tried again in halves. The 20 ps keeps twice the flow's
-``SETUP_MARGIN``, and the 60 ps bound leaves a third of the 90 ps limit for
-the weaker drive of the LVT twin. The repair rounds that follow judge every
-mode. In run r18 this took 5,784 of 8,030 SLVT cells to LVT and the
+setup slack under ``VT_RECOVER_KEEP`` (or under the worst slack before the
+swap, where that is lower), or adds a transition or load violation, is
+taken back and tried again in halves. The 60 ps bound leaves a third of the
+90 ps limit for the weaker drive of the LVT twin. The repair rounds that
+follow judge every mode. In run r18 this took 5,784 of 8,030 SLVT cells to LVT and the
 standard-cell power from 9.29 to 9.17 mW, 0.08 mW of it leakage.
 
 The routed-design repair holds data nets to 87 ps, 3 ps under the grade's
-90 ps, which is unchanged. Sign-off's extraction read the end of two long
-routed nets 0.8 and 1.3 ps above the flow's own figure (90.8 and 91.3 ps,
-run r18), so the flow's 90 ps let them through; 3 ps covers twice the
-larger difference. Where the repair leaves a failing net unchanged, its
-wires are drawn again in the next round, since in the crowded south strip
+90 ps, which is unchanged. When the flow still read the router's own
+extraction, sign-off read the end of two long routed nets 0.8 and 1.3 ps
+above the flow's figure (90.8 and 91.3 ps, run r18), so the flow's 90 ps
+let them through; 3 ps covers twice the larger difference. The limit is
+kept, because the router's timer still differs from sign-off's. Where the
+repair leaves a failing net unchanged, its wires are drawn again in the
+next round, since in the crowded south strip
 the detailed router drew some 2-pin nets of about 20 um with 130 to 170 um
 of wire (run r18). A 2-pin net that still fails with a wire more than
 four times its half perimeter is split by a ``BUFx8`` in the column of each
@@ -754,6 +752,49 @@ pin at the far side of its detour. Such nets cross a macro of a bank from
 one channel to the next, and the router draws them over the macro where M6
 has room, with up to 170 um of wire for 21 um, which no driver takes within
 90 ps (run r29). In run r30 the repair split nine of them.
+
+Extraction and routed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routed wires are extracted in one way for every use, by the open
+extractor of OpenROAD in a session of its own on the DEF
+(``flow/extract.tcl``). It reads the platform's extraction rules, which
+hold one model for every corner, and the cut resistances of the platform's
+layer RC script, which the technology LEF lacks: 17.2 ohm a cut on V1 to
+V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8. This is the
+extraction that sign-off runs, and on the final DEF of release 1.3 it wrote
+sign-off's SPEF line for line (run r35). Detailed routing, every round of
+the routed-design repair, the final stage, the hand-off SPEF, the clock
+tree check and ``make repair-trace`` read the SPEF that it writes. Up to
+release 1.3 these read the router's own extractor, which took 6.7% more
+capacitance from the same rules and guessed via resistances about 1.7
+times the platform's, and put the worst setup path of release 1.3 at -12.2
+ps against sign-off's +13.4 ps (run r35).
+
+The flow's final figures come from one session of the open timer for each
+mode and corner (``flow/final_timing.tcl``), with that corner's libraries,
+the final DEF and its SPEF, as sign-off times them. The routed-design
+repair times with the router's own timer, in one session with both
+corners. On the same SPEF it read the worst setup slack at SS within
+0.05 ps of the open timer, but single endpoints up to 7.5 ps apart (run
+r35).
+
+The routed-design repair runs setup repair while the worst setup slack is
+under ``ECO_SETUP_MARGIN`` and aims at it. Its parasitics are now
+sign-off's, so the margin is the slack that the release keeps: 13.4 ps,
+the worst setup slack of release 1.3 at sign-off, and 1.6 ps for the
+router's timer, 15 ps in all. Before the repair rounds, the
+threshold-voltage swap keeps ``VT_RECOVER_KEEP`` 40 ps of worst setup
+slack. The transition repairs and new routes of the rounds that follow
+took 19.3 ps of it in run r34 (20.0 to 0.7 ps, on the router's own
+extraction) and 18.8 ps in run r36 (34.6 to 15.8 ps), so 40 ps leaves the
+15 ps margin and 6 ps more. In run r36 the worst slack before the swap was
+34.5 ps, which the swap kept. The repair pads hold to at least zero slack
+(``ECO_HOLD_MARGIN`` 0 ps). Release 1.1 used -0.1 ps, which let
+hold end up to 0.1 ps short at ends that met it narrowly. No positive
+margin is added, because the hold uncertainty of the grade is in the
+constraints that the repair and sign-off both read, and the parasitics are
+the same.
 
 Long nets
 ~~~~~~~~~
@@ -1191,13 +1232,14 @@ Status of the figures
 The outline, the clock tree, the cell count and the throughput above are
 measured on the frozen design. The timing budgets and the bus wire counts
 remain the estimates they were made as, from the kit's data, a gate delay
-of about 40 ps and the macro's typical view. The layout of release 1.3
-(run r34) meets setup at SS with 13.4 ps to spare and hold at FF with 7.0
-ps, every port budget and every path from ``scan_en`` in shift included
-(release 1.2, run r30: 24.2 and 7.4 ps). Its standard cells draw 7.81 mW
-on the workload at TT, 7.5 uW of it in the spare cells (release 1.2: 7.76
-mW). Its global route ends 161 tracks over the adjusted capacity (25% held
-back on M2 to M4, 10% on M5 to M7) on 161 gcell edges, 36 on M2, 83 on M4
-and 37 on M6 among them, 126 at the foot of the centre region where the
-transport-engine pins enter (release 1.2: 160 tracks on 159 edges, release
-1.1: 66 edges).
+of about 40 ps and the macro's typical view. The layout of release 1.4
+(run r36) meets setup at SS with 15.9 ps to spare and hold at FF with 6.9
+ps, every port budget and every path from ``scan_en`` in shift included,
+and the flow's final timing reads the same figures as sign-off (release
+1.3, run r34: 13.4 and 7.0 ps; release 1.2, run r30: 24.2 and 7.4 ps). Its
+standard cells draw 7.81 mW on the workload at TT, 7.4 uW of it in the
+spare cells (release 1.2: 7.76 mW). Its global route, that of release 1.3,
+ends 161 tracks over the adjusted capacity (25% held back on M2 to M4, 10%
+on M5 to M7) on 161 gcell edges, 36 on M2, 83 on M4 and 37 on M6 among
+them, 126 at the foot of the centre region where the transport-engine pins
+enter (release 1.2: 160 tracks on 159 edges, release 1.1: 66 edges).

@@ -363,3 +363,24 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 7,836
      - `r34 <r34_release_1_3.rst>`_
+   * - r35
+     - c20f3d7, layout of r34
+     - study: the hand-off SPEF and the flow's timing against sign-off's
+       extraction
+     - -12.2 on the hand-off SPEF, +13.4 at sign-off
+     - 0
+     - not read
+     - not run
+     - not run
+     - 7,836
+     - `r35 <r35_extraction.rst>`_
+   * - r36
+     - c20f3d7, layout at 07337c8
+     - release 1.4: whole sign-off, record and release bars, own checks
+     - +15.9 (flow and sign-off +15.850)
+     - 0
+     - +6.9 (FF)
+     - 161 on 161 edges
+     - 0
+     - 7,833
+     - `r36 <r36_release_1_4.rst>`_
