@@ -395,8 +395,8 @@ Against sign-off
 ~~~~~~~~~~~~~~~~
 
 ``make views`` also times the hand-off netlist, SPEF and SDC of each mode
-and corner, in one session of the open timer each, as a chip's flat timing
-reads them, and compares the result with sign-off's run on the same layout
+and corner, with the block as the top of one session of the open timer
+each, and compares the result with sign-off's run on the same layout
 (``VIEW_SIGNOFF_DIR``, by default ``build/signoff/qrx``, so ``make
 signoff`` comes first). It fails when the worst setup or hold slack of a
 mode and corner, or the slack of any path in sign-off's setup and hold path
