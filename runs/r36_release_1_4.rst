@@ -53,7 +53,7 @@ Three whole sign-off runs were made on this layout, one at a time:
    route overflow stays listed in ``signoff/pending``.
 
 CI (``.ci/run`` on a clean clone of 7ab5653 with an empty HOME) passed in
-694 s.
+694 s, and on 2b51463, the release documents, in 901 s.
 
 Up to detailed routing the layout is that of run r34: the DEF of global
 and of detailed routing are byte for byte the same. The routed-design
