@@ -305,6 +305,7 @@ ci:
 	$(MAKE) decode-bound
 	$(MAKE) bench-patches
 	$(MAKE) release-targets-bad
+	$(MAKE) own-clock-layer-cases
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)

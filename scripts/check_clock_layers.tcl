@@ -47,13 +47,19 @@ proc output_net {inst} {
   return NULL
 }
 
-# clock network, the nets from the clock ports through buffers, inverters
-# and clock gates. a trunk net is driven by a clock port, a buffer or an
-# inverter and feeds at least one buffer or inverter. a leaf net feeds only
-# register, macro and clock-gate pins, and a clock gate's output net is
-# judged as a leaf because the gate sits at the bottom of its parent tree.
-set trunks {}
-set leaves 0
+# trunk nets as the router's hook holds them: clock nets with no register or
+# macro among their loads. clock gates belong to the tree, so a gate's output
+# net that feeds buffers, and a buffer's net that feeds only gates, are trunks.
+source [file join [file dirname [info script]] .. flow clock_repair.tcl]
+set trunks [clock_trunk_nets]
+set trunk_names {}
+foreach net $trunks {
+  dict set trunk_names [$net getName] 1
+}
+
+# clock network from the ports through buffers, inverters and clock gates.
+# every net of it that feeds no register or macro must be one of the trunks,
+# and every trunk must belong to it.
 set queue {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -61,36 +67,41 @@ foreach port $clock_ports {
     expect 0 "clock port $port" "not found"
     continue
   }
-  lappend queue [list [$bterm getNet] 1]
+  lappend queue [$bterm getNet]
 }
 set seen {}
+set leaves 0
 while {[llength $queue] > 0} {
-  set queue [lassign $queue entry]
-  lassign $entry net from_repeater
+  set queue [lassign $queue net]
   if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
     continue
   }
   dict set seen [$net getName] 1
-  set feeds_repeater 0
+  set leaf 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[repeater $inst]} {
-      set feeds_repeater 1
-      lappend queue [list [output_net $inst] 1]
-    } elseif {[clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend queue [list [output_net $inst] 0]
+    set master [$inst getMaster]
+    if {[repeater $inst] || ([clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      lappend queue [output_net $inst]
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      set leaf 1
     }
   }
-  if {$feeds_repeater && $from_repeater} {
-    lappend trunks $net
-  } else {
+  if {$leaf} {
     incr leaves
+  } elseif {![dict exists $trunk_names [$net getName]]} {
+    expect 0 "clock net [$net getName]" "feeds no register but is not held as a trunk"
   }
 }
-expect {[llength $trunks] > 0} "clock tree" "[llength $trunks] trunk nets, $leaves leaf and gate output nets"
+foreach net $trunks {
+  if {![dict exists $seen [$net getName]]} {
+    expect 0 "trunk [$net getName]" "not reached from a clock port"
+  }
+}
+expect {[llength $trunks] > 0} "clock tree" "[llength $trunks] trunk nets, $leaves leaf nets"
 
 proc pin_boxes {net} {
   set boxes {}
@@ -176,7 +187,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 
 set report [open $report_path w]
 puts $report "clock trunk layers of $def"
-puts $report "trunk nets: driven by a clock port, buffer or inverter and feeding a buffer or inverter"
+puts $report "trunk nets: clock nets with no register or macro among their loads, clock gates included"
 puts $report "trunk layers $trunk_layers, lower shapes only within $pin_reach_um um of a pin of the net"
 foreach line $results {
   puts $report $line

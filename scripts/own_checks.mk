@@ -47,7 +47,7 @@ define own_bad_case
 	@echo "$(1) failed as expected"
 endef
 
-.PHONY: own-checks own-snapshot own-clock-layers own-clock-tree own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
+.PHONY: own-checks own-snapshot own-clock-layers own-clock-layer-cases own-clock-tree own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
 
 # the layout is copied first, so that a flow run alongside can't change it
 # midway. the copy takes no rule of the flow, so the checks never rebuild it.
@@ -100,6 +100,15 @@ own-scan-icarus: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 # simulator runs of the scan and reset testbenches
 include tools/own_sim.mk
 
+# clock trunk layers on drawn cases, one good and two bad, which CI runs too.
+# the second bad case is a clock gate's output net, a trunk, routed on M4.
+own-clock-layer-cases:
+	$(call own_check,clock_layers_good,CHECK_DEF=tests/cases/clock_tree_good.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl)
+	$(call own_bad_case,clock_layers_bad,CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl,\
+	  root_out.*off right_out.*routed delay_0_out.*routed)
+	$(call own_bad_case,clock_layers_gate,CHECK_DEF=tests/cases/clock_gate_bad.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl,\
+	  gate_out.*off)
+
 # bad cases
 # a scan output gate whose other input is not test_mode must end its chain.
 own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
@@ -111,9 +120,7 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	grep -q "^FAIL chain 5: 0 scan targets" $(OWN_DIR)/bad/scan_out_gate.log || { echo "scan chain trace missed the gate off test_mode"; exit 1; }; \
 	[ $$(grep -c "^FAIL" $(OWN_DIR)/bad/scan_out_gate.log) -eq 1 ] || { echo "scan chain trace failed other chains too"; exit 1; }
 	@echo "scan chain trace failed as expected, on chain 5 alone"
-	$(call own_check,clock_layers_good,CHECK_DEF=tests/cases/clock_tree_good.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl)
-	$(call own_bad_case,clock_layers_bad,CHECK_DEF=tests/cases/clock_tree_bad.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl,\
-	  root_out.*off right_out.*routed delay_0_out.*routed)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-clock-layer-cases
 	$(call own_check,clock_tree_good,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl)
 	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \

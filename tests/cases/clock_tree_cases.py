@@ -11,7 +11,7 @@ def stack_up(x, y, bottom, top):
     return [f"    NEW M{layer} ( {x} {y} ) VIA{layer}{layer + 1}" for layer in range(bottom, top)]
 
 
-def layout(bad, routed=True):
+def layout(bad, routed=True, gated=False):
     cells = [
         ("root", "BUFx4_ASAP7_75t_L", 9990, 5400),
         ("left", "BUFx4_ASAP7_75t_L", 4968, 5400),
@@ -30,6 +30,10 @@ def layout(bad, routed=True):
             ("delay_2", "HB4xp67_ASAP7_75t_SL", 15012, 8100),
             ("delay_3", "HB4xp67_ASAP7_75t_SL", 15012, 2700),
         ]
+    # the gated tree puts a clock gate between the root and both branches,
+    # and runs the gate's output net on M4.
+    if gated:
+        cells.append(("gate", "ICGx1_ASAP7_75t_L", 12960, 8100))
 
     lines = [
         f"# written by {pathlib.Path(__file__).name}",
@@ -59,11 +63,24 @@ def layout(bad, routed=True):
             + stack_down(10040, 5535, 7, 1)]
 
     # root output up to M7, across on M6 and down to both branch buffers
-    root = ["- root_out ( root Y ) ( left A ) ( right A ) + USE CLOCK", "  + ROUTED M1 ( 10300 5634 ) VIA12"]
+    loads = "( gate CLK )" if gated else "( left A ) ( right A )"
+    root = [f"- root_out ( root Y ) {loads} + USE CLOCK", "  + ROUTED M1 ( 10300 5634 ) VIA12"]
     root += stack_up(10300, 5634, 2, 7)
     root.append("    NEW M7 ( 10300 5634 ) ( * 5535 )")
     root += stack_down(10300, 5535, 7, 6)
-    if bad:
+    if gated:
+        root.append("    NEW M6 ( 10300 5535 ) ( 13400 5535 )")
+        root.append("    NEW M6 ( 13400 5535 ) ( * 8253 )")
+        root += stack_down(13400, 8253, 6, 2)
+        gate = ["- gate_out ( gate GCLK ) ( left A ) ( right A ) + USE CLOCK", "  + ROUTED M1 ( 13905 8235 ) VIA12"]
+        gate += stack_up(13905, 8235, 2, 4)
+        gate.append("    NEW M4 ( 13905 8235 ) ( * 5535 )")
+        gate.append("    NEW M4 ( 5010 5535 ) ( 15060 5535 )")
+        gate += stack_down(5010, 5535, 4, 1)
+        gate += stack_down(15060, 5535, 4, 1)
+        nets.append(root)
+        nets.append(gate)
+    elif bad:
         root.append("    NEW M6 ( 10300 5535 ) ( 15060 5535 )")
         root += stack_down(10300, 5535, 6, 4)
         root.append("    NEW M4 ( 10300 5535 ) ( 5010 5535 )")
@@ -71,8 +88,9 @@ def layout(bad, routed=True):
     else:
         root.append("    NEW M6 ( 5010 5535 ) ( 15060 5535 )")
         root += stack_down(5010, 5535, 6, 1)
-    root += stack_down(15060, 5535, 6, 1)
-    nets.append(root)
+    if not gated:
+        root += stack_down(15060, 5535, 6, 1)
+        nets.append(root)
 
     nets.append(["- left_out ( left Y ) ( flop_left_0 CLK ) ( flop_left_1 CLK ) + USE CLOCK"])
     if bad:
@@ -101,3 +119,4 @@ if __name__ == "__main__":
     (HERE / "clock_tree_bad.def").write_text(layout(bad=True))
     (HERE / "clock_tree_good_unrouted.def").write_text(layout(bad=False, routed=False))
     (HERE / "clock_tree_bad_unrouted.def").write_text(layout(bad=True, routed=False))
+    (HERE / "clock_gate_bad.def").write_text(layout(bad=False, gated=True))
