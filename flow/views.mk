@@ -162,13 +162,35 @@ $(VIEW_DIR)/readback/constraints_%.txt: $(VIEW_DIR)/qrx_%.sdc $(VIEW_DIR)/qrx.v 
 	$(call view_session,VIEW_DIR=$(VIEW_DIR) VIEW_READBACK=constraints VIEW_REPORT=$@ VIEW_SDC=$< \
 	  VIEW_LIBS="$(SLOW_LIBS)",readback/constraints_$*,scripts/views_readback.tcl)
 
+# the abstract's obstructions against its outline, on every routing and cut
+# layer up to the highest pin layer
+$(VIEW_DIR)/readback/obstructions.txt: $(VIEW_DIR)/qrx.lef scripts/views_abstract.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/views_abstract.py $< $(TECH_LEF) $@
+
 $(VIEW_DIR)/readback.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/readback/abstract_$(corner).txt) \
-  $(foreach case,$(view_mode_corners),$(VIEW_DIR)/readback/constraints_$(case).txt) $(VIEW_BAD)/cases.txt
+  $(foreach case,$(view_mode_corners),$(VIEW_DIR)/readback/constraints_$(case).txt) $(VIEW_DIR)/readback/obstructions.txt \
+  $(VIEW_BAD)/cases.txt $(VIEW_BAD)/obstruction_cases.txt
 	@{ echo "read-back of the views of $(VIEW_DEF), times in ps"; \
 	  for corner in $(VIEW_CORNERS); do echo; echo "corner $$corner"; grep -v "^pass$$" $(VIEW_DIR)/readback/abstract_$$corner.txt; done; \
 	  echo; for case in $(view_mode_corners); do grep -v "^pass$$" $(VIEW_DIR)/readback/constraints_$$case.txt; done; \
-	  echo; cat $(VIEW_BAD)/cases.txt; } > $@
+	  echo; grep -v "^pass$$" $(VIEW_DIR)/readback/obstructions.txt; \
+	  echo; cat $(VIEW_BAD)/cases.txt $(VIEW_BAD)/obstruction_cases.txt; } > $@
 	@cat $@
+
+# bad case: the abstract of release 1.4, whose obstructions stop at M7, must
+# fail on the cut layers, M8 and M9
+$(VIEW_BAD)/obstruction_cases.txt: $(VIEW_DIR)/qrx.lef scripts/views_abstract.py
+	@mkdir -p $(@D)
+	awk '/^  OBS$$/ {obs = 1; keep = 1} obs && /^    LAYER / {keep = ($$2 ~ /^M[1-7]$$/)} obs && /^  END$$/ {obs = 0; keep = 1} !obs || keep {print}' \
+	  $< > $(VIEW_BAD)/qrx_signal_obstructions.lef
+	@echo "read-back of the obstructions of release 1.4's abstract, which must fail"
+	@if $(PYTHON_EXE) scripts/views_abstract.py $(VIEW_BAD)/qrx_signal_obstructions.lef $(TECH_LEF) $(VIEW_BAD)/signal_obstructions.txt > /dev/null; then \
+	  echo "the read-back passed obstructions that stop at M7"; exit 1; fi
+	@for layer in V1 M8 V8 M9; do grep -q "^FAIL layer $$layer:" $(VIEW_BAD)/signal_obstructions.txt || \
+	  { echo "the read-back missed the open layer $$layer"; exit 1; }; done
+	@{ echo "bad case signal_obstructions, which fails:"; grep "^FAIL layer M[89]" $(VIEW_BAD)/signal_obstructions.txt; \
+	  tail -n 1 $(VIEW_BAD)/signal_obstructions.txt; } > $@
 
 # bad cases
 # a Liberty without one port, the model writer's Liberty before its delay

@@ -12,8 +12,10 @@ set dbu [$block getDbUnitsPerMicron]
 write_abstract_lef -bloat_occupied_layers $views/abstract_full.lef
 
 # signals stop at the top routing layer and only the supply mesh lies above
-# it. the abstract keeps the obstructions of the routing layers and gives the
-# mesh layers as supply pins, so that the top can join them from above.
+# it. the abstract gives the mesh layers as supply pins, and obstructs every
+# layer that the block uses over the whole outline, the mesh layers too,
+# apart from their pin shapes. the top may then join the pins, and routes
+# nothing else over the block.
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 proc signal_layer {name} {
   set layer [$::tech findLayer $name]
@@ -45,6 +47,7 @@ proc supply_pin {net_name use} {
       dict lappend shapes [$layer getName] [format "        RECT  %.3f %.3f %.3f %.3f ;" \
         [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] \
         [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
+      dict lappend ::pin_boxes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   if {[dict size $shapes] == 0} {
@@ -58,7 +61,78 @@ proc supply_pin {net_name use} {
   return $lines
 }
 
+# the outline less the given boxes, as rectangles in columns between the
+# boxes' edges
+proc outline_less {boxes} {
+  set die [$::block getDieArea]
+  set edges [list [$die xMin] [$die xMax]]
+  foreach box $boxes {
+    lappend edges [lindex $box 0] [lindex $box 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    if {$left < [$die xMin] || $right > [$die xMax]} {
+      continue
+    }
+    set spans {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend spans [list $y0 $y1]
+      }
+    }
+    set bottom [$die yMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $bottom} {
+        lappend rects [list $left $bottom $right $y0]
+      }
+      set bottom [expr {max($bottom, $y1)}]
+    }
+    if {$bottom < [$die yMax]} {
+      lappend rects [list $left $bottom $right [$die yMax]]
+    }
+  }
+  return $rects
+}
+
+proc obstruction_lines {layer rects} {
+  set lines [list "    LAYER $layer ;"]
+  foreach rect $rects {
+    lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {expr {double($value) / $::dbu}}]]
+  }
+  return $lines
+}
+
 set supply_uses {VDD POWER VSS GROUND}
+set pin_boxes {}
+set obstructed {}
+# the cut layers between the used routing layers, then the mesh layers less
+# their pin shapes. the supply pins are written before the obstructions.
+proc added_obstructions {} {
+  set used [dict keys $::obstructed]
+  lappend used {*}[dict keys $::pin_boxes]
+  set lines {}
+  foreach layer [$::tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] eq "CUT" && [$layer getLowerLayer] ne "NULL" && [$layer getUpperLayer] ne "NULL" &&
+        [[$layer getLowerLayer] getName] in $used && [[$layer getUpperLayer] getName] in $used} {
+      set die [$::block getDieArea]
+      lappend lines {*}[obstruction_lines $name [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]]
+    }
+  }
+  foreach name [lsort [dict keys $::pin_boxes]] {
+    if {![dict exists $::obstructed $name]} {
+      lappend lines {*}[obstruction_lines $name [outline_less [dict get $::pin_boxes $name]]]
+    }
+  }
+  if {[llength $lines] == 0} {
+    error "no obstruction added above the signal layers"
+  }
+  return $lines
+}
+
 set source [open $views/abstract_full.lef]
 set lines {}
 set skip_pin ""
@@ -80,8 +154,12 @@ while {[gets $source line] >= 0} {
     set in_obstruction 1
   } elseif {$in_obstruction && [string trim $line] eq "END"} {
     set in_obstruction 0
+    lappend lines {*}[added_obstructions]
   } elseif {$in_obstruction && [regexp {^\s*LAYER (\S+)} $line -> name]} {
     set keep_layer [signal_layer $name]
+    if {$keep_layer} {
+      dict set obstructed $name 1
+    }
   }
   if {$in_obstruction && !$keep_layer} {
     continue
