@@ -12,9 +12,13 @@ VIEW_BAD = $(VIEW_DIR)/readback/bad
 VIEW_OPENROAD = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(VIEW_THREADS)
 view_mode_corners = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
+# the functional Liberty views keep the names of earlier releases
+view_lib = $(if $(filter func,$(1)),qrx_$(2).lib,qrx_$(1)_$(2).lib)
+
 view_files = qrx.gds qrx.lef qrx.v grade.tcl \
   $(foreach case,$(view_mode_corners),qrx_$(case).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),qrx_$(corner).lib qrx_$(corner).spef)
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(mode),$(corner)))) \
+  $(foreach corner,$(VIEW_CORNERS),qrx_$(corner).spef)
 view_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 view_layout = $(addprefix $(VIEW_DIR)/,qrx.lef qrx.v readback/wrapper.v)
 
@@ -67,10 +71,10 @@ $(VIEW_DIR)/extracted.spef: $(VIEW_DEF) flow/extract.tcl
 $(VIEW_DIR)/qrx_%.spef: $(VIEW_DIR)/extracted.spef
 	cp $< $@
 
-# the timing views are written from a copy of the functional SDC without
-# its driving cells, because the model would otherwise count the port
-# driver into every arc.
-$(VIEW_DIR)/model.sdc: constraints/qrx_func.sdc $(VIEW_DIR)/grade.tcl
+# the timing views are written from a copy of each mode's SDC without its
+# driving cells, because the model would otherwise count the port driver
+# into every arc.
+$(VIEW_DIR)/model_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/grade.tcl
 	grep -v "^set_driving_cell" $< > $@
 
 # worst paths from scan_en in shift, to the SE pins of the flops and the
@@ -83,9 +87,13 @@ $(VIEW_DIR)/scan_enable_%.txt: $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_%.spef constrai
 scan-enable-paths: $(VIEW_DIR)/scan_enable_SS.txt $(VIEW_DIR)/scan_enable_FF.txt
 	@cat $^
 
-# one session a corner, so that no view takes another corner's delays
-$(VIEW_DIR)/qrx_%.lib: $(VIEW_DEF) $(VIEW_DIR)/qrx_%.spef $(VIEW_DIR)/model.sdc scripts/views_timing.tcl
-	$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_LIBS="$(call view_libs,$*)" VIEW_SDC=$(VIEW_DIR)/model.sdc,timing_$*,scripts/views_timing.tcl)
+# one session a mode and corner, so that no view takes another corner's delays
+define view_timing_rule
+$(VIEW_DIR)/$(call view_lib,$(1),$(2)): $(VIEW_DEF) $(VIEW_DIR)/qrx_$(2).spef $(VIEW_DIR)/model_$(1).sdc scripts/views_timing.tcl
+	$$(call view_session,VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(2) VIEW_LIBS="$$(call view_libs,$(2))" \
+	  VIEW_SDC=$(VIEW_DIR)/model_$(1).sdc VIEW_LIB=$$@,timing_$(1)_$(2),scripts/views_timing.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rule,$(mode),$(corner)))))
 
 # constraints of each mode at each corner, with the reference registers of
 # the port budgets resolved on this layout
@@ -139,67 +147,97 @@ $(VIEW_BAD)/signoff_cases.txt: $(VIEW_BAD)/router_extraction.spef $(VIEW_DIR)/qr
 
 # read-back
 # the block's ports are timed on the routed netlist with its parasitics, then
-# through the LEF and Liberty of each corner in a wrapper, and compared. the
-# tolerance, in ps, covers the delay arcs, which carry the cells' late derate
-# on their wires too.
+# through the LEF and Liberty of each mode and corner in a wrapper, and
+# compared. the tolerance, in ps, covers the delay arcs, which carry the
+# cells' late derate on their wires too.
 VIEW_TOLERANCE = 3
-view_readback = VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/model.sdc
+view_readback = VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/model_$(1).sdc
+view_abstract = VIEW_LEF=$(VIEW_DIR)/qrx.lef VIEW_WRAPPER=$(VIEW_DIR)/readback/wrapper.v VIEW_TOLERANCE=$(VIEW_TOLERANCE)
 VIEW_BAD_PORT = cry_cmt_valid
 view_bad_corner = $(firstword $(VIEW_CORNERS))
 
-.PRECIOUS: $(VIEW_DIR)/readback/layout_%.txt
+# a failed read-back leaves its report as a .part file only, so that the
+# next build runs it again rather than taking the report as done.
+define view_readback_rule
+.PRECIOUS: $(VIEW_DIR)/readback/layout_$(1)_$(2).txt
 
-$(VIEW_DIR)/readback/layout_%.txt: $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_%.spef $(VIEW_DIR)/model.sdc scripts/views_readback.tcl
-	$(call view_session,$(view_readback) VIEW_READBACK=layout VIEW_REPORT=$@ VIEW_LIBS="$(call view_libs,$*)" \
-	  VIEW_SPEF=$(VIEW_DIR)/qrx_$*.spef,readback/layout_$*,scripts/views_readback.tcl)
+$(VIEW_DIR)/readback/layout_$(1)_$(2).txt: $(VIEW_DIR)/qrx.v $(VIEW_DIR)/qrx_$(2).spef $(VIEW_DIR)/model_$(1).sdc scripts/views_readback.tcl
+	$$(call view_session,$$(call view_readback,$(1)) VIEW_READBACK=layout VIEW_REPORT=$$@.part VIEW_LIBS="$$(call view_libs,$(2))" \
+	  VIEW_SPEF=$(VIEW_DIR)/qrx_$(2).spef,readback/layout_$(1)_$(2),scripts/views_readback.tcl)
+	mv $$@.part $$@
 
-$(VIEW_DIR)/readback/abstract_%.txt: $(VIEW_DIR)/readback/layout_%.txt $(VIEW_DIR)/qrx_%.lib $(VIEW_DIR)/qrx.lef scripts/views_readback.tcl
-	$(call view_session,$(view_readback) VIEW_READBACK=abstract VIEW_REPORT=$@ VIEW_LAYOUT_RESULTS=$< \
-	  VIEW_LIB=$(VIEW_DIR)/qrx_$*.lib VIEW_LEF=$(VIEW_DIR)/qrx.lef VIEW_WRAPPER=$(VIEW_DIR)/readback/wrapper.v \
-	  VIEW_TOLERANCE=$(VIEW_TOLERANCE),readback/abstract_$*,scripts/views_readback.tcl)
+$(VIEW_DIR)/readback/abstract_$(1)_$(2).txt: $(VIEW_DIR)/readback/layout_$(1)_$(2).txt $(VIEW_DIR)/$(call view_lib,$(1),$(2)) $(VIEW_DIR)/qrx.lef scripts/views_readback.tcl
+	$$(call view_session,$$(call view_readback,$(1)) VIEW_READBACK=abstract VIEW_REPORT=$$@.part VIEW_LAYOUT_RESULTS=$$< \
+	  VIEW_LIB=$(VIEW_DIR)/$(call view_lib,$(1),$(2)) $$(view_abstract),readback/abstract_$(1)_$(2),scripts/views_readback.tcl)
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_readback_rule,$(mode),$(corner)))))
 
 $(VIEW_DIR)/readback/constraints_%.txt: $(VIEW_DIR)/qrx_%.sdc $(VIEW_DIR)/qrx.v $(VIEW_DIR)/grade.tcl scripts/views_readback.tcl
-	$(call view_session,VIEW_DIR=$(VIEW_DIR) VIEW_READBACK=constraints VIEW_REPORT=$@ VIEW_SDC=$< \
+	$(call view_session,VIEW_DIR=$(VIEW_DIR) VIEW_READBACK=constraints VIEW_REPORT=$@.part VIEW_SDC=$< \
 	  VIEW_LIBS="$(SLOW_LIBS)",readback/constraints_$*,scripts/views_readback.tcl)
+	mv $@.part $@
 
-$(VIEW_DIR)/readback.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/readback/abstract_$(corner).txt) \
+$(VIEW_DIR)/readback.txt: $(foreach case,$(view_mode_corners),$(VIEW_DIR)/readback/abstract_$(case).txt) \
   $(foreach case,$(view_mode_corners),$(VIEW_DIR)/readback/constraints_$(case).txt) $(VIEW_BAD)/cases.txt
 	@{ echo "read-back of the views of $(VIEW_DEF), times in ps"; \
-	  for corner in $(VIEW_CORNERS); do echo; echo "corner $$corner"; grep -v "^pass$$" $(VIEW_DIR)/readback/abstract_$$corner.txt; done; \
+	  for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    echo; echo "$$mode, corner $$corner"; grep -v "^pass$$" $(VIEW_DIR)/readback/abstract_$${mode}_$$corner.txt; done; done; \
 	  echo; for case in $(view_mode_corners); do grep -v "^pass$$" $(VIEW_DIR)/readback/constraints_$$case.txt; done; \
 	  echo; cat $(VIEW_BAD)/cases.txt; } > $@
 	@cat $@
 
 # bad cases
 # a Liberty without one port, the model writer's Liberty before its delay
-# arcs are derated, a LEF without pins and the mode's own SDC, which sources
-# the sign-off's helper, must each fail the read-back.
+# arcs are derated, a LEF without pins, the mode's own SDC, which sources
+# the sign-off's helper, the layout's figures without the reasons for its
+# untimed ports, and the functional Liberty read against the shift timing
+# of the layout must each fail the read-back. the last must fail at every
+# check of scan_en and every arc to scan_out.
 define view_bad_case
 	@echo "read-back of $(1), which must fail"
 	@if $(2) VIEW_REPORT=$(VIEW_BAD)/$(1).txt $(VIEW_PNR) -log $(VIEW_BAD)/$(1).log scripts/views_readback.tcl > /dev/null 2>&1; then \
 	  echo "the read-back passed $(1)"; exit 1; fi
 	@grep -q "^FAIL .*$(3)" $(VIEW_BAD)/$(1).txt || { echo "the read-back of $(1) missed: $(3)"; exit 1; }
-	@{ echo "bad case $(1), which fails:"; grep "^FAIL" $(VIEW_BAD)/$(1).txt | head -n 3; } >> $(VIEW_BAD)/cases.part
+	@{ echo "bad case $(1), which fails:"; grep "^FAIL .*$(4)" $(VIEW_BAD)/$(1).txt | head -n 3; } >> $(VIEW_BAD)/cases.part
 endef
 
-$(VIEW_BAD)/cases.txt: $(VIEW_DIR)/readback/layout_$(view_bad_corner).txt $(VIEW_DIR)/qrx_$(view_bad_corner).lib \
+view_bad_layout = $(VIEW_DIR)/readback/layout_$(1)_$(view_bad_corner).txt
+view_bad_shift = $(VIEW_BAD)/func_liberty_in_shift
+
+$(VIEW_BAD)/cases.txt: $(call view_bad_layout,func) $(call view_bad_layout,shift) $(VIEW_DIR)/qrx_$(view_bad_corner).lib \
   $(VIEW_DIR)/qrx.lef constraints/qrx_func.sdc scripts/views_readback.tcl
 	@mkdir -p $(VIEW_BAD)
 	@rm -f $(VIEW_BAD)/cases.part
 	awk -v pin='    pin("$(VIEW_BAD_PORT)") {' '$$0 == pin {skip = 1} !skip {print} skip && $$0 == "    }" {skip = 0}' \
 	  $(VIEW_DIR)/qrx_$(view_bad_corner).lib > $(VIEW_BAD)/qrx_without_$(VIEW_BAD_PORT).lib
 	awk '/^  PIN / {skip = 1} !skip {print} skip && /^  END / {skip = 0}' $(VIEW_DIR)/qrx.lef > $(VIEW_BAD)/qrx_without_pins.lef
-	$(call view_bad_case,liberty_without_port,$(view_readback) VIEW_READBACK=abstract \
-	  VIEW_LAYOUT_RESULTS=$(VIEW_DIR)/readback/layout_$(view_bad_corner).txt VIEW_LIB=$(VIEW_BAD)/qrx_without_$(VIEW_BAD_PORT).lib \
+	grep -v "^untimed " $(call view_bad_layout,func) > $(VIEW_BAD)/layout_without_reasons.txt
+	$(call view_bad_case,liberty_without_port,$(call view_readback,func) VIEW_READBACK=abstract \
+	  VIEW_LAYOUT_RESULTS=$(call view_bad_layout,func) VIEW_LIB=$(VIEW_BAD)/qrx_without_$(VIEW_BAD_PORT).lib \
 	  VIEW_LEF=$(VIEW_DIR)/qrx.lef VIEW_WRAPPER=$(VIEW_DIR)/readback/wrapper.v VIEW_TOLERANCE=$(VIEW_TOLERANCE),port $(VIEW_BAD_PORT) is not in the Liberty)
-	$(call view_bad_case,liberty_without_derates,$(view_readback) VIEW_READBACK=abstract \
-	  VIEW_LAYOUT_RESULTS=$(VIEW_DIR)/readback/layout_$(view_bad_corner).txt VIEW_LIB=$(VIEW_DIR)/readback/qrx_$(view_bad_corner).model.lib \
+	$(call view_bad_case,liberty_without_derates,$(call view_readback,func) VIEW_READBACK=abstract \
+	  VIEW_LAYOUT_RESULTS=$(call view_bad_layout,func) VIEW_LIB=$(VIEW_DIR)/readback/qrx_$(view_bad_corner).model.lib \
 	  VIEW_LEF=$(VIEW_DIR)/qrx.lef VIEW_WRAPPER=$(VIEW_DIR)/readback/wrapper.v VIEW_TOLERANCE=$(VIEW_TOLERANCE),clock_max is .* ps in the view)
-	$(call view_bad_case,lef_without_pins,$(view_readback) VIEW_READBACK=abstract \
-	  VIEW_LAYOUT_RESULTS=$(VIEW_DIR)/readback/layout_$(view_bad_corner).txt VIEW_LIB=$(VIEW_DIR)/qrx_$(view_bad_corner).lib \
+	$(call view_bad_case,lef_without_pins,$(call view_readback,func) VIEW_READBACK=abstract \
+	  VIEW_LAYOUT_RESULTS=$(call view_bad_layout,func) VIEW_LIB=$(VIEW_DIR)/qrx_$(view_bad_corner).lib \
 	  VIEW_LEF=$(VIEW_BAD)/qrx_without_pins.lef VIEW_WRAPPER=$(VIEW_DIR)/readback/wrapper.v VIEW_TOLERANCE=$(VIEW_TOLERANCE),has no pin in the LEF)
 	$(call view_bad_case,sdc_with_helper,VIEW_DIR=$(VIEW_DIR) VIEW_READBACK=constraints VIEW_SDC=constraints/qrx_func.sdc \
 	  VIEW_LIBS="$(SLOW_LIBS)",sources a file outside the folder)
+	$(call view_bad_case,layout_without_reasons,$(call view_readback,func) VIEW_READBACK=abstract \
+	  VIEW_LAYOUT_RESULTS=$(VIEW_BAD)/layout_without_reasons.txt VIEW_LIB=$(VIEW_DIR)/qrx_$(view_bad_corner).lib $(view_abstract),is timed on neither side)
+	$(call view_bad_case,func_liberty_in_shift,$(call view_readback,shift) VIEW_READBACK=abstract \
+	  VIEW_LAYOUT_RESULTS=$(call view_bad_layout,shift) VIEW_LIB=$(VIEW_DIR)/qrx_$(view_bad_corner).lib $(view_abstract),scan_en setup is timed in the layout only,scan_\(en\|out\))
+	@awk '$$1 == "port" && ($$2 == "scan_en" || $$2 ~ /^scan_out\[/) { \
+	  split($$3 == "input" ? "setup hold" : "clock_max clock_min", kinds, " "); \
+	  for (kind = 1; kind <= 2; kind++) print "FAIL " $$2 " " kinds[kind] " is timed in the layout only" }' \
+	  $(call view_bad_layout,shift) > $(view_bad_shift).wanted
+	@wanted=$$(wc -l < $(view_bad_shift).wanted); \
+	  found=$$(grep -c -x -F -f $(view_bad_shift).wanted $(view_bad_shift).txt); \
+	  other=$$(grep "^FAIL" $(view_bad_shift).txt | grep -v -x -F -f $(view_bad_shift).wanted | awk '{print $$2}' | sort -u | xargs); \
+	  if [ "$$wanted" -eq 0 ] || [ "$$found" -ne "$$wanted" ]; then \
+	    echo "the read-back of func_liberty_in_shift found $$found of $$wanted missing checks at scan_en and scan_out"; exit 1; fi; \
+	  echo "missing checks at scan_en and arcs to scan_out: $$found of $$wanted, other faults at: $${other:-none}" >> $(VIEW_BAD)/cases.part
 	@mv $(VIEW_BAD)/cases.part $@
 
 .DEFAULT_GOAL := $(view_saved_goal)

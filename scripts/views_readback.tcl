@@ -41,16 +41,40 @@ proc timed {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
+# a port may lack a check or arc of a kind only for one of these reasons.
+# the comparison fails any other port that is timed on neither side.
+proc untimed_reason {port kind} {
+  if {$kind eq "hold" && [get_full_name $port] in $::hold_false_ports} {
+    return "hold false path"
+  }
+  if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    return "unconnected"
+  }
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    return "constant $value"
+  }
+  return ""
+}
+
 # clocks, case analysis, loads and the resets' hold exceptions come from the
 # block's constraints. uncertainty and port budgets are left out and every
 # port is timed at zero delay from its clock at the port, so that the
 # figures are the block's own and mean the same as the Liberty arcs.
+# the ports held by the mode's case analysis are the only ones left out.
 proc port_constraints {} {
+  set ::case_ports {}
+  set ::hold_false_ports {}
   set source [open $::env(VIEW_SDC)]
   while {[gets $source line] >= 0} {
-    if {[regexp {^(create_clock|set_case_analysis|set_load) } $line] ||
-        [regexp {^set_false_path -hold -from \[get_ports [^]]+\]$} $line]} {
+    if {[regexp {^(create_clock|set_load) } $line]} {
       uplevel #0 $line
+    } elseif {[regexp {^set_case_analysis \S+ (\[get_ports [^]]+\])$} $line -> query]} {
+      uplevel #0 $line
+      lappend ::case_ports {*}[lmap port [uplevel #0 [string range $query 1 end-1]] {get_full_name $port}]
+    } elseif {[regexp {^set_false_path -hold -from (\[get_ports [^]]+\])$} $line -> query]} {
+      uplevel #0 $line
+      lappend ::hold_false_ports {*}[lmap port [uplevel #0 [string range $query 1 end-1]] {get_full_name $port}]
     }
   }
   close $source
@@ -60,7 +84,7 @@ proc port_constraints {} {
   set ::sta_preset_clear_arcs_enabled 1
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
-    if {$name ni $::env(CASE_PORTS)} {
+    if {$name ni $::case_ports} {
       set_input_delay 0 -clock [port_clock $name] $port
     }
   }
@@ -88,7 +112,7 @@ proc port_timing {} {
 
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in $::env(CASE_PORTS)} {
+    if {$name in $::case_ports} {
       continue
     }
     set period [get_property [get_clocks [port_clock $name]] period]
@@ -103,6 +127,12 @@ proc port_timing {} {
     }
     foreach {kind value} $values {
       lappend lines "value $name $kind [expr {$value eq "none" ? $value : [format %.3f $value]}]"
+      if {$value eq "none"} {
+        set reason [untimed_reason $port $kind]
+        if {$reason ne ""} {
+          lappend lines "untimed $name $kind $reason"
+        }
+      }
     }
   }
   return $lines
@@ -111,14 +141,17 @@ proc port_timing {} {
 proc parse_results {lines} {
   set ports {}
   set values {}
+  set reasons {}
   foreach line $lines {
     if {[lindex $line 0] eq "port"} {
       dict set ports [lindex $line 1] [lindex $line 2]
     } elseif {[lindex $line 0] eq "value"} {
       dict set values [lindex $line 1] [lindex $line 2] [lrange $line 3 end]
+    } elseif {[lindex $line 0] eq "untimed"} {
+      dict set reasons [lindex $line 1] [lindex $line 2] [lrange $line 3 end]
     }
   }
-  return [list $ports $values]
+  return [list $ports $values $reasons]
 }
 
 # layout: the routed netlist with its parasitics and the grade
@@ -182,7 +215,7 @@ if {$side ne "abstract"} {
   error "unknown read-back side $side"
 }
 set source [open $::env(VIEW_LAYOUT_RESULTS)]
-lassign [parse_results [split [read -nonewline $source] \n]] ports layout_values
+lassign [parse_results [split [read -nonewline $source] \n]] ports layout_values layout_reasons
 close $source
 read_lef $::env(TECH_LEF)
 read_lef $::env(VIEW_LEF)
@@ -306,7 +339,8 @@ for {set level 1} {$level <= $top_level} {incr level} {
 set lines [list [format "lef: %s by %s um, %d signal pins, supply %s, obstructions %s" \
   [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $lef_pins \
   [join [lmap {name layers} $supply_layers {format "%s on %s" $name [join [lsort [dict keys $layers]] +]}] {, }] \
-  [join [dict values [lsort -integer -stride 2 -index 0 $obstructed]] " "]]]
+  [join [dict values [lsort -integer -stride 2 -index 0 $obstructed]] " "]] \
+  [format "liberty: %s, library %s, %d pins" [file tail $::env(VIEW_LIB)] [get_name [get_property $lib_cell library]] [dict size $lib_ports]]]
 if {[llength $faults] > 0} {
   finish $lines
 }
@@ -327,6 +361,7 @@ set tolerance $::env(VIEW_TOLERANCE)
 set kinds {setup "input setup" hold "input hold" clock_max "clock to output, late" clock_min "clock to output, early"
   through "input to output, late"}
 set rows {}
+set untimed {}
 foreach {kind label} $kinds {
   set count 0
   set worst_layout ""
@@ -341,6 +376,14 @@ foreach {kind label} $kinds {
       continue
     }
     if {!$have_layout} {
+      if {![dict exists $layout_values $name $kind]} {
+        continue
+      }
+      if {![dict exists $layout_reasons $name $kind]} {
+        fault "$name $kind is timed on neither side, and the layout gives no reason"
+        continue
+      }
+      dict set untimed [dict get $layout_reasons $name $kind] $name 1
       continue
     }
     lassign [dict get $layout_values $name $kind] layout layout_start
@@ -371,4 +414,7 @@ foreach {kind label} $kinds {
   }
   lappend rows [format "%-24s %5d %8.1f %8.1f %+7.1f  %s" $label $count $worst_layout $worst_view $largest $largest_port]
 }
+lappend rows "held by the case analysis: [join [lsort $case_ports] {, }]"
+set reasons [lmap reason [lsort [dict keys $untimed]] {format "%d %s" [dict size [dict get $untimed $reason]] $reason}]
+lappend rows "untimed on both sides: [expr {[llength $reasons] > 0 ? [join $reasons {, }] : "none"}]"
 finish [concat $lines [list [format "%-24s %5s %8s %8s %7s  %s" kind ports layout view largest port]] $rows]

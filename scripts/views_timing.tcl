@@ -1,5 +1,7 @@
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
+set view_lib $::env(VIEW_LIB)
+set view_name [file rootname [file tail $view_lib]]
 
 # the model writer derates the checks but leaves the delay arcs as the
 # libraries give them. the grade's cell derates are kept as the SDC sets
@@ -34,14 +36,15 @@ set_propagated_clock [all_clocks]
 # therefore written out and read in again as the timer gives it. the cells
 # and wires at the ports, and the checks, are left out of that file, so that
 # the view still follows the slew and load at each port.
-set internal_sdf $views/readback/internal_$corner.sdf
-write_sdf -compute_unused_arcs -digits 4 $views/readback/timer_$corner.sdf
+set timer_sdf $views/readback/$view_name.timer.sdf
+set internal_sdf $views/readback/$view_name.internal.sdf
+write_sdf -compute_unused_arcs -digits 4 $timer_sdf
 
 proc port_end {name} {
   return [expr {[string first / $name] < 0}]
 }
 
-set source [open $views/readback/timer_$corner.sdf]
+set source [open $timer_sdf]
 set boundary {}
 while {[gets $source line] >= 0} {
   if {[regexp {^\s*\(INTERCONNECT (\S+) (\S+) } $line -> from to]} {
@@ -54,7 +57,7 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
-set source [open $views/readback/timer_$corner.sdf]
+set source [open $timer_sdf]
 set out [open $internal_sdf w]
 set block {}
 set kept_cells 0
@@ -100,7 +103,41 @@ if {$kept_cells == 0 || $kept_wires == 0 || [dict size $boundary] == 0} {
 read_sdf $internal_sdf
 puts "internal delays of $kept_cells cells and $kept_wires wires read from the timer, [dict size $boundary] port cells left to the model writer"
 
-write_timing_model -library_name qrx_$corner -cell_name qrx $views/readback/qrx_$corner.model.lib
+write_timing_model -library_name $view_name -cell_name qrx $views/readback/$view_name.model.lib
+
+# output arrivals from the registers, with the grade's derates and without
+# them. the model's clock-to-output arcs carry no derate, and one factor for
+# every arc would give the wires the cells' late derate (up to 3.7 ps too
+# long at scan_out). each output's arcs are scaled by the ratio of its two
+# arrivals instead, which holds the cells' and the wires' shares of its path.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach delay {max min} {
+    foreach end [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] -path_delay $delay \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      dict set arrivals [get_full_name [get_property $end endpoint]] $delay [get_property $end arrival]
+    }
+  }
+  return $arrivals
+}
+set derated [register_arrivals]
+unset_timing_derate
+set underated [register_arrivals]
+set output_factors {}
+dict for {port sides} $derated {
+  foreach delay {max min} {
+    if {![dict exists $sides $delay] || ![dict exists $underated $port $delay] || [dict get $underated $port $delay] <= 0} {
+      error "output $port has no $delay arrival from the registers without derates"
+    }
+    dict set output_factors $port $delay [expr {[dict get $sides $delay] / [dict get $underated $port $delay]}]
+  }
+}
+if {[dict size $output_factors] == 0} {
+  error "no output is reached from a register"
+}
+set factors [concat {*}[lmap {port sides} $output_factors {dict values $sides}]]
+puts [format "clock-to-output arcs of %d outputs derated by %.4f to %.4f" [dict size $output_factors] \
+  [tcl::mathfunc::min {*}$factors] [tcl::mathfunc::max {*}$factors]]
 
 # derated delay arcs
 # a timing group is a delay arc when it has cell_rise or cell_fall tables.
@@ -158,16 +195,24 @@ proc scale_group {lines factor} {
   return $result
 }
 
-proc derate_pin {groups} {
+proc derate_pin {pin groups} {
   set kinds {}
   foreach group $groups {
     dict lappend kinds [group_key $group] $group
   }
-  set early [dict get $::cell_derates early]
-  set late [dict get $::cell_derates late]
   set result {}
   dict for {key members} $kinds {
     set type [expr {[dict exists $key timing_type] ? [dict get $key timing_type] : "combinational"}]
+    if {$type in {rising_edge falling_edge}} {
+      if {![dict exists $::output_factors $pin]} {
+        error "clock-to-output arc of $pin, which no register reaches"
+      }
+      set early [dict get $::output_factors $pin min]
+      set late [dict get $::output_factors $pin max]
+    } else {
+      set early [dict get $::cell_derates early]
+      set late [dict get $::cell_derates late]
+    }
     if {$type eq "min_clock_tree_path"} {
       set sides [list [list [lindex $members 0] $early]]
     } elseif {$type eq "max_clock_tree_path"} {
@@ -190,11 +235,12 @@ proc derate_pin {groups} {
   return $result
 }
 
-set source [open $views/readback/qrx_$corner.model.lib]
-set out [open $views/qrx_$corner.lib.part w]
+set source [open $views/readback/$view_name.model.lib]
+set out [open $view_lib.part w]
 set group {}
 set delay_groups {}
 set depth 0
+set pin ""
 while {[gets $source line] >= 0} {
   if {$group ne ""} {
     lappend group $line
@@ -209,18 +255,19 @@ while {[gets $source line] >= 0} {
     }
     continue
   }
+  regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin
   if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
     set group [list $line]
     set depth 1
     continue
   }
   if {[llength $delay_groups] > 0 && [regexp {^\s*\}\s*$} $line]} {
-    puts $out [join [derate_pin $delay_groups] \n]
+    puts $out [join [derate_pin $pin $delay_groups] \n]
     set delay_groups {}
   }
   puts $out $line
 }
 close $source
 close $out
-file rename -force $views/qrx_$corner.lib.part $views/qrx_$corner.lib
-puts "delay arcs derated by [dict get $cell_derates early] early and [dict get $cell_derates late] late"
+file rename -force $view_lib.part $view_lib
+puts "other delay arcs derated by [dict get $cell_derates early] early and [dict get $cell_derates late] late"
