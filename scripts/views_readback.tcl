@@ -321,17 +321,22 @@ foreach supply {VDD VSS} {
     fault "the LEF has no supply pin $supply"
   }
 }
+# every routing layer up to the highest supply pin is obstructed. the
+# obstruction read-back measures each one against the outline and the pins.
 set obstructed {}
 foreach box [$master getObstructions] {
   set layer [$box getTechLayer]
   if {[$layer getType] eq "ROUTING"} {
     dict set obstructed [$layer getRoutingLevel] [$layer getName]
-    if {[$layer getRoutingLevel] > $top_level} {
-      fault "the LEF obstructs [$layer getName], a supply pin layer"
-    }
   }
 }
-for {set level 1} {$level <= $top_level} {incr level} {
+set supply_top $top_level
+dict for {name layers} $supply_layers {
+  foreach layer [dict keys $layers] {
+    set supply_top [expr {max($supply_top, [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel])}]
+  }
+}
+for {set level 1} {$level <= $supply_top} {incr level} {
   if {![dict exists $obstructed $level]} {
     fault "the LEF leaves routing layer $level without an obstruction"
   }
