@@ -614,3 +614,71 @@ r35). No plan of the architecture changed, so no new plan review was held.
      - minor
      - The notes give the measured cause.
      - run r35
+
+Findings of release 1.4.1
+-------------------------
+
+Release 1.4.1 keeps the layout of release 1.4 and changes its hand-off
+views, one own check and the documents. The findings below were shown on
+the views, the integration notes and the final layout of release 1.4. No
+plan of the architecture changed, so no new plan review was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The Liberty views were written from the functional constraints
+       alone, with ``test_mode`` and ``scan_en`` at 0, so ``scan_en`` had
+       no check and the 17 ``scan_out`` ports read as constants. A chip
+       timing shift mode on the abstracts saw the chain ends and the
+       ``scan_en`` paths untimed, while hold at ``scan_in`` depends on the
+       block's clock tree.
+     - serious
+     - Shift-mode views at SS, TT and FF, written from the shift
+       constraints and read back like the functional ones.
+     - ``make views``, read-back of the shift views and its bad case,
+       run r37
+   * - V2
+     - The LEF abstract obstructed M1 to M7 only, so a chip router could
+       put wires on M8 and M9 between the supply pins, over the M7 clock
+       trunks and buses.
+     - serious
+     - Every layer that the block uses is obstructed over the outline, M8
+       and M9 less the supply pin shapes.
+     - ``make views``, obstruction read-back and its bad case, the
+       abstract of release 1.4, run r37
+   * - V3
+     - The own clock-trunk check judged a clock gate's output net as a
+       leaf even where it fed buffers, and a buffer's net that fed only
+       gates as a leaf too, while the router's hook held both to the trunk
+       layers. 70 trunk nets of release 1.4 went unchecked.
+     - moderate
+     - The check takes the hook's definition, and traces the tree from the
+       ports as a guard.
+     - own check ``clock_layers`` and its bad case with a gate's output
+       net on M4 (in CI), run r37
+   * - V4
+     - The mean clock arrival from which the port budgets count was given
+       as 244.0 ps (run r10), 241.1 ps (run r36) and, as a latest arrival
+       over all flops, 263.7 ps (run r09) in three places, and the README
+       gave a port skew, a data and a clock transition that no run record
+       showed.
+     - moderate
+     - The figure is written once, at the head of each hand-off SDC, and
+       referred to elsewhere. The clock tree table of the specification is
+       that of the release layout, and every figure of the README names the
+       run whose record holds it.
+     - run r37
+   * - V5
+     - The integration notes asked the chip's budget to leave 3% to each
+       copy of the block without saying what the block takes.
+     - minor
+     - The notes give the block's limit, its measured drop at TT and at the
+       slow corner's voltage, and that the chip's grid adds to it.
+     - run r37

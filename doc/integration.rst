@@ -11,8 +11,10 @@ synthesized cell area, as the Lakeside-QRX specification derives in its
 section Floorplan.
 
 The block routes its signals on M1 to M7 and its power on M8 and M9. The
-chip top routes no wire of its own over the block, apart from the supply
-straps that join the block's M9 pins.
+chip top routes no wire of its own over the block on any layer, apart from
+the supply straps that join the block's M8 and M9 pins (see Supply pins and
+IR drop). The abstract obstructs every other part of the outline on M1 to
+M9 and on the vias between them.
 
 Hand-off views
 --------------
@@ -20,9 +22,10 @@ Hand-off views
 ``make views`` writes the hand-off views of the routed layout into
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
-committed. Sizes and figures in this section come from the views of the
-layout of release 1.4, built by ``make views`` on the build of run r36
-(release 1.3: run r34, release 1.2: run r30, release 1.1: run r19).
+committed. Sizes and figures in this section come from the views of
+release 1.4.1 on the layout of release 1.4, built by ``make views`` in run
+r37, unless a figure names another run (release 1.4: run r36, release 1.3:
+run r34, release 1.2: run r30, release 1.1: run r19).
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +41,9 @@ layout of release 1.4, built by ``make views`` on the build of run r36
      - 130 MB
    * - ``qrx.lef``
      - abstract: outline, signal pins, supply pins on M8 and M9,
-       obstructions on M1 to M7
+       obstructions on M1 to M9 and V1 to V8 apart from the pins
      -
-     - 111 kB
+     - 116 kB
    * - ``qrx.v``
      - the routed netlist with the scan chains stitched, without taps and
        fillers
@@ -50,6 +53,11 @@ layout of release 1.4, built by ``make views`` on the build of run r36
      - timing model of the ports, cell ``qrx`` in the libraries ``qrx_SS``,
        ``qrx_TT`` and ``qrx_FF``
      - func, SS, TT, FF
+     - 1.7 MB each
+   * - ``qrx_shift_SS.lib``, ``qrx_shift_TT.lib``, ``qrx_shift_FF.lib``
+     - timing model of the ports in scan shift, cell ``qrx`` in the
+       libraries ``qrx_shift_SS``, ``qrx_shift_TT`` and ``qrx_shift_FF``
+     - shift, SS, TT, FF
      - 1.7 MB each
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
      - extracted parasitics of the signal nets, with the names of ``qrx.v``,
@@ -69,7 +77,7 @@ layout of release 1.4, built by ``make views`` on the build of run r36
    * - ``readback.txt``
      - the read-back of the views described below
      -
-     - 3 kB
+     - 8 kB
    * - ``against_signoff.txt``
      - the hand-off netlist, SPEF and SDC timed against sign-off, described
        below
@@ -86,8 +94,14 @@ which the chip's GDS must fill or leave out of its checks.
 The abstract is 423.468 x 109.08 um. Its 661 signal pins lie on their edges
 and layers as the table below and the floorplan give them. VDD and VSS are
 given on M8 (five east-west straps each) and M9 (20 north-south straps each).
-M1 to M7 are obstructed over the whole outline, and M8 and M9 carry no
-obstruction, so that the top can join the supply straps from above.
+M1 to M7 and the vias V1 to V8 are obstructed over the whole outline, and M8
+and M9 over the outline less the supply pin shapes, so that a strap of the
+top can land on a pin and nowhere else. Up to release 1.4 the abstract
+obstructed M1 to M7 only, and a chip router or grid tool could put wires on
+M8 and M9 between the supply pins, over the M7 clock trunks and buses,
+which were signed off without them. The contact layer V0 lies inside the
+cells' own layouts, below any layer that the top routes, and carries no
+obstruction.
 
 The SPEF files hold sign-off's extraction of the layout: the open
 extractor of OpenROAD on the final DEF, with the platform's extraction
@@ -110,7 +124,7 @@ Timing views
 ~~~~~~~~~~~~
 
 Each Liberty view is written in a session with that corner's libraries alone,
-from the functional SDC without its ``set_driving_cell`` lines. With several
+from the SDC of its mode without the ``set_driving_cell`` lines. With several
 corners loaded, the fast view would carry the slow corner's delays, and a
 driving cell on the clock port would be counted into every arc. The macro has
 a typical view only, so the arcs through a macro are estimates.
@@ -130,15 +144,20 @@ hold of ``trn_vrd_ready`` (run r11).
 The model writer derates the setup, hold, pulse-width and period checks with
 the grade, but writes the delay arcs (clock to output, input to output and
 the clock tree paths) with the libraries' own delays. ``make views`` therefore
-scales the delay tables by the grade's cell derates, 0.95 for early and 1.092
-for late times. The wires inside an arc then carry 1.092 in place of the
-grade's 1.05, which makes the late arcs up to 1.8 ps pessimistic on the
-layouts of releases 1.4 and 1.3, 1.9 ps on those of releases 1.2 and 1.1 and 2.7 ps
-on that of release 1.0.1 (see the read-back). The grade must not be applied to the block's cell again at the
-top.
+derates the delay tables itself. Each output's clock-to-output tables are
+scaled by the ratio of its arrival from the registers with the grade's
+derates to its arrival without them, early and late apart, so that the
+cells and the wires of its path each keep their own derate. The
+input-to-output and clock tree arcs are scaled by the grade's cell derates,
+0.95 for early and 1.092 for late times. Up to release 1.4 every delay arc
+took the cell derates, which gave the wires inside a late arc 1.092 in
+place of 1.05. That was up to 1.8 ps pessimistic on the functional views
+of releases 1.4 and 1.3, and 3.7 ps on the arcs to ``scan_out`` in shift,
+whose paths cross the block. The grade must not be applied to the block's
+cell again at the top.
 
-Each view gives setup and hold to its clock for 341 and 339 inputs (the two
-resets have no hold check), clock to output for 233 outputs, the five
+Each functional view gives setup and hold to its clock for 341 and 339 inputs
+(the two resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
 At SS and an edge of 0 ps these are 192 and 275 ps for ``clk`` and 79 and
@@ -163,6 +182,56 @@ extraction (run r34), and release 1.2 191, 284, 79 and 103 ps (run r30). Some po
    * - ``cry_dec_rsp_data[63]``, ``trn_vrd_data[63:36]``
      - reserved, tied to 0
 
+The shift views are written in the same way from the shift constraints,
+with ``test_mode`` held at 1 and ``scan_en`` timed. They hold every check
+and arc of the functional views and add the following. The same ports as
+in func carry no arc, except ``scan_en`` and ``scan_out[16:0]``, and
+``test_mode`` is held at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Checks and arcs in shift
+   * - ``scan_en``
+     - setup and hold to ``clk`` and to ``reg_clk``, since it reaches the SE
+       pins of the registers on both clocks
+   * - ``scan_out[15:0]``
+     - clock to output from ``clk``
+   * - ``scan_out[16]``
+     - clock to output from ``reg_clk``
+   * - ``rst_n``, ``reg_rst_n``, the five reset-gated readies and valids
+     - the same kinds of check and arc as in func, with the figures of
+       shift, because ``test_mode`` passes each reset pin straight to the
+       registers
+
+The checks at ``scan_in[16:0]`` are those of the functional views. A few
+other figures differ by a few picoseconds between the modes, such as the
+hold of ``cry_cmt_valid``. The input delay of ``scan_en`` on the falling
+edge of ``clk`` is part of the shift SDC only, so a top that times shift on
+the abstract must set it.
+
+.. list-table:: Which view serves which timing
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Views
+     - Mode and corner
+     - Left out
+   * - ``qrx_SS.lib``, ``qrx_TT.lib``, ``qrx_FF.lib``
+     - func at SS, TT and FF
+     - ``scan_en``, ``test_mode`` and ``scan_out`` (held); the paths
+       inside the block; the bounds that name ``-through`` or ``-to``
+       points (see Reset to output)
+   * - ``qrx_shift_SS.lib``, ``qrx_shift_TT.lib``, ``qrx_shift_FF.lib``
+     - shift at SS, TT and FF
+     - ``test_mode`` (held at 1); the input delay of ``scan_en`` on the
+       falling edge; the paths inside the block; the same bounds
+   * - ``qrx.v`` with ``qrx_CORNER.spef`` and ``qrx_MODE_CORNER.sdc``
+     - every mode and corner, flat
+     - nothing of the block; the top's own paths to and from it
+
 Constraints
 ~~~~~~~~~~~
 
@@ -180,10 +249,10 @@ On the layout of release 1.4 the references of ``clk`` are
 ``ack_fold.wb_rx[14]$_DFF_P_/CLK`` at TT and
 ``modify.fd_ac[14]$_DFF_P_/CLK`` at FF, and that of ``reg_clk`` is
 ``host_port.rdata[22]$_DFFE_PP_/CLK`` at every corner, in both modes. The
-header of each file gives the mean arrivals at its corner, 241.1, 177.6 and
-141.7 ps for ``clk`` and 97.3, 73.9 and 60.6 ps for ``reg_clk`` at SS, TT
-and FF (run r36). The shift SDC gives ``scan_en`` its input delay on the
-falling edge against the same reference.
+header of each file gives the mean clock arrival of each clock at that
+corner, the figure from which the port budgets count (see Port timing). The
+shift SDC gives ``scan_en`` its input delay on the falling edge against the
+same reference.
 
 A view SDC reads with ``grade.tcl`` beside it and nothing else. It constrains
 the block as the top of a timing session, on ``qrx.v`` with its SPEF, with the
@@ -206,14 +275,15 @@ grade already::
    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */qrx]
    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */qrx]
 
-The read-back reads the views in this way, one corner at a time. For the flat
-check of the chip, ``qrx.v`` is read under the block's instance with
-``read_spef -path`` and the SPEF of the corner, and the block's own
-exceptions (the crossings between ``clk`` and ``reg_clk`` and the reset
-bounds of the functional SDC) are carried over to that instance. The
-block's SDC of that mode and corner gives them, and the comparison below
-shows that the netlist, SPEF and SDC of each mode and corner read the
-block's paths as sign-off does.
+Shift timing on the abstract reads ``qrx_shift_SS.lib`` and the other shift
+views in their place. The read-back reads the views in this way, one mode and
+corner at a time. For the flat check of the chip, ``qrx.v`` is read under the
+block's instance with ``read_spef -path`` and the SPEF of the corner, and the
+block's own exceptions (the crossings between ``clk`` and ``reg_clk`` and the
+reset bounds of the functional SDC) are carried over to that instance. The
+block's SDC of that mode and corner gives them, and the comparison below shows
+that the netlist, SPEF and SDC of each mode and corner read the block's paths
+as sign-off does.
 
 Reset to output
 ~~~~~~~~~~~~~~~
@@ -247,148 +317,292 @@ Read-back
 ~~~~~~~~~
 
 ``make views`` ends with a read-back and fails when a view cannot be read
-back. For each corner the ports are timed twice with the same constraints,
-first on ``qrx.v`` with the SPEF, the libraries and the grade of that corner,
-then on a wrapper that holds the block as one instance of ``qrx.lef`` and the
-corner's Liberty, read as above. The constraints take the clocks, the case
-analysis, the 4 fF loads and the resets' hold exceptions from the functional
-SDC, and leave out uncertainty and port budgets, so that each port is timed
-at zero delay from its clock at the port. The figures are then those of the
-Liberty arcs.
+back. For each mode and corner the ports are timed twice with the same
+constraints, first on ``qrx.v`` with the SPEF, the libraries and the grade of
+that corner, then on a wrapper that holds the block as one instance of
+``qrx.lef`` and the Liberty of that mode and corner, read as above. The
+constraints take the clocks, the case analysis, the 4 fF loads and the resets'
+hold exceptions from the mode's SDC, and leave out uncertainty and port
+budgets, so that each port is timed at zero delay from its clock at the port.
+The figures are then those of the Liberty arcs. Only the ports that the mode
+holds by case analysis are left out.
 
 The read-back fails when a port of the layout is missing from the LEF or the
 Liberty, when a LEF pin lies off its edge or layer, when a supply pin lies on
-a signal layer or a signal layer has no obstruction, when a figure is timed on
-one side only, and when the two sides differ by more than 3 ps. Each view SDC
-is also read on its own, against the netlist, from a folder that holds only
-``grade.tcl``. It fails on a ``source`` of a file outside that folder, an
-absolute path, an error or a query that matches nothing. Both view SDC files
-read cleanly.
+a signal layer or a routing layer up to the highest supply pin has no
+obstruction, when a figure is timed on one side only, and when the two sides differ by more than 3 ps. A figure timed
+on neither side also fails, unless the layout gives the reason: an unconnected
+port, an output that is constant in the mode, or a reset without a hold check.
+Each view SDC is also read on its own, against the netlist, from a folder that
+holds only ``grade.tcl``. It fails on a ``source`` of a file outside that
+folder, an absolute path, an error or a query that matches nothing. All six
+view SDC files read cleanly.
 
-The table gives, for each corner and kind, the worst figure on each side and
-the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on the build of run r36, the layout of release 1.4. Times
-are in ps; the read-back names the reset rows "input to output".
+The table gives, for each mode, corner and kind, the worst figure on each
+side and the largest difference, view less layout, from ``readback.txt`` of
+``make views`` on the layout of release 1.4 (run r37). Times are in ps; the
+read-back names the reset rows "input to output".
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 10 14 14 22
+   :widths: 8 8 28 8 12 12 24
 
-   * - Corner
+   * - Mode
+     - Corner
      - Kind
      - Ports
      - Layout
      - View
      - Largest difference
-   * - SS
+   * - func
+     - SS
      - input setup
      - 341
      - 420.0
      - 420.0
      - +0.0 (``cry_dec_req_data[19]``)
-   * - SS
+   * - func
+     - SS
      - input hold
      - 339
      - 188.7
      - 188.7
      - -0.0 (``cry_cmt_data[22]``)
-   * - SS
+   * - func
+     - SS
      - clock to output, late
      - 233
      - 474.6
-     - 476.0
-     - +1.8 (``reg_rdata[14]``)
-   * - SS
+     - 475.0
+     - +0.5 (``reg_rdata[24]``)
+   * - func
+     - SS
      - clock to output, early
      - 233
      - 240.9
      - 240.9
      - -0.3 (``trn_vrd_data[21]``)
-   * - SS
+   * - func
+     - SS
      - reset to output, late
      - 5
      - 253.4
      - 254.0
      - +0.7 (``trn_vrd_valid``)
-   * - TT
+   * - func
+     - TT
      - input setup
      - 341
      - 291.7
      - 291.7
      - -0.0 (``reg_wdata[13]``)
-   * - TT
+   * - func
+     - TT
      - input hold
      - 339
      - 136.3
      - 136.3
      - -0.0 (``cry_cmt_data[214]``)
-   * - TT
+   * - func
+     - TT
      - clock to output, late
      - 233
      - 347.9
-     - 349.1
-     - +1.5 (``reg_rdata[14]``)
-   * - TT
+     - 348.1
+     - +0.3 (``reg_rdata[27]``)
+   * - func
+     - TT
      - clock to output, early
      - 233
      - 174.1
      - 174.0
      - -0.2 (``trn_vrd_data[1]``)
-   * - TT
+   * - func
+     - TT
      - reset to output, late
      - 5
      - 184.4
      - 185.0
      - +0.7 (``trn_vrd_valid``)
-   * - FF
+   * - func
+     - FF
      - input setup
      - 341
      - 220.8
      - 220.8
      - -0.0 (``reg_addr[8]``)
-   * - FF
+   * - func
+     - FF
      - input hold
      - 339
      - 105.5
      - 105.5
      - +0.0 (``cry_cmt_data[143]``)
-   * - FF
+   * - func
+     - FF
      - clock to output, late
      - 233
      - 276.6
-     - 277.9
-     - +1.5 (``reg_rdata[14]``)
-   * - FF
+     - 276.8
+     - +0.3 (``cry_dec_rsp_data[57]``)
+   * - func
+     - FF
      - clock to output, early
      - 233
      - 135.6
      - 135.6
      - -0.1 (``trn_ack_valid``)
-   * - FF
+   * - func
+     - FF
      - reset to output, late
      - 5
      - 144.8
      - 145.4
      - +0.6 (``trn_vrd_valid``)
+   * - shift
+     - SS
+     - input setup
+     - 342
+     - 466.6
+     - 466.6
+     - +0.0 (``cry_cmt_data[180]``)
+   * - shift
+     - SS
+     - input hold
+     - 340
+     - 188.7
+     - 188.7
+     - +0.1 (``cry_cmt_valid``)
+   * - shift
+     - SS
+     - clock to output, late
+     - 250
+     - 786.7
+     - 786.8
+     - +0.5 (``reg_rdata[24]``)
+   * - shift
+     - SS
+     - clock to output, early
+     - 250
+     - 240.9
+     - 240.9
+     - -0.6 (``scan_out[6]``)
+   * - shift
+     - SS
+     - reset to output, late
+     - 5
+     - 194.8
+     - 195.5
+     - +0.7 (``trn_ack_valid``)
+   * - shift
+     - TT
+     - input setup
+     - 342
+     - 340.0
+     - 339.9
+     - -0.0 (``cry_cmt_valid``)
+   * - shift
+     - TT
+     - input hold
+     - 340
+     - 136.3
+     - 136.3
+     - +0.1 (``cry_cmt_valid``)
+   * - shift
+     - TT
+     - clock to output, late
+     - 250
+     - 562.7
+     - 563.6
+     - +0.9 (``scan_out[9]``)
+   * - shift
+     - TT
+     - clock to output, early
+     - 250
+     - 174.1
+     - 174.0
+     - -0.5 (``scan_out[9]``)
+   * - shift
+     - TT
+     - reset to output, late
+     - 5
+     - 139.5
+     - 140.2
+     - +0.6 (``trn_ack_valid``)
+   * - shift
+     - FF
+     - input setup
+     - 342
+     - 275.7
+     - 275.6
+     - -0.0 (``cry_cmt_data[229]``)
+   * - shift
+     - FF
+     - input hold
+     - 340
+     - 105.5
+     - 105.5
+     - +0.0 (``cry_cmt_valid``)
+   * - shift
+     - FF
+     - clock to output, late
+     - 250
+     - 433.1
+     - 433.8
+     - +0.7 (``scan_out[9]``)
+   * - shift
+     - FF
+     - clock to output, early
+     - 250
+     - 135.6
+     - 135.6
+     - -0.3 (``scan_out[14]``)
+   * - shift
+     - FF
+     - reset to output, late
+     - 5
+     - 108.5
+     - 109.1
+     - +0.5 (``trn_vrd_valid``)
 
-Setup and hold agree within 0.1 ps. The late delay arcs are up to 1.8 ps long
-for the reason given under Timing views, and the early ones within 0.3 ps.
-The worst input setup at SS is 420.0 ps (run r36).
+Setup and hold agree within 0.1 ps, the late delay arcs within 0.9 ps and
+the early ones within 0.6 ps. Before each output's arcs took their own
+derate, the late arcs were up to 1.8 ps long in func and 3.7 ps at
+``scan_out`` in shift (run r37). The worst input setup at SS is 420.0 ps in
+func and 466.6 ps in shift.
 
-Each build also reads four bad inputs, and each must fail for its reason. A
+The abstract's obstructions are read back as well. On each routing and cut
+layer from M1 to M9, the highest layer with a pin, the obstructions and pins
+together must cover the whole outline, no obstruction may lie outside it,
+and no obstruction may cover a supply pin. The abstract of release 1.4.1
+passes on all 17 layers. M8 and M9 are obstructed over 39,540.4 and
+39,486.1 um2 of the 46,191.9 um2 outline, and the supply pins take the
+rest.
+
+Each build also reads seven bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
 reset arcs), for example on ``cry_cmt_ready`` at 399.5 ps against 434.9 ps
-in the layout at SS (run r36). The LEF without pins fails with ``port
+in the layout at SS (runs r36 and r37). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
-path.
+path. The layout's figures without the reasons for its untimed ports fail
+with ``is timed on neither side`` at each of them. The functional Liberty
+view read against the shift timing of the layout must fail at both checks
+of ``scan_en`` and at both arcs of every ``scan_out`` bit with ``is timed in
+the layout only``, and the build fails if one of them is missing. It also
+fails at the resets, the reset-gated ports and ``cry_cmt_valid``, whose
+figures differ between the modes by more than 3 ps. The abstract as release
+1.4 wrote it, with obstructions on M1 to M7 alone, must fail the obstruction
+read-back on V1, M8, V8 and M9, and fails on the ten layers V1 to V8, M8 and
+M9 with ``of the outline neither obstructed nor pin``.
 
-The read-back does not cover everything. The shift mode has no Liberty view
-and is read back as an SDC only. The Liberty tables are compared at one input
-edge (0 ps) and one load (4 fF). The SPEF enters only through the layout's
-side; the comparison below judges it. The GDS is checked for empty cells
+The read-back does not cover everything. The Liberty tables are compared at
+one input edge (0 ps) and one load (4 fF), and each port at its worst figure
+of each kind, so the check of ``scan_en`` to ``reg_clk`` is compared only
+where it is the worst. The SPEF enters only through the layout's side; the
+comparison below judges it. The GDS is checked for empty cells
 only, and no DRC or LVS is run on it.
 
 Against sign-off
@@ -407,7 +621,7 @@ path group on the hand-off SPEF and again on sign-off's own SPEF in the
 same session, and fails on a difference over 1 ps. ``against_signoff.txt``
 holds every line.
 
-On the layout of release 1.4 (run r36) every figure agreed. The worst setup
+On the layout of release 1.4 every figure agreed (runs r36 and r37). The worst setup
 and hold slack of each mode and corner came within 0.01 ps of sign-off's,
 and each of the 27 or 28 paths of sign-off's reports of each mode and
 corner within 0.05 ps, which is the rounding of those reports. The worst
@@ -469,11 +683,15 @@ port.
 Port timing
 -----------
 
-The port budgets count from the mean arrival of ``clk`` at the block's
-registers, which the header of each view SDC gives for every corner (244.0 ps
-at SS in the views of the release layout, run r10). The top must balance
-the engines' clocks against it. The Liberty arcs count from the clock at the
-block's pin and include the block's tree.
+The port budgets count from the mean arrival of each clock at the block's
+registers, taken midway between the early and the late arrival as sign-off
+takes it at each corner. ``make views`` writes it once, at the head of the
+view SDC of each mode and corner (``# mean arrival of clk at its registers,
+ps``), and that line is the figure to use. The top must balance the
+engines' clocks against the figure of the corner that it times. The
+figures of the specification's clock tree table are latest arrivals with
+the late derates, over all flops, and are not this mean. The Liberty arcs
+count from the clock at the block's pin and include the block's tree.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +758,11 @@ enable in shift), and sign-off times every path from the pin to the SE
 pins and the gates' test enables at SS and FF against it. In shift,
 ``reg_clk`` must run at the same 100 MHz as ``clk`` and in phase with it,
 since the enables of chain 16 are timed from the same edge. The shift view
-SDC carries the input delay with its reference register.
+SDC carries the input delay with its reference register. On the abstract,
+shift is timed with the shift Liberty views, which hold the checks at
+``scan_in`` and ``scan_en`` and the arcs to ``scan_out`` with the block's
+clock tree in them; the input delay of ``scan_en`` comes from the top's own
+constraints.
 
 Supply pins and IR drop
 -----------------------
@@ -548,17 +770,26 @@ Supply pins and IR drop
 The block's supply pins, VDD and VSS, are its M9 straps, which run north to
 south across the block, and the M8 straps of the mesh below them, which run
 east to west. The top joins them by continuing or overlapping its own M9
-straps on the same tracks. The grid below M9 is described in the
-Lakeside-QRX specification, section Power grid.
+straps on the same tracks. A strap of the top over the block must lie
+within a pin shape of its own rail, 1.6 um wide, since the abstract
+obstructs M8 and M9 everywhere else over the outline, and the block's M7
+clock trunks and buses below were signed off with no other metal above
+them. The grid below M9 is described in the Lakeside-QRX specification,
+section Power grid.
 
-The static IR drop inside the block is held within 3% of the supply for
-each rail, measured from its M9 pins. The sign-off takes the drop at the
-power corner (TT, 0.7 V), where 3% is 21 mV. On the layout of release 1.4
-(run r36) it is 0.89% (6.2 mV) on VDD and 1.62% (11.3 mV) on VSS, with the
-supplies ideal at the pins, as on that of release 1.3 (run r34; release
-1.2, run r30: 0.89% and 1.65%, 11.6 mV). At the slow corner's 0.63 V the same 11.3 mV would be 1.80%. The drop of the chip's own grid, from the bumps to these
-pins, adds to it, so the chip's budget for a rail must leave 3% to each copy
-of the block.
+The block's share of the supply budget is its limit of 3% of the supply
+for each rail, measured from its M9 pins, with the supply held ideal at
+those pins. Sign-off measures it at the power corner (TT, 0.7 V), where 3%
+is 21 mV, and the block signs off only within it. The drop measured on the
+layout of release 1.4 (run r36, as on release 1.3's in run r34) is 6.2 mV
+on VDD and 11.3 mV on VSS at TT, 0.89% and 1.62% of 0.7 V. The same 11.3 mV
+is 1.80% of the slow corner's 0.63 V. No drop was measured at the slow
+corner itself.
+
+The chip's own grid, from the bumps to the block's M9 pins, adds its drop
+to the block's. The chip's budget for each rail must therefore hold its
+own drop to each copy's pins and, on top of it, the block's 3% (21 mV at
+TT), for each of the two copies.
 
 The block draws 79.8 mW at TT on the sustained workload of the testbench
 (release 1.4, run r36, as release 1.3 in run r34), split by the sign-off as
@@ -691,6 +922,7 @@ What the top must provide
   that edge (see Scan).
 * The bound of 943 ps from ``rst_n`` through the block's reset-to-output
   arcs to the engines' registers (see Reset to output).
-* M9 supply straps joined to the block's pins, and no other wire over the
-  block.
+* Supply straps on M9 (or M8) that lie on the block's supply pins, on the
+  same tracks and no wider, and no other wire or via over the block on M1
+  to M9 (the abstract obstructs the rest).
 * A flat timing check of the chip with the block's netlist and parasitics.

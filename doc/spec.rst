@@ -486,22 +486,43 @@ enlargement to ``BUFx12f`` (2.26 fF) behind two of them left 55.1 and 52.6
 ps on the routed design (run r27), and ``BUFx12`` gives about the drive of
 ``BUFx12f`` with half its input.
 
-.. list-table:: Clock tree of the released layout (run r09)
+.. list-table:: Clock tree of the released layout (release 1.4, run r36)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 20 20 20
 
    * - Figure
-     - Value
-   * - ``clk`` insertion delay at SS
-     - 229.0 to 283.9 ps, 263.7 ps mean
-   * - ``clk`` skew at the registers, SS, TT, FF
-     - 54.9, 37.5 and 29.3 ps
-   * - ``clk`` macro arrivals at SS
-     - 233.8 to 247.8 ps
-   * - ``reg_clk`` insertion delay and skew at SS
-     - 139.0 to 147.9 ps, 8.9 ps
-   * - Largest clock-pin transition at TT
-     - 29.6 ps
+     - SS
+     - TT
+     - FF
+   * - ``clk`` latest arrival at the flops, least to most
+     - 237.6 to 284.7 ps
+     - 177.6 to 209.7 ps
+     - 142.8 to 167.1 ps
+   * - ``clk`` skew at the flops
+     - 47.1 ps
+     - 32.1 ps
+     - 24.3 ps
+   * - ``clk`` latest arrival at the 12 macros
+     - 242.4 to 254.5 ps
+     - 180.6 to 191.4 ps
+     - 144.8 to 155.5 ps
+   * - ``reg_clk`` latest arrival at the flops, and skew
+     - 104.7 to 112.7 ps, 8.0 ps
+     - 78.8 to 86.9 ps, 8.1 ps
+     - 64.0 to 72.5 ps, 8.4 ps
+   * - Largest clock-pin transition
+     -
+     - 27.4 ps
+     -
+
+The arrivals are the latest rising ones, with the grade's late derates, as
+the own check ``clock_tree`` reports them on the flow's extraction; the
+transition is sign-off's. The port budgets count from another figure, the
+mean clock arrival at the registers that sign-off's constraint helper
+takes midway between the early and the late arrival. The hand-off SDC of
+each mode and corner gives that mean at its head for each clock, and it is
+the one figure against which the chip top balances the engines' clocks
+(see the integration notes, section Port timing).
 
 Clock gating in synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~
