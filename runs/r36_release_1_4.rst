@@ -221,4 +221,86 @@ What was not run: no release before 1.4 was rebuilt. ``make cells``,
 picture were run on the build of r36, whose final DEF the release run
 rebuilt byte for byte.
 
+Targets of release 1.4
+----------------------
+
+The table stood in the README while release 1.4 was the latest release.
+
+.. list-table:: Targets of release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r34)
+     - Target
+     - Release 1.4 (r36)
+   * - worst setup and hold slack of each mode at SS, TT and FF, hand-off
+       netlist, SPEF and SDC against sign-off
+     - SS setup -12.2 ps against +13.4 ps
+     - within 1 ps at every mode, corner and check
+     - within 0.01 ps at every mode, corner and check (``make views``),
+       met
+   * - endpoints of sign-off's setup and hold path reports, hand-off views
+       against sign-off; worst setup endpoints at SS
+     - not measured
+     - each within 1 ps; the largest difference over the worst few hundred
+       reported
+     - 27 or 28 paths a mode and corner, each within 0.05 ps, the
+       rounding of the reports; 887 endpoints at func SS on sign-off's own
+       SPEF, largest difference 0.000 ps, met
+   * - flow's final worst setup and hold slack against sign-off
+     - not compared
+     - within 1 ps
+     - the same to 0.001 ps at every mode and corner (own check
+       ``final_timing``), met
+   * - Liberty views read back on the hand-off SPEF
+     - within 1.8 ps
+     - within the present tolerance (3 ps), at every corner
+     - within 1.8 ps at SS, 1.5 ps at TT and FF, met
+   * - worst setup slack at SS (sign-off)
+     - +13.4 ps
+     - at least +13.4 ps
+     - +15.9 ps (func), met
+   * - hold slack at SS and FF in both modes (sign-off)
+     - +7.0 ps
+     - at least 0, margin as derived
+     - +21.0 ps at SS, +6.9 ps at FF, margin 0 ps as derived in the
+       specification, met
+   * - standard-cell power on the workload at TT
+     - 7.81 mW
+     - at most 8.8 mW
+     - 7.81 mW (+0.5 uW), met
+   * - placed cells, spares included
+     - 47,720
+     - at most 48,000; spares reported apart
+     - 47,680: 47,336 with a function and 344 spares and ties, met
+   * - repair cells (``make cells``)
+     - 10,445
+     - at most 12,000, change against r34 reported
+     - 10,405 (-40), met
+   * - cell area (sign-off ``cell_area_um2``)
+     - 7,835.9 um2
+     - at most 7,900 um2
+     - 7,833.1 um2, met
+   * - spare cells
+     - 281 and 63 ties in 25 clusters
+     - as release 1.3, every input tied, every output open
+     - 281 and 63 ties in 25 clusters, as placed in release 1.3 (CI's
+       placed check, ``make spares``), met
+   * - paths from ``scan_en`` in shift; repair cells in its tree
+     - met; 0
+     - met with no exception; 0
+     - setup +1,718 ps at SS and hold +5,093 ps at FF (``make
+       scan-enable-paths``, on the router's timer; sign-off reads the same
+       setup path at +1,722 ps), no exception; 0 repair cells, met
+   * - global route overflow before detailed routing
+     - 161 tracks on 161 edges
+     - listed as in release 1.3, new figure
+     - 161 tracks on 161 edges, the global route of release 1.3 unchanged,
+       at the foot of the centre region where the transport-engine pins
+       enter (``signoff/pending``)
+
+``make release-targets`` judges the repair cells and the overflow, which
+the sign-off has no figure for; the power, cell and area targets are goals
+of ``signoff/qrx.toml``.
+
 .. image:: img/r36_routed.png

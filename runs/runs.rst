@@ -384,3 +384,14 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 7,833
      - `r36 <r36_release_1_4.rst>`_
+   * - r37
+     - c20f3d7, layout of r36
+     - release 1.4.1: shift-mode views, abstract obstructions, trunk check;
+       whole sign-off with the release bars, own checks, views
+     - +15.9 (flow and sign-off +15.850)
+     - 0
+     - +6.9 (FF)
+     - 161 on 161 edges
+     - 0
+     - 7,833
+     - `r37 <r37_release_1_4_1.rst>`_
