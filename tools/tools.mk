@@ -19,7 +19,7 @@ SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,$(wild
 # synthesis
 # SYNTH_PARAMETERS overrides top-level parameters for a measurement run only,
 # for example SYNTH_PARAMETERS=COMMIT_QUEUE_DEPTH=4 SYNTH_DIR=build/synth/depth4.
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(GRADE_DIR)/synth
 SYNTH_SDC ?= constraints/qrx_func.sdc
 SYNTH_THREADS ?= 3
 SYNTH_PARAMETERS ?=
@@ -29,7 +29,7 @@ SYNTH_KEEP_HIERARCHY ?= 0
 SYNTH_CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
 SYNTH_CLOCK_GATE_MIN_BITS ?= 4
 SYNTH_CLOCK_GATE_MAX_BITS ?= 64
-SYNTH_INPUTS = $(DESIGN_RTL) $(SYNTH_SDC) constraints/grade.tcl tools/synth.tcl
+SYNTH_INPUTS = $(DESIGN_RTL) $(SYNTH_SDC) constraints/grade.tcl constraints/speed_grade.tcl tools/synth.tcl
 
 # The stamp changes only when the content of the inputs, the settings or the
 # program does, so an edit reruns synthesis and a touch does not.
@@ -37,6 +37,7 @@ $(SYNTH_DIR)/inputs.sha256: tools-always
 	@mkdir -p $(@D)
 	@{ sha256sum $(SYNTH_INPUTS) $(SYNTH_LIBS) && \
 	  echo "parameters $(SYNTH_PARAMETERS)" && \
+	  echo "speed grade $(QRX_GRADE)" && \
 	  echo "hierarchy $(SYNTH_KEEP_HIERARCHY)" && \
 	  echo "margin $(SYNTH_SETUP_MARGIN) no_full_adders $(SYNTH_NO_FULL_ADDERS)" && \
 	  echo "clock gate $(SYNTH_CLOCK_GATE_CELL) $(SYNTH_CLOCK_GATE_MIN_BITS) $(SYNTH_CLOCK_GATE_MAX_BITS)" && \
