@@ -1,5 +1,5 @@
-include tools/tools.mk
 include flow/settings.mk
+include tools/tools.mk
 include tools/overflow.mk
 include tools/load_share.mk
 include scripts/own_checks.mk
@@ -198,6 +198,18 @@ final: $(FLOW_DIR)/final.def $(reports)/final/timing.txt
 $(reports)/cell_classes.txt: $(FLOW_DIR)/final.def scripts/cell_classes.tcl
 	tclsh scripts/cell_classes.tcl $< > $@.new && mv $@.new $@
 
+# the worst setup endpoints of a stage at SS by class, with their depth and
+# clock arrivals
+CLASS_STAGE ?= 6_detail_place
+CLASS_MARGIN ?= 0
+CLASS_ENDPOINTS ?= 20000
+
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
+	$(call run_stage,path_classes_$(CLASS_STAGE),scripts/path_classes.tcl,CLASS_STAGE=$(CLASS_STAGE) \
+	  CLASS_MARGIN=$(CLASS_MARGIN) CLASS_ENDPOINTS=$(CLASS_ENDPOINTS) CLASS_REPORT=$(reports)/path_classes_$(CLASS_STAGE).txt)
+	@head -n 14 $(reports)/path_classes_$(CLASS_STAGE).txt
+
 cells: $(reports)/cell_classes.txt
 	@cat $<
 
@@ -244,7 +256,7 @@ SIGNOFF_FLAGS ?=
 # fails the target.
 signoff: $(FLOW_DIR)/final.gds $(reports)/cell_classes.txt $(reports)/final/timing.txt
 	@status=0; \
-	$(SIGNOFF_EXE) run signoff/qrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_EXE) run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -1,5 +1,6 @@
 # clocks
-create_clock -name clk -period 943 [get_ports clk]
+source [file join [file dirname [info script]] speed_grade.tcl]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -56,9 +57,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_edge -max 377 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_edge -max [expr {round(0.4 * $core_period)}] [get_ports $core_scan_inputs]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_edge -max 377 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_edge -max [expr {round(0.4 * $core_period)}] [get_ports $core_scan_outputs]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$host_edge -max 4000 [get_ports {scan_in[16]}]
 set_input_delay {*}$host_edge -min 0 [get_ports {scan_in[16]}]
@@ -68,16 +69,16 @@ set_output_delay {*}$host_edge -min 0 [get_ports {scan_out[16]}]
 # resets
 # rst_n and reg_rst_n are asserted asynchronously and released through the
 # reset synchronizers, so they have no cycle relation to either clock. each is
-# bounded by 943 ps from its pin, the functional core clock period, and has
-# no hold check.
+# bounded by one functional core clock period from its pin, and has no hold
+# check.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$host_edge 0 [get_ports reg_rst_n]
 # asynchronous core reset
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # asynchronous core reset, no hold relation
 set_false_path -hold -from [get_ports rst_n]
 # asynchronous register-port reset
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $core_period
 # asynchronous register-port reset, no hold relation
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -91,12 +92,12 @@ set sta_preset_clear_arcs_enabled 1
 # clears the logic behind them. that path from the pin gets the bound of the
 # reset, of which the port budget is a part.
 set reset_gated_outputs [get_ports {cry_dec_req_ready cry_cmt_ready cry_dec_rsp_valid trn_vrd_valid trn_ack_valid}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated_outputs 943
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $reset_gated_outputs $core_period
 
 # crossings between clk and reg_clk
 # each crossing is a level through a two-flop synchronizer, or a word that
-# the handshake holds still while it is read. paths are bounded by 943 ps,
-# the functional core clock period, which keeps the skew of a word well
+# the handshake holds still while it is read. paths are bounded by one
+# functional core clock period, which keeps the skew of a word well
 # inside the two cycles that its qualifying level takes to pass the
 # synchronizer. hold does not apply across the unrelated clocks.
 set request_level [get_cells {host_port.level*}]
@@ -108,18 +109,18 @@ set core_word [get_cells {host_engine.read_register*}]
 set core_sync [get_cells {host_port.core_sync.first*}]
 set read_copy [get_cells {host_port.rdata*}]
 # request level into the core synchronizer
-set_max_delay -ignore_clock_latency -from $request_level -to $request_sync 943
+set_max_delay -ignore_clock_latency -from $request_level -to $request_sync $core_period
 # request level, unrelated clocks
 set_false_path -hold -from $request_level -to $request_sync
 # held address, data and write flag, copied after the level is seen
-set_max_delay -ignore_clock_latency -from $request_words -to $request_copy 943
+set_max_delay -ignore_clock_latency -from $request_words -to $request_copy $core_period
 # held request words, unrelated clocks
 set_false_path -hold -from $request_words -to $request_copy
 # acknowledge and ready levels into the register-port synchronizer
-set_max_delay -ignore_clock_latency -from $core_levels -to $core_sync 943
+set_max_delay -ignore_clock_latency -from $core_levels -to $core_sync $core_period
 # core levels, unrelated clocks
 set_false_path -hold -from $core_levels -to $core_sync
 # held read data, loaded after the acknowledge is seen
-set_max_delay -ignore_clock_latency -from $core_word -to $read_copy 943
+set_max_delay -ignore_clock_latency -from $core_word -to $read_copy $core_period
 # held read data, unrelated clocks
 set_false_path -hold -from $core_word -to $read_copy

@@ -142,9 +142,11 @@ foreach corner {slow fast} {
   report_clock_skew -hold -scenes $corner >> $reports/cts_skew_$corner.txt
 }
 
-# repair against the port budgets of the built tree
+# repair against the port budgets of the built tree. the tree before any
+# repair is kept, so that its paths can be read as the tree left them.
 read_constraints_after_tree
 estimate_parasitics -placement
+write_db $flow_dir/7_cts_tree.odb
 repair_design_everywhere
 repair_setup $::env(SETUP_MARGIN)
 delay_input_ports $::env(HOLD_PORT_MARGIN) $::env(HOLD_BUFFER) $::env(HOLD_PORT_SETUP_ROOM)

@@ -1,7 +1,7 @@
 # included anywhere in the Makefile, these rules leave its default goal alone.
 view_saved_goal := $(.DEFAULT_GOAL)
 
-VIEW_DIR = build/views
+VIEW_DIR = $(GRADE_DIR)/views
 VIEW_THREADS = 3
 VIEW_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(VIEW_THREADS)
 VIEW_DEF = $(FLOW_DIR)/final.def
@@ -51,8 +51,9 @@ $(VIEW_DIR)/qrx.gds: $(VIEW_GDS)
 	  sys.exit(0 if top and used and not empty else 1)' $@.part '$(GDS_ALLOW_EMPTY)'
 	mv $@.part $@
 
-# grade set-up, which the view SDC files source from their own folder
-$(VIEW_DIR)/grade.tcl: constraints/grade.tcl
+# grade set-up, which the view SDC files source from their own folder. the
+# model SDC files also source the speed grade's period.
+$(VIEW_DIR)/grade.tcl $(VIEW_DIR)/speed_grade.tcl: $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -74,7 +75,7 @@ $(VIEW_DIR)/qrx_%.spef: $(VIEW_DIR)/extracted.spef
 # the timing views are written from a copy of each mode's SDC without its
 # driving cells, because the model would otherwise count the port driver
 # into every arc.
-$(VIEW_DIR)/model_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/grade.tcl
+$(VIEW_DIR)/model_%.sdc: constraints/qrx_%.sdc $(VIEW_DIR)/grade.tcl $(VIEW_DIR)/speed_grade.tcl
 	grep -v "^set_driving_cell" $< > $@
 
 # worst paths from scan_en in shift, to the SE pins of the flops and the
@@ -109,7 +110,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # the worst setup and hold slack and every path of sign-off's path reports
 # within VIEW_SIGNOFF_TOLERANCE ps. at func SS the worst setup endpoints are
 # timed again on sign-off's own parasitics in the same session.
-VIEW_SIGNOFF_DIR = build/signoff/qrx
+VIEW_SIGNOFF_DIR = build/signoff/$(SIGNOFF_NAME)
 VIEW_SIGNOFF_TOLERANCE = 1
 VIEW_WIDE_ENDPOINTS = 400
 view_wide = $(if $(filter func_SS,$(1)),VIEW_WIDE_SPEF=$(VIEW_SIGNOFF_DIR)/parasitics/SS.spef VIEW_WIDE_ENDPOINTS=$(VIEW_WIDE_ENDPOINTS))

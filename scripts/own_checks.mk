@@ -1,7 +1,7 @@
 # included anywhere in the Makefile, these rules leave its default goal alone.
 own_saved_goal := $(.DEFAULT_GOAL)
 
-OWN_DIR = build/own
+OWN_DIR = $(GRADE_DIR)/own
 OWN_THREADS = 2
 OWN_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(OWN_THREADS)
 OWN_CLOCKS = clk reg_clk
@@ -130,7 +130,7 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 
 # every own check, each run whatever the one before gave
 # the flow's final timing of each mode and corner against sign-off's figures
-OWN_SIGNOFF_REPORT = build/signoff/qrx/report.json
+OWN_SIGNOFF_REPORT = build/signoff/$(SIGNOFF_NAME)/report.json
 OWN_TIMING_TOLERANCE = 1
 OWN_TIMING = $(FLOW_DIR)/reports/final/timing.txt
 

@@ -31,9 +31,17 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   puts $out [format "# mean arrival of %s at its registers, ps: %.1f" $name [mean_clock_arrival $name]]
 }
+# the speed grade's period is written in as a number, so that the copy needs
+# no variable of the session that reads it.
+source [file join constraints speed_grade.tcl]
 set references 0
 foreach line $lines {
   if {[regexp {^source\s+(/\S+)$} $line]} {
+    continue
+  }
+  if {[regexp {^source .*speed_grade\.tcl\]$} $line]} {
+    puts $out "# speed grade $speed_grade"
+    puts $out "set core_period $core_period"
     continue
   }
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
