@@ -1,7 +1,8 @@
 # speed grade
 # release is the 1.06 GHz grade of every release so far, and the default.
 # fast is the 1.12 GHz grade of the same RTL, built in a folder of its own.
-# the constraints take the core period of each from speed_grade.tcl.
+# the constraints take the core period of each from speed_grade.tcl. so far
+# the grades differ in nothing else.
 GRADE ?= release
 export QRX_GRADE = $(GRADE)
 GRADE_DIR = $(if $(filter release,$(GRADE)),build,build/$(GRADE))
@@ -120,12 +121,11 @@ export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_HIGH_CELL = TIEHIx1_ASAP7_75t_L
 export SPARE_CLOCKED = SDF*
 export SPARE_CLOCK = clk
-export SPARE_CLOCK_DRIVERS = BUF* ICG*
 export SPARE_CENTRE_GRID = 3 2
 export SPARE_BAND_CLUSTERS = 7
 export SPARE_ROWS = 2
 
-SPARE_SETTINGS = SPARE_FULL_CELLS SPARE_CHANNEL_CELLS SPARE_TIE_CELL SPARE_TIE_HIGH_CELL SPARE_CLOCKED SPARE_CLOCK SPARE_CLOCK_DRIVERS SPARE_CENTRE_GRID SPARE_BAND_CLUSTERS SPARE_ROWS \
+SPARE_SETTINGS = SPARE_FULL_CELLS SPARE_CHANNEL_CELLS SPARE_TIE_CELL SPARE_TIE_HIGH_CELL SPARE_CLOCKED SPARE_CLOCK SPARE_CENTRE_GRID SPARE_BAND_CLUSTERS SPARE_ROWS \
   MACRO_MASTER MACRO_CHANNEL MACRO_HALO
 
 # power grid
@@ -290,11 +290,3 @@ GDS_ALLOW_EMPTY = ^fakeram_
 export TRUNK_ACCESS_LENGTH = 1.0
 
 FINAL_SETTINGS = FAST_LIBS CASE_PORTS FILL_CELLS $(EXTRACT_SETTINGS) REPORT_PATHS TRUNK_ACCESS_LENGTH
-
-# the fast grade
-# the settings in which the fast grade differs from the release grade, by
-# stage. the release grade takes the values above.
-ifeq ($(GRADE),fast)
-# spares: the spare flops hang on leaves driven by a buffer
-SPARE_CLOCK_DRIVERS = BUF*
-endif

@@ -323,24 +323,6 @@ proc spare_clock_leaf {net} {
   return 0
 }
 
-# a leaf's own driver must match one of SPARE_CLOCK_DRIVERS. a clock gate
-# has no size above ICGx1, so a spare flop and its wire on a gate's net can
-# take its edge over the limit.
-proc leaf_driver_allowed {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set master [[[$iterm getInst] getMaster] getName]
-      foreach pattern $::env(SPARE_CLOCK_DRIVERS) {
-        if {[string match $pattern $master]} {
-          return 1
-        }
-      }
-      return 0
-    }
-  }
-  return 0
-}
-
 proc hang_spare_clocks {pins} {
   set leaves [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -351,7 +333,7 @@ proc hang_spare_clocks {pins} {
     if {$net eq "NULL" || [dict exists $leaves $net]} {
       continue
     }
-    if {[spare_clock_leaf $net] && [leaf_driver_allowed $net]} {
+    if {[spare_clock_leaf $net]} {
       dict set leaves $net [lmap iterm [$net getITerms] {
         set box [$iterm getBBox]
         list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
