@@ -1,3 +1,13 @@
+# speed grade
+# release is the 1.06 GHz grade of every release so far, and the default.
+# fast is the 1.12 GHz grade of the same RTL, built in a folder of its own.
+# the constraints take the core period of each from speed_grade.tcl. so far
+# the grades differ in nothing else.
+GRADE ?= release
+export QRX_GRADE = $(GRADE)
+GRADE_DIR = $(if $(filter release,$(GRADE)),build,build/$(GRADE))
+SIGNOFF_NAME = $(if $(filter release,$(GRADE)),qrx,qrx_$(GRADE))
+
 # platform
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_VTS ?= L SL
@@ -23,13 +33,13 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *_
 
 # design
 export DESIGN = qrx
-export FLOW_DIR = build/flow
+export FLOW_DIR = $(GRADE_DIR)/flow
 export FLOW_THREADS = 6
 export SDC_FILES = constraints/qrx_func.sdc
-NETLIST ?= build/synth/qrx.v
+NETLIST ?= $(GRADE_DIR)/synth/qrx.v
 export NETLIST
 
-PLATFORM_SETTINGS = PLATFORM_DIR FLOW_VTS DONT_USE FLOW_THREADS
+PLATFORM_SETTINGS = PLATFORM_DIR FLOW_VTS DONT_USE FLOW_THREADS QRX_GRADE
 
 # floorplan
 # outline frozen with the RTL, at 52% utilization and 4:1
