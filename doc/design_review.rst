@@ -682,3 +682,57 @@ plan of the architecture changed, so no new plan review was held.
      - The notes give the block's limit, its measured drop at TT and at the
        slow corner's voltage, and that the chip's grid adds to it.
      - run r37
+
+Findings of the fast grade
+--------------------------
+
+Release 1.5 adds a 1.12 GHz grade of the same RTL. The findings below were
+shown on its first build (run r38). The fixes marked open are not made yet,
+and the release grade is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The constraints wrote the core period, the reset and crossing bounds
+       and the func budget of the scan ports as numbers, so a second grade
+       would have kept the bounds of 943 ps.
+     - moderate
+     - One variable selects the grade, and every bound that its reason
+       ties to the period follows it.
+     - release grade rebuilt byte for byte and signed off, run r38
+   * - F2
+     - The forwarding selects ``issue.*_select`` launch from leaves of the
+       free clock at 258 to 267 ps into ``modify.fd_*`` behind its gate at
+       222 to 233 ps, so the MD loop's worst class loses 35 to 45 ps to the
+       tree (-59.6 ps after the tree at 892 ps).
+     - serious
+     - open: no earlier free-clock leaf lies within 40 um of the selects
+     - ``make path-classes`` on ``7_cts_tree``, run r38
+   * - F3
+     - The reset bound from ``rst_n`` through the synchronizers' clear arcs
+       reaches 19 levels into the logic and fails by 106.4 ps after the
+       tree at 892 ps.
+     - serious
+     - open
+     - ``make path-classes``, run r38
+   * - F4
+     - Two spare flops of the north band take 64.8 and 59.0 ps clock edges
+       at SS in the fast grade, over the 50 ps limit.
+     - moderate
+     - open: keeping spares off gates' nets changed nothing, since the leaf
+       is a buffer's
+     - flow's final limits report, run r38
+   * - F5
+     - The repair at the clock tree stage buys back F2 and F3 with 7,348
+       buffers, so the fast grade misses its targets on repair cells
+       (15,655 against 13,000) and placed cells.
+     - serious
+     - open, follows F2 and F3
+     - ``make cells``, run r38

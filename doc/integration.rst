@@ -16,6 +16,13 @@ the supply straps that join the block's M8 and M9 pins (see Supply pins and
 IR drop). The abstract obstructs every other part of the outline on M1 to
 M9 and on the vias between them.
 
+Every view and figure in these notes is that of the release grade, whose
+core clock runs at 943 ps (1.06 GHz). A 1.12 GHz grade of the same RTL, in
+the same outline and with the same pins, is being built
+(``GRADE=fast``, Lakeside-QRX specification, section Speed grades). It has
+no release and no hand-off views yet, and the chip top must not take any
+figure of these notes for it.
+
 Hand-off views
 --------------
 

@@ -706,6 +706,63 @@ pop of an output register of about 100 enables. SLVT is held to 25% of the
 cells, with LVT elsewhere, and the SLVT share is kept for the MD loop and
 these ready paths.
 
+Speed grades
+------------
+
+The same RTL is built in two speed grades. The release grade runs the core
+clock at 943 ps (1.06 GHz) and is the grade of every release. The fast grade
+runs it at 892 ps (1.12 GHz). ``GRADE`` selects the grade, the release grade
+by default, and ``constraints/speed_grade.tcl`` holds the two periods. The
+fast grade builds in ``build/fast`` and signs off with
+``signoff/qrx_fast.toml``. Everything else of the long-life grade is shared:
+the slow corner at 0.63 V and 100 C, the derates and uncertainties, the
+transition limits, the trunk layers, the engine budgets, the register port
+and the shift clock. The bounds that are written as one core period follow
+the period, that is, the reset bounds, the bounds of the crossings between
+``clk`` and ``reg_clk``, and the func budget of the scan ports (40% of the
+period, 377 and 357 ps).
+
+At 892 ps every stage loses 51 ps, about 1.3 gate levels:
+
+.. list-table:: Logic budgets of the fast grade
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Release grade
+     - Fast grade
+   * - plain stage available
+     - 802 ps
+     - 751 ps
+   * - MD loop available
+     - 724 ps
+     - 673 ps
+   * - left in the block on the crypto links
+     - 518 ps
+     - 467 ps
+   * - left in the block on the transport links
+     - 563 ps
+     - 512 ps
+   * - reset and crossing bounds
+     - 943 ps
+     - 892 ps
+
+The sustained rate is one packet every three cycles, 373 Mpps at 1.12 GHz.
+The standard cells may take 9.3 mW on the workload at TT, the release
+grade's 8.8 mW scaled by the clock ratio.
+
+The fast grade's first build (run r38) met 892 ps at SS after routing with
+the release grade's flow, but with 5,250 more repair cells than the release
+grade, nearly all added at the clock tree stage. After the tree and before
+any repair two classes of path failed. The first is the reset bound: from
+``rst_n`` through the synchronizers' clear arcs into up to 19 levels of the
+logic that the synchronized reset enters. The second runs from the 16
+forwarding selects ``issue.*_select``, on leaves of the free clock at 258
+to 267 ps, to ``modify.fd_*`` behind its clock gate at 222 to 233 ps, and
+loses 35 to 45 ps to the gap between the gated and the free leaves. The
+margins and the clock plan of the fast grade are open until these classes
+are closed at their cause.
+
 Repair and buffering
 --------------------
 

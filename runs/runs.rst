@@ -395,3 +395,14 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0
      - 7,833
      - `r37 <r37_release_1_4_1.rst>`_
+   * - r38
+     - c20f3d7, fast grade (892 ps)
+     - the fast grade's first build, through the final stage; the release
+       grade rebuilt with the grade variable
+     - +21.5 (flow, func SS)
+     - 0
+     - +7.9 (FF)
+     - 73 on 73 edges
+     - 0 (router)
+     - 7,126
+     - `r38 <r38_fast_grade.rst>`_
