@@ -76,8 +76,14 @@ set_input_delay {*}$core_edge -clock_fall -min 0 [get_ports scan_en]
 # reset synchronizers, so they have no cycle relation to either clock. each is
 # bounded by one functional core clock period from its pin, and has no hold
 # check.
-set_input_delay {*}$core_edge 0 [get_ports rst_n]
-set_input_delay {*}$host_edge 0 [get_ports reg_rst_n]
+# the release grade starts them at the mean clock arrival (see speed_grade.tcl)
+if {$reset_bound_start eq "pin"} {
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+} else {
+  set_input_delay {*}$core_edge 0 [get_ports rst_n]
+  set_input_delay {*}$host_edge 0 [get_ports reg_rst_n]
+}
 # asynchronous core reset
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # asynchronous core reset, no hold relation

@@ -8,3 +8,9 @@ if {[info exists ::env(QRX_GRADE)] && $::env(QRX_GRADE) ne ""} {
   set speed_grade $::QRX_GRADE
 }
 set core_period [dict get {release 943 fast 892} $speed_grade]
+# where the reset bounds count from. the reason of the bounds is one core
+# period from the reset pin. the release grade counts it from the mean clock
+# arrival at the registers, which is stricter by that arrival and is kept so
+# that the release grade's build stays as released; the fast grade counts it
+# from the pin.
+set reset_bound_start [dict get {release mean fast pin} $speed_grade]

@@ -42,6 +42,7 @@ foreach line $lines {
   if {[regexp {^source .*speed_grade\.tcl\]$} $line]} {
     puts $out "# speed grade $speed_grade"
     puts $out "set core_period $core_period"
+    puts $out "set reset_bound_start $reset_bound_start"
     continue
   }
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
