@@ -227,3 +227,233 @@ proc delay_early_leaves {clock_name window buffer passes} {
     estimate_parasitics -placement
   }
 }
+
+# intentional skew. the registers that launch a critical class of paths are
+# clocked earlier than the tree left them, from a point of the free clock
+# nearer its root, through a short chain of buffers of their own. the
+# offset is what the paths from them need to reach the margin, and at most
+# the setup slack of the paths into them less the same margin, which is the
+# slack that the offset borrows. the reset bounds are left out of that
+# slack, since they ignore the clock's latency.
+proc launch_registers {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] == 0} {
+      error "launch advance: no register matches $pattern"
+    }
+    lappend cells {*}$found
+  }
+  return $cells
+}
+
+proc worst_clocked_slack {paths} {
+  set worst ""
+  foreach end $paths {
+    set start [get_full_name [get_property $end startpoint]]
+    if {$start in {rst_n reg_rst_n}} {
+      continue
+    }
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# the driver of a net reaches the clock port through buffers alone
+proc on_free_clock {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc advance_launch {patterns margin radius buffer stage_delay} {
+  if {[llength $patterns] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $buffer]
+  set cells [launch_registers $patterns]
+
+  # arrivals, the need of the paths from the registers and the slack into them
+  set total 0.0
+  set sx 0
+  set sy 0
+  set limit ""
+  set into {}
+  foreach cell $cells {
+    set clock [get_pins [get_full_name $cell]/CLK]
+    set arrival [get_property $clock arrival_max_rise]
+    set total [expr {$total + $arrival}]
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+    set inputs {}
+    foreach name {D SI SE} {
+      lappend inputs {*}[get_pins -quiet [get_full_name $cell]/$name]
+    }
+    set slack [worst_clocked_slack [find_timing_paths -to $inputs \
+      -path_delay max -group_path_count 20 -endpoint_path_count 1]]
+    if {$slack eq ""} {
+      continue
+    }
+    lappend into [list [get_full_name $cell] $arrival $slack]
+    set earliest [expr {$arrival - ($slack - $margin)}]
+    if {$limit eq "" || $earliest > $limit} {
+      set limit $earliest
+    }
+  }
+  set count [llength $cells]
+  set mean [expr {$total / $count}]
+  set out [worst_clocked_slack [find_timing_paths -from $cells -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+  set target [expr {$mean - ($margin - $out)}]
+  if {$limit ne "" && $target < $limit} {
+    set target $limit
+  }
+  puts [format "launch advance: %d registers at a mean of %.1f ps, worst slack from them %.1f ps, target %.1f ps, earliest allowed %s ps" \
+    $count $mean $out $target [expr {$limit eq "" ? "-" : [format %.1f $limit]}]]
+  if {$out >= $margin || $target >= $mean - 5.0} {
+    puts "launch advance: no gain, the registers stay"
+    return
+  }
+
+  # the sources: nets of the free clock near the registers
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  set reach [expr {round($radius * $dbu)}]
+  set sources {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $cx) + abs($y - $cy) > $reach || ![on_free_clock $net]} {
+      continue
+    }
+    lappend sources [list $net [get_property [get_pins [$driver getName]] arrival_max_rise]]
+  }
+  if {[llength $sources] == 0} {
+    puts "launch advance: no net of the free clock within $radius um, the registers stay"
+    return
+  }
+
+  # the last stage drives the registers. its delay is measured on a first
+  # source, and the source and the stages in front of it are then chosen so
+  # that the registers come nearest the target and not before the earliest
+  # allowed arrival. each stage in front is reckoned at the stage delay.
+  set first [launch_pick $sources 0.0 $stage_delay $target $limit]
+  lassign $first source stages
+  set last [launch_stage [lindex $source 0] 0 $master $cx $cy]
+  foreach cell $cells {
+    set iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect [lindex $last 1]
+  }
+  estimate_parasitics -placement
+  set last_delay [expr {[launch_mean $cells] - [lindex $source 1]}]
+  lassign [launch_pick $sources $last_delay $stage_delay $target $limit] source stages
+  puts [format "launch advance: last stage %.1f ps, source %s at %.1f ps with %d stages in front" \
+    $last_delay [[lindex $source 0] getName] [lindex $source 1] $stages]
+  set input [lindex $source 0]
+  set chain [list $last]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set front [launch_stage $input $stage $master $cx $cy]
+    set input [lindex $front 1]
+    lappend chain $front
+  }
+  set pin [[lindex $last 0] findITerm A]
+  $pin disconnect
+  $pin connect $input
+  estimate_parasitics -placement
+  # a stage more while the registers come earlier than allowed
+  while {$limit ne "" && [launch_mean $cells] < $limit && [llength $chain] < 6} {
+    set front [launch_stage $input [llength $chain] $master $cx $cy]
+    set input [lindex $front 1]
+    lappend chain $front
+    $pin disconnect
+    $pin connect $input
+    estimate_parasitics -placement
+  }
+  set after [launch_mean $cells]
+  puts [format "launch advance: %d registers moved from a mean of %.1f ps to %.1f ps through %d buffers, an offset of %.1f ps" \
+    $count $mean $after [llength $chain] [expr {$mean - $after}]]
+  foreach entry $into {
+    lassign $entry name arrival slack
+    puts [format "launch advance: %s from %.1f ps, slack into it %.1f ps before" $name $arrival $slack]
+  }
+}
+
+# the source and the number of stages in front of the last that bring the
+# registers nearest the target, not before the limit
+proc launch_pick {sources last_delay stage_delay target limit} {
+  set best ""
+  foreach source $sources {
+    set arrival [lindex $source 1]
+    for {set stages 0} {$stages <= 3} {incr stages} {
+      set predicted [expr {$arrival + ($last_delay > 0 ? $last_delay : $stage_delay) + $stages * $stage_delay}]
+      if {$limit ne "" && $predicted < $limit} {
+        continue
+      }
+      set distance [expr {abs($predicted - $target)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $source $stages]
+      }
+    }
+  }
+  if {$best eq ""} {
+    # every source comes too early: the latest, with the most stages
+    set latest [lindex [lsort -real -index 1 $sources] end]
+    return [list $latest 3]
+  }
+  return [lrange $best 1 2]
+}
+
+proc launch_stage {input index master x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block clock_launch_$index]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block $master clock_launch_buffer_$index]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
+proc launch_mean {cells} {
+  set total 0.0
+  foreach cell $cells {
+    set total [expr {$total + [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $cells]}]
+}

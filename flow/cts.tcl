@@ -126,6 +126,13 @@ estimate_parasitics -placement
 balance_macro_clocks $::env(MACRO_CLOCK_LEAD) $::env(MACRO_CLOCK_BUFFER) $::env(MACRO_CLOCK_STEP)
 sharpen_clock_nets $::env(CTS_SLEW_TARGET) 4
 delay_early_leaves $::env(CLOCK_PIN) $::env(CTS_LEAF_WINDOW) $::env(CTS_LEAF_DELAY) 2
+# intentional skew of the grade, if it has any
+if {[llength $::env(CTS_LAUNCH_ADVANCE)] > 0} {
+  advance_launch $::env(CTS_LAUNCH_ADVANCE) $::env(SETUP_MARGIN) $::env(CTS_LAUNCH_RADIUS) \
+    $::env(CTS_LAUNCH_BUFFER) $::env(CTS_LAUNCH_STAGE_DELAY)
+  estimate_parasitics -placement
+  sharpen_clock_nets $::env(CTS_SLEW_TARGET) 2
+}
 connect_supplies
 detailed_placement
 

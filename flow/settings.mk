@@ -1,12 +1,28 @@
 # speed grade
 # release is the 1.06 GHz grade of every release so far, and the default.
 # fast is the 1.12 GHz grade of the same RTL, built in a folder of its own.
-# the constraints take the core period of each from speed_grade.tcl. so far
-# the grades differ in nothing else.
+# the constraints take the core period of each, and where the reset bounds
+# start, from speed_grade.tcl. the flow settings that differ between the
+# grades stand below, by stage.
 GRADE ?= release
 export QRX_GRADE = $(GRADE)
 GRADE_DIR = $(if $(filter release,$(GRADE)),build,build/$(GRADE))
 SIGNOFF_NAME = $(if $(filter release,$(GRADE)),qrx,qrx_$(GRADE))
+
+# clock tree: registers clocked ahead of the tree on purpose. the fast
+# grade's forwarding selects launch the paths into modify.fd_*, which the
+# tree leaves 60 ps short at 892 ps (specification, section Speed grades).
+CTS_LAUNCH_ADVANCE_release =
+CTS_LAUNCH_ADVANCE_fast = issue.*_select*
+export CTS_LAUNCH_ADVANCE = $(CTS_LAUNCH_ADVANCE_$(GRADE))
+# clock tree: how far a spare flop may lie from the leaf that clocks it, in
+# um, before it gets a leaf of its own from a net above the leaves. the fast grade's north band
+# lay 86 and 146 um from every leaf, which gave edges of 59 and 65 ps at SS
+# (run r38); the release grade takes the nearest leaf at any distance.
+SPARE_CLOCK_REACH_release =
+SPARE_CLOCK_REACH_fast = 40
+export SPARE_CLOCK_REACH = $(SPARE_CLOCK_REACH_$(GRADE))
+export SPARE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # platform
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -205,6 +221,11 @@ export CTS_SKEW_LIMIT = 40
 # leaf groups earlier than the median arrival by more than this get a delay
 export CTS_LEAF_WINDOW = 15
 export CTS_LEAF_DELAY = BUFx2_ASAP7_75t_L
+# the chain that clocks a grade's advanced registers: its source lies within
+# the radius of them, in um, and a stage is reckoned at the delay, in ps
+export CTS_LAUNCH_RADIUS = 40
+export CTS_LAUNCH_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_LAUNCH_STAGE_DELAY = 20
 export MACRO_CLOCK_LEAD = 25
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_STEP = 45
@@ -220,7 +241,8 @@ export HOLD_PORT_MARGIN = 12
 export HOLD_PORT_SETUP_ROOM = 60
 
 CTS_SETTINGS = SETUP_REPAIR_OPTIONS FAST_LIBS CASE_PORTS PORT_BUFFER CTS_SPINE_BUFFER CTS_TAP_BUFFER CTS_SPINE_STEP CTS_SPINE_DEPTH CTS_BUFFERS \
-  CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_SLEW_TARGET CTS_SIZES CTS_WIRE_LAYER CTS_SKEW_LIMIT CTS_LEAF_WINDOW CTS_LEAF_DELAY MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER MACRO_CLOCK_STEP SETUP_MARGIN HOLD_MARGIN \
+  CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_SLEW_TARGET CTS_SIZES CTS_WIRE_LAYER CTS_SKEW_LIMIT CTS_LEAF_WINDOW CTS_LEAF_DELAY \
+  CTS_LAUNCH_ADVANCE CTS_LAUNCH_RADIUS CTS_LAUNCH_BUFFER CTS_LAUNCH_STAGE_DELAY SPARE_CLOCK_REACH SPARE_CLOCK_BUFFER MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER MACRO_CLOCK_STEP SETUP_MARGIN HOLD_MARGIN \
   HOLD_BUFFER HOLD_DELAY_CELLS HOLD_PORT_MARGIN HOLD_PORT_SETUP_ROOM SCAN_IN ROUTE_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # routing

@@ -359,7 +359,73 @@ proc hang_spare_clocks {pins} {
     if {$best eq ""} {
       error "no leaf of the free clock for [[$iterm getInst] getName]"
     }
+    # a grade may bound the reach: a spare flop farther than that from every
+    # leaf gets a leaf of its own, a buffer beside it fed from the nearest
+    # pin of the tree above the leaves (the spine's own nets aside), so that
+    # its clock edge keeps within the limit and the trunk keeps no register
+    set reach [expr {[info exists ::env(SPARE_CLOCK_REACH)] && $::env(SPARE_CLOCK_REACH) ne "" ?
+      round($::env(SPARE_CLOCK_REACH) * $dbu) : 0}]
+    if {$reach > 0 && $best_distance > $reach} {
+      set trunk ""
+      set trunk_distance 0
+      foreach {net points} [spare_clock_trunk_points] {
+        foreach point $points {
+          set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+          if {$trunk eq "" || $distance < $trunk_distance} {
+            set trunk $net
+            set trunk_distance $distance
+          }
+        }
+      }
+      if {$trunk ne "" && $trunk_distance < $best_distance} {
+        set name clock_spare_leaf_[incr ::spare_leaf_count]
+        set block [ord::get_db_block]
+        set leaf [odb::dbNet_create $block $name]
+        $leaf setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SPARE_CLOCK_BUFFER)] ${name}_buffer]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm Y] connect $leaf
+        puts [format "%s: %.1f um from its nearest sink, takes %s on %s, %.1f um away" [[$iterm getInst] getName] \
+          [expr {double($best_distance) / $dbu}] [$buffer getName] [$trunk getName] [expr {double($trunk_distance) / $dbu}]]
+        set best $leaf
+        set best_distance 0
+      }
+    }
     $iterm connect $best
     puts [format "%s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
   }
+}
+
+# the pins of the clock nets above the leaves that reach the spare flops'
+# clock port through buffers and clock gates, the spine's nets aside
+proc spare_clock_trunk_points {} {
+  if {[info exists ::spare_trunk_points]} {
+    return $::spare_trunk_points
+  }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clock_spine_* [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        set clocked 1
+      }
+    }
+    if {$clocked || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![spare_clock_leaf $net]} {
+      continue
+    }
+    lappend found $net [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+  }
+  set ::spare_trunk_points $found
+  return $found
 }

@@ -6,7 +6,7 @@ set rules {
   {taps and end caps} {master TAPCELL*}
   {spare ties}  {name spare_*_tie_*}
   {spare cells} {name spare_*}
-  {clock tree}  {name clkbuf_* name clock_spine_* name clock_tap_* name *_clock_delay_*}
+  {clock tree}  {name clkbuf_* name clock_spine_* name clock_tap_* name *_clock_delay_* name clock_launch_* name clock_spare_leaf_*}
   hold          {name hold*}
   {port buffers} {name input* name output* name port_buffer_*}
   {timing and slew repair} {name rebuffer* name split* name load_slew* name remap* name wire* name gate_clone* name eco_detour_*}
