@@ -60,24 +60,40 @@ proc note {item detail} {
   lappend ::results "note  $item: $detail"
 }
 
+# registers clocked apart on purpose (the grade's intentional offsets), by
+# name pattern. each pattern must match a register.
+set offset_patterns [expr {[info exists ::env(CHECK_CLOCK_OFFSETS)] ? $::env(CHECK_CLOCK_OFFSETS) : ""}]
+set offset_cells {}
+foreach pattern $offset_patterns {
+  set found [get_cells -quiet $pattern]
+  expect {[llength $found] > 0} "intentional offset $pattern" "[llength $found] registers match"
+  foreach cell $found {
+    dict set offset_cells [get_full_name $cell] $pattern
+  }
+}
+
 # skew is the spread of the latest rising arrival over the clock pins of the
 # flip-flops of each clock. the arrivals carry the SDC's late derates, which
 # widen the spread by the same factor. macro clock pins are reported on their
-# own.
+# own, and so are the registers of the intentional offsets.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set flops {}
   set macros {}
   set unknown {}
+  set offsets [dict create]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       lappend unknown [get_full_name $pin]
       continue
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $cell_name]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       lappend macros [list $arrival [get_full_name $pin]]
+    } elseif {[dict exists $offset_cells $cell_name]} {
+      dict lappend offsets [dict get $offset_cells $cell_name] [list $arrival $cell_name]
     } else {
       lappend flops [list $arrival [get_full_name $pin]]
     }
@@ -100,6 +116,31 @@ foreach clock [all_clocks] {
   expect {$skew <= $skew_max_ps} "clock $name skew" \
     [format "%.1f ps over %d flops, limit %.0f ps (earliest %s, latest %s)" $skew [llength $flops] $skew_max_ps $earliest_pin $latest_pin]
   note "clock $name insertion delay" [format "%.1f ps min, %.1f ps mean, %.1f ps max" $earliest $mean $latest]
+  # each offset group: its arrivals against the mean of the tree, and the
+  # worst setup slack into its registers, which is the slack it borrows from
+  dict for {pattern members} $offsets {
+    set members [lsort -real -index 0 $members]
+    set inputs {}
+    foreach member $members {
+      foreach pin_name {D SI SE} {
+        lappend inputs {*}[get_pins -quiet [lindex $member 1]/$pin_name]
+      }
+    }
+    set borrowed ""
+    foreach end [find_timing_paths -to $inputs -path_delay max -group_path_count 50 -endpoint_path_count 1] {
+      if {[get_full_name [get_property $end startpoint]] in {rst_n reg_rst_n}} {
+        continue
+      }
+      set slack [get_property $end slack]
+      if {$borrowed eq "" || $slack < $borrowed} {
+        set borrowed $slack
+      }
+    }
+    expect {$borrowed ne ""} "clock $name offset $pattern slack" "setup paths into [llength $members] registers found"
+    note "clock $name offset $pattern" [format "%d registers at %.1f to %.1f ps, %.1f ps before the mean of the tree; worst setup slack into them %s ps" \
+      [llength $members] [lindex $members 0 0] [lindex $members end 0] [expr {$mean - [lindex $members end 0]}] \
+      [expr {$borrowed eq "" ? "-" : [format %.1f $borrowed]}]]
+  }
   if {[llength $macros] > 0} {
     set macros [lsort -real -index 0 $macros]
     note "clock $name macro arrivals" [format "%.1f to %.1f ps at %d macros" \
