@@ -136,7 +136,8 @@ foreach clock [all_clocks] {
         set borrowed $slack
       }
     }
-    expect {$borrowed ne ""} "clock $name offset $pattern slack" "setup paths into [llength $members] registers found"
+    expect {$borrowed ne ""} "clock $name offset $pattern slack" \
+      "[llength $members] registers, [expr {$borrowed eq "" ? "no timed setup path into them" : "setup paths into them timed"}]"
     note "clock $name offset $pattern" [format "%d registers at %.1f to %.1f ps, %.1f ps before the mean of the tree; worst setup slack into them %s ps" \
       [llength $members] [lindex $members 0 0] [lindex $members end 0] [expr {$mean - [lindex $members end 0]}] \
       [expr {$borrowed eq "" ? "-" : [format %.1f $borrowed]}]]

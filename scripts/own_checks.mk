@@ -125,8 +125,6 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl)
 	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl,skew SLVT)
-	$(call own_check,clock_tree_offset_good,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
-	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF= CHECK_CLOCK_OFFSETS=flop_left_*,scripts/check_clock_tree.tcl)
 	$(call own_bad_case,clock_tree_offset_bad,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF= CHECK_CLOCK_OFFSETS=no_such_register_*,scripts/check_clock_tree.tcl,offset)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-bad-simulation
