@@ -374,12 +374,15 @@ proc advance_launch {patterns margin radius buffer stage_delay} {
   set first [launch_pick $sources 0.0 $stage_delay $target $limit]
   lassign $first source stages
   set last [launch_stage [lindex $source 0] 0 $master $cx $cy]
+  set old_nets {}
   foreach cell $cells {
     set iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
+    lappend old_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect [lindex $last 1]
   }
   estimate_parasitics -placement
+  launch_prune $old_nets
   set last_delay [expr {[launch_mean $cells] - [lindex $source 1]}]
   lassign [launch_pick $sources $last_delay $stage_delay $target $limit] source stages
   puts [format "launch advance: last stage %.1f ps, source %s at %.1f ps with %d stages in front" \
@@ -448,6 +451,39 @@ proc launch_stage {input index master x y} {
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   return [list $inst $net]
+}
+
+# a leaf that the move left with no load loses its buffer, and so on up
+# the tree while a tree buffer drives nothing
+proc launch_prune {nets} {
+  set block [ord::get_db_block]
+  set pending [lsort -unique $nets]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match clkbuf_* [$driver getName]] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "launch advance: [$driver getName] drives nothing after the move and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend pending $input
+    }
+  }
 }
 
 proc launch_mean {cells} {
