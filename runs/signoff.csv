@@ -15,3 +15,19 @@ qrx,std_cell_power_mw,7.80573
 qrx,synth_cells,32518
 qrx,timed_endpoints,51486
 qrx,wire_length_um,823557
+qrx_fast,bench_decode_cycles,6
+qrx_fast,bench_throughput_mpps,441.8
+qrx_fast,cell_area_um2,7825.55
+qrx_fast,core_area_um2,43909.9
+qrx_fast,die_area_um2,46191.9
+qrx_fast,excepted_endpoints,1474
+qrx_fast,exceptions,29
+qrx_fast,hold_slack_ns,0.008039
+qrx_fast,max_delays_ns,0.892
+qrx_fast,period_ns,0.892
+qrx_fast,power_mw,82.0128
+qrx_fast,setup_slack_ns,0.034675
+qrx_fast,std_cell_power_mw,8.09156
+qrx_fast,synth_cells,33422
+qrx_fast,timed_endpoints,51486
+qrx_fast,wire_length_um,800412
