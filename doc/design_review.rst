@@ -686,9 +686,10 @@ plan of the architecture changed, so no new plan review was held.
 Findings of the fast grade
 --------------------------
 
-Release 1.5 adds a 1.12 GHz grade of the same RTL. The findings below were
-shown on its first build (run r38). The fixes marked open are not made yet,
-and the release grade is unchanged by them.
+Release 1.5 adds a 1.12 GHz grade of the same RTL. Findings F1 to F5 were
+shown on its first build (run r38), F6 and F7 in run r39, which made the
+fixes below. The fixes marked open are not made yet. The release grade is
+unchanged by all of them.
 
 .. list-table::
    :header-rows: 1
@@ -713,26 +714,52 @@ and the release grade is unchanged by them.
        222 to 233 ps, so the MD loop's worst class loses 35 to 45 ps to the
        tree (-59.6 ps after the tree at 892 ps).
      - serious
-     - open: no earlier free-clock leaf lies within 40 um of the selects
-     - ``make path-classes`` on ``7_cts_tree``, run r38
+     - The gap is the derates on two uncommon branches, not an imbalance.
+       The fast grade clocks the selects earlier by an intentional offset
+       derived at the clock tree stage (specification, Speed grades): 36.9
+       ps in run r39, after which the class's worst after the tree is
+       -32.3 ps on a path that starts elsewhere.
+     - ``make path-classes`` on ``7_cts_tree``, runs r38 and r39; the own
+       clock tree check reports the offset apart
    * - F3
      - The reset bound from ``rst_n`` through the synchronizers' clear arcs
        reaches 19 levels into the logic and fails by 106.4 ps after the
        tree at 892 ps.
      - serious
-     - open
-     - ``make path-classes``, run r38
+     - The bound counted from the mean clock arrival (268 ps after the pin)
+       and not from the pin, as its reason says. The fast grade starts it
+       at the pin; the release grade keeps the stricter start, as released.
+     - ``make path-classes``, run r38; the fast grade's sign-off, run r39
    * - F4
      - Two spare flops of the north band take 64.8 and 59.0 ps clock edges
        at SS in the fast grade, over the 50 ps limit.
      - moderate
-     - open: keeping spares off gates' nets changed nothing, since the leaf
-       is a buffer's
-     - flow's final limits report, run r38
+     - The nearest leaf lay 86 and 146 um away. A spare flop more than 40 um
+       from every leaf now gets a leaf buffer of its own from the nearest
+       net above the leaves (fast grade).
+     - sign-off's clocks, runs r38 (failed) and r39
    * - F5
      - The repair at the clock tree stage buys back F2 and F3 with 7,348
        buffers, so the fast grade misses its targets on repair cells
        (15,655 against 13,000) and placed cells.
      - serious
-     - open, follows F2 and F3
-     - ``make cells``, run r38
+     - Follows F3: with the reset bound from the pin the stage repairs by
+       sizing alone, and the fast grade has 9,649 repair cells and 47,456
+       cells with a function (run r39).
+     - ``make cells`` and sign-off's goals, run r39
+   * - F6
+     - The chains' ordering by the tree, late in the clock tree stage, hangs
+       a long scan wire on the output of ``issue.stb_select[3]`` (9.1 fF, a
+       104.5 ps edge, 94.0 ps at SS, run r38), which costs the forwarding
+       class about 30 ps after the step that sets the launch offset.
+     - moderate
+     - open
+     - path report on ``7_cts_tree``, run r39
+   * - F7
+     - The path classes after the tree are read by the open timer on the
+       saved tree, and the clock tree stage's own timing reads the same
+       selects' paths 30 ps better (F6), so a class table and the stage's
+       offset can disagree.
+     - minor
+     - open: the run record gives both figures
+     - run r39

@@ -21,7 +21,11 @@ core clock runs at 943 ps (1.06 GHz). A 1.12 GHz grade of the same RTL, in
 the same outline and with the same pins, is being built
 (``GRADE=fast``, Lakeside-QRX specification, section Speed grades). It has
 no release and no hand-off views yet, and the chip top must not take any
-figure of these notes for it.
+figure of these notes for it. Two things of the fast grade differ for the
+top already: its reset bounds of 892 ps count from the ``rst_n`` and
+``reg_rst_n`` pins, not from the mean clock arrival as in the release grade,
+and 16 registers inside it (``issue.*_select``) are clocked about 37 ps
+ahead of the tree on purpose (run r39). Neither changes a port budget.
 
 Hand-off views
 --------------

@@ -753,15 +753,42 @@ grade's 8.8 mW scaled by the clock ratio.
 
 The fast grade's first build (run r38) met 892 ps at SS after routing with
 the release grade's flow, but with 5,250 more repair cells than the release
-grade, nearly all added at the clock tree stage. After the tree and before
-any repair two classes of path failed. The first is the reset bound: from
-``rst_n`` through the synchronizers' clear arcs into up to 19 levels of the
-logic that the synchronized reset enters. The second runs from the 16
-forwarding selects ``issue.*_select``, on leaves of the free clock at 258
-to 267 ps, to ``modify.fd_*`` behind its clock gate at 222 to 233 ps, and
-loses 35 to 45 ps to the gap between the gated and the free leaves. The
-margins and the clock plan of the fast grade are open until these classes
-are closed at their cause.
+grade, nearly all added at the clock tree stage to buy back two classes of
+path. Run r39 found the cause of each and closed the fast grade at it.
+
+Reset bounds. The reason of the reset bounds is one core period from the
+reset pin. The input delay of ``rst_n`` and ``reg_rst_n`` counted from the
+mean clock arrival at the registers, so after the tree the bound started
+268 ps after the pin at SS and left the reset's paths 624 ps. The fast
+grade starts the bounds at the pin (``reset_bound_start`` in
+``constraints/speed_grade.tcl``). The release grade keeps them at the mean
+arrival, as released; that is stricter than the reason by the arrival, so
+its layout meets the reason too.
+
+Intentional launch offset. The paths from the 16 forwarding selects
+``issue.*_select`` to ``modify.fd_*`` part from their capture clock at the
+spine's root, and the early and late derates on the two branches of about
+250 ps each cost them 35 to 45 ps; the late arrival at ``modify.fd_*`` is
+itself later than at the selects. The clock tree stage of the fast grade
+therefore clocks the selects earlier, from a net of the free clock near
+them through a chain of buffers of their own. The offset is derived at the
+stage from the built tree: it is what the paths from the selects need to
+reach the setup margin, ``M - S_out``, and at most the setup slack into the
+selects less the same margin, ``S_in - M``, where ``M`` is the flow's setup
+margin of 10 ps, ``S_out`` the worst setup slack from the selects and
+``S_in`` the worst into them, the reset bounds aside. In run r39,
+``S_out`` was -29.1 ps and ``S_in`` 125.4 ps, which gave a target of
+39.1 ps; the chain gave 36.9 ps (mean arrival 262.6 to 225.7 ps at the
+stage's estimate), borrowed from the paths into ``issue.stb_select[3]``.
+The clock tree check leaves the selects out of the tree's skew and reports
+them apart, with the worst setup slack into them. The release grade has no
+intentional offset.
+
+Spare flops. A spare flop of the fast grade that lies more than 40 um from
+every leaf of the free clock gets a leaf buffer of its own, fed from the
+nearest net above the leaves, the spine's nets aside, so that its clock
+edge stays within 50 ps. The release grade hangs its spare flops on the
+nearest leaf, as released.
 
 Repair and buffering
 --------------------

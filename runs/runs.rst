@@ -406,3 +406,15 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0 (router)
      - 7,126
      - `r38 <r38_fast_grade.rst>`_
+   * - r39
+     - c20f3d7, fast grade (892 ps)
+     - the fast grade closed at its classes' causes (reset bounds from the
+       pin, launch offset, spare leaves); sign-off of r38's layout and of
+       the fourth build; release grade rebuilt unchanged
+     - +34.7 (sign-off, func SS)
+     - 0
+     - +8.0 (FF)
+     - 39 on 39 edges
+     - 0 (router)
+     - not read after placement
+     - `r39 <r39_fast_grade.rst>`_
