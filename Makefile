@@ -155,7 +155,7 @@ detail_route: $(FLOW_DIR)/9_detail_route.odb
 
 # repairs on the routed design
 $(stamps)/eco.sha: FORCE $(FLOW_DIR)/9_detail_route.odb
-	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(routed_scripts) $(ROUTE_HOOK) flow/vt_recover.tcl flow/eco.tcl -- \
+	@flow/hash_stamp $@ $(FLOW_DIR)/9_detail_route.odb $(constraints) $(routed_scripts) $(ROUTE_HOOK) flow/vt_recover.tcl flow/trunk_jogs.tcl flow/eco.tcl -- \
 	  $(PLATFORM_SETTINGS) $(ECO_SETTINGS) PNR_EXE
 
 $(FLOW_DIR)/10_eco.odb: private FLOW_THREADS = $(LATE_THREADS)

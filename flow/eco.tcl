@@ -3,6 +3,7 @@ source flow/corners.tcl
 source flow/timing_summary.tcl
 source flow/clock_repair.tcl
 source flow/vt_recover.tcl
+source flow/trunk_jogs.tcl
 # sign-off read the transition at the end of a long routed net up to about
 # 1.5% above the router's own timing (run r18: 90.8 and 91.3 ps where the
 # flow read 90 or less), so the repairs on the routed design hold data nets
@@ -215,6 +216,19 @@ while {$rounds < $::env(ECO_ROUNDS) && [violations]} {
   file mkdir $flow_dir/eco_rounds
   write_def $flow_dir/eco_rounds/round_$rounds.def
   extract_routed $flow_dir/eco_rounds/round_$rounds.def $flow_dir/eco_rounds/round_$rounds.spef
+}
+
+# the repairs' routes and the first detailed route can leave a trunk wire
+# jogging through the layers below the trunk's; those trunks are routed again
+if {[reroute_trunk_jogs $::env(TRUNK_PIN_REACH) $::env(TRUNK_JOG_CLEARANCE) $reports] > 0} {
+  if {[check_antennas] > 0} {
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+      -or_seed $::env(DETAIL_ROUTE_SEED) -verbose 1
+  }
+  if {[llength [trunk_jogs $::env(TRUNK_PIN_REACH)]] > 0} {
+    puts "eco: trunk jogs remain after the reroute"
+  }
 }
 
 check_placement -verbose
