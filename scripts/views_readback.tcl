@@ -67,7 +67,10 @@ proc port_constraints {} {
   set ::hold_false_ports {}
   set source [open $::env(VIEW_SDC)]
   while {[gets $source line] >= 0} {
-    if {[regexp {^(create_clock|set_load) } $line]} {
+    if {[regexp {^source .*speed_grade\.tcl\]$} $line]} {
+      # the speed grade's period, from the copy beside the SDC
+      uplevel #0 [list source [file join [file dirname $::env(VIEW_SDC)] speed_grade.tcl]]
+    } elseif {[regexp {^(create_clock|set_load) } $line]} {
       uplevel #0 $line
     } elseif {[regexp {^set_case_analysis \S+ (\[get_ports [^]]+\])$} $line -> query]} {
       uplevel #0 $line
