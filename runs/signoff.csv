@@ -22,12 +22,12 @@ qrx_fast,core_area_um2,43909.9
 qrx_fast,die_area_um2,46191.9
 qrx_fast,excepted_endpoints,1474
 qrx_fast,exceptions,29
-qrx_fast,hold_slack_ns,0.008039
+qrx_fast,hold_slack_ns,0.008018
 qrx_fast,max_delays_ns,0.892
 qrx_fast,period_ns,0.892
-qrx_fast,power_mw,82.0128
-qrx_fast,setup_slack_ns,0.034675
-qrx_fast,std_cell_power_mw,8.09156
+qrx_fast,power_mw,82.0134
+qrx_fast,setup_slack_ns,0.03469
+qrx_fast,std_cell_power_mw,8.0922
 qrx_fast,synth_cells,33422
 qrx_fast,timed_endpoints,51486
-qrx_fast,wire_length_um,800412
+qrx_fast,wire_length_um,800469
