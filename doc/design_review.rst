@@ -688,7 +688,7 @@ Findings of the fast grade
 
 Release 1.5 adds a 1.12 GHz grade of the same RTL. Findings F1 to F5 were
 shown on its first build (run r38), F6 and F7 in run r39, which made the
-fixes below. The fixes marked open are not made yet. The release grade is
+fixes below, F8 and F9 in run r40. The fixes marked open are not made yet. The release grade is
 unchanged by all of them.
 
 .. list-table::
@@ -763,3 +763,23 @@ unchanged by all of them.
      - minor
      - open: the run record gives both figures
      - run r39
+   * - F8
+     - A clock trunk net of the fast grade (``clknet_0_clock_tap_centre``)
+       changes its M6 track through M5 and M4, 2.9 um from its nearest
+       pin, where signal and clock nets hold the next M6 track on both
+       sides and the M7 track above (run r39), and the own trunk check
+       fails.
+     - moderate
+     - The routed-design stage finds such jogs by the check's rule and
+       routes the trunk again with every net on M6 and M7 within 3 um; the
+       jog is gone with no routing violation, and the release grade's
+       layout is unchanged (run r40).
+     - own trunk check, run r40
+   * - F9
+     - Since the grade variable came in (run r38), the model SDC sets the
+       clock from the speed grade's file, which the views' read-back did
+       not read, so ``make views`` stopped at the read-back for either
+       grade.
+     - moderate
+     - The read-back sources the speed grade's file beside the model SDC.
+     - ``make views`` for both grades, run r40

@@ -16,18 +16,82 @@ the supply straps that join the block's M8 and M9 pins (see Supply pins and
 IR drop). The abstract obstructs every other part of the outline on M1 to
 M9 and on the vias between them.
 
-Every view and figure in these notes is that of the release grade, whose
-core clock runs at 943 ps (1.06 GHz). A 1.12 GHz grade of the same RTL, in
-the same outline and with the same pins, is being built
-(``GRADE=fast``, Lakeside-QRX specification, section Speed grades). It has
-no release and no hand-off views yet, and the chip top must not take any
-figure of these notes for it. Two things of the fast grade differ for the
-top already: its reset bounds of 892 ps count from the ``rst_n`` and
-``reg_rst_n`` pins, not from the mean clock arrival as in the release grade,
-and 16 registers inside it (``issue.*_select``) are clocked about 37 ps
-ahead of the tree on purpose (run r39). Neither changes a port budget.
+The block comes in two speed grades of the same RTL, in the same outline and
+with the same pins (Lakeside-QRX specification, section Speed grades). A
+chip takes one grade and the whole set of that grade's views. Every figure
+in these notes is that of the release grade, whose core clock runs at
+943 ps (1.06 GHz), unless it names the fast grade; section Speed grades
+below gives what differs in the fast grade (892 ps, 1.12 GHz) and what the
+top must do for it.
+
+Speed grades
+------------
+
+``make views`` writes the release grade's views into ``build/views`` and
+``make views GRADE=fast`` the fast grade's into ``build/fast/views``, with
+the same file names, the same read-back and the same comparison with
+sign-off. Their abstracts (LEF) are the same outline with the same pins,
+so either grade drops into the same place of the chip and the same top
+routing. The two sets must not be mixed: each grade's netlist, SPEF,
+Liberty and SDC describe its own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release grade
+     - Fast grade
+   * - ``clk`` period in func
+     - 943 ps (1.06 GHz)
+     - 892 ps (1.12 GHz)
+   * - mean arrival of ``clk`` at its registers at SS, TT and FF (head of
+       each hand-off SDC)
+     - 241.1, 177.6 and 141.7 ps (run r40)
+     - 248.5, 182.2 and 144.6 ps (run r40)
+   * - mean arrival of ``reg_clk`` at SS, TT and FF
+     - 97.3, 73.9 and 60.6 ps (run r40)
+     - 100.6, 76.9 and 63.4 ps (run r40)
+   * - ``clk`` earliest and latest arrival at the sinks, SS, rising edge
+       (``min_clock_tree_path`` and ``max_clock_tree_path``, edge of 0 ps)
+     - 192 and 275 ps (run r36)
+     - 164.5 and 284.3 ps (run r40)
+   * - intentional clock offsets inside the block
+     - none
+     - the 16 forwarding selects ``issue.*_select`` about 37 ps ahead of
+       the tree (run r39); no port register among them
+   * - start of the reset bounds
+     - one core period from the mean clock arrival at the registers
+     - one core period from the ``rst_n`` and ``reg_rst_n`` pins
+   * - worst setup at SS and hold at FF (sign-off)
+     - +15.9 and +6.9 ps (runs r36, r40)
+     - +34.7 and +8.0 ps (run r40)
+   * - standard-cell power on the workload at TT (sign-off)
+     - 7.81 mW (runs r37, r40)
+     - 8.09 mW (run r40)
+
+What the top does for each grade:
+
+* Release grade: ``clk`` at 943 ps, the release grade's views, and the
+  bound of 943 ps from ``rst_n`` through the reset-to-output arcs (see
+  Reset to output and What the top must provide).
+* Fast grade: ``clk`` at 892 ps with the same 50 ps edges, the fast grade's
+  views, the engines' clocks balanced against the fast grade's mean
+  arrival of the corner timed (the figures above, written at the head of
+  each of its hand-off SDC files), the port budgets of 425, 380 ps and
+  5 ns unchanged, and the bound of 892 ps from ``rst_n`` to the engines'
+  registers. The block's own reset bounds in this grade count from the
+  pins, so the top's part of the reset path starts at its reset source and
+  ends at the block's pin.
+* In the fast grade the earliest arrival of ``clk`` in the Liberty view is
+  that of the 16 selects, about 28 ps before the earliest register of the
+  release grade. No port is timed from or to them, so the port arcs and
+  checks do not change; a top that balances its tree from the view's
+  earliest and latest arrivals must allow for the wider range, and a flat
+  timing of the chip shows the offset as part of the block's tree.
 
 Hand-off views
+--------------Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed layout into
@@ -323,6 +387,13 @@ where ``QRX`` is the block's instance. The path from the top's reset source to
 the longest arc, at an edge of 0 ps and a load of 4 fF, is 277.7 ps at SS
 (``trn_ack_valid``), 199.8 ps at TT and 155.8 ps at FF (release 1.1, run
 r19).
+
+In the fast grade the bound is 892 ps and counts from the ``rst_n`` pin, so
+the block's part is 467 ps to the crypto links and 512 ps to the transport
+links, and the top sets ``set_max_delay -ignore_clock_latency 892`` in the
+example above. The read-back of the fast grade's views timed the longest of
+the five arcs on its layout at 299.0 ps at SS, 212.8 ps at TT and 163.0 ps
+at FF (run r40).
 
 Read-back
 ~~~~~~~~~
@@ -662,7 +733,8 @@ Clocks and resets at the boundary
      - What the top provides
    * - ``clk``
      - north middle, M7
-     - 1.06 GHz (0.943 ns) in func and 100 MHz in shift, with edges of
+     - 1.06 GHz (0.943 ns) in func (fast grade: 1.12 GHz, 0.892 ns) and
+       100 MHz in shift, with edges of
        50 ps or less at the pin
    * - ``reg_clk``
      - west, M4
@@ -932,7 +1004,8 @@ What the top must provide
   from a register on the falling edge of the shift clock within 2.5 ns of
   that edge (see Scan).
 * The bound of 943 ps from ``rst_n`` through the block's reset-to-output
-  arcs to the engines' registers (see Reset to output).
+  arcs to the engines' registers (see Reset to output); 892 ps in the
+  fast grade (see Speed grades).
 * Supply straps on M9 (or M8) that lie on the block's supply pins, on the
   same tracks and no wider, and no other wire or via over the block on M1
   to M9 (the abstract obstructs the rest).

@@ -790,6 +790,19 @@ nearest net above the leaves, the spine's nets aside, so that its clock
 edge stays within 50 ps. The release grade hangs its spare flops on the
 nearest leaf, as released.
 
+Clock trunk jogs. Where the neighbours of a trunk wire hold the next track
+on M6 and on M7, the detailed router can change the trunk's track through
+M5 and M4, away from the trunk's pins (run r39, finding F8). The
+routed-design stage finds such a jog by the own trunk check's rule (a
+shape off M6 and M7 farther than 1 um from every pin of the net) and routes
+the trunk again with every net on M6 and M7 within 3 um of it. Both grades
+run the step; the release grade's layout has no jog.
+
+Measured on the fast grade's release layout (run r40): setup +34.7 ps at
+SS and hold +8.0 ps at FF at sign-off, 8.09 mW in the standard cells on
+the workload at TT, a skew of 51.3 ps at SS with the selects 62.3 ps ahead
+of the tree's mean, and 9,633 repair cells.
+
 Repair and buffering
 --------------------
 

@@ -418,3 +418,14 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0 (router)
      - not read after placement
      - `r39 <r39_fast_grade.rst>`_
+   * - r40
+     - c20f3d7, both grades
+     - release 1.5: the fast grade's trunk jog routed again, views of both
+       grades read back and compared, both grades signed off
+     - +34.7 (sign-off, fast grade, func SS); +15.9 (release grade)
+     - 0
+     - +8.0 (FF, fast); +6.9 (FF, release)
+     - 39 on 39 edges (fast); 161 on 161 (release)
+     - 0 (router)
+     - 7,825.6 (fast, routed); 7,833.1 (release, routed)
+     - `r40 <r40_release_1_5.rst>`_
