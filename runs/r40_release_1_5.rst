@@ -230,5 +230,47 @@ same final DEF.
 Release runs
 ------------
 
-At the release commit these runs had not been made; their results are
-added here by the commit that follows them.
+From a clean clone of the release commit e9bebe0 with an empty build
+folder, the two grades were built side by side (eight threads a stage) and
+signed off one at a time with the release bars:
+
+1. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the release grade from
+   synthesis; its final DEF was release 1.4's byte for byte (sha256
+   72885f21...). It ended::
+
+      PASS  slack        42 of 42 items passed
+      PASS  clocks       16 of 16 items passed
+      PASS  goals        6 of 6 items passed
+      PASS  record       18 of 18 items passed
+      SIGNOFF PASS qrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      own checks passed
+
+2. ``make signoff GRADE=fast SIGNOFF_FLAGS=--release`` on the fast grade,
+   built in the same checkout with a final DEF byte for byte that of the
+   record run above (sha256 0fde0c90...), ended::
+
+      PASS  slack        42 of 42 items passed
+      PASS  ir           2 of 2 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  clocks       16 of 16 items passed
+      PASS  goals        6 of 6 items passed
+      PASS  record       18 of 18 items passed
+      figures: ... cell_area_um2=7825.6 power_mw=82.013 period_ns=0.892 setup_slack_ns=0.03469
+               hold_slack_ns=0.008018 ...
+      SIGNOFF PASS qrx_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      own checks passed
+
+3. ``make views`` for each grade in that checkout wrote ``readback.txt``
+   and ``against_signoff.txt`` byte for byte as on the build of ae43a8a
+   (read-back within 1.0 ps for the fast grade and 0.9 ps for the release
+   grade, sign-off's figures within 0.05 ps for both), with the same LEF,
+   netlist, Liberty and SDC files.
+4. ``make cells``, ``make repair-trace``, ``make spares`` and ``make
+   scan-enable-paths`` for the fast grade in that checkout gave the figures
+   above (9,633 repair cells, 47,408 cells with a function, 344 spare
+   cells and ties in 25 clusters, ``scan_en`` setup +1,729.7 ps at SS and
+   hold +5,115.2 ps at FF).
+5. CI (``.ci/run`` on a clean clone of e9bebe0 with an empty HOME) passed
+   in 878 s.
+
+Release 1.5 is signed off in both grades.
