@@ -573,7 +573,8 @@ length`` (41 bits), a frame is checked in this order:
    highest``: ``FINAL_SIZE``.
 3. ``end > credit``: ``STREAM_CREDIT``.
 4. With ``new = max(0, end - highest)``, the connection check fails when
-   ``(limit - (total + new)) mod 2^40`` is 2^39 or more: ``CONN_CREDIT``.
+   ``new`` is 2^39 or more, or when ``(limit - (total + new)) mod 2^40`` is
+   2^39 or more: ``CONN_CREDIT``.
 5. Otherwise ``OK``: ``highest = max(highest, end)``, a FIN sets ``final =
    end`` and ``final_known``, and ``total = (total + new) mod 2^40``.
 
@@ -581,7 +582,9 @@ A failing frame changes neither its stream nor the connection credit.
 
 The connection total and limit are kept modulo 2^40, so a connection never
 stops after 2^40 bytes. The host must keep the connection's outstanding
-credit (limit less total) below 2^39.
+credit, ``(limit - total) mod 2^40``, below 2^39. While it does, check 4
+fails exactly when a frame's new bytes exceed the outstanding credit that
+the frames before it in the commit leave.
 
 ACK ranges
 ----------
@@ -682,8 +685,9 @@ Command bits [15:4] and [31:26] are ignored.
    * - 1
      - ``CONN_INIT``
      - connection
-     - RX word cleared with ``valid`` set, and AC word cleared with
-       ``limit = {ARG1[7:0], ARG0}``
+     - on a connection that is not initialized, RX word cleared with
+       ``valid`` set, and AC word cleared with ``limit = {ARG1[7:0],
+       ARG0}``. An initialized connection is left unchanged
    * - 2
      - ``CONN_GRANT``
      - connection
@@ -697,7 +701,8 @@ Command bits [15:4] and [31:26] are ignored.
    * - 4
      - ``STREAM_OPEN``
      - stream slot
-     - ST word cleared with ``open`` set and ``credit = {ARG1[7:0], ARG0}``
+     - on a slot that is not open, ST word cleared with ``open`` set and
+       ``credit = {ARG1[7:0], ARG0}``. An open slot is left unchanged
    * - 5
      - ``STREAM_GRANT``
      - stream slot
@@ -720,10 +725,18 @@ Command bits [15:4] and [31:26] are ignored.
      - ST word copied to the results
 
 Any other opcode completes and changes nothing. A grant on a context that
-is closed or not initialized still writes its limit. Every command is
-idempotent, so a command that was not acknowledged may be sent again. A
-credit grant writes an absolute limit, as the MAX_DATA and MAX_STREAM_DATA
-frames of RFC 9000 do.
+is closed or not initialized still writes its limit. A credit grant writes
+an absolute limit, as the MAX_DATA and MAX_STREAM_DATA frames of RFC 9000
+do.
+
+Every command is idempotent, even with commits of its context applied
+between two copies, so a command that was not acknowledged may be sent
+again. A second ``CONN_INIT`` or ``STREAM_OPEN`` finds its context
+initialized or open and leaves it unchanged, a second grant finds its limit
+already written, and a second ``CONN_CLOSE`` or ``STREAM_CLOSE`` finds a
+context that no commit has changed since the first. The host therefore
+closes a connection or a stream slot before it initializes or opens it
+again. After a core reset every context is closed.
 
 Ordering
 --------

@@ -150,12 +150,25 @@ module qrx_modify (
   wire [39:0] room_same = limit - total - md_max_end[39:0] + b_highest;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  wire a_conn_bad = a_grows ? room_a[39] : room[39];
-  wire b_conn_bad = b_grows ? room_b[39] : room[39];
-  wire b_conn_bad_after_a = md_same_slot ? (max_grows ? room_same[39] : room[39]) :
-                            (a_grows && b_grows) ? room_both[39] :
-                            a_grows ? room_a[39] :
-                            b_grows ? room_b[39] : room[39];
+  // Bit 39 of a room is its sign only while the new bytes stay below 2^39,
+  // because the host keeps the outstanding credit below 2^39. A frame with
+  // 2^39 new bytes or more always exceeds it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [40:0] a_new = md_a_end - {1'b0, a_highest};
+  wire [40:0] b_new = md_b_end - {1'b0, b_highest};
+  wire [40:0] b_over_a = md_b_end - md_a_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire a_new_large = a_grows && (a_new[40] || a_new[39]);
+  wire b_new_large = b_grows && (b_new[40] || b_new[39]);
+  wire b_over_a_large = md_b_above_a && (b_over_a[40] || b_over_a[39]);
+  wire b_new_large_after_a = a_grows ? b_over_a_large : b_new_large;
+
+  wire a_conn_bad = a_new_large || (a_grows ? room_a[39] : room[39]);
+  wire b_conn_bad = b_new_large || (b_grows ? room_b[39] : room[39]);
+  wire b_conn_bad_after_a = md_same_slot ? (b_new_large_after_a || (max_grows ? room_same[39] : room[39])) :
+                            b_new_large || ((a_grows && b_grows) ? room_both[39] :
+                                            a_grows ? room_a[39] :
+                                            b_grows ? room_b[39] : room[39]);
 
   // frame outcomes
   wire a_pass = md_a_present && a_open && !a_final_bad && !a_credit_bad && !a_conn_bad;
@@ -229,9 +242,13 @@ module qrx_modify (
     host_ac = md_ac;
     host_st = md_sta;
     case (md_code)
+      // An initialized connection or an open slot is kept, so that a copy
+      // sent again after a register-port reset undoes no commit.
       CONN_INIT: begin
-        host_rx = {1'b1, 127'd0};
-        host_ac = {88'd0, argument};
+        if (!connection_valid) begin
+          host_rx = {1'b1, 127'd0};
+          host_ac = {88'd0, argument};
+        end
       end
       CONN_GRANT: begin
         host_ac = {md_ac[127:40], grant_ahead ? argument : limit};
@@ -241,7 +258,8 @@ module qrx_modify (
         host_ac = 128'd0;
       end
       STREAM_OPEN: begin
-        host_st = {6'd0, 1'b1, 1'b0, argument, 40'd0, 40'd0};
+        if (!a_open)
+          host_st = {6'd0, 1'b1, 1'b0, argument, 40'd0, 40'd0};
       end
       STREAM_GRANT: begin
         host_st = {md_sta[127:120], stream_raise ? argument : a_credit, md_sta[79:0]};
@@ -274,7 +292,7 @@ module qrx_modify (
     fd_accepted <= accepted;
     fd_event_candidate <= !md_host && md_has_rx && accepted;
     fd_ack_eliciting <= md_ack_eliciting;
-    fd_clear_ranges <= md_host && ((md_code == CONN_INIT) || (md_code == CONN_CLOSE));
+    fd_clear_ranges <= md_host && (((md_code == CONN_INIT) && !connection_valid) || (md_code == CONN_CLOSE));
     fd_result <= result;
     fd_status_a <= status_a;
     fd_status_b <= status_b;
