@@ -286,6 +286,10 @@ the connection credit unchanged. Frame B is checked against the state that
 frame A leaves. The connection total and limit are kept modulo 2^40 and
 compared by signed modular differences. A connection keeps running past
 2^40 bytes as long as the host keeps the outstanding credit below 2^39.
+The sign of such a difference holds only while a frame's new bytes stay
+below 2^39, so a frame with 2^39 new bytes or more fails the connection
+check outright, whatever the difference shows. A stream credit can reach
+2^40 - 1, so one frame can bring that many.
 
 The fold keeps a run longer than 127 by its top 127 numbers and drops a run
 whose gap no longer fits, together with the ranges below it. Reporting
@@ -1284,8 +1288,11 @@ it, finishes that command without raising its acknowledge, and takes the
 next high level as a new command. The acknowledge of the old command
 cannot complete a later one. The host's side of the port is in the same
 reset domain. Commands are idempotent, and one that was cut off may be sent
-again. The behaviour at the ports is given in the Lakeside-QRX interface,
-section Resets.
+again. Commits of its context can be applied between the two copies, so
+``CONN_INIT`` and ``STREAM_OPEN`` change only a context that is closed, and
+a second copy leaves the commits since the first in place. The host closes
+a context before it initializes it again. The behaviour at the ports is
+given in the Lakeside-QRX interface, sections Commands and Resets.
 
 Test
 ----
