@@ -382,8 +382,8 @@ outputs, the path must stay within 943 ps, with no hold check, for example::
    set_max_delay -ignore_clock_latency 943 -through [get_pins QRX/rst_n] -to ENGINE_REGISTERS
    set_false_path -hold -through [get_pins QRX/rst_n] -to ENGINE_REGISTERS
 
-where ``QRX`` is the block's instance. The path from the top's reset source to
-``rst_n`` is bounded by the top as well. In the views of the release layout
+where ``QRX`` is the block's instance. The top's reset source is a register
+on ``clk``, and the path from it to ``rst_n`` is timed by the top as well. In the views of the release layout
 the longest arc, at an edge of 0 ps and a load of 4 fF, is 277.7 ps at SS
 (``trn_ack_valid``), 199.8 ps at TT and 155.8 ps at FF (release 1.1, run
 r19).
@@ -741,7 +741,8 @@ Clocks and resets at the boundary
      - 100 MHz in both modes, asynchronous to ``clk``
    * - ``rst_n``
      - north, M5
-     - core reset, active low, asserted asynchronously, released at any time
+     - core reset, active low, asserted from a register on ``clk`` whose
+       path the top times (see below), released at any time
    * - ``reg_rst_n``
      - west, M4
      - register-port reset, active low, asserted asynchronously, released at
@@ -758,10 +759,13 @@ The readies and valids that the block drives on ``clk`` links
 ``trn_vrd_valid``, ``trn_ack_valid``) fall as soon as ``rst_n`` is asserted,
 through the synchronizer's clear and a gate, without waiting for a clock
 edge. The block bounds its part of this path with a written exception (see
-Reset to output under Hand-off views). The top must bound the rest, from its reset source to ``rst_n`` and from these
-outputs to the engines' registers, so that an engine does not count a
-transfer at the edge at which the block's reset clears the logic behind the
-port.
+Reset to output under Hand-off views). The top asserts ``rst_n`` from a
+register on ``clk`` and times the path from that register through
+``rst_n`` and these outputs to the engines' registers within the bound of
+Reset to output, so that an engine does not count a transfer at the edge
+at which the block's reset clears the logic behind the port. From any other
+source the path would not be a timed one. The release of ``rst_n`` stays
+free.
 
 Port timing
 -----------
@@ -860,19 +864,17 @@ clock trunks and buses below were signed off with no other metal above
 them. The grid below M9 is described in the Lakeside-QRX specification,
 section Power grid.
 
-The block's share of the supply budget is its limit of 3% of the supply
-for each rail, measured from its M9 pins, with the supply held ideal at
-those pins. Sign-off measures it at the power corner (TT, 0.7 V), where 3%
-is 21 mV, and the block signs off only within it. The drop measured on the
-layout of release 1.4 (run r36, as on release 1.3's in run r34) is 6.2 mV
-on VDD and 11.3 mV on VSS at TT, 0.89% and 1.62% of 0.7 V. The same 11.3 mV
-is 1.80% of the slow corner's 0.63 V. No drop was measured at the slow
-corner itself.
-
-The chip's own grid, from the bumps to the block's M9 pins, adds its drop
-to the block's. The chip's budget for each rail must therefore hold its
-own drop to each copy's pins and, on top of it, the block's 3% (21 mV at
-TT), for each of the two copies.
+The static IR-drop limit of the specification is 3% of the supply for
+each rail, and it is shared between the block and the chip, because their
+drops add. The block takes 2%, measured from its M9 pins with the supply
+held ideal there, which is 14 mV at the power corner (TT, 0.7 V), and it
+signs off only within that share. The remaining 1% (7 mV at TT) is the
+chip's, for its grid from the bumps to each copy's M9 pins, for each of the
+two copies. The drop measured on the layout of release 1.4 (run r36, as on
+release 1.3's in run r34) is 6.2 mV on VDD and 11.3 mV on VSS at TT, 0.89%
+and 1.62% of 0.7 V, and on the fast grade's layout 1.79% on VSS (run r40),
+both within the block's share. The same 11.3 mV is 1.80% of the slow
+corner's 0.63 V. No drop was measured at the slow corner itself.
 
 The block draws 79.8 mW at TT on the sustained workload of the testbench
 (release 1.4, run r36, as release 1.3 in run r34), split by the sign-off as

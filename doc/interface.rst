@@ -28,7 +28,8 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously
+     - core reset, active low, asserted from a register on ``clk`` and
+       released at any time (see Resets)
    * - ``reg_clk``
      - in
      - 1
@@ -254,11 +255,13 @@ every seven cycles.
 A commit or host command that reads or writes the RX macro of a request's
 bank can hold the request back, by a bounded time whatever the rate of
 commits and commands. With the response link ready, a response is valid
-at most 16 cycles after its request's transfer, or 12 cycles while every
-decode in flight names a connection of one bank, and ``cry_dec_req_ready``
-is never low for more than five consecutive cycles. The worst case is a
-request behind another request of a different bank, each of which waits
-five cycles for its RX macro.
+at most 16 cycles after its request's transfer, or 12 cycles if every
+decode in flight during its life names a connection of one bank, and
+``cry_dec_req_ready`` is never low for more than five consecutive cycles.
+The worst case is a request behind another request of a different bank,
+each of which waits five cycles for its RX macro. A stalled decode response
+link holds back no commit, and a stalled verdict or event link holds back
+no decode.
 
 A decode sees every commit whose verdict was transferred before the decode
 request was transferred, and no commit transferred after the decode
@@ -456,7 +459,7 @@ whole ACK state of the connection after the commit that sent it.
      - 1
 
 An accepted packet sends a pair when it is ack-eliciting or when its commit
-changes the ranges. A duplicate, a packet that is too old and a commit on an
+changes the range fields (gap, length or count) of the AC word. A duplicate, a packet that is too old and a commit on an
 uninitialized connection send no event. Events of one connection leave in
 commit order.
 
@@ -624,12 +627,13 @@ edge of ``reg_clk``.
 2. The block carries out the command and raises ``reg_ack``. After a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host drops ``reg_req``.
-4. The block drops ``reg_ack``. The host raises ``reg_req`` again only
-   after it has seen ``reg_ack`` low.
+4. The block drops ``reg_ack`` at the ``reg_clk`` edge after the one that
+   samples ``reg_req`` low. The host raises ``reg_req`` again only after
+   it has seen ``reg_ack`` low.
 
 The registers at the ID and STATUS addresses are held in the register-port
-domain and answer within a few ``reg_clk`` cycles, even while the core is in
-reset. Every other address is carried out by the core, which copies the
+domain and raise ``reg_ack`` at the ``reg_clk`` edge after the one that
+samples ``reg_req``, even while the core is in reset. Every other address is carried out by the core, which copies the
 address, data and write flag in the cycle in which it first sees the
 request. The core first sees a request later than two ``reg_clk`` periods
 after the ``reg_clk`` edge that first samples ``reg_req`` high for it,
@@ -653,7 +657,10 @@ core in two steps, and the level then passes a synchronizer on ``clk``.
      - bit 0 ``ready``, high when the core is out of reset and its reset
        sweep has ended, and bit 1 ``core_reset``, set when the core was
        reset since this bit was last cleared (1 after a reset of the
-       register-port domain) and cleared by a write of 1
+       register-port domain), held at 1 while ``ready`` is 0, and cleared
+       by a write of 1. Both bits show a core reset, and the end of its
+       sweep, within four ``reg_clk`` cycles. The host clears
+       ``core_reset`` before it initializes its contexts again
    * - 0x0010 to 0x001C
      - ``ARG0`` to ``ARG3``
      - RW
@@ -725,7 +732,7 @@ Command bits [15:4] and [31:26] are ignored.
      - ST word copied to the results
 
 Any other opcode completes and changes nothing. A grant on a context that
-is closed or not initialized still writes its limit. A credit grant writes
+is closed or not initialized follows the same rule as on an open one. A credit grant writes
 an absolute limit, as the MAX_DATA and MAX_STREAM_DATA frames of RFC 9000
 do.
 
@@ -774,19 +781,25 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a reset synchronizer two edges of its clock after the reset pin
-rises.
+rises. The five reset-gated readies and valids of the ``clk`` links fall on
+the assertion of ``rst_n`` without a clock edge, so ``rst_n`` is asserted
+from a register on ``clk``, and the top times the path from that register
+through ``rst_n`` to the engines' registers within the bound that the
+integration notes give (section Reset to output). The release of
+``rst_n`` stays free.
 
 **Core reset** (``rst_n``). Every commit, decode, verdict and event held in
 the block is dropped, and every context is cleared by the reset sweep, which
 writes zeros to the twelve macros in 256 cycles after the release. From the
 assertion until the sweep ends, ``cry_dec_req_ready`` and ``cry_cmt_ready``
-are low, ``cry_dec_rsp_valid``, ``trn_vrd_valid`` and ``trn_ack_valid`` are
-low, and no core command is acknowledged. Each port accepts in the first
-cycle after the sweep ends, 259 ``clk`` edges after ``rst_n`` rises
-(``STATUS.ready`` then rises in the register-port domain).
-``STATUS.core_reset`` is set. A register command still requested
-when the sweep ends is then carried out. A command that had completed before
-the reset may still be acknowledged afterwards, with its read data.
+are low, and ``cry_dec_rsp_valid``, ``trn_vrd_valid`` and ``trn_ack_valid``
+are low. From four ``reg_clk`` cycles after the assertion until the sweep
+ends, no core command is acknowledged. A command that had completed before
+the assertion may be acknowledged within those four cycles, with its read
+data. Each port accepts in the first cycle after the sweep ends, 259
+``clk`` edges after ``rst_n`` rises (``STATUS.ready`` then rises in the
+register-port domain). ``STATUS.core_reset`` is set. A register command
+still requested when the sweep ends is then carried out.
 
 A core reset can fall between the two events of a pair, so the window event
 of the last pair before a reset may arrive without its range event. The
@@ -794,12 +807,15 @@ transport engine discards a window event that is not followed by its range
 event before the core reset, and rebuilds its ACK state from the first pair
 after it.
 
-**Register-port reset** (``reg_rst_n``). ``reg_ack`` falls and the request
-level to the core falls. The host's side of the port is in the same reset
-domain and drops ``reg_req``. A command that the core has already started is
-finished but not acknowledged, and the core takes the next request level as
-a new command. ``STATUS.core_reset`` reads 1 after this reset. The port
-samples ``reg_req`` from the first ``reg_clk`` edge after the release.
+**Register-port reset** (``reg_rst_n``). ``reg_ack`` falls at the first
+``reg_clk`` edge after the assertion, and the request level to the core
+falls. The host's side of the port is in the same reset domain and drops
+``reg_req``. A command that the core has already started is finished but
+not acknowledged, and the core takes the next request level as a new
+command. ``STATUS.core_reset`` reads 1 after this reset. The port samples
+``reg_req`` from the first ``reg_clk`` edge after the release, and the host
+raises ``reg_req`` no earlier than the first ``reg_clk`` edge after the
+release.
 
 This rests on two timing facts of the block. The core samples the request
 level through its synchronizer within three ``clk`` cycles, and the front

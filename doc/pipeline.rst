@@ -55,7 +55,7 @@ Cycle ``t`` is the IS cycle of the op.
        command completed
 
 Uncontended, a verdict is valid in the sixth cycle after the transfer of its
-commit and the window event in the ninth.
+commit (the seventh for a split commit) and the window event in the ninth.
 
 Ops and quarter masks
 ---------------------

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 100000                      # twice the planned 50,000
 
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 2.0                   # the block's share of the 3% of the requirements; the chip's grid to the block's pins takes the rest
 clock_slew_ps = 50
 
 [timing]
