@@ -2,10 +2,13 @@ Lakeside-QRX verification
 =========================
 
 The block is checked by one self-checking top-level testbench (``qrx_tb``)
-written from the Lakeside-QRX interface alone, against a reference model of
-the block in SystemVerilog. The testbench instantiates ``qrx`` once, with
-its default parameters, and sees only its ports. It reads its vectors from
-tests/cases and writes no files.
+written from the Lakeside-QRX interface, against a reference model of the
+block in SystemVerilog. Only the tests of findings C1 and C2 of the
+Lakeside-QRX design review, and the closing of contexts in use that came
+with them, were written with knowledge of the RTL, as given under Limits.
+The testbench instantiates ``qrx`` once, with its default parameters, and
+sees only its ports. It reads its vectors from tests/cases and writes no
+files.
 
 Reference model
 ---------------
@@ -16,11 +19,20 @@ interface, and applies to them the commit semantics, the frame and
 connection credit checks, the ACK fold and the host commands. It returns the
 verdict and the event pair of each commit and the word of each read command.
 The packet number is reconstructed as in RFC 9000, section A.3, with the
-expected number and both bounds as signed 64-bit values.
+expected number and both bounds as signed 64-bit values. A frame with 2^39
+new bytes or more fails the connection check whatever the modular room
+shows, and ``CONN_INIT`` and ``STREAM_OPEN`` change only a closed context,
+as the Lakeside-QRX interface gives them in sections Commit semantics and
+Register port.
 
 The model is checked on its own by ``qrx_model_check`` (tb/qrx_model_check.sv)
 against two vector files written by tb/make_cases.py, which computes the
 same rules a second way, with unbounded integers and sets of packet numbers.
+It also holds directed cases of its own. Among them, the cases of finding
+C1 take frames with 2^39 - 1, 2^39 and 2^39 + 1001 new bytes, alone, after
+a frame A on another slot and on the same slot, and at an outstanding
+credit of 2^39 - 1. Those of C2 send ``CONN_INIT`` and ``STREAM_OPEN``
+twice around a commit, then once more after a close.
 
 .. list-table:: Vector files
    :header-rows: 1
@@ -45,12 +57,17 @@ same rules a second way, with unbounded integers and sets of packet numbers.
 
 The model check is built and run from the project root with::
 
-   verilator --binary --timing --top-module qrx_model_check -Mdir build/tb/model/obj \
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+     --top-module qrx_model_check -Mdir build/tb/model/obj \
      tb/qrx_model.sv tb/qrx_model_check.sv
    build/tb/model/obj/Vqrx_model_check
 
-It prints ``MODEL PASS`` after 12,991 comparisons. With one expected value
-changed in each vector file it prints two ``MODEL FAIL`` lines.
+Without the three warning options Verilator 5.046 stops at the width
+warnings of the model and its check. The check prints ``MODEL PASS`` after
+13,021 comparisons (run r41). The model without the two rules of C1 and C2
+fails 13 of them, all in the directed cases above (run r41). With one
+expected value changed in each vector file the check prints two
+``MODEL FAIL`` lines.
 
 Testbench
 ---------
@@ -69,7 +86,8 @@ monitor keeps the receive word before and after every commit and accepts a
 response that matches any of them in that window. Each event pair is
 rebuilt into the set of acknowledged packet numbers, compared with the set
 that the model's words give, and every number in it must have been accepted
-on that connection since it was initialized.
+on that connection since the ``CONN_INIT`` or ``CONN_CLOSE`` that last
+cleared its ranges.
 
 The host process drives the four-phase register handshake on ``reg_clk``
 and randomizes address and data once ``reg_ack`` is seen. Random traffic
@@ -79,6 +97,11 @@ that end within the present credit meet a stream grant. Every other command
 of the random traffic waits until no commit offered or decode in flight
 names its context. The crossing phases of ``replay`` and ``backpressure``
 drop that restriction.
+
+A connection or stream slot in use is closed before it is initialized or
+opened again, as the interface requires of the host. The random traffic
+does so in three cases of four and otherwise sends the command again, which
+must leave the context unchanged.
 
 Commands among commits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -113,12 +136,13 @@ output is dropped, and any word on which the rest differ is read back with
 
 A decode and a ``CONN_INIT`` or ``CONN_CLOSE`` on its connection may meet
 in either order while no commit on that connection is in flight. The
-monitor accepts the decode of the RX word before or after the command. It
-holds the decode to the word before when the response was transferred at
-or before the ``reg_clk`` edge that sampled the request, and to the word
-after when the request was transferred at or after the rising edge of
-``reg_ack``. A decode that meets both a commit and such a command fails,
-because no run sends one.
+monitor accepts the decode of the RX word before or after the command, and
+after a ``CONN_INIT`` on an initialized connection the word after is the
+word before. It holds the decode to the word before when the response was
+transferred at or before the ``reg_clk`` edge that sampled the request, and
+to the word after when the request was transferred at or after the rising
+edge of ``reg_ack``. A decode that meets both a commit and such a command
+fails, because no run sends one.
 
 Decode bounds under load
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,9 +224,11 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - every vector of decode.hex on four connections, one per bank, one
        decode at a time with no commit in flight, each exactly 6 cycles;
        prints ``FIGURE decode_cycles``; then 1,200 packets with a decode each
-       on four connections with random readies; then 48 rounds of a
-       ``CONN_INIT`` or ``CONN_CLOSE`` among 32 decodes on its own
-       connection, with no commit in flight on it; then the load phase,
+       on four connections with random readies; then 48 rounds of 32
+       decodes on one of eight connections that have received, with no
+       commit in flight on it, among which come in turn a ``CONN_CLOSE``, a
+       ``CONN_INIT`` of the connection closed before the decodes, or a
+       ``CONN_CLOSE`` and then a ``CONN_INIT``; then the load phase,
        3,000 cycles on bank 2 with decodes offered back to back to four
        connections, a commit offered every three cycles to the same
        connections, ``READ_RX``, ``CONN_INIT`` and ``CONN_CLOSE`` on four
@@ -235,8 +261,15 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
      - every command and undefined opcode, grants behind, equal, 2^39 and
        2^39 - 1 ahead, writes to aliases of ``COMMAND``, closed contexts,
        and the connection total carried past 2^40 with grants ahead modulo
-       2^40
-     - R6 (absolute grants), R14
+       2^40; then, on contexts of their own, 2^39 + 1001 new bytes against a
+       credit of 1000, frame B alone with 2^39 - 1 to 2^39 + 1001 new bytes,
+       after frame A on another slot and on its own slot, and below or above
+       a frame A that failed, and frames at an outstanding credit of
+       2^39 - 1, each held to the outcome that the interface gives as well
+       as to the model; then 800 random frames near 2^40, near 2^39 new
+       bytes and near the credit left, one commit at a time, of which at
+       least 20 must be frames that the modular room alone lets through
+     - R6 (absolute grants), R14, C1
    * - ``ranges``
      - every sequence of ranges.hex on its own connection, back to back,
        with the AC word read back after six of them
@@ -254,9 +287,16 @@ releases both resets at 32 ns, waits for the sweep and checks ``ID`` and
        followed by an ``ID`` read at the first edge and the grant repeated,
        four times while a command waits for event credit, with the next
        command (a write read back, or a stream grant) sent while the old one
-       waits or after it has finished, and once in random traffic
-     - R6, R15, reset in mid-traffic, access in the first cycle after the
-       release
+       waits or after it has finished, and once in random traffic; then a
+       ``CONN_INIT`` and a ``STREAM_OPEN`` among commits of their context
+       every three cycles, each cut off by ``reg_rst_n`` at the first
+       verdict that shows it carried out and before ``reg_ack``, and sent
+       again after 300 bytes or a FIN between the two copies. A replay of
+       a packet accepted before the second copy, 800 bytes against the 700
+       left and a frame past the final size must then fail as the
+       interface gives
+     - R6, R15, C2, reset in mid-traffic, access in the first cycle after
+       the release
    * - ``backpressure``
      - random traffic and commands with each output ready held low for 600
        cycles, all three low, then random and bursty readies; then 90
@@ -310,36 +350,57 @@ next. With them the twelve runs pass on the frozen RTL (run r15) in 5.0 to
 ``replay``, ``credit``, ``corereset``, ``regreset`` and ``backpressure``, and
 seeds 4 to 20 of the random run, also pass. The bracket was then narrowed
 to the interface's least delay of two ``reg_clk`` periods, and the twelve
-runs pass again (run r17). The figures below are from r17.
+runs pass again (run r17).
+
+The rules of findings C1 and C2 were mended next, the testbench closes a
+context in use before it initializes or opens it again, and the tests of
+the two findings were added to ``credit`` and ``regreset`` (run r41). The
+twelve runs pass on the mended RTL (5b3eaeb) in 5.9 s of wall time
+together, run one after the other, between 0.23 s (``ranges``) and 0.88 s
+(``random +seed=3``) each. The sign-off's bench check gives 2.9 s of
+simulation for all twelve. ``workload`` and ``decode`` give 424.2 and 6 as
+before. ``credit`` meets 55 random frames that the modular room alone lets
+through. In ``regreset`` the register-port reset comes 38.6 ns after the
+request of the first ``CONN_INIT`` and 38.7 ns after that of the first
+``STREAM_OPEN``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - Measure
-     - Result
+     - r17
+     - r41
    * - commands in ``backpressure`` with commits on their context queued or
        inside the bracket
      - 80 of 90 rounds, 35 of them with the commit queue full, at most 16
        commits inside one bracket and 17 worlds held at once
+     - 76 of 90 rounds, 35 with the commit queue full, at most 21 commits
+       inside one bracket and 17 worlds
    * - the same in ``replay``
      - 86, 42 with the commit queue full, at most 19 commits inside one
        bracket and 17 worlds
+     - 88, 40 with the commit queue full, at most 19 commits and 17 worlds
    * - trace of mc_host_order.txt in ``replay``
      - 4 ack-eliciting commits pass with the event link held low. With 5,
        4, 3 and 2 of them ahead, C0, C1 and C2 are accepted before the close
+     - the same
    * - decodes against a ``CONN_INIT`` or ``CONN_CLOSE`` in ``decode``
      - 857 in either order, 532 held to the word before and 633 to the word
        after
+     - 846 in either order, 1,031 held to the word before and 1,170 to the
+       word after
    * - load phase of ``decode``
      - 1,204 decodes and 804 commits in 3,202 cycles, largest response time
        10 cycles (bound 12), longest ready-low stretch 3 cycles (bound 5).
        Seeds 2 to 5 give 10 and 3 as well
+     - 1,141 decodes and 837 commits in 3,435 cycles, largest response time
+       10 cycles, longest ready-low stretch 3 cycles. Seeds 2 to 5 not run
 
 The target ``bench-patches`` (scripts/bench_patches.mk) applies each listed
 patch to a copy of the RTL in its build folder, builds the testbench on it
-and requires the named run to fail with the named message. Both patched
-runs fail as listed.
+and requires the named run to fail with the named message. All five
+patched runs fail as listed (run r41).
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +418,29 @@ runs fail as listed.
      - ``verdict of a commit queued before command 3 on 1 on its context:
        got 000000006c010a2c, expected 0000000010010a2c``, which is C0 of
        the trace given ``UNINIT`` instead of ``ACCEPTED``
+   * - new_bytes_check_off.patch (the connection check without the bound on
+       new bytes)
+     - ``credit``
+     - ``verdict of 2^39 + 1001 new bytes on slot 34 against a credit of
+       1000: got 00000000100c000a, expected 00000000500c000a``, frame A
+       given ``OK`` instead of ``CONN_CREDIT``
+   * - init_overwrites.patch (``CONN_INIT`` clears an initialized
+       connection)
+     - ``regreset``
+     - ``verdict of a replay on connection 40 after CONN_INIT was sent
+       again (packet 5077): got 00000000002811de, expected
+       00000000042811de``, the replay given ``ACCEPTED`` instead of
+       ``DUPLICATE``
+   * - open_overwrites.patch (``STREAM_OPEN`` clears an open slot)
+     - ``regreset``
+     - ``verdict of a frame past the final size of slot 52 after
+       STREAM_OPEN was sent again: got 000000001029123a, expected
+       000000003029123a``, frame A given ``OK`` instead of ``FINAL_SIZE``
+
+All twelve runs were also run on each of the three new patches in r41. On
+new_bytes_check_off.patch only ``credit`` and the three random runs fail.
+On either of the other two only ``regreset`` and ``random +seed=3`` fail,
+and ``regreset`` fails only in its C2 tests.
 
 The target was also seen to fail on a patch that does not apply, on an
 empty patch and on a patch that leaves the run passing. The decode bounds
@@ -375,7 +459,10 @@ the ``read_gate`` and ``md_has_rx`` mutants below.
 The sign-off's gate simulation runs all twelve runs, with every check
 above, on the synthesized and the routed netlist from three random starts
 and from all ones, and all pass on the release layout (runs r10 and r16).
-The routed netlist drives ``scan_out`` from its stitched chains.
+The routed netlist drives ``scan_out`` from its stitched chains. The
+coverage, mutant and gate simulation figures were made before the tests of
+C1 and C2 were added. In r41 the sign-off's design and bench checks pass on
+the testbench as it now is.
 
 Surviving mutants
 -----------------
@@ -618,11 +705,30 @@ acknowledged number was accepted uses the numbers accepted in any world.
 The events themselves are compared with each world exactly.
 
 Commands whose place among the commits matters meet them only in the
-crossing rounds of ``replay`` and ``backpressure``, with commits that those
-rounds write, and never while a reset is asserted. A command cut off by the
-register-port reset is kept both as not run and at each split point. The
-random runs keep their own restriction to grants that commute with the
-commits they meet.
+crossing rounds of ``replay`` and ``backpressure`` and in the C2 tests of
+``regreset``, with commits that those tests write. Only the C2 tests assert
+a reset, the register-port reset, while such a command is open. A command
+cut off by the register-port reset is kept both as not run and at each
+split point. The random runs keep their own restriction to grants that
+commute with the commits they meet.
+
+The tests of findings C1 and C2, and the closing of a context in use before
+it is initialized or opened again, were written after the change of
+qrx_modify.v that mends the two findings had been read, so they are not
+written from the specification alone. The random frames of C1 in ``credit``
+are offered one commit at a time, each drawn once the one before has been
+applied, so they never meet in the pipeline. The count of frames that the
+modular room alone lets through looks only at a frame checked alone (frame
+A, or frame B without frame A), never at frame B after frame A. Each command
+of the C2 tests is cut off at one point only, the first verdict that shows
+it carried out, and the run fails if ``reg_ack`` has risen by then. No
+commit meets the second copy of either command. The random traffic sends a
+``CONN_INIT`` or ``STREAM_OPEN`` again to a context in use in one case of
+four, and of the random runs only ``+seed=3`` fails on either overwrite
+patch (run r41). The load phase of ``decode`` still sends ``CONN_INIT`` to
+initialized connections, where it changes nothing and only loads the RX
+macro. init_overwrites.patch leaves the RTL comment on kept contexts in the
+patched copy.
 
 The decode bounds are judged only in the load phase of ``decode``, on bank
 2 with the response link held ready, and the host commands of that phase

@@ -9,11 +9,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BENCH_PATCH_CELLS = $(BENCH_PATCH_DIR)/cells/asap7.v
 
 # each patch of the RTL names the run that must fail on it, and the message
-BENCH_PATCHES = decode_five_in_flight host_barrier_off
+BENCH_PATCHES = decode_five_in_flight host_barrier_off new_bytes_check_off init_overwrites open_overwrites
 bench_patch_run_decode_five_in_flight = +test=decode
 bench_patch_message_decode_five_in_flight = decode request ready with 4 decodes in flight
 bench_patch_run_host_barrier_off = +test=replay
 bench_patch_message_host_barrier_off = verdict of a commit queued before command 3 on 1 on its context
+bench_patch_run_new_bytes_check_off = +test=credit
+bench_patch_message_new_bytes_check_off = verdict of 2^39 + 1001 new bytes on slot 34 against a credit of 1000
+bench_patch_run_init_overwrites = +test=regreset
+bench_patch_message_init_overwrites = verdict of a replay on connection 40 after CONN_INIT was sent again
+bench_patch_run_open_overwrites = +test=regreset
+bench_patch_message_open_overwrites = verdict of a frame past the final size of slot 52 after STREAM_OPEN was sent again
 
 # the bench as the sign-off builds it: design.json's files, top, timescale and first clock
 bench_json = python3 -c "import json; d = json.load(open('design.json')); print($(1))"

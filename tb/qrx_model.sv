@@ -241,7 +241,7 @@ package qrx_model_pkg;
       total = credit_word[79:40];
       sum = total + fresh;
       room = limit - sum;
-      if (room >= HALF40)
+      if (fresh >= HALF40 || room >= HALF40)
         return CONN_CREDIT;
 
       if (stop > {1'b0, highest})
@@ -330,8 +330,10 @@ package qrx_model_pkg;
       bit [39:0] ahead;
       case (opcode)
         CONN_INIT: begin
-          rx[index] = {1'b1, 127'd0};
-          ac[index] = {88'd0, argument};
+          if (!rx[index][127]) begin
+            rx[index] = {1'b1, 127'd0};
+            ac[index] = {88'd0, argument};
+          end
         end
         CONN_GRANT: begin
           ahead = argument - ac[index][39:0];
@@ -342,7 +344,10 @@ package qrx_model_pkg;
           rx[index] = '0;
           ac[index] = '0;
         end
-        STREAM_OPEN: st[index] = {6'd0, 1'b1, 1'b0, argument, 80'd0};
+        STREAM_OPEN: begin
+          if (!st[index][121])
+            st[index] = {6'd0, 1'b1, 1'b0, argument, 80'd0};
+        end
         STREAM_GRANT: begin
           if (argument > st[index][119:80])
             st[index][119:80] = argument;

@@ -715,12 +715,14 @@ module qrx_tb;
   endfunction
 
   function automatic void world_command(qrx_world world, bit [3:0] opcode, int index, bit [39:0] argument);
+    bit cleared;
+    cleared = opcode == CONN_CLOSE || (opcode == CONN_INIT && !world.model.rx[index][127]);
     world.model.command(opcode, 10'(index), argument);
     if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST) begin
       world.result_word = world.model.result;
       world.result_known = 1'b1;
     end
-    if (opcode == CONN_INIT || opcode == CONN_CLOSE) begin
+    if (cleared) begin
       world.fresh = 1'b1;
       world.fresh_conn = index;
       world.fresh_numbers.delete();
@@ -839,11 +841,19 @@ module qrx_tb;
     rx_log_after.delete();
   endfunction
 
+  // directed packets by tag, named in the message when their verdict differs
+  string packet_label[int];
+  bit [63:0] label_verdict[int];
+  bit [9:0] label_outcome[int];
+  int directed_tags[$];
+  bit [63:0] last_verdict = '0;
+
   function automatic void take_verdict();
     bit [63:0] expected;
     qrx_world kept[$];
     string seen;
     int number;
+    int tag;
     verdict_total++;
     if (verdict_total == window_first)
       window_first_cycle = cycle;
@@ -854,11 +864,13 @@ module qrx_tb;
     if (trace)
       $display("%0d verdict %h", cycle, trn_vrd_data);
     seen = "";
+    tag = -1;
     foreach (worlds[w]) begin
       if (worlds[w].verdicts.size() == 0)
         continue;
       expected = worlds[w].verdicts.pop_front();
       seen = {seen, $sformatf(" %h", expected)};
+      tag = int'(expected[15:0]);
       if (trn_vrd_data === expected)
         kept.push_back(worlds[w]);
     end
@@ -868,6 +880,8 @@ module qrx_tb;
       if (queued_before.exists(number))
         fail($sformatf("verdict of a commit queued before %s on its context: got %h, expected%s", queued_before[number],
                        trn_vrd_data, seen));
+      else if (packet_label.exists(tag))
+        fail($sformatf("verdict of %s: got %h, expected%s", packet_label[tag], trn_vrd_data, seen));
       else
         fail($sformatf("verdict: got %h, expected%s", trn_vrd_data, seen));
     end
@@ -875,6 +889,9 @@ module qrx_tb;
       keep_worlds(kept);
     if (queued_before.exists(number))
       queued_before.delete(number);
+    if (packet_label.exists(tag))
+      label_verdict[tag] = trn_vrd_data;
+    last_verdict = trn_vrd_data;
   endfunction
 
   // rebuild the ACK state from the pair and hold it against the model and the packets accepted
@@ -1149,7 +1166,10 @@ module qrx_tb;
       rx_log_request.push_back($realtime);
       rx_log_ack.push_back(1.0e18);
       rx_log_before.push_back(model.rx[window_index]);
-      rx_log_after.push_back(window_opcode == CONN_INIT ? {1'b1, 127'd0} : 128'd0);
+      if (window_opcode == CONN_CLOSE)
+        rx_log_after.push_back(128'd0);
+      else
+        rx_log_after.push_back(model.rx[window_index][127] ? model.rx[window_index] : {1'b1, 127'd0});
       if (rx_log_conn.size() > 64) begin
         void'(rx_log_conn.pop_front());
         void'(rx_log_request.pop_front());
@@ -1550,6 +1570,31 @@ module qrx_tb;
       commit_queue.push_back(data);
   endtask
 
+  // a packet with the outcome that the specification gives for it, which check_directed holds apart from the model
+  task automatic push_directed(string label, bit [255:0] data, bit [1:0] result, bit [3:0] status_a, bit [3:0] status_b);
+    int tag;
+    tag = int'(data[87:72]);
+    packet_label[tag] = label;
+    label_outcome[tag] = {status_b, status_a, result};
+    label_verdict.delete(tag);
+    directed_tags.push_back(tag);
+    push_commit(data);
+  endtask
+
+  function automatic void check_directed();
+    int tag;
+    foreach (directed_tags[n]) begin
+      tag = directed_tags[n];
+      if (!label_verdict.exists(tag))
+        fail($sformatf("no verdict of %s", packet_label[tag]));
+      else if (label_verdict[tag][35:26] != label_outcome[tag])
+        fail($sformatf("outcome of %s: result %0d with frame status %0d and %0d, expected %0d with %0d and %0d",
+                       packet_label[tag], label_verdict[tag][27:26], label_verdict[tag][31:28], label_verdict[tag][35:32],
+                       label_outcome[tag][1:0], label_outcome[tag][5:2], label_outcome[tag][9:6]));
+    end
+    directed_tags.delete();
+  endfunction
+
   task automatic push_decode(bit [47:0] request);
     while (decode_queue.size() >= queue_limit)
       @(negedge clk);
@@ -1730,6 +1775,7 @@ module qrx_tb;
   // commands on a context that no commit in flight can reach, so their place in commit order is free
   task automatic locked_command(bit [3:0] opcode, int index, bit [39:0] argument);
     bit slot;
+    bit again;
     slot = opcode >= STREAM_OPEN && opcode != READ_RX && opcode != READ_AC;
     if (slot)
       slot_locked[index] = 1'b1;
@@ -1737,13 +1783,20 @@ module qrx_tb;
       conn_locked[index] = 1'b1;
     while (context_busy(slot, index))
       @(negedge clk);
+
+    // a context in use is closed first, or now and then given the command again, which leaves it as it is
+    again = (opcode == CONN_INIT && model.rx[index][127]) || (opcode == STREAM_OPEN && model.st[index][121]);
+    if (again && random_below(4) != 0) begin
+      command(slot ? STREAM_CLOSE : CONN_CLOSE, index, 40'd0);
+      again = 1'b0;
+    end
     if (opcode == READ_RX || opcode == READ_AC || opcode == READ_ST)
       read_context(opcode, index);
     else
       command(opcode, index, argument);
-    if (opcode == CONN_INIT || opcode == CONN_CLOSE)
+    if (!again && (opcode == CONN_INIT || opcode == CONN_CLOSE))
       sent_any[index] = 1'b0;
-    if (opcode == STREAM_OPEN || opcode == STREAM_CLOSE)
+    if (!again && (opcode == STREAM_OPEN || opcode == STREAM_CLOSE))
       sent_highest[index] = 40'd0;
     if (slot)
       slot_locked[index] = 1'b0;
@@ -1814,16 +1867,29 @@ module qrx_tb;
     traffic_threads--;
   endtask
 
+  // a fresh context, closed first if it is in use
+  task automatic init_conn(int index, bit [39:0] limit);
+    if (model.rx[index][127])
+      command(CONN_CLOSE, index, 40'd0);
+    command(CONN_INIT, index, limit);
+  endtask
+
+  task automatic open_slot(int index, bit [39:0] credit);
+    if (model.st[index][121])
+      command(STREAM_CLOSE, index, 40'd0);
+    command(STREAM_OPEN, index, credit);
+  endtask
+
   task automatic setup_contexts(int conns, int slots, bit [39:0] conn_limit, bit [39:0] slot_credit);
     traffic_conns.delete();
     traffic_slots.delete();
     for (int n = 0; n < conns; n++) begin
-      command(CONN_INIT, n, conn_limit);
+      init_conn(n, conn_limit);
       traffic_conns.push_back(n);
       sent_any[n] = 1'b0;
     end
     for (int n = 0; n < slots; n++) begin
-      command(STREAM_OPEN, n, slot_credit);
+      open_slot(n, slot_credit);
       traffic_slots.push_back(n);
       sent_highest[n] = 40'd0;
     end
@@ -2199,10 +2265,18 @@ module qrx_tb;
         drain(1000);
       end
       largest = model.rx[conn][61:0];
+
+      // an init changes the word only on a closed connection, so its close comes before the decodes or among them.
+      // the close is given the init's argument, which it ignores, so that no ARG0 write delays the commands.
+      if (round % 3 == 1)
+        command(CONN_CLOSE, conn, 40'd1000);
       fork
         begin
           wait_cycles(random_below(60));
-          command(round % 3 == 0 ? CONN_CLOSE : CONN_INIT, conn, 40'd1000);
+          if (round % 3 != 1)
+            command(CONN_CLOSE, conn, 40'd1000);
+          if (round % 3 != 0)
+            command(CONN_INIT, conn, 40'd1000);
         end
         for (int n = 0; n < 32; n++) begin
           push_decode(decode_request(conn, largest + 62'(random_below(300)) - 62'd100, random_below(2)));
@@ -2431,7 +2505,7 @@ module qrx_tb;
       reg_read(ADDR_ARG0 + 16'(4 * n), value);
   endtask
 
-  // every command, credit grants, and connection credit past 2^40 bytes
+  // every command, credit grants, connection credit past 2^40 bytes, and frames with 2^39 new bytes or more
   task automatic run_credit();
     bit [31:0] value;
 
@@ -2506,6 +2580,10 @@ module qrx_tb;
     drain(1000);
     read_context(READ_AC, 6);
     read_context(READ_ST, 20);
+
+    // slot 41 is opened again below, and an open slot keeps its credit
+    command(STREAM_CLOSE, 41, 40'd0);
+    new_bytes();
   endtask
 
   // order-dependent commands crossed with commits queued on their context
@@ -2577,6 +2655,14 @@ module qrx_tb;
       opcode = opcodes[round % 9];
       slot = command_kind(opcode) == 2;
       index = slot ? cross_slots[random_below(8)] : cross_conns[random_below(8)];
+
+      // closed first, so that the init or open changes its context
+      if (opcode == CONN_INIT && model.rx[index][127]) begin
+        command(CONN_CLOSE, index, 40'd0);
+        sent_any[index] = 1'b0;
+      end
+      if (opcode == STREAM_OPEN && model.st[index][121])
+        command(STREAM_CLOSE, index, 40'd0);
       case (opcode)
         CONN_INIT: argument = 40'(5000 + random_below(60000));
         CONN_GRANT: argument = model.ac[index][39:0] + 40'(random_below(4000)) - 40'd500;
@@ -2662,7 +2748,7 @@ module qrx_tb;
     for (int variant = 0; variant < 4; variant++) begin
       errors_before = errors;
       command(CONN_INIT, 1, 40'd100000);
-      command(STREAM_OPEN, 1, 40'd100000);
+      open_slot(1, 40'd100000);
       set_ready(2, 0, 1);
       for (int n = 0; n < capacity + 1 - variant; n++) begin
         commit_queue.push_back(packet(3, number, 1'b1, '0, '0));
@@ -3033,7 +3119,8 @@ module qrx_tb;
     push_commit(packet(1, 62'd1, 1'b1, '0, '0));
   endtask
 
-  // register-port reset in mid-grant, while a command waits for event credit, and in mid-traffic
+  // register-port reset in mid-grant, while a command waits for event credit, in mid-traffic, and after the core
+  // has carried out a CONN_INIT or STREAM_OPEN
   task automatic run_reg_reset();
     bit [31:0] value;
     bit done;
@@ -3087,8 +3174,8 @@ module qrx_tb;
 
     // a command held back by event credit is cut off, and the next one must get its own acknowledge
     $display("command held back by event credit");
-    command(CONN_INIT, 30, 40'd1000);
-    command(CONN_INIT, 31, 40'd777);
+    init_conn(30, 40'd1000);
+    init_conn(31, 40'd777);
     command(STREAM_OPEN, 41, 40'd500);
     reg_write(ADDR_ARG0 + 16'd8, 32'hbeef_0002);
     // the next command comes while the old one waits, or after it has finished
@@ -3151,6 +3238,14 @@ module qrx_tb;
     wait_cycles(800);
     stop_traffic();
     traffic_stop = 1'b0;
+
+    // init and open sent again, from one outcome
+    drain(3000);
+    if (worlds.size() > 1)
+      settle_worlds();
+    set_readies(100, 1);
+    resend_init();
+    resend_open();
   endtask
 
   // long backpressure on each output link, then random readies everywhere
@@ -3217,5 +3312,342 @@ module qrx_tb;
       random_host(60);
     join_none
     traffic_for(12000);
+  endtask
+
+  // frames with 2^39 new bytes or more, which fail whatever the modulo of the connection credit gives
+  localparam bit [39:0] TOP_CREDIT = 40'hff_ffff_ffff;
+  int wrapped_frames = 0;
+
+  // a frame that would pass if the room left modulo 2^40 were the only check
+  function automatic void count_wrapped(bit [67:0] frame_data, int conn);
+    bit [127:0] word;
+    longint stop;
+    longint fresh;
+    bit [39:0] room;
+    if (!frame_data[0])
+      return;
+    word = model.st[frame_data[10:1]];
+    stop = longint'(frame_data[50:11]) + longint'(frame_data[66:51]);
+    fresh = stop - longint'(word[39:0]);
+    room = model.ac[conn][39:0] - model.ac[conn][79:40] - 40'(fresh);
+    if (word[121] && !word[120] && stop <= longint'(word[119:80]) && fresh >= longint'(HALF40) && room < HALF40)
+      wrapped_frames++;
+  endfunction
+
+  // ends near the top of the offsets, near 2^39 new bytes, near the credit left and near it plus 2^39, or among old bytes
+  function automatic bit [67:0] top_frame(int conn, int slot);
+    longint highest;
+    longint room;
+    longint stop;
+    longint offset;
+    int length;
+    highest = longint'(model.st[slot][39:0]);
+    room = longint'(40'(model.ac[conn][39:0] - model.ac[conn][79:40]));
+    length = random_below(4) == 0 ? 0 : random_below(2000);
+    case (random_below(6))
+      0: stop = longint'(TOP_CREDIT) - longint'(random_below(4096)) + 2;
+      1: stop = highest + longint'(HALF40) + longint'(random_below(7)) - 3;
+      2: stop = highest + room + longint'(random_below(7)) - 3;
+      3: stop = highest + longint'(HALF40) + room + longint'(random_below(7)) - 3;
+      4: stop = highest + longint'(random64() % 64'(room + 1));
+      default: stop = highest - longint'(random_below(3000));
+    endcase
+    offset = stop - longint'(length);
+    if (offset < 0)
+      offset = 0;
+    if (offset > longint'(TOP_CREDIT))
+      offset = longint'(TOP_CREDIT);
+    return frame(slot, 40'(offset), length, 1'b0);
+  endfunction
+
+  task automatic new_bytes();
+    bit [39:0] half;
+    int conn;
+    int slot_a;
+    int slot_b;
+    int conns[$];
+    int slots[$];
+    bit [61:0] number[int];
+    bit [67:0] frame_a;
+    bit [67:0] frame_b;
+    half = HALF40;
+
+    set_readies(100, 1);
+
+    // 2^39 + 1001 new bytes against a connection credit of 1000
+    reg_write(ADDR_ARG0, 32'd1000);
+    reg_write(ADDR_ARG0 + 16'd4, 32'd0);
+    command(CONN_INIT, 12, 40'd1000);
+    reg_write(ADDR_ARG0, 32'hffff_ffff);
+    reg_write(ADDR_ARG0 + 16'd4, 32'h0000_00ff);
+    command(STREAM_OPEN, 34, TOP_CREDIT);
+    push_directed("2^39 + 1001 new bytes on slot 34 against a credit of 1000",
+                  packet(12, 62'd1, 1'b1, frame(34, half + 40'd1000, 1, 1'b0), '0), ACCEPTED, CONN_CREDIT, ABSENT);
+    drain(1000);
+    check_directed();
+    read_context(READ_AC, 12);
+    read_context(READ_ST, 34);
+
+    // frame B alone, after A on another slot and after A on its own slot
+    command(STREAM_OPEN, 35, TOP_CREDIT);
+    command(STREAM_OPEN, 38, TOP_CREDIT);
+    command(STREAM_OPEN, 43, TOP_CREDIT);
+    command(STREAM_OPEN, 44, TOP_CREDIT);
+    push_directed("frame B alone with 2^39 + 1001 new bytes on a credit of 1000",
+                  packet(12, 62'd2, 1'b0, '0, frame(35, half + 40'd1000, 1, 1'b0)), ACCEPTED, ABSENT, CONN_CREDIT);
+    push_directed("frame B alone with 2^39 new bytes on a credit of 1000",
+                  packet(12, 62'd3, 1'b0, '0, frame(35, half - 40'd10, 10, 1'b0)), ACCEPTED, ABSENT, CONN_CREDIT);
+    push_directed("frame B alone with 2^39 - 1 new bytes on a credit of 1000",
+                  packet(12, 62'd4, 1'b0, '0, frame(35, half - 40'd11, 10, 1'b0)), ACCEPTED, ABSENT, CONN_CREDIT);
+    push_directed("frame B with 2^39 + 401 new bytes after 600 of A on slot 38",
+                  packet(12, 62'd5, 1'b1, frame(38, 40'd0, 600, 1'b0), frame(35, half + 40'd400, 1, 1'b0)),
+                  ACCEPTED, OK, CONN_CREDIT);
+    push_directed("frame B with 2^39 + 400 new bytes, the credit left and 2^39, after an empty A",
+                  packet(12, 62'd6, 1'b0, frame(38, 40'd600, 0, 1'b0), frame(35, half + 40'd399, 1, 1'b0)),
+                  ACCEPTED, OK, CONN_CREDIT);
+    push_directed("frame B with 2^39 + 101 new bytes over 300 of A on slot 34",
+                  packet(12, 62'd7, 1'b0, frame(34, 40'd0, 300, 1'b0), frame(34, half + 40'd400, 1, 1'b0)),
+                  ACCEPTED, OK, CONN_CREDIT);
+    push_directed("frame B spending the last 100 of the credit",
+                  packet(12, 62'd8, 1'b0, '0, frame(35, 40'd0, 100, 1'b0)), ACCEPTED, ABSENT, OK);
+    push_directed("2^39 + 1 new bytes with no credit left",
+                  packet(12, 62'd9, 1'b0, frame(38, half + 40'd600, 1, 1'b0), '0), ACCEPTED, CONN_CREDIT, ABSENT);
+    push_directed("frame B with 2^40 - 90 new bytes below frame A over the stream credit",
+                  packet(12, 62'd10, 1'b0, frame(43, 40'hff_ffff_fffb, 10, 1'b0), frame(43, 40'hff_ffff_ff9c, 10, 1'b0)),
+                  ACCEPTED, STREAM_CREDIT, CONN_CREDIT);
+    push_directed("frame B with 2^39 + 21 new bytes just above a frame A that failed",
+                  packet(12, 62'd11, 1'b0, frame(44, half + 40'd10, 1, 1'b0), frame(44, half + 40'd11, 10, 1'b0)),
+                  ACCEPTED, CONN_CREDIT, CONN_CREDIT);
+    drain(1000);
+    check_directed();
+    read_context(READ_AC, 12);
+    read_context(READ_ST, 34);
+    read_context(READ_ST, 35);
+    read_context(READ_ST, 44);
+
+    // outstanding credit of 2^39 - 1, the most that the host may leave
+    command(CONN_INIT, 16, half - 40'd1);
+    command(STREAM_OPEN, 40, TOP_CREDIT);
+    command(STREAM_OPEN, 41, TOP_CREDIT);
+    command(STREAM_OPEN, 42, TOP_CREDIT);
+    push_directed("2^39 - 1 new bytes on a credit of 2^39 - 1",
+                  packet(16, 62'd1, 1'b1, frame(40, half - 40'd2, 1, 1'b0), '0), ACCEPTED, OK, ABSENT);
+    drain(1000);
+    command(CONN_GRANT, 16, 40'hff_ffff_fffe);
+    push_directed("frame B with 2^39 - 1 new bytes after old bytes of A on slot 40",
+                  packet(16, 62'd2, 1'b1, frame(40, 40'd0, 100, 1'b0), frame(40, 40'hff_ffff_fffd, 1, 1'b0)),
+                  ACCEPTED, OK, OK);
+    drain(1000);
+    command(CONN_GRANT, 16, 40'h7f_ffff_fffd);
+    push_directed("frame B with 2^39 - 101 new bytes over 100 of A on slot 41",
+                  packet(16, 62'd3, 1'b1, frame(41, 40'd0, 100, 1'b0), frame(41, half - 40'd2, 1, 1'b0)),
+                  ACCEPTED, OK, OK);
+    drain(1000);
+    command(CONN_GRANT, 16, 40'hff_ffff_fffc);
+    push_directed("frame B with 2^39 new bytes over 1 of A on slot 42",
+                  packet(16, 62'd4, 1'b1, frame(42, 40'd0, 1, 1'b0), frame(42, half, 1, 1'b0)), ACCEPTED, OK, CONN_CREDIT);
+    push_directed("frame B alone with 2^39 new bytes on a credit of 2^39 - 2",
+                  packet(16, 62'd5, 1'b1, '0, frame(42, half + 40'd1, 0, 1'b0)), ACCEPTED, ABSENT, CONN_CREDIT);
+    drain(1000);
+    check_directed();
+    read_context(READ_AC, 16);
+    read_context(READ_ST, 40);
+    read_context(READ_ST, 41);
+    read_context(READ_ST, 42);
+
+    // random frames near the top of the offsets, each drawn once the one before has been applied
+    for (int n = 0; n < 4; n++) begin
+      conns.push_back(100 + n);
+      command(CONN_INIT, 100 + n, 40'(random64()) & (half - 40'd1));
+      number[100 + n] = 62'd1;
+    end
+    for (int n = 0; n < 8; n++) begin
+      slots.push_back(100 + n);
+      command(STREAM_OPEN, 100 + n, TOP_CREDIT);
+    end
+    for (int n = 0; n < 800; n++) begin
+      if (n % 25 == 24) begin
+        drain(1000);
+        conn = conns[random_below(4)];
+        command(CONN_GRANT, conn, model.ac[conn][79:40] + (40'(random64()) & (half - 40'd1)));
+      end
+      while (commit_queue.size() > 0)
+        @(negedge clk);
+      conn = conns[random_below(4)];
+      slot_a = slots[random_below(8)];
+      frame_a = top_frame(conn, slot_a);
+      frame_b = '0;
+      count_wrapped(frame_a, conn);
+      if (random_below(100) < 40) begin
+        slot_b = random_below(100) < 40 ? slot_a : slots[random_below(8)];
+        frame_b = top_frame(conn, slot_b);
+      end
+      else if (random_below(100) < 20) begin
+        frame_b = frame_a;
+        frame_a = '0;
+      end
+      push_commit(packet(conn, number[conn], random_below(2) == 0, frame_a, frame_b));
+      number[conn] += 62'(1 + random_below(2));
+    end
+    drain(2000);
+    foreach (conns[n])
+      read_context(READ_AC, conns[n]);
+    $display("random frames with 2^39 new bytes or more that the room modulo 2^40 alone lets through: %0d", wrapped_frames);
+    if (wrapped_frames < 20)
+      fail($sformatf("only %0d random frames with 2^39 new bytes or more within the room modulo 2^40", wrapped_frames));
+  endtask
+
+  // a CONN_INIT or STREAM_OPEN cut off by the register-port reset after the core has carried it out, then sent again
+  bit [15:0] stream_tags[$];
+  bit stream_stop = 1'b0;
+  bit stream_running = 1'b0;
+
+  // one commit every three cycles, each with ten bytes on the slot when one is given
+  task automatic commit_stream(int conn, bit [61:0] first, int slot);
+    bit [255:0] data;
+    stream_tags.delete();
+    stream_running = 1'b1;
+    for (int n = 0; !stream_stop; n++) begin
+      data = packet(conn, first + 62'(n), 1'b1, slot >= 0 ? frame(slot, 40'(10 * n), 10, 1'b0) : '0, '0);
+      stream_tags.push_back(data[87:72]);
+      commit_queue.push_back(data);
+      wait_cycles(3);
+    end
+    stream_running = 1'b0;
+  endtask
+
+  task automatic stop_stream();
+    stream_stop = 1'b1;
+    while (stream_running)
+      @(negedge clk);
+    stream_stop = 1'b0;
+  endtask
+
+  task automatic send_command(bit [3:0] opcode, int index, bit [39:0] argument, output bit done);
+    bit [31:0] ignored;
+    acquire_host();
+    add_access(1'b1, ADDR_ARG0, argument[31:0], 1'b1);
+    add_access(1'b1, ADDR_ARG0 + 16'd4, {24'd0, argument[39:32]}, 1'b1);
+    add_access(1'b1, ADDR_COMMAND, {6'd0, 10'(index), 12'd0, opcode}, 1'b1);
+    run_job(done, ignored);
+  endtask
+
+  // the first verdict of the stream that shows the command carried out brings the reset, before reg_ack rises
+  task automatic cut_off(int conn, bit frame_ok, output int position);
+    int seen;
+    int waited;
+    realtime raised;
+    bit [63:0] verdict;
+    position = -1;
+    seen = verdict_total;
+    waited = 0;
+    while (!(reg_req && host_address == ADDR_COMMAND))
+      @(negedge clk);
+    raised = $realtime;
+    while (position < 0 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+      if (verdict_total == seen)
+        continue;
+      seen = verdict_total;
+      verdict = last_verdict;
+      if (int'(verdict[25:16]) == conn && (frame_ok ? verdict[31:28] == OK : verdict[27:26] == ACCEPTED)) begin
+        foreach (stream_tags[n])
+          if (stream_tags[n] == verdict[15:0])
+            position = n;
+      end
+    end
+    if (position < 0) begin
+      fail($sformatf("no verdict of the stream on connection %0d shows the command carried out", conn));
+      return;
+    end
+    if (host_acknowledged || reg_ack === 1'b1) begin
+      fail($sformatf("command on connection %0d acknowledged before the register-port reset", conn));
+      return;
+    end
+    $display("command raised at %0.1f ns, carried out by commit %0d of the stream, register-port reset at %0.1f ns",
+             raised, position, $realtime);
+    reg_reset(20.0);
+  endtask
+
+  task automatic resend_init();
+    bit done;
+    int position;
+    bit [61:0] number;
+    bit [61:0] next;
+
+    command(CONN_CLOSE, 40, 40'd0);
+    command(STREAM_OPEN, 44, 40'd100000);
+    fork
+      commit_stream(40, 62'd5000, -1);
+    join_none
+    wait_cycles(30);
+    fork
+      send_command(CONN_INIT, 40, 40'd1000, done);
+    join_none
+    cut_off(40, 1'b0, position);
+    while (job_lock)
+      @(negedge clk);
+    if (host_acknowledged)
+      fail("first CONN_INIT of 40 acknowledged through the register-port reset");
+
+    // 300 bytes of credit spent between the two copies
+    stop_stream();
+    number = 62'd5000 + 62'(position);
+    next = 62'd5000 + 62'(stream_tags.size());
+    push_directed("300 bytes on connection 40 between the two copies of CONN_INIT",
+                  packet(40, next, 1'b1, frame(44, 40'd0, 300, 1'b0), '0), ACCEPTED, OK, ABSENT);
+    drain(2000);
+
+    send_command(CONN_INIT, 40, 40'd1000, done);
+    if (!done)
+      fail("second CONN_INIT of 40 not completed");
+    push_directed($sformatf("a replay on connection 40 after CONN_INIT was sent again (packet %0d)", number),
+                  packet(40, number, 1'b0, '0, '0), DUPLICATE, ABSENT, ABSENT);
+    push_directed("800 bytes on connection 40 with 300 of its 1000 spent before CONN_INIT was sent again",
+                  packet(40, next + 62'd1, 1'b1, frame(44, 40'd300, 800, 1'b0), '0), ACCEPTED, CONN_CREDIT, ABSENT);
+    drain(1000);
+    check_directed();
+    read_context(READ_AC, 40);
+    read_context(READ_RX, 40);
+  endtask
+
+  task automatic resend_open();
+    bit done;
+    int position;
+    bit [61:0] next;
+    bit [39:0] final_size;
+
+    command(CONN_INIT, 41, 40'd1000000);
+    command(STREAM_CLOSE, 52, 40'd0);
+    fork
+      commit_stream(41, 62'd100, 52);
+    join_none
+    wait_cycles(30);
+    fork
+      send_command(STREAM_OPEN, 52, 40'd100000, done);
+    join_none
+    cut_off(41, 1'b1, position);
+    while (job_lock)
+      @(negedge clk);
+    if (host_acknowledged)
+      fail("first STREAM_OPEN of 52 acknowledged through the register-port reset");
+
+    // a FIN between the two copies
+    stop_stream();
+    next = 62'd100 + 62'(stream_tags.size());
+    final_size = 40'(10 * stream_tags.size() + 10);
+    push_directed("a FIN on slot 52 between the two copies of STREAM_OPEN",
+                  packet(41, next, 1'b1, frame(52, final_size - 40'd10, 10, 1'b1), '0), ACCEPTED, OK, ABSENT);
+    drain(2000);
+
+    send_command(STREAM_OPEN, 52, 40'd100000, done);
+    if (!done)
+      fail("second STREAM_OPEN of 52 not completed");
+    push_directed("a frame past the final size of slot 52 after STREAM_OPEN was sent again",
+                  packet(41, next + 62'd1, 1'b1, frame(52, final_size, 10, 1'b0), '0), ACCEPTED, FINAL_SIZE, ABSENT);
+    drain(1000);
+    check_directed();
+    read_context(READ_ST, 52);
   endtask
 endmodule
