@@ -91,8 +91,10 @@ Plan review
      - serious
      - Commands are idempotent. A grant writes an absolute limit and the
        block keeps the one that is ahead, as with the MAX_DATA and
-       MAX_STREAM_DATA frames of RFC 9000. The host's side of the port is
-       in the register-port reset domain and drops ``reg_req`` in reset.
+       MAX_STREAM_DATA frames of RFC 9000. ``CONN_INIT`` and
+       ``STREAM_OPEN`` change only a closed context (finding C2). The
+       host's side of the port is in the register-port reset domain and
+       drops ``reg_req`` in reset.
      - run ``regreset`` (reset in mid-grant and the grant repeated), and
        the Murphi message model with a register-port reset
    * - R7
@@ -783,3 +785,55 @@ unchanged by all of them.
      - moderate
      - The read-back sources the speed grade's file beside the model SDC.
      - ``make views`` for both grades, run r40
+
+Findings of release 1.6
+-----------------------
+
+Two faults of the commit pipeline's RTL against the requirements, each
+shown by a sequence at the ports, were mended in the RTL of release 1.6
+and laid out again in both grades (run r41).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Connection 12 has limit 1000 and total 0, and slot 34 a credit of
+       2^40 - 1. A commit with frame A on slot 34 at offset 2^39 + 1000,
+       length 1, is accepted with status ``OK``, and the total becomes
+       2^39 + 1001, so the connection shows more credit than was granted.
+       The connection checks took bit 39 of a 40-bit modular room, which
+       is its sign only while the new bytes stay below 2^39 less the
+       outstanding credit (R14).
+     - serious
+     - Each connection check also fails when the frame's new bytes are
+       2^39 or more (frame B on frame A's slot: the bytes beyond frame A's
+       end). While the outstanding credit is below 2^39, a frame fails
+       exactly when its new bytes exceed what the frames before it leave
+       (interface, Commit semantics, check 4).
+     - run ``credit`` (the case above, frame B alone, after frame A on
+       another slot and on its slot, and random frames near 2^40), the
+       model's unit cases, and the bench patch of the old check
+   * - C2
+     - ``CONN_INIT`` of connection 40 is carried out, commits of 40 are
+       accepted (packet 5179 among them), a register-port reset cuts the
+       command off before ``reg_ack`` rises, and the host sends it again.
+       The second copy clears the RX and AC words, so packet 5179 is
+       accepted again and the consumed credit comes back. A second
+       ``STREAM_OPEN`` clears ``highest``, ``final`` and ``final_known``
+       in the same way.
+     - serious
+     - ``CONN_INIT`` and ``STREAM_OPEN`` change only a context that is
+       closed (``valid`` or ``open`` clear), and the ranges are cleared
+       only when the initialization takes effect. A second close finds a
+       context that no commit has changed. The host closes a context
+       before it initializes it again (interface, section Register port).
+     - run ``regreset`` (both commands sent again after a cut-off, with a
+       replay, a credit check and a final-size check), the model's unit
+       cases, and the bench patches of the old commands
+

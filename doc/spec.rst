@@ -1292,7 +1292,7 @@ again. Commits of its context can be applied between the two copies, so
 ``CONN_INIT`` and ``STREAM_OPEN`` change only a context that is closed, and
 a second copy leaves the commits since the first in place. The host closes
 a context before it initializes it again. The behaviour at the ports is
-given in the Lakeside-QRX interface, sections Commands and Resets.
+given in the Lakeside-QRX interface, sections Register port and Resets.
 
 Test
 ----
