@@ -47,28 +47,28 @@ Liberty and SDC describe its own layout.
      - 892 ps (1.12 GHz)
    * - mean arrival of ``clk`` at its registers at SS, TT and FF (head of
        each hand-off SDC)
-     - 241.1, 177.6 and 141.7 ps (run r40)
-     - 248.5, 182.2 and 144.6 ps (run r40)
+     - 233.7, 171.7 and 136.8 ps (run r41)
+     - 233.9, 171.7 and 137.0 ps (run r41)
    * - mean arrival of ``reg_clk`` at SS, TT and FF
-     - 97.3, 73.9 and 60.6 ps (run r40)
-     - 100.6, 76.9 and 63.4 ps (run r40)
+     - 122.5, 93.8 and 77.3 ps (run r41)
+     - 134.2, 104.6 and 87.1 ps (run r41)
    * - ``clk`` earliest and latest arrival at the sinks, SS, rising edge
        (``min_clock_tree_path`` and ``max_clock_tree_path``, edge of 0 ps)
-     - 192 and 275 ps (run r36)
-     - 164.5 and 284.3 ps (run r40)
+     - 184.0 and 277.2 ps (run r41)
+     - 113.5 and 269.5 ps (run r41)
    * - intentional clock offsets inside the block
      - none
-     - the 16 forwarding selects ``issue.*_select`` about 37 ps ahead of
-       the tree (run r39); no port register among them
+     - the 16 forwarding selects ``issue.*_select`` 109.2 ps ahead of the
+       tree's mean at SS (run r41); no port register among them
    * - start of the reset bounds
      - one core period from the mean clock arrival at the registers
      - one core period from the ``rst_n`` and ``reg_rst_n`` pins
    * - worst setup at SS and hold at FF (sign-off)
-     - +15.9 and +6.9 ps (runs r36, r40)
-     - +34.7 and +8.0 ps (run r40)
+     - +18.2 and +5.2 ps (run r41)
+     - +30.0 and +5.4 ps (run r41)
    * - standard-cell power on the workload at TT (sign-off)
-     - 7.81 mW (runs r37, r40)
-     - 8.09 mW (run r40)
+     - 7.64 mW (run r41)
+     - 8.04 mW (run r41)
 
 What the top does for each grade:
 
@@ -84,23 +84,27 @@ What the top does for each grade:
   pins, so the top's part of the reset path starts at its reset source and
   ends at the block's pin.
 * In the fast grade the earliest arrival of ``clk`` in the Liberty view is
-  that of the 16 selects, about 28 ps before the earliest register of the
-  release grade. No port is timed from or to them, so the port arcs and
+  that of the 16 selects, about 70 ps before the earliest register of the
+  release grade (run r41). No port is timed from or to them, so the port arcs and
   checks do not change; a top that balances its tree from the view's
   earliest and latest arrivals must allow for the wider range, and a flat
   timing of the chip shows the offset as part of the block's tree.
 
 Hand-off views
---------------Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
-committed. Sizes and figures in this section come from the views of
-release 1.4.1 on the layout of release 1.4, built by ``make views`` in run
-r37, unless a figure names another run (release 1.4: run r36, release 1.3:
-run r34, release 1.2: run r30, release 1.1: run r19).
+committed. The views of release 1.6 were built by ``make views`` for
+both grades in run r41. They read back within 1.0 ps (release grade) and
+0.9 ps (fast grade) at every mode and corner, and read sign-off's figures
+within 0.05 ps. Figures below that name run r41 are of those views. The
+others, the sizes and the read-back table among them, come from the views
+of release 1.4.1 on the layout of release 1.4, built in run r37, unless a
+figure names another run (release 1.4: run r36, release 1.3: run r34,
+release 1.2: run r30, release 1.1: run r19), and were not written again
+for release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +239,11 @@ Each functional view gives setup and hold to its clock for 341 and 339 inputs
 (the two resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 192 and 275 ps for ``clk`` and 79 and
-104 ps for ``reg_clk`` on rising edges, and 203 and 290 ps and 83 and
-109 ps on falling edges, on the layout of release 1.4 (run r36). Release
+At SS and an edge of 0 ps these are 184.0 and 277.2 ps for ``clk`` and
+102.9 and 132.8 ps for ``reg_clk`` on rising edges, and 193.0 and 280.2 ps
+and 110.6 and 142.4 ps on falling edges, on the release grade's layout of
+release 1.6 (run r41). Release 1.4 gave 192, 275, 79 and 104 ps on the
+rising edges (run r36). Release
 1.3 gave 193, 284, 77 and 101 ps on the rising edges on the router's own
 extraction (run r34), and release 1.2 191, 284, 79 and 103 ps (run r30). Some ports carry no arc in func, as listed below.
 
@@ -384,16 +390,15 @@ outputs, the path must stay within 943 ps, with no hold check, for example::
 
 where ``QRX`` is the block's instance. The top's reset source is a register
 on ``clk``, and the path from it to ``rst_n`` is timed by the top as well. In the views of the release layout
-the longest arc, at an edge of 0 ps and a load of 4 fF, is 277.7 ps at SS
-(``trn_ack_valid``), 199.8 ps at TT and 155.8 ps at FF (release 1.1, run
-r19).
+the longest arc, at an edge of 0 ps and a load of 4 fF, is 258.5 ps at SS
+(``trn_vrd_valid``), 188.6 ps at TT and 149.8 ps at FF (release 1.6, run
+r41).
 
 In the fast grade the bound is 892 ps and counts from the ``rst_n`` pin, so
 the block's part is 467 ps to the crypto links and 512 ps to the transport
 links, and the top sets ``set_max_delay -ignore_clock_latency 892`` in the
-example above. The read-back of the fast grade's views timed the longest of
-the five arcs on its layout at 299.0 ps at SS, 212.8 ps at TT and 163.0 ps
-at FF (run r40).
+example above. The fast grade's views give the longest of the five arcs
+as 259.5 ps at SS, 187.6 ps at TT and 147.5 ps at FF (run r41).
 
 Read-back
 ~~~~~~~~~
@@ -703,13 +708,14 @@ path group on the hand-off SPEF and again on sign-off's own SPEF in the
 same session, and fails on a difference over 1 ps. ``against_signoff.txt``
 holds every line.
 
-On the layout of release 1.4 every figure agreed (runs r36 and r37). The worst setup
-and hold slack of each mode and corner came within 0.01 ps of sign-off's,
-and each of the 27 or 28 paths of sign-off's reports of each mode and
-corner within 0.05 ps, which is the rounding of those reports. The worst
-setup slack at SS is +15.85 ps in both. The wider comparison at func SS
-took 887 endpoints, with a largest difference of 0.000 ps, since the
-hand-off SPEF and sign-off's are the same extraction. These are the SPEF
+On the layouts of release 1.6 every figure agreed (run r41). The worst
+setup and hold slack of each mode and corner came within 0.01 ps of
+sign-off's, and each path of sign-off's reports within 0.05 ps, which is
+the rounding of those reports, over 163 compared figures in each grade.
+The worst setup slack at SS is +18.17 ps (release grade) and +29.99 ps
+(fast grade) in both. The wider comparison at func SS took 875 and 872
+endpoints, with a largest difference of 0.000 ps, since the hand-off SPEF
+and sign-off's are the same extraction. These are the SPEF
 and SDC to use for a flat timing of the chip.
 
 Its bad case is the SPEF of release 1.3's set-up, the router's own
@@ -870,17 +876,17 @@ drops add. The block takes 2%, measured from its M9 pins with the supply
 held ideal there, which is 14 mV at the power corner (TT, 0.7 V), and it
 signs off only within that share. The remaining 1% (7 mV at TT) is the
 chip's, for its grid from the bumps to each copy's M9 pins, for each of the
-two copies. The drop measured on the layout of release 1.4 (run r36, as on
-release 1.3's in run r34) is 6.2 mV on VDD and 11.3 mV on VSS at TT, 0.89%
-and 1.62% of 0.7 V, and on the fast grade's layout 1.79% on VSS (run r40),
-both within the block's share. The same 11.3 mV is 1.80% of the slow
-corner's 0.63 V. No drop was measured at the slow corner itself.
+two copies. The drop measured on the release grade's layout of release
+1.6 is 6.2 mV on VDD and 12.1 mV on VSS at TT, 0.89% and 1.73% of 0.7 V,
+and on the fast grade's 6.4 and 12.6 mV, 0.91% and 1.81% (run r41), all
+within the block's share. The same 12.1 mV is 1.92% of the slow corner's
+0.63 V. No drop was measured at the slow corner itself.
 
-The block draws 79.8 mW at TT on the sustained workload of the testbench
-(release 1.4, run r36, as release 1.3 in run r34), split by the sign-off as
-below. Release 1.2 drew
-79.7 mW (run r30), 7.76 mW of it in the standard cells, and release 1.1
-81.1 mW (run r19), 9.17 mW of it in the standard cells.
+The block draws 79.6 mW at TT on the sustained workload of the testbench
+(release 1.6, release grade, run r41), split by the sign-off as below. The
+fast grade draws 82.0 mW, 8.04 mW of it in the standard cells (run r41).
+Release 1.4 drew 79.8 mW (run r36), 7.81 mW of it in the standard cells,
+and release 1.1 81.1 mW (run r19), 9.17 mW of it in the standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -888,20 +894,19 @@ below. Release 1.2 drew
    * - Part
      - Power at TT
    * - Standard cells: sequential, combinational, clock tree
-     - 7.81 mW (2.94, 2.68 and 2.18 mW), of which the spare cells take
-       7.4 uW
+     - 7.64 mW (2.94, 2.54 and 2.16 mW)
    * - Twelve macros, from the macro's typical Liberty view
      - 35.95 mW (3.0 mW each, nearly all internal power that does not follow
        the access rate)
    * - Twelve macros, the specification's estimate added to each
      - 36.0 mW (3 mW each)
    * - Total
-     - 79.8 mW
+     - 79.6 mW
 
 Each macro is counted at its Liberty view plus the estimate, 6.0 mW a
 macro, and the IR analysis draws the same 6.0 mW at each macro. Where
 either part alone is the macro's true power, the total and the IR drop
-above are pessimistic by that part, about 36 mW of the 79.8 mW. The
+above are pessimistic by that part, about 36 mW of the 79.6 mW. The
 standard cells' activity comes from a run without cell delays, so glitch
 power is left out. Leakage is 1.66 mW of the total, 1.55 mW of it in the
 macros' Liberty view. A chip holds two copies.

@@ -490,7 +490,7 @@ enlargement to ``BUFx12f`` (2.26 fF) behind two of them left 55.1 and 52.6
 ps on the routed design (run r27), and ``BUFx12`` gives about the drive of
 ``BUFx12f`` with half its input.
 
-.. list-table:: Clock tree of the released layout (release 1.4, run r36)
+.. list-table:: Clock tree of the released layout (release 1.6, release grade, run r41)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -499,24 +499,24 @@ ps on the routed design (run r27), and ``BUFx12`` gives about the drive of
      - TT
      - FF
    * - ``clk`` latest arrival at the flops, least to most
-     - 237.6 to 284.7 ps
-     - 177.6 to 209.7 ps
-     - 142.8 to 167.1 ps
+     - 229.5 to 286.3 ps
+     - 170.7 to 209.5 ps
+     - 137.0 to 165.9 ps
    * - ``clk`` skew at the flops
-     - 47.1 ps
-     - 32.1 ps
-     - 24.3 ps
+     - 56.8 ps
+     - 38.8 ps
+     - 29.0 ps
    * - ``clk`` latest arrival at the 12 macros
-     - 242.4 to 254.5 ps
-     - 180.6 to 191.4 ps
-     - 144.8 to 155.5 ps
+     - 241.5 to 248.3 ps
+     - 179.1 to 186.3 ps
+     - 143.1 to 151.4 ps
    * - ``reg_clk`` latest arrival at the flops, and skew
-     - 104.7 to 112.7 ps, 8.0 ps
-     - 78.8 to 86.9 ps, 8.1 ps
-     - 64.0 to 72.5 ps, 8.4 ps
+     - 132.5 to 141.3 ps, 8.8 ps
+     - 101.2 to 108.5 ps, 7.3 ps
+     - 83.1 to 89.4 ps, 6.4 ps
    * - Largest clock-pin transition
      -
-     - 27.4 ps
+     - 27.6 ps
      -
 
 The arrivals are the latest rising ones, with the grade's late derates, as
@@ -784,6 +784,8 @@ margin of 10 ps, ``S_out`` the worst setup slack from the selects and
 ``S_out`` was -29.1 ps and ``S_in`` 125.4 ps, which gave a target of
 39.1 ps; the chain gave 36.9 ps (mean arrival 262.6 to 225.7 ps at the
 stage's estimate), borrowed from the paths into ``issue.stb_select[3]``.
+On the RTL of release 1.6 (run r41) ``S_out`` was -72.2 ps, and the chain
+gave 83.9 ps (mean arrival 254.4 to 170.5 ps).
 The clock tree check leaves the selects out of the tree's skew and reports
 them apart, with the worst setup slack into them. The release grade has no
 intentional offset.
@@ -800,12 +802,13 @@ M5 and M4, away from the trunk's pins (run r39, finding F8). The
 routed-design stage finds such a jog by the own trunk check's rule (a
 shape off M6 and M7 farther than 1 um from every pin of the net) and routes
 the trunk again with every net on M6 and M7 within 3 um of it. Both grades
-run the step; the release grade's layout has no jog.
+run the step, and neither layout of release 1.6 has a jog (run r41).
 
-Measured on the fast grade's release layout (run r40): setup +34.7 ps at
-SS and hold +8.0 ps at FF at sign-off, 8.09 mW in the standard cells on
-the workload at TT, a skew of 51.3 ps at SS with the selects 62.3 ps ahead
-of the tree's mean, and 9,633 repair cells.
+Measured on the fast grade's layout of release 1.6 (run r41): setup
++30.0 ps at SS and hold +5.4 ps at FF at sign-off, 8.04 mW in the standard
+cells on the workload at TT, a skew of 50.2 ps at SS with the selects
+109.2 ps ahead of the tree's mean and 34.2 ps of setup slack into them, and
+9,547 repair cells.
 
 Repair and buffering
 --------------------
@@ -1357,14 +1360,13 @@ Status of the figures
 The outline, the clock tree, the cell count and the throughput above are
 measured on the frozen design. The timing budgets and the bus wire counts
 remain the estimates they were made as, from the kit's data, a gate delay
-of about 40 ps and the macro's typical view. The layout of release 1.4
-(run r36) meets setup at SS with 15.9 ps to spare and hold at FF with 6.9
-ps, every port budget and every path from ``scan_en`` in shift included,
-and the flow's final timing reads the same figures as sign-off (release
-1.3, run r34: 13.4 and 7.0 ps; release 1.2, run r30: 24.2 and 7.4 ps). Its
-standard cells draw 7.81 mW on the workload at TT, 7.4 uW of it in the
-spare cells (release 1.2: 7.76 mW). Its global route, that of release 1.3,
-ends 161 tracks over the adjusted capacity (25% held back on M2 to M4, 10%
-on M5 to M7) on 161 gcell edges, 36 on M2, 83 on M4 and 37 on M6 among
-them, 126 at the foot of the centre region where the transport-engine pins
-enter (release 1.2: 160 tracks on 159 edges, release 1.1: 66 edges).
+of about 40 ps and the macro's typical view. The release grade's
+layout of release 1.6 (run r41) meets setup at SS with 18.2 ps to spare and
+hold at FF with 5.2 ps, every port budget and every path from ``scan_en``
+in shift included, and the flow's final timing reads the same figures as
+sign-off (release 1.4, run r36: 15.9 and 6.9 ps; release 1.3, run r34: 13.4
+and 7.0 ps). Its standard cells draw 7.64 mW on the workload at TT
+(release 1.4: 7.81 mW). Its global route ends 79 tracks over the adjusted
+capacity (25% held back on M2 to M4, 10% on M5 to M7) on 78 gcell edges,
+most of them at the foot of the centre region where the transport-engine
+pins enter (release 1.4: 161 tracks on 161 edges).

@@ -429,3 +429,15 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0 (router)
      - 7,825.6 (fast, routed); 7,833.1 (release, routed)
      - `r40 <r40_release_1_5.rst>`_
+   * - r41
+     - 5b3eaeb, both grades
+     - release 1.6: the connection credit check and the two commands mended
+       (findings C1, C2), both grades laid out again from synthesis, signed
+       off and their views read back and compared
+     - +30.0 (sign-off, fast grade, func SS); +18.2 (release grade)
+     - 0
+     - +5.4 (FF, fast); +5.2 (FF, release)
+     - 66 on 66 edges (fast); 79 on 78 (release)
+     - 0 (router)
+     - 7,792.4 (fast, routed); 7,734.9 (release, routed)
+     - `r41 <r41_release_1_6.rst>`_
