@@ -204,5 +204,20 @@ The cause of the larger launch offset of the fast grade was not read.
 Release runs
 ------------
 
-The release runs from a clean checkout of the release commit are recorded
-after them.
+A clean clone of the release commit 8765891, with an empty build folder,
+one sign-off at a time:
+
+* ``make final`` and ``make final GRADE=fast`` (side by side) rebuilt both
+  final DEFs byte for byte as on the record build (sha256 cc4d4796...
+  release, de440c0d... fast).
+* ``make signoff SIGNOFF_FLAGS=--release`` ended ``SIGNOFF PASS qrx: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+  record check comparing 18 figures with the committed rows, and the own
+  checks passed.
+* ``make signoff GRADE=fast SIGNOFF_FLAGS=--release`` ended ``SIGNOFF PASS qrx_fast:
+  29 passed``, the record check again comparing 18 figures, and the own
+  checks passed.
+* ``make views`` on the release grade gave ``readback.txt`` and
+  ``against_signoff.txt`` byte for byte as on the record build.
+* CI (``.ci/run`` with an empty HOME on a clean clone) passed on 8765891
+  in 757 s.
