@@ -307,9 +307,10 @@ range moves down by ``d`` when no run leaves, and otherwise sits
 bit 63 joins an old first range whose gap is 0. A run or joined run longer
 than 127 keeps 127 and ends the list, a gap over 127 ends the list before
 that range, and at most three ranges are kept. Unused range fields are
-zero. ``CONN_INIT`` and ``CONN_CLOSE`` clear the ranges. The merge takes
-its old ranges from the WB register when the op one ahead carries the AC
-quarter of the same connection, so the loop is one 2:1 mux and the merge.
+zero. ``CONN_CLOSE``, and a ``CONN_INIT`` that takes effect, clear the
+ranges. The merge takes its old ranges from the WB register when the op one
+ahead carries the AC quarter of the same connection, so the loop is one 2:1
+mux and the merge.
 
 An accepted commit that carries RX sends an event pair when it is
 ack-eliciting or when its ranges differ from the old ranges it merged. The
