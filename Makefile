@@ -210,6 +210,19 @@ path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
 	  CLASS_MARGIN=$(CLASS_MARGIN) CLASS_ENDPOINTS=$(CLASS_ENDPOINTS) CLASS_REPORT=$(reports)/path_classes_$(CLASS_STAGE).txt)
 	@head -n 14 $(reports)/path_classes_$(CLASS_STAGE).txt
 
+# the setup paths from the registers that the grade clocks ahead of the
+# tree, with their clock arrivals and the worst path in full
+LAUNCH_STAGE ?= 7_cts_tree
+# the clock tree stage writes the tree as built, before its repair
+$(FLOW_DIR)/7_cts_tree.odb: $(FLOW_DIR)/7_cts.odb ;
+LAUNCH_ENDPOINTS ?= 40
+
+.PHONY: launch-paths
+launch-paths: $(FLOW_DIR)/$(LAUNCH_STAGE).odb
+	$(call run_stage,launch_paths_$(LAUNCH_STAGE),scripts/launch_paths.tcl,LAUNCH_STAGE=$(LAUNCH_STAGE) \
+	  LAUNCH_ENDPOINTS=$(LAUNCH_ENDPOINTS) LAUNCH_REPORT=$(reports)/launch_paths_$(LAUNCH_STAGE).txt)
+	@sed -n '/worst endpoints/,+4p' $(reports)/launch_paths_$(LAUNCH_STAGE).txt
+
 cells: $(reports)/cell_classes.txt
 	@cat $<
 
