@@ -441,3 +441,15 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 0 (router)
      - 7,792.4 (fast, routed); 7,734.9 (release, routed)
      - `r41 <r41_release_1_6.rst>`_
+   * - r42
+     - 5b3eaeb, both grades (layouts of r41)
+     - reports on release 1.6: final DEFs rebuilt byte for byte on a new
+       machine, repair cells traced, path classes, the fast grade's launch
+       offset read against the RTL of release 1.5; no sign-off
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+     - `r42 <r42_release_1_6_reports.rst>`_
