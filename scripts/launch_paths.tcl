@@ -29,6 +29,13 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
+# the port budgets start at the mean clock arrival, which the constraints
+# take as they are read. read before the parasitics, it came out 18.7 ps
+# late on the release grade's routed layout (run r42), so they are read
+# again on the parasitics.
+if {$built} {
+  read_constraints_after_tree
+}
 
 set cells [launch_registers $::env(CTS_LAUNCH_ADVANCE)]
 set paths [find_timing_paths -from $cells -path_delay max -group_path_count $count -endpoint_path_count 1]

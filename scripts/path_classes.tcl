@@ -25,6 +25,13 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
+# the port budgets start at the mean clock arrival, which the constraints
+# take as they are read. read before the parasitics, it came out 18.7 ps
+# late on the release grade's routed layout (run r42), so they are read
+# again on the parasitics.
+if {$built} {
+  read_constraints_after_tree
+}
 
 # classes, first match wins
 set classes {
