@@ -21,7 +21,8 @@ What was run
 3. ``make path-classes CLASS_STAGE=10_eco CLASS_MARGIN=40`` (release
    grade), ``make path-classes GRADE=fast CLASS_STAGE=7_cts_tree
    CLASS_MARGIN=20`` and ``make path-classes GRADE=fast CLASS_STAGE=10_eco
-   CLASS_MARGIN=60``, and the release grade's classes again on ``final``.
+   CLASS_MARGIN=60``, and the release grade's classes again on ``final``;
+   then, after the fix to the scripts' order below, all three again.
 4. ``make launch-paths GRADE=fast`` at ``6_detail_place`` (ideal clocks)
    and ``7_cts_tree`` (the tree as built, the offset included), on this
    build and on a build of release 1.5 (commit e9bebe0) made to the clock
@@ -54,33 +55,43 @@ paths within 50 ps of the worst. The trace's worst setup slacks read 0.4 ps
 Path classes
 ------------
 
+The first reading of the release grade's classes put the port path from
+``rst_n`` to ``cry_cmt_ready`` at +11.7 ps, where the final timing of the
+same layout and SPEF in the open timer reads +27.3 ps and ``make
+repair-trace``, in the same timer as the class table, read no path under
++17.8 ps. The report of that path showed the cause: its input delay
+started at 279.8 ps, against 257.1 ps in the final timing. The port
+budgets start at the mean clock arrival, which the constraints take as
+they are read, and ``scripts/path_classes.tcl`` read them before the
+parasitics; read again after the SPEF, the start is 261.1 ps and the path
++30.3 ps. The script (and ``scripts/launch_paths.tcl``) now read the
+constraints again on the parasitics once the tree is built, and every
+table below comes from the corrected scripts. The routed-design stage
+also reads its constraints before its SPEF, in a session with both
+corners; there the start came out 259.2 ps before the SPEF and 260.8 ps
+after it, so that stage read the port paths of this layout within 1.6 ps
+(a probe of the stage's order, not a committed check).
+
 Release grade, routed and repaired (``10_eco``, on the stage's SPEF)::
 
-   setup endpoints of 10_eco at SS within 40 ps of slack, 100 found, clocks propagated
+   setup endpoints of 10_eco at SS within 40 ps of slack, 84 found, clocks propagated
    class                 count     worst    median  depth    launch   capture  worst path
-   port input               22      11.7      30.5   6-19          -         -  rst_n -> cry_cmt_ready
+   port input                6      30.3      35.0   7-15          -         -  rst_n -> cry_cmt_ready
    issue                    42      31.6      38.2  23-25      255.3     212.5  issue.rd_a_end[0] -> issue.md_max_end[2]
    commit checks            14      17.8      29.0  18-23      275.7     210.0  modify.fd_leaving[35] -> ack_fold.wr_bottom_third[5]
    decode                   21      31.4      33.0  21-28      252.4     199.1  decode.word_length[0] -> decode.bounds_upper[61]
    host                      1      34.2      34.2  22-22      247.3     214.8  issue.host_barrier[4] -> host_engine.state[0]
 
-Every class but the port inputs agrees with the final timing, whose worst
-path is the commit checks' at +18.2 ps. The port row does not: this table
-reads ``rst_n`` to ``cry_cmt_ready`` at +11.7 ps, on ``10_eco`` and on
-``final`` alike, where the final timing of the same layout and SPEF in the
-open timer reads +27.3 ps and ``make repair-trace``, in the same timer as
-this table, reads no path under +17.8 ps. The two scripts read the
-constraints in a different order against the clocks' propagation, and the
-port budgets of the release grade start at the mean clock arrival, which
-is computed while the constraints are read; that this is the cause was
-not shown. The class table's port rows of the release grade are therefore
-not sign-off's figures.
+The worst path is the commit checks' at +17.8 ps, 0.4 ps under sign-off's
++18.2 ps on the same path; the port path reads 3.0 ps over the final
+timing's, inside the 7.5 ps by which this timer has read single endpoints
+off sign-off's (run r35).
 
 Fast grade, routed and repaired::
 
-   setup endpoints of 10_eco at SS within 60 ps of slack, 524 found, clocks propagated
+   setup endpoints of 10_eco at SS within 60 ps of slack, 526 found, clocks propagated
    class                 count     worst    median  depth    launch   capture  worst path
-   port input               51      36.3      46.2   6-13          -     218.1  trn_ack_ready -> verdict.event_queue.tail_count[2]
+   port input               53      33.3      43.7   6-13          -     218.1  trn_ack_ready -> verdict.event_queue.tail_count[2]
    forwarding, return       13      34.0      47.3  16-22      253.6     212.2  issue.rd_conn[0] -> forward.return_ac[80]
    modify, forwarding      254      29.8      37.6  18-30      263.1     206.5  issue.md_a_end[3] -> modify.fd_stb[23]
    issue                    43      32.3      43.7  15-24      252.8     208.2  commit_queue.read_index[3] -> issue.event_credit[2]
@@ -97,7 +108,7 @@ stay 41 to 57 ps later than their capture arrivals.
 Fast grade after the tree, before its repair (``7_cts_tree``), within
 20 ps: 505 endpoints, the worst -49.0 ps in the modify class
 (``issue.md_same_slot`` to ``modify.fd_ac[79]``), the port inputs at
--37.5 ps (``cry_dec_rsp_ready`` to ``decode.ready``); on the RTL of
+-40.0 ps (``cry_dec_rsp_ready`` to ``decode.ready``); on the RTL of
 release 1.5 the modify class read -32.3 ps there (run r39). The routed
 layout meets every class (above).
 
@@ -171,4 +182,6 @@ Not run
 
 No sign-off, views or bench were run; the layouts and their sign-off are
 run r41's. The routed-design repair's 15 ps aim was not derived again. The
-cause of the release grade's port row in the class table was not read.
+routed-design stage's order of constraints and SPEF was left as it is,
+since the layouts are released and the stage read the port paths within
+1.6 ps.
