@@ -331,6 +331,7 @@ ci:
 	$(MAKE) bench-patches
 	$(MAKE) release-targets-bad
 	$(MAKE) own-clock-layer-cases
+	$(MAKE) own-scan-enable-cases
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)

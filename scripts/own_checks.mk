@@ -47,7 +47,7 @@ define own_bad_case
 	@echo "$(1) failed as expected"
 endef
 
-.PHONY: own-checks own-snapshot own-clock-layers own-clock-layer-cases own-clock-tree own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
+.PHONY: own-checks own-snapshot own-clock-layers own-clock-layer-cases own-scan-enable-tree own-scan-enable-cases own-clock-tree own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
 
 # the layout is copied first, so that a flow run alongside can't change it
 # midway. the copy takes no rule of the flow, so the checks never rebuild it.
@@ -71,6 +71,16 @@ $(OWN_CELL_MODELS): scripts/cell_models.tcl
 # clock trunk layers
 own-clock-layers: $(OWN_DEF)
 	$(call own_check,clock_layers,CHECK_DEF=$(OWN_DEF) CHECK_CLOCKS="$(OWN_CLOCKS)",scripts/check_clock_layers.tcl)
+
+# the scan enable tree: buffers of its own only, SE pins only, every SE pin
+own-scan-enable-tree: $(OWN_DEF)
+	$(call own_check,scan_enable_tree,CHECK_DEF=$(OWN_DEF) CHECK_PORT=$(SCAN_ENABLE),scripts/check_scan_enable_tree.tcl)
+
+# the same check on drawn cases, one good and one bad, which CI runs too
+own-scan-enable-cases:
+	$(call own_check,scan_enable_good,CHECK_DEF=tests/cases/scan_enable_good.def CHECK_PORT=scan_en,scripts/check_scan_enable_tree.tcl)
+	$(call own_bad_case,scan_enable_bad,CHECK_DEF=tests/cases/scan_enable_bad.def CHECK_PORT=scan_en,scripts/check_scan_enable_tree.tcl,\
+	  buffers.*load_slew7 loads.*D.of.flop_4 layout.*flop_5)
 
 # clock tree at each corner, one session a corner
 own-clock-tree: $(OWN_DEF)
@@ -121,6 +131,7 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	[ $$(grep -c "^FAIL" $(OWN_DIR)/bad/scan_out_gate.log) -eq 1 ] || { echo "scan chain trace failed other chains too"; exit 1; }
 	@echo "scan chain trace failed as expected, on chain 5 alone"
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-clock-layer-cases
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-scan-enable-cases
 	$(call own_check,clock_tree_good,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl)
 	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
@@ -152,7 +163,7 @@ own-final-timing-bad:
 	  { cat $(OWN_DIR)/final_timing_bad.txt; echo "final_timing missed a fault"; exit 1; }
 	@echo "final_timing failed as expected"
 
-own_targets = own-clock-layers own-clock-tree own-scan-chains own-scan-simulation own-scan-icarus own-reset-simulation own-final-timing own-bad-cases
+own_targets = own-clock-layers own-clock-tree own-scan-enable-tree own-scan-chains own-scan-simulation own-scan-icarus own-reset-simulation own-final-timing own-bad-cases
 
 own-checks: own-snapshot
 	@echo "own checks on $(OWN_SOURCE)"
