@@ -3,8 +3,9 @@ r42: reports on the layouts of release 1.6
 
 Run r42 reads the layouts of release 1.6 (run r41) with the reports that
 run r41 left out: the repair cells traced to their paths, the path classes
-of the routed layouts, and the fast grade's launch offset, which grew from
-36.9 ps (runs r39 and r40) to 83.9 ps. No layout, constraint or setting was
+of the routed layouts, the fast grade's launch offset, which grew from
+36.9 ps (runs r39 and r40) to 83.9 ps, and a new own check of the
+``scan_en`` tree. No layout, constraint or setting was
 changed, and no sign-off was run: the layouts are those that run r41
 signed off.
 
@@ -30,6 +31,8 @@ What was run
    there from a copy. The clock tree stage of that build logged the
    figures of runs r39 and r40: a worst slack of -29.1 ps from the
    selects and an offset of 36.9 ps.
+5. ``make own-scan-enable-tree`` on both grades and ``make
+   own-scan-enable-cases``.
 
 Repair cells
 ------------
@@ -176,6 +179,37 @@ layout meets setup by +30.0 ps with the selects 109.2 ps ahead of the
 tree's mean (run r41). This reading does not close F6 or F7: the long scan
 wire on a select and the gap between the class table and the stage's own
 timing were not measured again.
+
+The scan enable tree
+--------------------
+
+The count of repair cells in the ``scan_en`` tree came from a query of the
+final DEF in runs r40 and r41. It is now an own check, ``make
+own-scan-enable-tree`` (``scripts/check_scan_enable_tree.tcl``), among the
+checks that ``make signoff`` runs: from the port, every buffer of the tree
+must be one of the flow's own (``scan_enable_*``), the tree may end only on
+SE pins, and every SE pin of the layout must be on it but a spare cell's
+that a tie cell drives. On the layouts of release 1.6::
+
+   release grade
+   pass  buffers of the tree: 897 of its own (scan_enable_*), 0 others
+   pass  loads of the tree: 9559 SE pins, 0 other pins
+   pass  SE pins of the layout: 9572, 9559 on the tree, 13 of spare cells on ties, 0 elsewhere
+   fast grade
+   pass  buffers of the tree: 899 of its own (scan_enable_*), 0 others
+   pass  loads of the tree: 9559 SE pins, 0 other pins
+   pass  SE pins of the layout: 9572, 9559 on the tree, 13 of spare cells on ties, 0 elsewhere
+
+The 13 SE pins off the tree are those of the 13 spare flops (SDFHx2). Two
+drawn cases (``tests/cases/scan_enable_cases.py``) run in CI and among the
+bad cases of the own checks (``make own-scan-enable-cases``): the good
+tree passes, and the bad one, with a buffer ``load_slew7`` under a leaf, a
+D pin on a leaf and a flop that is no spare with its scan enable on a tie,
+fails on all three::
+
+   FAIL  buffers of the tree: 3 of its own (scan_enable_*), 1 others, first load_slew7 (BUFx2_ASAP7_75t_L)
+   FAIL  loads of the tree: 6 SE pins, 1 other pins, first D of flop_4 (SDFHx1_ASAP7_75t_L)
+   FAIL  SE pins of the layout: 8, 6 on the tree, 1 of spare cells on ties, 1 elsewhere, first flop_5
 
 Not run
 -------
