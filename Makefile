@@ -344,3 +344,7 @@ model:
 	$(MAKE) -C model
 
 .PHONY: model
+
+# make alone builds the grade to its final layout and timing. the first rule
+# that an include defines would be the default otherwise.
+.DEFAULT_GOAL := final
