@@ -97,14 +97,14 @@ Hand-off views
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
 committed. The views of release 1.6 were built by ``make views`` for
-both grades in run r41. They read back within 1.0 ps (release grade) and
-0.9 ps (fast grade) at every mode and corner, and read sign-off's figures
-within 0.05 ps. Figures below that name run r41 are of those views. The
-others, the sizes and the read-back table among them, come from the views
-of release 1.4.1 on the layout of release 1.4, built in run r37, unless a
-figure names another run (release 1.4: run r36, release 1.3: run r34,
-release 1.2: run r30, release 1.1: run r19), and were not written again
-for release 1.6.
+both grades in run r41, and for the release grade again in run r42 from the
+same final DEF. They read back within 1.0 ps (release grade) and 0.9 ps
+(fast grade) at every mode and corner, and read sign-off's figures within
+0.05 ps. The sizes below, the read-back table, the abstract's obstructions
+and the read-back's bad cases come from the release grade's views of run
+r42; other figures name their run (release 1.4.1: run r37, release 1.4:
+run r36, release 1.3: run r34, release 1.2: run r30, release 1.1: run
+r19).
 
 .. list-table::
    :header-rows: 1
@@ -117,17 +117,17 @@ for release 1.6.
    * - ``qrx.gds``
      - the routed block with the layouts of the standard cells merged in
      -
-     - 130 MB
+     - 127 MB
    * - ``qrx.lef``
      - abstract: outline, signal pins, supply pins on M8 and M9,
        obstructions on M1 to M9 and V1 to V8 apart from the pins
      -
-     - 116 kB
+     - 119 kB
    * - ``qrx.v``
      - the routed netlist with the scan chains stitched, without taps and
        fillers
      -
-     - 6.0 MB
+     - 5.9 MB
    * - ``qrx_SS.lib``, ``qrx_TT.lib``, ``qrx_FF.lib``
      - timing model of the ports, cell ``qrx`` in the libraries ``qrx_SS``,
        ``qrx_TT`` and ``qrx_FF``
@@ -137,12 +137,12 @@ for release 1.6.
      - timing model of the ports in scan shift, cell ``qrx`` in the
        libraries ``qrx_shift_SS``, ``qrx_shift_TT`` and ``qrx_shift_FF``
      - shift, SS, TT, FF
-     - 1.7 MB each
+     - 1.8 MB each
    * - ``qrx_SS.spef``, ``qrx_TT.spef``, ``qrx_FF.spef``
      - extracted parasitics of the signal nets, with the names of ``qrx.v``,
        the same extraction as sign-off's
      - SS, TT, FF
-     - 136 MB each
+     - 129 MB each
    * - ``qrx_func_SS.sdc`` to ``qrx_shift_FF.sdc``
      - constraints of each mode at each corner, arranged by clock and
        interface
@@ -161,7 +161,7 @@ for release 1.6.
      - the hand-off netlist, SPEF and SDC timed against sign-off, described
        below
      -
-     - 12 kB
+     - 17 kB
 
 ``manifest.txt`` holds the SHA-256 of each file.
 
@@ -427,8 +427,10 @@ view SDC files read cleanly.
 
 The table gives, for each mode, corner and kind, the worst figure on each
 side and the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on the layout of release 1.4 (run r37). Times are in ps; the
-read-back names the reset rows "input to output".
+``make views`` on the release grade's layout of release 1.6 (run r42). Times
+are in ps; the read-back names the reset rows "input to output". The table
+is written by ``scripts/readback_table.py`` from that file (``make
+readback-table``).
 
 .. list-table::
    :header-rows: 1
@@ -445,223 +447,223 @@ read-back names the reset rows "input to output".
      - SS
      - input setup
      - 341
-     - 420.0
-     - 420.0
-     - +0.0 (``cry_dec_req_data[19]``)
+     - 434.2
+     - 434.2
+     - +0.0 (``cry_cmt_data[167]``)
    * - func
      - SS
      - input hold
      - 339
-     - 188.7
-     - 188.7
-     - -0.0 (``cry_cmt_data[22]``)
+     - 164.0
+     - 164.0
+     - -0.0 (``cry_cmt_data[164]``)
    * - func
      - SS
      - clock to output, late
      - 233
-     - 474.6
-     - 475.0
-     - +0.5 (``reg_rdata[24]``)
+     - 470.9
+     - 471.2
+     - +0.5 (``cry_cmt_ready``)
    * - func
      - SS
      - clock to output, early
      - 233
-     - 240.9
-     - 240.9
-     - -0.3 (``trn_vrd_data[21]``)
+     - 253.1
+     - 253.1
+     - -0.3 (``cry_cmt_ready``)
    * - func
      - SS
      - reset to output, late
      - 5
-     - 253.4
-     - 254.0
-     - +0.7 (``trn_vrd_valid``)
+     - 257.8
+     - 258.5
+     - +0.8 (``trn_vrd_valid``)
    * - func
      - TT
      - input setup
      - 341
-     - 291.7
-     - 291.7
-     - -0.0 (``reg_wdata[13]``)
+     - 302.0
+     - 302.0
+     - +0.0 (``reg_wdata[3]``)
    * - func
      - TT
      - input hold
      - 339
-     - 136.3
-     - 136.3
-     - -0.0 (``cry_cmt_data[214]``)
+     - 122.8
+     - 122.8
+     - +0.0 (``cry_cmt_data[227]``)
    * - func
      - TT
      - clock to output, late
      - 233
-     - 347.9
-     - 348.1
-     - +0.3 (``reg_rdata[27]``)
+     - 346.1
+     - 346.2
+     - +0.3 (``trn_ack_data[37]``)
    * - func
      - TT
      - clock to output, early
      - 233
-     - 174.1
-     - 174.0
-     - -0.2 (``trn_vrd_data[1]``)
+     - 185.5
+     - 185.5
+     - -0.2 (``trn_ack_data[47]``)
    * - func
      - TT
      - reset to output, late
      - 5
-     - 184.4
-     - 185.0
-     - +0.7 (``trn_vrd_valid``)
+     - 187.8
+     - 188.6
+     - +0.8 (``trn_ack_valid``)
    * - func
      - FF
      - input setup
      - 341
-     - 220.8
-     - 220.8
-     - -0.0 (``reg_addr[8]``)
+     - 231.4
+     - 231.4
+     - +0.0 (``cry_cmt_valid``)
    * - func
      - FF
      - input hold
      - 339
-     - 105.5
-     - 105.5
-     - +0.0 (``cry_cmt_data[143]``)
+     - 97.8
+     - 97.8
+     - +0.0 (``cry_cmt_data[220]``)
    * - func
      - FF
      - clock to output, late
      - 233
-     - 276.6
-     - 276.8
-     - +0.3 (``cry_dec_rsp_data[57]``)
+     - 276.2
+     - 276.3
+     - +0.3 (``reg_rdata[25]``)
    * - func
      - FF
      - clock to output, early
      - 233
-     - 135.6
-     - 135.6
-     - -0.1 (``trn_ack_valid``)
+     - 145.9
+     - 145.8
+     - -0.1 (``reg_rdata[8]``)
    * - func
      - FF
      - reset to output, late
      - 5
-     - 144.8
-     - 145.4
-     - +0.6 (``trn_vrd_valid``)
+     - 149.1
+     - 149.8
+     - +0.8 (``trn_ack_valid``)
    * - shift
      - SS
      - input setup
      - 342
-     - 466.6
-     - 466.6
-     - +0.0 (``cry_cmt_data[180]``)
+     - 438.4
+     - 438.4
+     - -0.0 (``cry_cmt_data[206]``)
    * - shift
      - SS
      - input hold
      - 340
-     - 188.7
-     - 188.7
+     - 164.0
+     - 164.0
      - +0.1 (``cry_cmt_valid``)
    * - shift
      - SS
      - clock to output, late
      - 250
-     - 786.7
-     - 786.8
-     - +0.5 (``reg_rdata[24]``)
+     - 744.1
+     - 744.2
+     - +0.5 (``scan_out[9]``)
    * - shift
      - SS
      - clock to output, early
      - 250
-     - 240.9
-     - 240.9
-     - -0.6 (``scan_out[6]``)
+     - 253.1
+     - 253.1
+     - -0.6 (``scan_out[3]``)
    * - shift
      - SS
      - reset to output, late
      - 5
-     - 194.8
-     - 195.5
-     - +0.7 (``trn_ack_valid``)
+     - 241.3
+     - 242.3
+     - +1.0 (``trn_ack_valid``)
    * - shift
      - TT
      - input setup
      - 342
-     - 340.0
-     - 339.9
-     - -0.0 (``cry_cmt_valid``)
+     - 315.8
+     - 315.8
+     - +0.0 (``cry_cmt_data[220]``)
    * - shift
      - TT
      - input hold
      - 340
-     - 136.3
-     - 136.3
+     - 122.8
+     - 122.8
      - +0.1 (``cry_cmt_valid``)
    * - shift
      - TT
      - clock to output, late
      - 250
-     - 562.7
-     - 563.6
-     - +0.9 (``scan_out[9]``)
+     - 531.6
+     - 532.3
+     - +0.7 (``scan_out[9]``)
    * - shift
      - TT
      - clock to output, early
      - 250
-     - 174.1
-     - 174.0
-     - -0.5 (``scan_out[9]``)
+     - 185.5
+     - 185.5
+     - -0.4 (``scan_out[4]``)
    * - shift
      - TT
      - reset to output, late
      - 5
-     - 139.5
-     - 140.2
-     - +0.6 (``trn_ack_valid``)
+     - 173.6
+     - 174.6
+     - +1.0 (``trn_vrd_valid``)
    * - shift
      - FF
      - input setup
      - 342
-     - 275.7
-     - 275.6
-     - -0.0 (``cry_cmt_data[229]``)
+     - 255.6
+     - 255.6
+     - +0.0 (``cry_cmt_data[36]``)
    * - shift
      - FF
      - input hold
      - 340
-     - 105.5
-     - 105.5
+     - 97.8
+     - 97.8
      - +0.0 (``cry_cmt_valid``)
    * - shift
      - FF
      - clock to output, late
      - 250
-     - 433.1
-     - 433.8
+     - 410.4
+     - 411.0
      - +0.7 (``scan_out[9]``)
    * - shift
      - FF
      - clock to output, early
      - 250
-     - 135.6
-     - 135.6
-     - -0.3 (``scan_out[14]``)
+     - 145.9
+     - 145.8
+     - -0.3 (``scan_out[8]``)
    * - shift
      - FF
      - reset to output, late
      - 5
-     - 108.5
-     - 109.1
-     - +0.5 (``trn_vrd_valid``)
+     - 134.8
+     - 135.8
+     - +1.0 (``trn_ack_valid``)
 
-Setup and hold agree within 0.1 ps, the late delay arcs within 0.9 ps and
-the early ones within 0.6 ps. Before each output's arcs took their own
-derate, the late arcs were up to 1.8 ps long in func and 3.7 ps at
-``scan_out`` in shift (run r37). The worst input setup at SS is 420.0 ps in
-func and 466.6 ps in shift.
+Setup and hold agree within 0.1 ps, the late clock-to-output arcs within
+0.7 ps, the reset arcs within 1.0 ps and the early arcs within 0.6 ps. Before
+each output's arcs took their own derate, the late arcs were up to 1.8 ps
+long in func and 3.7 ps at ``scan_out`` in shift (run r37). The worst input
+setup at SS is 434.2 ps in func and 438.4 ps in shift.
 
 The abstract's obstructions are read back as well. On each routing and cut
 layer from M1 to M9, the highest layer with a pin, the obstructions and pins
 together must cover the whole outline, no obstruction may lie outside it,
-and no obstruction may cover a supply pin. The abstract of release 1.4.1
+and no obstruction may cover a supply pin. The abstract of release 1.6
 passes on all 17 layers. M8 and M9 are obstructed over 39,540.4 and
 39,486.1 um2 of the 46,191.9 um2 outline, and the supply pins take the
 rest.
@@ -670,8 +672,8 @@ Each build also reads seven bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 399.5 ps against 434.9 ps
-in the layout at SS (runs r36 and r37). The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 401.2 ps against 436.4 ps
+in the layout at SS (run r42). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path. The layout's figures without the reasons for its untimed ports fail

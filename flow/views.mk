@@ -263,4 +263,9 @@ $(VIEW_BAD)/cases.txt: $(call view_bad_layout,func) $(call view_bad_layout,shift
 	  echo "missing checks at scan_en and arcs to scan_out: $$found of $$wanted, other faults at: $${other:-none}" >> $(VIEW_BAD)/cases.part
 	@mv $(VIEW_BAD)/cases.part $@
 
+# the read-back table of the integration notes, written from readback.txt
+.PHONY: readback-table
+readback-table: $(VIEW_DIR)/readback.txt scripts/readback_table.py
+	@python3 scripts/readback_table.py $<
+
 .DEFAULT_GOAL := $(view_saved_goal)
