@@ -445,7 +445,8 @@ tree onwards. Cell area is the standard cells after placement, without the
      - 5b3eaeb, both grades (layouts of r41)
      - reports on release 1.6: final DEFs rebuilt byte for byte on a new
        machine, repair cells traced, path classes, the fast grade's launch
-       offset read against the RTL of release 1.5; no sign-off
+       offset read against the RTL of release 1.5, the scan_en tree
+       check; whole sign-off of both grades again, release grade views
      - as r41
      - as r41
      - as r41
