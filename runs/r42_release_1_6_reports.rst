@@ -228,6 +228,13 @@ comparison at func SS took 875 endpoints with a largest difference of
 0.000 ps. The integration notes' sizes, read-back table, obstructions and
 bad cases now come from these views.
 
+The layouts are run r41's byte for byte, so their pictures are those of
+run r41 (release grade, then fast grade):
+
+.. image:: img/r41_routed.png
+
+.. image:: img/r41_fast_routed.png
+
 Not run
 -------
 
