@@ -27,8 +27,9 @@ What was run
 4. ``make launch-paths GRADE=fast`` at ``6_detail_place`` (ideal clocks)
    and ``7_cts_tree`` (the tree as built, the offset included), on this
    build and on a build of release 1.5 (commit e9bebe0) made to the clock
-   tree stage for the fast grade, with the script of commit 12b0424 run
-   there from a copy. The clock tree stage of that build logged the
+   tree stage for the fast grade, with the script of commit 456bf6d run
+   there from a copy (at ``6_detail_place`` that of 12b0424, which reads
+   the same before the tree). The clock tree stage of that build logged the
    figures of runs r39 and r40: a worst slack of -29.1 ps from the
    selects and an offset of 36.9 ps.
 5. ``make own-scan-enable-tree`` on both grades and ``make
@@ -106,9 +107,10 @@ Fast grade, routed and repaired::
    macro write              28      45.5      51.0  16-24      252.8     209.3  commit_queue.read_index[0] -> bank[2].macros.rx_address_q[3]
    host                      1      51.8      51.8  24-24      260.8     211.7  commit_queue.read_index[2] -> host_engine.state[2]
 
-The modify class holds the worst path, as in release 1.5 (+36.8 ps
-there), now at +29.8 ps from ``issue.md_a_end``, the frame's end that the
-mended connection check also reads. The launch arrivals of the worst paths
+The modify class holds the worst path, at +29.8 ps from
+``issue.md_a_end``, the frame's end that the mended connection check also
+reads; in release 1.5 that class read +36.8 ps and the worst was the
+return class's +34.7 ps (run r40). The launch arrivals of the worst paths
 stay 41 to 57 ps later than their capture arrivals.
 
 Fast grade after the tree, before its repair (``7_cts_tree``), within
@@ -187,7 +189,7 @@ The scan enable tree
 --------------------
 
 The count of repair cells in the ``scan_en`` tree came from a query of the
-final DEF in runs r40 and r41. It is now an own check, ``make
+final DEF, not a committed check (runs r40 and r41). It is now an own check, ``make
 own-scan-enable-tree`` (``scripts/check_scan_enable_tree.tcl``), among the
 checks that ``make signoff`` runs: from the port, every buffer of the tree
 must be one of the flow's own (``scan_enable_*``), the tree may end only on
