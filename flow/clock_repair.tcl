@@ -31,8 +31,40 @@ proc clock_gate_before {inst} {
   return ""
 }
 
+# the next drive of a clock driver, or "" at the largest. a buffer steps
+# through CTS_SIZES. a clock gate steps through CTS_GATE_SIZES and keeps its
+# threshold voltage; the gates of one family have the same clock pin load.
+proc next_clock_size {master_name} {
+  if {[string match ICG* $master_name]} {
+    if {![regexp {^([^_]+)(_.*)$} $master_name -> base suffix]} {
+      return ""
+    }
+    set sizes $::env(CTS_GATE_SIZES)
+    set position [lsearch -exact $sizes $base]
+    if {$position < 0 || $position == [llength $sizes] - 1} {
+      return ""
+    }
+    set next [lindex $sizes [expr {$position + 1}]]$suffix
+  } else {
+    set sizes $::env(CTS_SIZES)
+    set position [lsearch -exact $sizes $master_name]
+    if {$position < 0 || $position == [llength $sizes] - 1} {
+      return ""
+    }
+    set next [lindex $sizes [expr {$position + 1}]]
+  }
+  if {[[ord::get_db] findMaster $next] eq "NULL"} {
+    error "clock repair: no cell $next in the libraries"
+  }
+  return $next
+}
+
+proc pin_edge {name} {
+  set pin [get_pins $name]
+  expr {max([get_property $pin actual_rise_transition_max], [get_property $pin actual_fall_transition_max])}
+}
+
 proc sharpen_clock_nets_once {limit} {
-  set sizes $::env(CTS_SIZES)
   set db [ord::get_db]
   set resized {}
   foreach net [[ord::get_db_block] getNets] {
@@ -59,28 +91,42 @@ proc sharpen_clock_nets_once {limit} {
       puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] is kept"
       continue
     }
-    set position [lsearch -exact $sizes [[$driver getMaster] getName]]
-    if {$position < 0 || $position == [llength $sizes] - 1} {
-      puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] of [[$driver getMaster] getName] has no larger size"
+    set master [$driver getMaster]
+    set next [next_clock_size [$master getName]]
+    if {$next eq ""} {
+      puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] of [$master getName] has no larger size"
       continue
     }
-    # a larger buffer right behind a clock gate slows the gate's own net,
-    # and the gate has no larger size (run r27: 55 ps behind an ICGx1 of the
-    # RTL), so the change is taken back where that net would pass the limit
-    set master [$driver getMaster]
-    $driver swapMaster [$db findMaster [lindex $sizes [expr {$position + 1}]]]
+    # a larger buffer right behind a clock gate slows the gate's own net
+    # (run r27: 55 ps behind an ICGx1 of the RTL), so the gate takes a
+    # larger drive where that net would pass the limit, and the change is
+    # taken back where no size of the gate holds it.
+    $driver swapMaster [$db findMaster $next]
     set gate [clock_gate_before $driver]
     if {$gate ne ""} {
-      set input [get_pins [$driver getName]/A]
-      set input_slew [expr {max([get_property $input actual_rise_transition_max], [get_property $input actual_fall_transition_max])}]
+      set gate_master [$gate getMaster]
+      set input [$driver getName]/A
+      while {[pin_edge $input] > $limit} {
+        set gate_next [next_clock_size [[$gate getMaster] getName]]
+        if {$gate_next eq ""} {
+          break
+        }
+        $gate swapMaster [$db findMaster $gate_next]
+      }
+      set input_slew [pin_edge $input]
       if {$input_slew > $limit} {
         $driver swapMaster $master
-        puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] kept, since the clock gate [$gate getName] before it would give [format %.1f $input_slew] ps"
+        $gate swapMaster $gate_master
+        puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] kept, since the clock gate [$gate getName] before it would give [format %.1f $input_slew] ps at its largest size"
         continue
+      }
+      if {[$gate getMaster] ne $gate_master} {
+        lappend resized [$gate getName]
+        puts "clock net [$net getName]: clock gate [$gate getName] before the driver enlarged to [[$gate getMaster] getName]"
       }
     }
     lappend resized [$driver getName]
-    puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] enlarged"
+    puts "clock net [$net getName]: edge [format %.1f $slew] ps, driver [$driver getName] enlarged to $next"
   }
   return $resized
 }
