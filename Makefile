@@ -332,6 +332,7 @@ ci:
 	$(MAKE) release-targets-bad
 	$(MAKE) own-clock-layer-cases
 	$(MAKE) own-scan-enable-cases
+	$(MAKE) own-clock-tree-cases
 	$(MAKE) ci-flow
 	$(MAKE) $(placed_netlist)
 	$(MAKE) equiv EQ_NETLIST=$(placed_netlist)

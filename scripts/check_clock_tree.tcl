@@ -4,6 +4,7 @@ set corner $::env(CHECK_CORNER)
 
 # targets
 set skew_max_ps 80.0
+set clock_slew_max_ps 50.0
 set slvt_max_pct 25.0
 set utilization_start_pct 52.0
 
@@ -148,6 +149,50 @@ foreach clock [all_clocks] {
       [lindex $macros 0 0] [lindex $macros end 0] [llength $macros]]
   }
 }
+
+# transition on the clock nets: every pin of every net that carries a
+# clock, the gates' and buffers' inputs and outputs as well as the
+# registers' and macros' clock pins, against the 50 ps of the requirements.
+# sign-off judges the registers' clock pins only.
+set clock_pins 0
+set clock_nets 0
+set over {}
+set unknown {}
+set worst 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [$iterm getName]]
+    if {[llength $pin] == 0 || [llength [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]] == 0} {
+      lappend unknown [$iterm getName]
+      continue
+    }
+    set rise [get_property $pin actual_rise_transition_max]
+    set fall [get_property $pin actual_fall_transition_max]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      lappend unknown [$iterm getName]
+      continue
+    }
+    incr clock_pins
+    set edge [expr {max($rise, $fall)}]
+    if {$edge > $worst} {
+      set worst $edge
+      set worst_pin [$iterm getName]
+    }
+    if {$edge > $clock_slew_max_ps} {
+      lappend over [format "%s %.1f ps" [$iterm getName] $edge]
+    }
+  }
+}
+expect {$clock_pins > 0 && [llength $unknown] == 0} "clock net pins" \
+  "$clock_pins pins on $clock_nets clock nets with a transition, [llength $unknown] without a timing model or a transition[expr {[llength $unknown] > 0 ? ", first [lindex $unknown 0]" : ""}]"
+expect {[llength $over] == 0 && $clock_pins > 0} "clock net transition" \
+  [format "worst %.1f ps at %s, limit %.0f ps, %d pins over%s" $worst $worst_pin $clock_slew_max_ps [llength $over] \
+    [expr {[llength $over] > 0 ? ": [join [lrange $over 0 9] {, }]" : ""}]]
 
 # cells by threshold voltage, without taps, fillers and decaps
 set cells 0

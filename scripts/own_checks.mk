@@ -47,7 +47,7 @@ define own_bad_case
 	@echo "$(1) failed as expected"
 endef
 
-.PHONY: own-checks own-snapshot own-clock-layers own-clock-layer-cases own-scan-enable-tree own-scan-enable-cases own-clock-tree own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
+.PHONY: own-checks own-snapshot own-clock-layers own-clock-layer-cases own-scan-enable-tree own-scan-enable-cases own-clock-tree own-clock-tree-cases own-scan-chains own-scan-icarus own-bad-cases own-final-timing own-final-timing-bad
 
 # the layout is copied first, so that a flow run alongside can't change it
 # midway. the copy takes no rule of the flow, so the checks never rebuild it.
@@ -119,6 +119,19 @@ own-clock-layer-cases:
 	$(call own_bad_case,clock_layers_gate,CHECK_DEF=tests/cases/clock_gate_bad.def CHECK_CLOCKS=clk,scripts/check_clock_layers.tcl,\
 	  gate_out.*off)
 
+# the clock tree check on drawn, unrouted cases: one good, and bad ones for
+# skew and SLVT share, an offset pattern that matches nothing, and a clock
+# net edge over 50 ps. CI runs them too.
+own-clock-tree-cases:
+	$(call own_check,clock_tree_good,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
+	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl)
+	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
+	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl,skew SLVT)
+	$(call own_bad_case,clock_tree_slow_edge,CHECK_DEF=tests/cases/clock_tree_slow_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
+	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl,transition)
+	$(call own_bad_case,clock_tree_offset_bad,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
+	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF= CHECK_CLOCK_OFFSETS=no_such_register_*,scripts/check_clock_tree.tcl,offset)
+
 # bad cases
 # a scan output gate whose other input is not test_mode must end its chain.
 own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
@@ -132,12 +145,7 @@ own-bad-cases: $(OWN_DIR)/scan/chains.txt $(OWN_CELL_MODELS)
 	@echo "scan chain trace failed as expected, on chain 5 alone"
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-clock-layer-cases
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-scan-enable-cases
-	$(call own_check,clock_tree_good,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
-	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl)
-	$(call own_bad_case,clock_tree_bad,CHECK_DEF=tests/cases/clock_tree_bad_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
-	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF=,scripts/check_clock_tree.tcl,skew SLVT)
-	$(call own_bad_case,clock_tree_offset_bad,CHECK_DEF=tests/cases/clock_tree_good_unrouted.def CHECK_CORNER=SS CHECK_LIBS="$(SLOW_LIBS)" \
-	  CHECK_SDC=tests/cases/clock_tree.sdc CHECK_SPEF= CHECK_CLOCK_OFFSETS=no_such_register_*,scripts/check_clock_tree.tcl,offset)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-clock-tree-cases
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-bad-simulation
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-final-timing-bad
 

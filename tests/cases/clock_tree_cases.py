@@ -11,11 +11,15 @@ def stack_up(x, y, bottom, top):
     return [f"    NEW M{layer} ( {x} {y} ) VIA{layer}{layer + 1}" for layer in range(bottom, top)]
 
 
-def layout(bad, routed=True, gated=False):
+def layout(bad, routed=True, gated=False, slow=False):
+    # the slow tree drives its right branch from a hold buffer of the
+    # weakest drive, with four more flops on it, whose edge at the flops
+    # comes out over 50 ps.
+    right = "HB1xp67_ASAP7_75t_L" if slow else "BUFx4_ASAP7_75t_L"
     cells = [
         ("root", "BUFx4_ASAP7_75t_L", 9990, 5400),
         ("left", "BUFx4_ASAP7_75t_L", 4968, 5400),
-        ("right", "BUFx4_ASAP7_75t_L", 15012, 5400),
+        ("right", right, 15012, 5400),
         ("flop_left_0", "DFFHQNx1_ASAP7_75t_L", 2160, 2700),
         ("flop_left_1", "DFFHQNx1_ASAP7_75t_L", 2160, 8100),
         ("flop_right_0", "DFFHQNx1_ASAP7_75t_L", 17010, 2700),
@@ -23,6 +27,9 @@ def layout(bad, routed=True, gated=False):
     ]
     # the bad tree slows its right branch with SLVT delay cells, leaves that
     # branch unrouted and runs half of its root net on M4.
+    if slow:
+        cells += [(f"flop_slow_{index}", "DFFHQNx1_ASAP7_75t_L", 12960 + 2052 * (index % 2), 2700 + 5400 * (index // 2))
+                  for index in range(4)]
     if bad:
         cells += [
             ("delay_0", "HB4xp67_ASAP7_75t_SL", 12960, 2700),
@@ -98,6 +105,9 @@ def layout(bad, routed=True, gated=False):
         for index in range(3):
             nets.append([f"- delay_{index}_out ( delay_{index} Y ) ( delay_{index + 1} A ) + USE CLOCK"])
         nets.append(["- delay_3_out ( delay_3 Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) + USE CLOCK"])
+    elif slow:
+        slow_loads = " ".join(f"( flop_slow_{index} CLK )" for index in range(4))
+        nets.append([f"- right_out ( right Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) {slow_loads} + USE CLOCK"])
     else:
         nets.append(["- right_out ( right Y ) ( flop_right_0 CLK ) ( flop_right_1 CLK ) + USE CLOCK"])
 
@@ -120,3 +130,4 @@ if __name__ == "__main__":
     (HERE / "clock_tree_good_unrouted.def").write_text(layout(bad=False, routed=False))
     (HERE / "clock_tree_bad_unrouted.def").write_text(layout(bad=True, routed=False))
     (HERE / "clock_gate_bad.def").write_text(layout(bad=False, gated=True))
+    (HERE / "clock_tree_slow_unrouted.def").write_text(layout(bad=False, routed=False, slow=True))
