@@ -47,28 +47,28 @@ Liberty and SDC describe its own layout.
      - 892 ps (1.12 GHz)
    * - mean arrival of ``clk`` at its registers at SS, TT and FF (head of
        each hand-off SDC)
-     - 233.7, 171.7 and 136.8 ps (run r41)
-     - 233.9, 171.7 and 137.0 ps (run r41)
+     - 232.4, 170.9 and 136.3 ps (run r43)
+     - 231.7, 170.3 and 135.8 ps (run r43)
    * - mean arrival of ``reg_clk`` at SS, TT and FF
-     - 122.5, 93.8 and 77.3 ps (run r41)
-     - 134.2, 104.6 and 87.1 ps (run r41)
+     - 121.9, 93.2 and 76.8 ps (run r43)
+     - 131.0, 101.5 and 84.2 ps (run r43)
    * - ``clk`` earliest and latest arrival at the sinks, SS, rising edge
        (``min_clock_tree_path`` and ``max_clock_tree_path``, edge of 0 ps)
-     - 184.0 and 277.2 ps (run r41)
-     - 113.5 and 269.5 ps (run r41)
+     - 184.3 and 264.7 ps (run r43)
+     - 113.9 and 268.9 ps (run r43)
    * - intentional clock offsets inside the block
      - none
-     - the 16 forwarding selects ``issue.*_select`` 109.2 ps ahead of the
-       tree's mean at SS (run r41); no port register among them
+     - the 16 forwarding selects ``issue.*_select`` 106.4 ps ahead of the
+       tree's mean at SS (run r43); no port register among them
    * - start of the reset bounds
      - one core period from the mean clock arrival at the registers
      - one core period from the ``rst_n`` and ``reg_rst_n`` pins
    * - worst setup at SS and hold at FF (sign-off)
-     - +18.2 and +5.2 ps (run r41)
-     - +30.0 and +5.4 ps (run r41)
+     - +17.1 and +8.1 ps (run r43)
+     - +30.6 and +4.6 ps (run r43)
    * - standard-cell power on the workload at TT (sign-off)
-     - 7.64 mW (run r41)
-     - 8.04 mW (run r41)
+     - 7.67 mW (run r43)
+     - 8.05 mW (run r43)
 
 What the top does for each grade:
 
@@ -85,7 +85,7 @@ What the top does for each grade:
   ends at the block's pin.
 * In the fast grade the earliest arrival of ``clk`` in the Liberty view is
   that of the 16 selects, about 70 ps before the earliest register of the
-  release grade (run r41). No port is timed from or to them, so the port arcs and
+  release grade (run r43). No port is timed from or to them, so the port arcs and
   checks do not change; a top that balances its tree from the view's
   earliest and latest arrivals must allow for the wider range, and a flat
   timing of the chip shows the offset as part of the block's tree.
@@ -96,15 +96,14 @@ Hand-off views
 ``make views`` writes the hand-off views of the routed layout into
 ``build/views``. ``VIEW_DEF`` and ``VIEW_GDS`` name another copy of a
 finished layout, and ``VIEW_DIR`` another folder. The views are never
-committed. The views of release 1.6 were built by ``make views`` for
-both grades in run r41, and for the release grade again in run r42 from the
-same final DEF. They read back within 1.0 ps (release grade) and 0.9 ps
-(fast grade) at every mode and corner, and read sign-off's figures within
-0.05 ps. The sizes below, the read-back table, the abstract's obstructions
-and the read-back's bad cases come from the release grade's views of run
-r42; other figures name their run (release 1.4.1: run r37, release 1.4:
-run r36, release 1.3: run r34, release 1.2: run r30, release 1.1: run
-r19).
+committed. The views of release 1.6.1 were built by ``make views`` for
+both grades in run r43. They read back within 0.9 ps (release grade) and
+1.0 ps (fast grade) at every mode and corner, and read sign-off's figures
+within 0.05 ps. The sizes below, the read-back table, the abstract's
+obstructions and the read-back's bad cases come from the release grade's
+views of run r43; other figures name their run (release 1.6: runs r41 and
+r42, release 1.4.1: run r37, release 1.4: run r36, release 1.3: run r34,
+release 1.2: run r30, release 1.1: run r19).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +141,7 @@ r19).
      - extracted parasitics of the signal nets, with the names of ``qrx.v``,
        the same extraction as sign-off's
      - SS, TT, FF
-     - 129 MB each
+     - 130 MB each
    * - ``qrx_func_SS.sdc`` to ``qrx_shift_FF.sdc``
      - constraints of each mode at each corner, arranged by clock and
        interface
@@ -239,11 +238,12 @@ Each functional view gives setup and hold to its clock for 341 and 339 inputs
 (the two resets have no hold check), clock to output for 233 outputs, the five
 reset-to-output arcs below, and the earliest and latest arrival of each clock
 at the block's sinks (``min_clock_tree_path`` and ``max_clock_tree_path``).
-At SS and an edge of 0 ps these are 184.0 and 277.2 ps for ``clk`` and
-102.9 and 132.8 ps for ``reg_clk`` on rising edges, and 193.0 and 280.2 ps
-and 110.6 and 142.4 ps on falling edges, on the release grade's layout of
-release 1.6 (run r41). Release 1.4 gave 192, 275, 79 and 104 ps on the
-rising edges (run r36). Release
+At SS and an edge of 0 ps these are 184.3 and 264.7 ps for ``clk`` and
+102.3 and 131.2 ps for ``reg_clk`` on rising edges, and 193.7 and 275.0 ps
+and 110.0 and 140.7 ps on falling edges, on the release grade's layout of
+release 1.6.1 (run r43). Release 1.6 gave 184.0, 277.2, 102.9 and 132.8 ps
+on the rising edges (run r41), and release 1.4 192, 275, 79 and 104 ps
+(run r36). Release
 1.3 gave 193, 284, 77 and 101 ps on the rising edges on the router's own
 extraction (run r34), and release 1.2 191, 284, 79 and 103 ps (run r30). Some ports carry no arc in func, as listed below.
 
@@ -390,15 +390,15 @@ outputs, the path must stay within 943 ps, with no hold check, for example::
 
 where ``QRX`` is the block's instance. The top's reset source is a register
 on ``clk``, and the path from it to ``rst_n`` is timed by the top as well. In the views of the release layout
-the longest arc, at an edge of 0 ps and a load of 4 fF, is 258.5 ps at SS
-(``trn_vrd_valid``), 188.6 ps at TT and 149.8 ps at FF (release 1.6, run
-r41).
+the longest arc, at an edge of 0 ps and a load of 4 fF, is 256.9 ps at SS
+(``trn_vrd_valid``), 187.9 ps at TT and 149.9 ps at FF (release 1.6.1, run
+r43).
 
 In the fast grade the bound is 892 ps and counts from the ``rst_n`` pin, so
 the block's part is 467 ps to the crypto links and 512 ps to the transport
 links, and the top sets ``set_max_delay -ignore_clock_latency 892`` in the
 example above. The fast grade's views give the longest of the five arcs
-as 259.5 ps at SS, 187.6 ps at TT and 147.5 ps at FF (run r41).
+as 255.2 ps at SS, 183.7 ps at TT and 143.9 ps at FF (run r43).
 
 Read-back
 ~~~~~~~~~
@@ -427,7 +427,7 @@ view SDC files read cleanly.
 
 The table gives, for each mode, corner and kind, the worst figure on each
 side and the largest difference, view less layout, from ``readback.txt`` of
-``make views`` on the release grade's layout of release 1.6 (run r42). Times
+``make views`` on the release grade's layout of release 1.6.1 (run r43). Times
 are in ps; the read-back names the reset rows "input to output". The table
 is written by ``scripts/readback_table.py`` from that file (``make
 readback-table``).
@@ -447,223 +447,223 @@ readback-table``).
      - SS
      - input setup
      - 341
-     - 434.2
-     - 434.2
-     - +0.0 (``cry_cmt_data[167]``)
+     - 421.1
+     - 421.1
+     - +0.0 (``reg_addr[12]``)
    * - func
      - SS
      - input hold
      - 339
-     - 164.0
-     - 164.0
-     - -0.0 (``cry_cmt_data[164]``)
+     - 164.3
+     - 164.3
+     - +0.0 (``cry_cmt_data[147]``)
    * - func
      - SS
      - clock to output, late
      - 233
-     - 470.9
-     - 471.2
+     - 468.2
+     - 468.5
      - +0.5 (``cry_cmt_ready``)
    * - func
      - SS
      - clock to output, early
      - 233
-     - 253.1
-     - 253.1
+     - 251.1
+     - 251.1
      - -0.3 (``cry_cmt_ready``)
    * - func
      - SS
      - reset to output, late
      - 5
-     - 257.8
-     - 258.5
+     - 256.1
+     - 256.9
      - +0.8 (``trn_vrd_valid``)
    * - func
      - TT
      - input setup
      - 341
-     - 302.0
-     - 302.0
-     - +0.0 (``reg_wdata[3]``)
+     - 289.1
+     - 289.1
+     - -0.0 (``cry_cmt_data[170]``)
    * - func
      - TT
      - input hold
      - 339
-     - 122.8
-     - 122.8
-     - +0.0 (``cry_cmt_data[227]``)
+     - 123.2
+     - 123.2
+     - +0.0 (``cry_cmt_data[150]``)
    * - func
      - TT
      - clock to output, late
      - 233
-     - 346.1
-     - 346.2
-     - +0.3 (``trn_ack_data[37]``)
+     - 344.7
+     - 344.9
+     - +0.3 (``trn_ack_data[23]``)
    * - func
      - TT
      - clock to output, early
      - 233
-     - 185.5
-     - 185.5
-     - -0.2 (``trn_ack_data[47]``)
+     - 184.0
+     - 184.0
+     - -0.2 (``trn_vrd_data[13]``)
    * - func
      - TT
      - reset to output, late
      - 5
-     - 187.8
-     - 188.6
-     - +0.8 (``trn_ack_valid``)
+     - 187.2
+     - 187.9
+     - +0.7 (``trn_vrd_valid``)
    * - func
      - FF
      - input setup
      - 341
-     - 231.4
-     - 231.4
-     - +0.0 (``cry_cmt_valid``)
+     - 217.6
+     - 217.6
+     - -0.0 (``scan_in[16]``)
    * - func
      - FF
      - input hold
      - 339
-     - 97.8
-     - 97.8
-     - +0.0 (``cry_cmt_data[220]``)
+     - 98.0
+     - 98.0
+     - -0.0 (``cry_cmt_data[195]``)
    * - func
      - FF
      - clock to output, late
      - 233
-     - 276.2
-     - 276.3
-     - +0.3 (``reg_rdata[25]``)
+     - 275.6
+     - 275.7
+     - +0.3 (``reg_rdata[19]``)
    * - func
      - FF
      - clock to output, early
      - 233
-     - 145.9
-     - 145.8
+     - 144.7
+     - 144.6
      - -0.1 (``reg_rdata[8]``)
    * - func
      - FF
      - reset to output, late
      - 5
-     - 149.1
-     - 149.8
-     - +0.8 (``trn_ack_valid``)
+     - 149.2
+     - 149.9
+     - +0.7 (``trn_vrd_valid``)
    * - shift
      - SS
      - input setup
      - 342
-     - 438.4
-     - 438.4
-     - -0.0 (``cry_cmt_data[206]``)
+     - 440.7
+     - 440.6
+     - +0.0 (``trn_ack_ready``)
    * - shift
      - SS
      - input hold
      - 340
-     - 164.0
-     - 164.0
+     - 164.3
+     - 164.3
      - +0.1 (``cry_cmt_valid``)
    * - shift
      - SS
      - clock to output, late
      - 250
-     - 744.1
-     - 744.2
-     - +0.5 (``scan_out[9]``)
+     - 730.3
+     - 730.4
+     - +0.5 (``scan_out[14]``)
    * - shift
      - SS
      - clock to output, early
      - 250
-     - 253.1
-     - 253.1
-     - -0.6 (``scan_out[3]``)
+     - 251.1
+     - 251.1
+     - -0.6 (``scan_out[11]``)
    * - shift
      - SS
      - reset to output, late
      - 5
-     - 241.3
-     - 242.3
-     - +1.0 (``trn_ack_valid``)
+     - 225.3
+     - 226.2
+     - +0.9 (``trn_vrd_valid``)
    * - shift
      - TT
      - input setup
      - 342
-     - 315.8
-     - 315.8
-     - +0.0 (``cry_cmt_data[220]``)
+     - 318.0
+     - 318.0
+     - -0.0 (``rst_n``)
    * - shift
      - TT
      - input hold
      - 340
-     - 122.8
-     - 122.8
+     - 123.2
+     - 123.2
      - +0.1 (``cry_cmt_valid``)
    * - shift
      - TT
      - clock to output, late
      - 250
-     - 531.6
-     - 532.3
-     - +0.7 (``scan_out[9]``)
+     - 526.6
+     - 527.0
+     - +0.7 (``scan_out[7]``)
    * - shift
      - TT
      - clock to output, early
      - 250
-     - 185.5
-     - 185.5
-     - -0.4 (``scan_out[4]``)
+     - 184.0
+     - 184.0
+     - -0.4 (``scan_out[7]``)
    * - shift
      - TT
      - reset to output, late
      - 5
-     - 173.6
-     - 174.6
-     - +1.0 (``trn_vrd_valid``)
+     - 163.2
+     - 164.1
+     - +0.9 (``trn_vrd_valid``)
    * - shift
      - FF
      - input setup
      - 342
-     - 255.6
-     - 255.6
-     - +0.0 (``cry_cmt_data[36]``)
+     - 257.6
+     - 257.6
+     - -0.0 (``cry_dec_rsp_ready``)
    * - shift
      - FF
      - input hold
      - 340
-     - 97.8
-     - 97.8
+     - 98.0
+     - 98.0
      - +0.0 (``cry_cmt_valid``)
    * - shift
      - FF
      - clock to output, late
      - 250
-     - 410.4
-     - 411.0
-     - +0.7 (``scan_out[9]``)
+     - 411.6
+     - 412.0
+     - +0.4 (``scan_out[7]``)
    * - shift
      - FF
      - clock to output, early
      - 250
-     - 145.9
-     - 145.8
+     - 144.7
+     - 144.6
      - -0.3 (``scan_out[8]``)
    * - shift
      - FF
      - reset to output, late
      - 5
-     - 134.8
-     - 135.8
-     - +1.0 (``trn_ack_valid``)
+     - 127.6
+     - 128.5
+     - +0.9 (``trn_vrd_valid``)
 
 Setup and hold agree within 0.1 ps, the late clock-to-output arcs within
-0.7 ps, the reset arcs within 1.0 ps and the early arcs within 0.6 ps. Before
+0.7 ps, the reset arcs within 0.9 ps and the early arcs within 0.6 ps. Before
 each output's arcs took their own derate, the late arcs were up to 1.8 ps
 long in func and 3.7 ps at ``scan_out`` in shift (run r37). The worst input
-setup at SS is 434.2 ps in func and 438.4 ps in shift.
+setup at SS is 421.1 ps in func and 440.7 ps in shift.
 
 The abstract's obstructions are read back as well. On each routing and cut
 layer from M1 to M9, the highest layer with a pin, the obstructions and pins
 together must cover the whole outline, no obstruction may lie outside it,
-and no obstruction may cover a supply pin. The abstract of release 1.6
+and no obstruction may cover a supply pin. The abstract of release 1.6.1
 passes on all 17 layers. M8 and M9 are obstructed over 39,540.4 and
 39,486.1 um2 of the 46,191.9 um2 outline, and the supply pins take the
 rest.
@@ -672,8 +672,8 @@ Each build also reads seven bad inputs, and each must fail for its reason. A
 Liberty without the pin ``cry_cmt_valid`` fails with ``port cry_cmt_valid is
 not in the Liberty``. The model writer's Liberty before its delay arcs are
 derated fails on every delay arc (233 outputs early and late, and the five
-reset arcs), for example on ``cry_cmt_ready`` at 401.2 ps against 436.4 ps
-in the layout at SS (run r42). The LEF without pins fails with ``port
+reset arcs), for example on ``cry_cmt_ready`` at 399.6 ps against 434.7 ps
+in the layout at SS (run r43). The LEF without pins fails with ``port
 clk has no pin in the LEF`` and the same for every port. The mode's own
 constraint file fails because it sources the sign-off's helper by an absolute
 path. The layout's figures without the reasons for its untimed ports fail
@@ -710,12 +710,12 @@ path group on the hand-off SPEF and again on sign-off's own SPEF in the
 same session, and fails on a difference over 1 ps. ``against_signoff.txt``
 holds every line.
 
-On the layouts of release 1.6 every figure agreed (run r41). The worst
+On the layouts of release 1.6.1 every figure agreed (run r43). The worst
 setup and hold slack of each mode and corner came within 0.01 ps of
 sign-off's, and each path of sign-off's reports within 0.05 ps, which is
-the rounding of those reports, over 163 compared figures in each grade.
-The worst setup slack at SS is +18.17 ps (release grade) and +29.99 ps
-(fast grade) in both. The wider comparison at func SS took 875 and 872
+the rounding of those reports, over 162 compared figures in each grade.
+The worst setup slack at SS is +17.10 ps (release grade) and +30.58 ps
+(fast grade) in both. The wider comparison at func SS took 880 and 875
 endpoints, with a largest difference of 0.000 ps, since the hand-off SPEF
 and sign-off's are the same extraction. These are the SPEF
 and SDC to use for a flat timing of the chip.
@@ -837,7 +837,11 @@ controller and drives ``test_mode`` and ``scan_en``. In shift mode
 tester controls both resets.
 
 The block holds 59 clock gates: the RTL's 44 (``ICGx1``) and 15 that
-synthesis inserts on the tail words of its three FIFOs (``ICGx4``). The test
+synthesis inserts on the tail words of its three FIFOs (``ICGx4``). The
+clock repair gives a gate whose own net is slow a larger drive: in the
+layouts of release 1.6.1, six of the RTL's gates are ``ICGx2`` in the
+release grade, and seven are ``ICGx2`` and three of the inserted gates
+``ICGx5`` in the fast grade (run r43). The test
 enable of every gate is on ``scan_en``, so while the controller holds
 ``scan_en`` high every gate is open and all 17 chains shift through the
 gated flops. With ``scan_en`` low the gates follow their functional
@@ -879,15 +883,16 @@ held ideal there, which is 14 mV at the power corner (TT, 0.7 V), and it
 signs off only within that share. The remaining 1% (7 mV at TT) is the
 chip's, for its grid from the bumps to each copy's M9 pins, for each of the
 two copies. The drop measured on the release grade's layout of release
-1.6 is 6.2 mV on VDD and 12.1 mV on VSS at TT, 0.89% and 1.73% of 0.7 V,
-and on the fast grade's 6.4 and 12.6 mV, 0.91% and 1.81% (run r41), all
-within the block's share. The same 12.1 mV is 1.92% of the slow corner's
+1.6.1 is 6.2 mV on VDD and 12.2 mV on VSS at TT, 0.89% and 1.74% of 0.7 V,
+and on the fast grade's 6.4 and 12.8 mV, 0.91% and 1.83% (run r43), all
+within the block's share. The same 12.2 mV is 1.93% of the slow corner's
 0.63 V. No drop was measured at the slow corner itself.
 
 The block draws 79.6 mW at TT on the sustained workload of the testbench
-(release 1.6, release grade, run r41), split by the sign-off as below. The
-fast grade draws 82.0 mW, 8.04 mW of it in the standard cells (run r41).
-Release 1.4 drew 79.8 mW (run r36), 7.81 mW of it in the standard cells,
+(release 1.6.1, release grade, run r43), split by the sign-off as below.
+The fast grade draws 82.0 mW, 8.05 mW of it in the standard cells (run
+r43). Release 1.6 drew 79.6 mW (run r41), 7.64 mW of it in the standard
+cells, release 1.4 79.8 mW (run r36), 7.81 mW of it in the standard cells,
 and release 1.1 81.1 mW (run r19), 9.17 mW of it in the standard cells.
 
 .. list-table::
@@ -896,7 +901,7 @@ and release 1.1 81.1 mW (run r19), 9.17 mW of it in the standard cells.
    * - Part
      - Power at TT
    * - Standard cells: sequential, combinational, clock tree
-     - 7.64 mW (2.94, 2.54 and 2.16 mW)
+     - 7.67 mW (2.94, 2.55 and 2.18 mW)
    * - Twelve macros, from the macro's typical Liberty view
      - 35.95 mW (3.0 mW each, nearly all internal power that does not follow
        the access rate)

@@ -480,17 +480,22 @@ Each macro's clock comes 25 ps ahead of the registers' mean arrival, which
 its read path may use. The tree builder's own skew is bounded at 40 ps, and
 leaf groups more than 15 ps ahead of the median arrival get a delay buffer.
 
-A clock net whose edge at a buffer input comes out above 35 ps after the
-tree, or above 47 ps on the routed design, has its driver enlarged one
-size (``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``, ``BUFx12f``,
-``BUFx16f``, ``BUFx24``). The RTL's gates are ``ICGx1`` cells with no larger
-size, which reach 45.6 ps at 2.88 fF at SS, so a buffer right behind a gate
-is enlarged only where the gate's own net stays within the target. An
-enlargement to ``BUFx12f`` (2.26 fF) behind two of them left 55.1 and 52.6
-ps on the routed design (run r27), and ``BUFx12`` gives about the drive of
-``BUFx12f`` with half its input.
+A clock net whose edge at a load comes out above 35 ps after the tree, or
+above 47 ps on the routed design, has its driver enlarged one size. A
+buffer steps through ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12``,
+``BUFx12f``, ``BUFx16f`` and ``BUFx24``; ``BUFx12`` gives about the drive
+of ``BUFx12f`` with half its input (1.16 against 2.26 fF). A clock gate
+steps through ``ICGx1`` to ``ICGx5`` in its own flavor, which take the
+clock pin load of ``ICGx1`` (2.06 fF in RVT and 2.13 fF in LVT at SS) and
+one site more a step; an ``ICGx1`` reaches 45.6 ps at 2.88 fF at SS. A buffer enlarged right behind a gate takes the
+gate up with it until the gate's own net holds the target, and the
+enlargement is taken back only where no size of the gate holds it. The
+own clock tree check times every pin of every clock net, the gates' and
+buffers' inputs and outputs as well as the registers' and macros' clock
+pins, at SS, TT and FF, and fails on an edge over the 50 ps of clock nets;
+sign-off judges the registers' clock pins.
 
-.. list-table:: Clock tree of the released layout (release 1.6, release grade, run r41)
+.. list-table:: Clock tree of the released layout (release 1.6.1, release grade, run r43)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -499,29 +504,34 @@ ps on the routed design (run r27), and ``BUFx12`` gives about the drive of
      - TT
      - FF
    * - ``clk`` latest arrival at the flops, least to most
-     - 229.5 to 286.3 ps
-     - 170.7 to 209.5 ps
-     - 137.0 to 165.9 ps
+     - 229.9 to 274.1 ps
+     - 170.9 to 203.0 ps
+     - 137.1 to 163.0 ps
    * - ``clk`` skew at the flops
-     - 56.8 ps
-     - 38.8 ps
-     - 29.0 ps
+     - 44.2 ps
+     - 32.1 ps
+     - 25.9 ps
    * - ``clk`` latest arrival at the 12 macros
-     - 241.5 to 248.3 ps
-     - 179.1 to 186.3 ps
-     - 143.1 to 151.4 ps
+     - 241.6 to 248.9 ps
+     - 179.2 to 185.8 ps
+     - 143.2 to 150.7 ps
    * - ``reg_clk`` latest arrival at the flops, and skew
-     - 132.5 to 141.3 ps, 8.8 ps
-     - 101.2 to 108.5 ps, 7.3 ps
-     - 83.1 to 89.4 ps, 6.4 ps
-   * - Largest clock-pin transition
+     - 131.8 to 139.7 ps, 7.9 ps
+     - 100.5 to 107.1 ps, 6.6 ps
+     - 82.4 to 88.2 ps, 5.8 ps
+   * - Largest transition at a pin of a clock net (own check)
+     - 44.3 ps
+     - 36.9 ps
+     - 35.0 ps
+   * - Largest clock-pin transition at the registers (sign-off)
      -
-     - 27.6 ps
+     - 28.1 ps
      -
 
 The arrivals are the latest rising ones, with the grade's late derates, as
-the own check ``clock_tree`` reports them on the flow's extraction; the
-transition is sign-off's. The port budgets count from another figure, the
+the own check ``clock_tree`` reports them on the flow's extraction, as it
+does the transition at every pin of a clock net; the transition at the
+registers' clock pins is sign-off's. The port budgets count from another figure, the
 mean clock arrival at the registers that sign-off's constraint helper
 takes midway between the early and the late arrival. The hand-off SDC of
 each mode and corner gives that mean at its head for each clock, and it is
@@ -552,7 +562,8 @@ gates. The 15 inserted gates take 0.43 uW each on the workload (run r30).
 
 The gate cell is ``ICGx4`` (LVT). It has the CLK pin load of ``ICGx1`` and
 drives 11.5 fF with a 40 ps edge at SS, four times the 2.9 fF that
-``ICGx1`` drives with the same edge. A gate is not inserted where the
+``ICGx1`` drives with the same edge; the clock repair may take it to
+``ICGx5`` (section Clocking). A gate is not inserted where the
 enable is late, untimed or on a path under an exception, or where the RTL
 already gates the register. Each inserted gate takes ``scan_en`` as its
 test enable, as the RTL's gates do, so every gate is open in shift and the
@@ -1312,7 +1323,8 @@ they need an asynchronous clear and no ASAP7 scan flop has one. The 13
 spare flops are out of the chains too (section Spare cells).
 
 The RTL's clock gates are ICGx1 cells behind the wrapper, with ``scan_en``
-on their test enable. Synthesis ties the test enable of the gates that it
+on their test enable; the clock repair may give a gate a larger drive
+(section Clocking). Synthesis ties the test enable of the gates that it
 inserts low, and the scan stage joins each to ``scan_en``, so every gate is
 open in shift. Flops are swapped for scan flops after the floorplan and
 stitched by location after a first global placement. ASAP7 scan flops have
@@ -1361,12 +1373,12 @@ The outline, the clock tree, the cell count and the throughput above are
 measured on the frozen design. The timing budgets and the bus wire counts
 remain the estimates they were made as, from the kit's data, a gate delay
 of about 40 ps and the macro's typical view. The release grade's
-layout of release 1.6 (run r41) meets setup at SS with 18.2 ps to spare and
-hold at FF with 5.2 ps, every port budget and every path from ``scan_en``
+layout of release 1.6.1 (run r43) meets setup at SS with 17.1 ps to spare
+and hold at FF with 8.1 ps, every port budget and every path from ``scan_en``
 in shift included, and the flow's final timing reads the same figures as
-sign-off (release 1.4, run r36: 15.9 and 6.9 ps; release 1.3, run r34: 13.4
-and 7.0 ps). Its standard cells draw 7.64 mW on the workload at TT
-(release 1.4: 7.81 mW). Its global route ends 79 tracks over the adjusted
-capacity (25% held back on M2 to M4, 10% on M5 to M7) on 78 gcell edges,
+sign-off (release 1.6, run r41: 18.2 and 5.2 ps; release 1.4, run r36:
+15.9 and 6.9 ps). Its standard cells draw 7.67 mW on the workload at TT
+(release 1.6: 7.64 mW). Its global route ends 65 tracks over the adjusted
+capacity (25% held back on M2 to M4, 10% on M5 to M7) on 65 gcell edges,
 most of them at the foot of the centre region where the transport-engine
-pins enter (release 1.4: 161 tracks on 161 edges).
+pins enter (release 1.6: 79 tracks on 78 edges).

@@ -454,3 +454,16 @@ tree onwards. Cell area is the standard cells after placement, without the
      - as r41
      - as r41
      - `r42 <r42_release_1_6_reports.rst>`_
+   * - r43
+     - 5b3eaeb, both grades
+     - release 1.6.1: clock gates with a larger drive where their own net is
+       slow, both grades laid out again from the clock tree stage, signed
+       off, their views read back and compared; the own clock tree check
+       times every clock net pin
+     - +30.6 (sign-off, fast grade, func SS); +17.1 (release grade)
+     - 0
+     - +4.6 (FF, fast); +8.1 (FF, release)
+     - 60 on 60 edges (fast); 65 on 65 (release)
+     - 0 (router)
+     - 7,775.6 (fast, routed); 7,752.7 (release, routed)
+     - `r43 <r43_release_1_6_1.rst>`_
