@@ -27,6 +27,7 @@ What was run
 5. ``make views``, ``make scan-enable-paths``, ``make cells``, ``make
    spares``, ``make release-targets`` and ``make picture-final`` for both
    grades. The pictures were reduced to 1,200 pixels wide with ImageMagick.
+6. The release runs from a clean checkout of the release commit (below).
 
 The misses
 ----------
@@ -209,6 +210,25 @@ Other reports
 .. image:: img/r43_routed.png
 
 .. image:: img/r43_fast_routed.png
+
+Release runs
+------------
+
+A clean clone of the release commit 787f2be, with an empty build folder,
+one sign-off at a time:
+
+* ``make final`` and ``make final GRADE=fast`` (side by side) rebuilt both
+  final DEFs byte for byte as on the record build (sha256 8269ef5c...
+  release, ae3f3e25... fast).
+* ``make signoff SIGNOFF_FLAGS=--release`` ended ``SIGNOFF PASS qrx: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the
+  record check comparing 18 figures with the committed rows, and the own
+  checks passed.
+* ``make signoff GRADE=fast SIGNOFF_FLAGS=--release`` ended ``SIGNOFF PASS
+  qrx_fast: 29 passed``, the record check again comparing 18 figures, and
+  the own checks passed.
+* CI (``.ci/run`` on a clean clone with an empty HOME) passed on 787f2be
+  in about 1,060 s.
 
 What was not run
 ----------------
